@@ -152,7 +152,7 @@ module acq_core #(
   logic [9:0]  cap_read_address;
   logic        cap_read_taken;
   logic        block_ready;
-  logic [15:0] block_count;
+  logic [31:0] block_count;
   logic        cap_men;
   logic        cap_wen;
   logic        cap_ren;
@@ -720,7 +720,7 @@ module acq_core #(
   logic        search_done;
   logic        search_error;
   logic [2:0]  error_cause;
-  logic [15:0] start_block;
+  logic [31:0] start_block;
   logic [16:0] block_cycles;
   logic        sequencer_quiet;
 

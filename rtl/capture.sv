@@ -12,7 +12,7 @@ module capture (
   input  logic [9:0]  read_address,
   output logic        read_taken,
   output logic        block_ready,
-  output logic [15:0] block_count,
+  output logic [31:0] block_count,
   output logic        ram_men,
   output logic        ram_wen,
   output logic        ram_ren,

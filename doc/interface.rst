@@ -1,0 +1,195 @@
+Pinafore-ACQ interface
+======================
+
+This document specifies what is seen at the pins of ``pinafore_chip`` and in
+its registers. The processing itself is specified in the Pinafore-ACQ
+specification.
+
+Ports
+-----
+
+.. table:: Signal ports
+
+   ============== ===== ===== ========== ===============================================================
+   port           side  dir   clock      function
+   ============== ===== ===== ========== ===============================================================
+   ``smp_clk``    west  in    own        sample clock, 20.46 MHz, forwarded with the data
+   ``smp_i[3:0]`` west  in    smp_clk    in-phase sample, two's complement, sampled on the rising edge
+   ``smp_q[3:0]`` west  in    smp_clk    quadrature sample, as ``smp_i``
+   ``clk_core``   east  in    own        core clock, 102.3 MHz
+   ``rst_n``      east  in    async      chip reset, low active
+   ``spi_sclk``   east  in    async      SPI clock, 10 MHz at most
+   ``spi_csn``    east  in    async      SPI select, low active
+   ``spi_mosi``   east  in    async      SPI data in
+   ``spi_miso``   east  out   clk_core   SPI data out, driven low while ``spi_csn`` is high
+   ``irq``        east  out   clk_core   interrupt, high active, level
+   ``busy``       east  out   clk_core   high from an accepted search start to the search's end
+   ``tck``        south in    own        test clock, 10 MHz
+   ``tms``        south in    tck        test mode select
+   ``tdi``        south in    tck        test data in
+   ``tdo``        south out   tck        test data out, changes on the falling edge of ``tck``
+   ``trst_n``     south in    async      test reset, low active
+   ``scan_in``    south in    clk_core   scan chain inputs (test mode)
+   ``scan_out``   north out   clk_core   scan chain outputs (test mode)
+   ``scan_en``    north in    static     scan enable, low in function
+   ``test_mode``  north in    static     test mode, low in function
+   ============== ===== ===== ========== ===============================================================
+
+Every output is driven from a register through a 16 mA pad into up to 10 pF.
+``busy``, ``irq`` and ``spi_miso`` are asynchronous to any clock of the host
+and are read by level.
+
+SPI
+---
+
+The SPI port is a mode 0 slave (clock idle low, data sampled by both sides on
+the rising edge of ``spi_sclk``, most significant bit first). The core clock
+oversamples ``spi_sclk``, ``spi_csn`` and ``spi_mosi`` through two-stage
+synchronizers and acts on a rising edge of ``spi_sclk`` about three core
+cycles after it. ``spi_miso`` changes after a detected rising edge, so the
+host has sampled the previous bit by then. ``spi_sclk`` must stay high and low
+for at least 40 ns each, and ``spi_csn`` must stay high for at least 100 ns
+between frames.
+
+A frame starts with ``spi_csn`` falling and carries a command byte
+{rw, address[6:0]}, rw = 1 for a write.
+
+- Write: the command byte and 32 data bits. The register is written when the
+  32nd data bit is received. A frame that ends earlier writes nothing.
+- Read: the command byte, a turnaround byte during which ``spi_miso`` is low
+  and the register is read, then 32 data bits on ``spi_miso``. The register
+  value is taken at the start of the turnaround byte.
+
+Bits after the 40th (write) or 48th (read) are ignored, and ``spi_miso`` is
+low for them. A frame is ignored while ``rst_n`` is low and until the core
+reset synchronizer has released (two core cycles), so the first frame may
+start in the first core cycle after that.
+
+Registers
+---------
+
+Registers are 32 bits wide. Unused bits read as 0 and ignore writes. An
+address that is not listed reads as 0 and ignores writes.
+
+.. table:: Register map
+
+   ====== ================ ===== ===================================================================
+   addr   name             type  contents
+   ====== ================ ===== ===================================================================
+   0x00   ``ID``           R     0x5041_4301
+   0x01   ``CTRL``         W     bit 0 START, bit 1 STOP, bit 2 FE_RESET (each a one-cycle pulse)
+   0x02   ``STATUS``       R/W1C see below
+   0x03   ``IRQ_EN``       RW    bit 0 done, bit 1 error
+   0x04   ``SEARCH``       RW    7:0 blocks, 11:8 stride-1, 15:12 phase, 21:16 grid_scale
+   0x05   ``DOPPLER``      RW    10:0 doppler_base, 26:16 doppler_step (bins, mod 2048)
+   0x06   ``BLOCK_COUNT``  R     complete blocks since ``rst_n``
+   0x07   ``START_BLOCK``  R     block number of the first block of the last search
+   0x08   ``PEAK``         R     15:0 value, 26:16 code phase, 30:28 bin
+   0x09   ``BLOCK_CYCLES`` R     16:0 processing cycles of the last block
+   0x10   ``MEM_ADDR``     RW    9:0 word, 14:12 memory (0 replica, 1 to 3 grid macro 0 to 2)
+   0x11   ``MEM_WDATA_LO`` RW    write data bits 31:0
+   0x12   ``MEM_WDATA_HI`` RW    write data bits 63:32; a write commits {HI, LO} to the word
+   0x13   ``MEM_RDATA_LO`` R     read data bits 31:0
+   0x14   ``MEM_RDATA_HI`` R     read data bits 63:32
+   ====== ================ ===== ===================================================================
+
+``SEARCH.blocks`` of 0 counts as 1. The reset value of every RW register is 0.
+
+.. table:: STATUS
+
+   ===== ================ ======================================================================
+   bit   name             meaning
+   ===== ================ ======================================================================
+   0     busy             same as the pin
+   1     done             sticky, set when a search ends normally; write 1 to clear
+   2     error            sticky, set when a search ends with an error; write 1 to clear
+   5:3   cause            cause of the last error: 1 stop, 2 front-end reset, 3 FIFO overflow,
+                          4 memory test, 5 overrun (a block completed during processing)
+   6     refused          sticky: a start while busy, or a memory access while busy or during
+                          a memory test; write 1 to clear
+   7     overflow         sticky: the FIFO dropped a sample; write 1 to clear
+   8     fe_reset         front-end reset in progress
+   9     mbist            memory test holds the engine
+   ===== ================ ======================================================================
+
+``irq`` is (done and IRQ_EN bit 0) or (error and IRQ_EN bit 1).
+
+Replica and grid access
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The host reaches the replica and the grid only while ``busy`` is low and no
+memory test holds the engine. Writing ``MEM_ADDR`` starts a read of the
+selected word into ``MEM_RDATA_LO`` and ``MEM_RDATA_HI``, which completes
+within 8 core cycles, well inside one SPI frame. Writing ``MEM_WDATA_HI``
+writes {``MEM_WDATA_HI``, ``MEM_WDATA_LO``} to the selected word and then
+increments the word address. Reading ``MEM_RDATA_HI`` increments the word
+address and starts a read of the next word. A refused access sets
+``STATUS.refused``, writes nothing and loads zero into the read data.
+
+The replica word k holds R[k] in bits 23:0 and R[k+1024] in bits 55:32, each
+with the real part in the low 12 bits. Grid word layout is given in the
+specification. A grid macro that does not exist (select above the number of
+grid macros) reads as zero and ignores writes.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+.. table:: Outcome where requests meet on one resource
+
+   ======================================== =========================================================
+   case                                     outcome
+   ======================================== =========================================================
+   START while busy                         ignored; ``refused`` set
+   START in the cycle a host memory access  the access completes first; the search starts after it
+   is in progress
+   START during a memory test               ignored; ``refused`` set
+   STOP while idle                          no effect
+   STOP and START in one write              STOP wins; nothing starts
+   replica or grid access while busy        refused; reads return 0; ``refused`` set
+   FE_RESET during a search                 search ends with error cause 2 after the flush
+   block completes at the start write       the block is not used; the search waits for the next
+                                            block that meets its phase
+   memory test request during a search      search ends with error cause 4; the test starts once
+                                            the engine is flushed and the capture writer is idle
+   ``rst_n`` during a memory test           test ends at once; the TAP keeps its instruction
+   ``trst_n`` during a memory test          request drops; ``mbist_ctrl`` clears MEN, then BIST_EN,
+                                            and goes idle; the result reads as not done
+   ======================================== =========================================================
+
+TAP
+---
+
+The TAP is an IEEE 1149.1 controller with a 4-bit instruction register, which
+captures 0b0001. ``trst_n`` or five TCK cycles with TMS high reset it to
+Test-Logic-Reset with IDCODE selected. TDO changes on the falling edge of
+``tck`` and is driven low outside Shift-IR and Shift-DR. The pads carry no
+boundary cells, so there is no boundary-scan register, EXTEST or SAMPLE.
+
+.. table:: Instructions
+
+   ====== ========== ==================================================================
+   code   name       data register
+   ====== ========== ==================================================================
+   0001   IDCODE     32 bits, 0x1AC0_0001 (version 1, part 0xAC00, no manufacturer code)
+   1000   MBIST      MACROS+1 bits: bit MACROS done, bits MACROS-1:0 fail per macro
+   1111   BYPASS     1 bit
+   others BYPASS     1 bit
+   ====== ========== ==================================================================
+
+While MBIST is the current instruction, the memory test is requested. It runs
+once per request. Capture-DR loads the done bit, synchronized into TCK, and
+the fail bits, which are stable once done is set. A fail bit of 1 means the
+macro failed. The fail bits are in macro order: ``u_cap_u``, ``u_cap_l``,
+``u_bank0_u``, ``u_bank1_u``, ``u_bank0_l``, ``u_bank1_l``, ``u_spec_u``,
+``u_spec_l``, ``u_replica``, then the grid macros. The test takes about 10,300
+core cycles (101 us). Leaving the instruction ends the request and releases the
+engine.
+
+Front-end reset
+---------------
+
+Writing CTRL.FE_RESET resets the sample domain and both sides of the FIFO by a
+request and acknowledge through two-stage synchronizers. ``STATUS.fe_reset``
+is high until the handshake completes, about four sample clocks and four core
+clocks. The capture count clears and the next block starts with the first
+sample after the reset. The handshake needs ``smp_clk`` running.

@@ -1,0 +1,310 @@
+Pinafore-ACQ specification
+==========================
+
+Pinafore-ACQ is the acquisition companion chip of a Galileo/GPS receiver. It
+takes 4-bit complex samples of the E1/L1 band from an external RF front end,
+splits them into the upper and lower sidebands of the BOC signal at
++1.023 MHz and -1.023 MHz, and correlates each sideband with a host-loaded
+code replica by fast transforms. The squared magnitudes of both sidebands are
+summed per code phase, which removes the BOC side peaks, and accumulated
+noncoherently over a grid of code phases and Doppler bins. The host then reads
+the peak and, where it wants, the whole grid.
+
+The chip is one flat level, ``pinafore``, in IHP SG13G2: the top module
+``pinafore_chip`` holds the 64-pad ring and the logic top ``acq_core``. The
+core runs at 102.3 MHz, five times the 20.46 MHz sample rate. The ports and
+registers are specified in the interface document (Pinafore-ACQ interface).
+
+Data flow
+---------
+
+.. table:: Units
+
+   ==================== ========== ===================================================================
+   unit                 clock      function
+   ==================== ========== ===================================================================
+   ``fe_sideband``      sample     mixers for both sidebands, decimate-by-10 filters, block counter
+   ``cdc_fifo``         both       8-entry asynchronous FIFO with Gray pointers, front-end reset
+   ``capture``          core       2,046 to 2,048 resampler, capture RAM writer, complete-block count
+   ``xform_path`` (x2)  core       butterfly, block floating point, address generation, bank mapping
+   ``twiddle_rom``      core       quarter-wave twiddle table, shared by both paths
+   ``combine``          core       exponent alignment, power sum, grid read-modify-write, peak search
+   ``sequencer``        core       block, bin and pass schedule, stride, busy and errors
+   ``spi_slave``        core       SPI mode 0, oversampled by the core clock
+   ``regfile``          core       registers, host access to the replica and the grid, interrupt
+   ``mbist_ctrl``       core       March C- on all macros at once
+   ``tap_ctrl``         TCK        IEEE 1149.1 controller with IDCODE, BYPASS and MBIST
+   ==================== ========== ===================================================================
+
+The front end delivers one sample pair (upper and lower sideband) every ten
+sample clocks, 2,046 pairs a millisecond. A block is one millisecond, 2,046
+decimated samples or 1,023 chips at two samples a chip. The resampler in
+``capture`` turns them into the 2,048 samples that the transform needs, so
+that a block holds exactly one 1-ms code period at the transform length.
+
+Each sideband has its own transform path. Both paths run in lockstep from one
+schedule: a forward transform of the block, then for each Doppler bin a fused
+product pass, nine middle passes and a fused combine pass. ``combine`` adds
+both sidebands' power for each code phase and bin into the grid.
+
+Memories
+--------
+
+.. table:: Macros
+
+   ==================================== ================================ ===================================================
+   instance                             macro                            contents
+   ==================================== ================================ ===================================================
+   ``u_cap_u``, ``u_cap_l``             RM_IHPSG13_1P_1024x32_c2_bm_bist word n: samples n (bits 15:0) and n+1024 (31:16)
+   ``u_bank0_*``, ``u_bank1_*``         RM_IHPSG13_2P_1024x32_c2_bm_bist transform elements, one complex value a word
+   ``u_spec_u``, ``u_spec_l``           RM_IHPSG13_1P_1024x64_c2_bm_bist word k: bins k (31:0) and k+1024 (63:32)
+   ``u_replica``                        RM_IHPSG13_1P_1024x64_c2_bm_bist word k: replica bins k (23:0) and k+1024 (55:32)
+   ``u_grid0``, ``u_grid1``             RM_IHPSG13_1P_1024x64_c2_bm_bist word k: code phases k and k+1024 of two bins
+   ==================================== ================================ ===================================================
+
+The number of grid macros is ceil(DOPPLER_BINS/2). Every macro input comes
+from a register and every macro output is registered in its wrapper in the
+cycle after a read, with no logic in between. A read issued from a register
+in cycle t is sampled by the macro at the end of cycle t and is available from
+the wrapper's register in cycle t+2.
+
+Numerics
+--------
+
+Every figure below is bit-exact. The reference model implements the same
+rules and the testbench compares the grid and the peak word for word.
+
+A complex value of n+n bits is packed with the real part in the low half and
+the imaginary part in the high half. All arithmetic is two's complement.
+``>>>`` is an arithmetic right shift (it rounds towards minus infinity), and
+``sat16`` clips to [-32768, 32767].
+
+Front end
+~~~~~~~~~
+
+The input sample x = i + jq has 4-bit two's complement parts ``smp_i`` and
+``smp_q``, registered on the rising edge of ``smp_clk``. A phase counter p runs
+from 0 to 19, one step a sample, and a 7-bit table holds
+
+    C[p] = round(63 cos(2 pi p / 20)),  S[p] = round(63 sin(2 pi p / 20))
+
+with round(v) = floor(v + 0.5). Each sideband is shifted to baseband:
+
+    upper: u = (iC + qS) + j(qC - iS)
+    lower: l = (iC - qS) + j(qC + iS)
+
+Each filter sums ten consecutive mixed samples (integrate and dump, a
+first-order CIC) and scales the sum A to 8 bits:
+
+    y = clip8((A + 32) >>> 6),  clip8 to [-128, 127]
+
+The phase counter, the decimation count and the block count start at zero
+when the sample domain leaves reset. After ``rst_n`` the first sample used is
+the one present at ``smp_i`` and ``smp_q`` at the third rising edge of
+``smp_clk`` after ``rst_n`` rises, since the reset synchronizer releases the
+domain at the second. Output m of a block covers input samples
+10m to 10m+9. Output 0 of every block carries the block-start flag, and a
+block is 2,046 outputs (20,460 sample clocks).
+
+Resampler
+~~~~~~~~~
+
+Within a block the decimated samples are x[0] to x[2045]. Output m, for m
+from 0 to 2046, lies at input position m x 1023/1024:
+
+    i = floor(1023 m / 1024),  f = (1023 m) mod 1024
+    z[m] = x[i] + ((f (x[i+1] - x[i]) + 512) >>> 10)
+
+separately for the real and the imaginary part. The last output is
+z[2047] = x[2045]. Its exact position, 2045 + 1/1024, would need the next
+block's first sample, and the difference is below a quarter of an LSB.
+Outputs are written as soon as their inputs are present: z[m] when x[i+1]
+arrives, or when x[i] arrives if f = 0. So x[1023] and x[2045] each produce
+two outputs, every other sample one. z[m] goes to the low half of capture word
+m for m < 1024, and to the high half of word m-1024 otherwise, with the bit
+mask.
+
+A block is complete at its 2,048th write, when all 2,048 writes followed its
+start flag with no reset, FIFO overflow or memory test in between. Writes of
+an incomplete block are made but the block is not counted.
+
+Transform
+~~~~~~~~~
+
+The transform is a 2,048-point radix-2 decimation in time with 11 passes.
+Element e (11 bits) of the working array lives in bank parity(e), the XOR of
+its bits, at word e[10:1]. The two operands of a butterfly differ in one bit,
+so they always sit in different banks and one butterfly a cycle reads one word
+from each bank on port A and writes one to each on port B.
+
+Pass s (1 to 11) pairs elements a and b = a + 2^(s-1), where bit s-1 of a is
+zero, with twiddle index t = (a mod 2^(s-1)) x 2^(11-s). Pass 1 reads capture
+word n as the pair (x[n], x[n+1024]) with t = 0, for n from 0 to 1023 in
+order, and writes elements rev(n) and rev(n)+1, where rev reverses 11 bits.
+Each input sample enters as 64 x its 8-bit value. The last pass pairs elements
+k and k+1024 with t = k and produces bins X[k] and X[k+1024] in natural order.
+
+The twiddle table holds T[n] = round(32767 cos(2 pi n / 2048)) for n from 0 to
+512. For t from 0 to 1023, cos = T[t] for t <= 512 and -T[1024-t] above, and
+sin = T[|512-t|]. The forward twiddle is W = cos - j sin and the inverse
+W = cos + j sin.
+
+A butterfly with operands a and b in pass s:
+
+1. Scale: if the pass scales, a = a >>> 1 and b = b >>> 1 per part.
+2. Product: p = b if t = 0. Otherwise, with W = (wr, wi),
+   p = ((wr br - wi bi + 2^14) >>> 15) + j((wr bi + wi br + 2^14) >>> 15).
+3. Outputs: A = sat16(a + p) and B = sat16(a - p) per part.
+
+Block floating point: a pass is "over" when any part of any of its outputs
+has bits 15 to 13 not all equal (beyond a quarter of full scale). Pass s+1
+scales when pass s was over. Forward pass 1 never scales, because its inputs
+are at most a quarter of full scale. Each path counts its scaled passes.
+
+The forward last pass writes spectrum word k = {X[k+1024], X[k]}.
+
+Inverse product pass
+~~~~~~~~~~~~~~~~~~~~
+
+The first inverse pass is fused with the spectrum product. For bin b the
+Doppler offset is d = (``doppler_base`` + b x ``doppler_step``) mod 2048. For
+k from 0 to 1023, with q = (k + d) mod 2048 and R the host's replica:
+
+    Y[k]      = X[q] x conj(R[k])
+    Y[k+1024] = X[(q + 1024) mod 2048] x conj(R[k+1024])
+
+X[q] is the low half of spectrum word q mod 1024 when q < 1024 and the high
+half otherwise. R has 12-bit parts and is read from replica word k. Each
+product is formed on the path's multiplier with R shifted left by four bits:
+
+    Y = sat16((Xr Rr + Xi Ri + 2^10) >>> 11) + j sat16((Xi Rr - Xr Ri + 2^10) >>> 11)
+
+The pass then forms the pass-1 butterfly of Y[k] and Y[k+1024] (t = 0), and
+always scales, so it counts one shift. It runs at half rate, two cycles a
+butterfly. Inverse passes 2 to 11 follow the forward rules with the inverse
+twiddle.
+
+Combine
+~~~~~~~
+
+The inverse last pass delivers, for each k, y[k] and y[k+1024] of both paths
+together with each path's exponent e (forward plus inverse shifts). It runs at
+half rate, so the grid read-modify-write keeps up. For each code phase n and
+each path, with G = ``grid_scale``:
+
+    P = yr^2 + yi^2                      (unsigned, 32 bits)
+    h = G - 2e
+    v = P >>> h  if h >= 0  (0 when h >= 32),  else P << -h
+    v = min(v, 65535)
+
+The sum s = vU + vL is added to the grid cell: the first block of a search
+writes min(s, 65535) without reading, later blocks write
+min(old + s, 65535). Grid macro g holds bins 2g and 2g+1. Word k holds bin
+2g at phase k in bits 15:0 and phase k+1024 in 31:16, and bin 2g+1 in 47:32
+and 63:48.
+
+Peak search runs on the writes of the last block. It starts at value 0, bin 0,
+phase 0, and a cell replaces the peak when its value is higher, or equal with
+a lower bin, or the same bin and a lower phase. The result is therefore
+independent of the order in which phases arrive.
+
+Schedule
+--------
+
+A pass of 1,024 butterflies ends when its last write is done. The butterfly
+latency from the bank read at the macro to the bank write at the macro is
+exactly 9 cycles, and each pass waits for the previous pass's last write,
+since the next pass's scale depends on it. A full-rate pass takes 1,033
+cycles and a half-rate pass 2,057.
+
+Forward pass 1 starts in the cycle after the block's 2,048th capture write.
+The next block's writes refill word n about 50(n+1) cycles later, so the
+reader stays ahead. The writer has priority on the single-port capture RAMs.
+Whenever it writes, both paths take a one-cycle bubble together, at most 21 a
+block.
+
+.. table:: Cycles per block
+
+   ======== ========================= ============= ====================
+   bins     forward + bubbles         inverse       total (of 102,300)
+   ======== ========================= ============= ====================
+   2        11,363 + 21               2 x 13,411    38,206 (37%)
+   4        11,363 + 21               4 x 13,411    65,028 (64%)
+   6        11,363 + 21               6 x 13,411    91,850 (90%)
+   ======== ========================= ============= ====================
+
+An inverse transform is 2,057 + 9 x 1,033 + 2,057 = 13,411 cycles. The
+figure ``block_cycles`` counts from the first cycle of forward pass 1 to the
+last grid write of the block.
+
+Search control
+--------------
+
+A search accumulates ``blocks`` blocks, taking every ``stride``-th complete
+block. The first block of a search is the first complete block after the start
+whose block number n satisfies n mod stride = ``phase`` mod stride, where n
+counts complete blocks since ``rst_n``. The first complete block after
+``rst_n`` is number 0, and ``BLOCK_COUNT`` reads n+1 once block n is complete. A code longer than 1 ms (E1 4 ms, L1C
+10 ms) uses its period in milliseconds as the stride, so every accumulated
+block holds the same code segment, and the phase selects which segment that is.
+The host loads the replica of segment r and runs the searches it needs, for
+example phase 0 with r = 0, 1, 2 and 3 for E1, which tests all four
+alignments. ``START_BLOCK`` reports the block number of the first block, so a
+peak's code phase is known modulo the full code.
+
+A 1-ms replica segment against a block that holds another segment of the same
+code correlates like two independent codes, so a wrong alignment gives no
+peak. Where the signal's code boundary falls inside the block, the replica
+overlaps its segment for the fraction a of the block, and the peak power falls
+by 20 log10(a) dB (6 dB at half overlap).
+
+``busy`` is high from the accepted start until the search ends, including the
+waits for blocks. The paths and the grid are clocked only while a block is
+processed, and stay gated between accumulated blocks.
+
+A search ends with an error, after a flush of the paths and the combine, on a
+host stop, a front-end reset, a FIFO overflow, a memory test request, or a
+block that completes while the previous one is still being processed. The
+flush keeps the gated clocks running for 16 cycles while every valid bit and
+memory enable in the paths and the combine is cleared, and only then closes
+the gates and drops ``busy``. A search start also begins with this flush, so
+no operation left behind a closed gate can reach the grid.
+
+Resets
+------
+
+.. table:: Resets
+
+   =============== ====================================== ========================================= ==================
+   reset           clears                                 release                                   minimum length
+   =============== ====================================== ========================================= ==================
+   ``rst_n``       core and sample domains                synchronized in each domain               200 ns
+   ``trst_n``      the TAP alone (ends a memory test)     asynchronous                              100 ns
+   front-end reset sample domain, both FIFO sides, count  request and acknowledge through the FIFO  (self-timed)
+   =============== ====================================== ========================================= ==================
+
+``rst_n`` asserts asynchronously and is released through ``reset_sync`` in
+each domain, two clocks later. 200 ns covers four sample clocks, so every
+synchronizer and handshake of the sample domain sees the reset even when
+``smp_clk`` and ``clk_core`` are at their slowest phase relation. In test mode
+the synchronizers are bypassed and ``rst_n`` drives the resets directly.
+
+Memory test
+-----------
+
+The TAP instruction MBIST requests the test. The request is synchronized into
+``clk_core``. ``mbist_ctrl`` first asks every unit to stop: a running search
+ends with an error and is flushed, the capture writer stops and clears the
+block count, and host accesses to the replica and the grid are refused. When
+all are quiet, it waits a cycle, sets BIST_EN on all macros, waits a cycle and
+runs March C- on all 11 macros at once at the core clock:
+
+    up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
+
+Writes on the two-port banks use port B and reads port A, as in function. Each
+macro's collar compares the read data against the expected background and
+keeps a sticky fail bit. At the end, or when the request drops early,
+``mbist_ctrl`` clears MEN, waits a cycle, clears BIST_EN, waits a cycle and
+holds the result. Units resume when the request drops. The macros allow no
+access in the cycle before and after a change of BIST_EN, and every SRAM
+wrapper asserts this rule in simulation.
