@@ -197,6 +197,9 @@ each path, with G = ``grid_scale``:
     v = P >>> h  if h >= 0  (0 when h >= 32),  else P << -h
     v = min(v, 65535)
 
+The left shift loses no bits, so any nonzero P gives 65535 when -h is 16 or
+more.
+
 The sum s = vU + vL is added to the grid cell: the first block of a search
 writes min(s, 65535) without reading, later blocks write
 min(old + s, 65535). Grid macro g holds bins 2g and 2g+1. Word k holds bin
