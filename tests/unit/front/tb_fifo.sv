@@ -1,0 +1,207 @@
+`timescale 1ps / 1ps
+
+module tb_fifo;
+
+  int write_half;
+  int read_half;
+  logic wr_clk = 1'b0;
+  logic rd_clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  initial begin
+    forever #(write_half) wr_clk = ~wr_clk;
+  end
+
+  initial begin
+    forever #(read_half) rd_clk = ~rd_clk;
+  end
+
+  logic wr_rst_n;
+  logic rd_rst_n;
+
+  reset_sync u_rst_write (
+    .clk       (wr_clk),
+    .rst_n     (rst_n),
+    .test_mode (1'b0),
+    .rst_out_n (wr_rst_n)
+  );
+
+  reset_sync u_rst_read (
+    .clk       (rd_clk),
+    .rst_n     (rst_n),
+    .test_mode (1'b0),
+    .rst_out_n (rd_rst_n)
+  );
+
+  logic        wr_valid = 1'b0;
+  logic [32:0] wr_data = '0;
+  logic        wr_soft_reset;
+  logic        rd_valid;
+  logic [32:0] rd_data;
+  logic        rd_pop;
+  logic        rd_overflow;
+  logic        fe_reset_request = 1'b0;
+  logic        fe_reset_active;
+
+  cdc_fifo u_fifo (
+    .wr_clk           (wr_clk),
+    .wr_rst_n         (wr_rst_n),
+    .wr_valid         (wr_valid),
+    .wr_data          (wr_data),
+    .wr_soft_reset    (wr_soft_reset),
+    .rd_clk           (rd_clk),
+    .rd_rst_n         (rd_rst_n),
+    .rd_valid         (rd_valid),
+    .rd_data          (rd_data),
+    .rd_pop           (rd_pop),
+    .rd_overflow      (rd_overflow),
+    .fe_reset_request (fe_reset_request),
+    .fe_reset_active  (fe_reset_active)
+  );
+
+  // writer: a counting sequence, one word every few cycles
+  int write_gap;
+  int gap_count = 0;
+  int written = 0;
+  int first_after_reset = -1;
+  logic soft_reset_last = 1'b0;
+
+  always @(posedge wr_clk) begin
+    soft_reset_last <= wr_soft_reset;
+    if (wr_valid & wr_rst_n & ~wr_soft_reset) begin
+      written++;
+    end
+    if (soft_reset_last & ~wr_soft_reset) begin
+      first_after_reset = int'(wr_data[31:0]) + (wr_valid ? 0 : 1);
+    end
+    if (gap_count == 0) begin
+      wr_valid <= 1'b1;
+      wr_data <= wr_data + 33'd1;
+      gap_count = write_gap;
+    end else begin
+      wr_valid <= 1'b0;
+      gap_count--;
+    end
+  end
+
+  // reader: pops at random, with long stalls
+  int stall = 0;
+  int read_count = 0;
+  int last_word = 0;
+  int lost = 0;
+  int overflows = 0;
+  int errors = 0;
+  int active_max = 0;
+  int active_cycles = 0;
+  logic reset_seen = 1'b0;
+  logic started = 1'b0;
+
+  logic pop_enable = 1'b0;
+  logic stalls_on = 1'b1;
+
+  assign rd_pop = rd_valid & (stall == 0) & pop_enable;
+
+  always @(negedge rd_clk) begin
+    pop_enable <= $urandom % 2 == 0;
+  end
+
+  always @(posedge rd_clk) begin
+    if (stall != 0) begin
+      stall--;
+    end else if (stalls_on && $urandom % 4000 == 0) begin
+      stall = 200 + $urandom % 600;
+    end
+    if (rd_overflow) begin
+      overflows++;
+    end
+    if (fe_reset_active) begin
+      active_cycles++;
+      if (active_cycles > active_max) begin
+        active_max = active_cycles;
+      end
+      if (rd_valid) begin
+        $display("ERROR: word offered during the front-end reset");
+        errors++;
+      end
+      reset_seen <= 1'b1;
+    end else begin
+      active_cycles = 0;
+    end
+    if (rd_pop) begin
+      read_count++;
+      if (reset_seen) begin
+        if (int'(rd_data[31:0]) != first_after_reset) begin
+          $display("ERROR: first word after reset %0d, expected %0d", rd_data[31:0], first_after_reset);
+          errors++;
+        end
+        reset_seen <= 1'b0;
+      end else if (!started) begin
+        started <= 1'b1;
+      end else if (int'(rd_data[31:0]) <= last_word) begin
+        $display("ERROR: word %0d after %0d", rd_data[31:0], last_word);
+        errors++;
+      end else begin
+        lost += int'(rd_data[31:0]) - last_word - 1;
+      end
+      last_word = int'(rd_data[31:0]);
+    end
+  end
+
+  int seed;
+  int resets;
+  int overflow_before;
+
+  initial begin
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    write_half = 24437 + $urandom % 5000;
+    read_half = 4888 + $urandom % 2000;
+    write_gap = $urandom % 12;
+    #(100_000 + $urandom % 50_000);
+    rst_n = 1'b1;
+    // stalls that overflow the FIFO
+    repeat (200_000) @(posedge rd_clk);
+    stalls_on = 1'b0;
+    repeat (1000) @(posedge rd_clk);
+    if (lost != overflows) begin
+      $display("ERROR: %0d words lost, %0d overflows reported", lost, overflows);
+      errors++;
+    end
+
+    // front-end resets at random points, some requested twice
+    overflow_before = overflows;
+    resets = 0;
+    repeat (20) begin
+      repeat (2000 + $urandom % 3000) @(posedge rd_clk);
+      #($urandom % 10_000);
+      @(posedge rd_clk);
+      fe_reset_request <= 1'b1;
+      @(posedge rd_clk);
+      fe_reset_request <= 1'b0;
+      if ($urandom % 3 == 0) begin
+        repeat ($urandom % 40) @(posedge rd_clk);
+        fe_reset_request <= 1'b1;
+        @(posedge rd_clk);
+        fe_reset_request <= 1'b0;
+      end
+      resets++;
+    end
+    repeat (3000) @(posedge rd_clk);
+    if (overflows != overflow_before) begin
+      $display("ERROR: overflow reported across front-end resets");
+      errors++;
+    end
+    if (active_max > 8 * (2 * write_half / (2 * read_half)) + 24) begin
+      $display("ERROR: front-end reset took %0d read cycles", active_max);
+      errors++;
+    end
+    $display("written %0d, read %0d, lost %0d, overflows %0d, resets %0d, longest reset %0d cycles, gap %0d",
+             written, read_count, lost, overflows, resets, active_max, write_gap);
+    if (errors != 0) begin
+      $fatal(1, "FAIL");
+    end
+    $display("PASS");
+    $finish;
+  end
+
+endmodule
