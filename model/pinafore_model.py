@@ -37,20 +37,21 @@ NCO_SIN = round_half_up(63 * np.sin(2 * np.pi * NCO_PHASE / 20))
 
 
 def integrate_and_dump(value):
-    total = value.reshape(-1, DECIMATION).sum(axis=1)
+    total = value.reshape(value.shape[:-1] + (-1, DECIMATION)).sum(axis=-1)
     return np.clip((total + 32) >> 6, -128, 127)
 
 
 def front_end(smp_i, smp_q):
     """Return the upper and lower sideband outputs as (re, im) pairs.
 
-    Sample 0 is the first sample after the sample domain leaves reset.
+    Sample 0 is the first sample after the sample domain leaves reset. The
+    last axis is time.
     """
     i = np.asarray(smp_i, dtype=np.int64)
     q = np.asarray(smp_q, dtype=np.int64)
-    count = len(i) - len(i) % DECIMATION
-    i = i[:count]
-    q = q[:count]
+    count = i.shape[-1] - i.shape[-1] % DECIMATION
+    i = i[..., :count]
+    q = q[..., :count]
     phase = np.arange(count) % 20
     c = NCO_COS[phase]
     s = NCO_SIN[phase]
@@ -244,9 +245,22 @@ def grid_words(grid):
 
 def peak_search(grid):
     """Highest value; on a tie the lower bin, then the lower code phase."""
+    if FAULT == "first_arrival":
+        return first_arrival_peak(grid)
     flat = int(np.argmax(grid))
     bin_index, phase = divmod(flat, POINTS)
     return int(grid[bin_index, phase]), bin_index, phase
+
+
+def first_arrival_peak(grid):
+    """Replace only on a higher value, in the order in which the cells are written."""
+    peak = (0, 0, 0)
+    for bin_index in range(grid.shape[0]):
+        for k in range(HALF):
+            for phase in (k, k + HALF):
+                if grid[bin_index, phase] > peak[0]:
+                    peak = (int(grid[bin_index, phase]), bin_index, phase)
+    return peak
 
 
 def peak_register(value, bin_index, phase):
