@@ -108,6 +108,42 @@ def write_case(directory, smp_i, smp_q, replica_words, search, doppler, result, 
         out.writelines(f"{words[macro][address]:016x}\n" for macro, address in chosen)
 
 
+def write_lines(path, values, digits):
+    mask = (1 << (4 * digits)) - 1
+    with open(path, "w") as out:
+        out.writelines(f"{int(value) & mask:0{digits}x}\n" for value in values)
+
+
+def write_trace(directory, result):
+    """Intermediate values of a search, for debugging the RTL against the model."""
+    os.makedirs(directory, exist_ok=True)
+    (u_re, u_im), (l_re, l_im) = result.front_end_outputs
+    front_end = [(int(a) & 0xFF) | (int(b) & 0xFF) << 8 | (int(c) & 0xFF) << 16 | (int(d) & 0xFF) << 24
+                 for a, b, c, d in zip(u_re, u_im, l_re, l_im)]
+    write_lines(os.path.join(directory, "front_end.hex"), front_end, 8)
+
+    shifts = ["block bin path forward inverse"]
+    for block, entry in zip(result.blocks, result.trace):
+        for path_index, path in enumerate("ul"):
+            write_lines(os.path.join(directory, f"capture_{path}_{block}.hex"),
+                        entry["capture"][path_index], 8)
+            write_lines(os.path.join(directory, f"spectrum_{path}_{block}.hex"),
+                        entry["spectrum"][path_index], 16)
+        for bin_index, inverse in enumerate(entry["inverse_shifts"]):
+            for path_index, path in enumerate("ul"):
+                shifts.append(f"{block} {bin_index} {path} {entry['forward_shifts'][path_index]} "
+                              f"{inverse[path_index]}")
+    for block, rows in zip(result.blocks, result.correlations):
+        for bin_index, paths in enumerate(rows):
+            for (yr, yi, _), path in zip(paths, "ul"):
+                write_lines(os.path.join(directory, f"inverse_{path}_{block}_{bin_index}.hex"),
+                            model.pack_pair(yr, yi, 16), 8)
+    with open(os.path.join(directory, "shifts.txt"), "w") as out:
+        out.write("\n".join(shifts) + "\n")
+    write_lines(os.path.join(directory, "grid_all.hex"),
+                [word for macro in model.grid_words(result.grid) for word in macro], 16)
+
+
 class Case:
     def __init__(self, name, seed, code_chips, segment, code_phase, doppler, carrier_phase,
                  amplitude, noise, blocks, stride, phase, doppler_base, doppler_step,
@@ -171,6 +207,7 @@ def build_case(case):
 def main():
     parser = argparse.ArgumentParser(description="Generate the testbench cases.")
     parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
+    parser.add_argument("--trace", help="also write the intermediate values of each case here")
     parser.add_argument("cases", nargs="*", help="case names (default all)")
     arguments = parser.parse_args()
 
@@ -181,6 +218,8 @@ def main():
         smp_i, smp_q, replica_words, search, doppler, result = build_case(case)
         write_case(os.path.join(arguments.out, case.name), smp_i, smp_q, replica_words,
                    search, doppler, result, case.seed)
+        if arguments.trace:
+            write_trace(os.path.join(arguments.trace, case.name), result)
         value, bin_index, phase = result.peak
         shifts = [[paths[0][2], paths[1][2]] for paths in result.correlations[0]]
         print(f"{case.name}: peak {value} bin {bin_index} phase {phase}, "

@@ -295,23 +295,36 @@ def search_blocks(fields, first_complete=0):
     return [start + index * stride for index in range(fields["blocks"])]
 
 
-def block_correlations(upper, lower, block, replica, offsets):
-    """Per bin, (y_u, e_u, y_l, e_l) of one block."""
+def block_correlations(upper, lower, block, replica, offsets, trace=None):
+    """Per bin, (y, e) of both paths for one block; trace collects the intermediates."""
     rr, ri = replica
+    first = block * OUTPUTS_PER_BLOCK
+    captures = []
     paths = []
     for re, im in (upper, lower):
-        first = block * OUTPUTS_PER_BLOCK
         z_re = resample(re[first:first + OUTPUTS_PER_BLOCK])
         z_im = resample(im[first:first + OUTPUTS_PER_BLOCK])
-        paths.append(forward(capture_words(z_re, z_im)))
+        captures.append(capture_words(z_re, z_im))
+        paths.append(forward(captures[-1]))
 
     result = []
+    inverse = []
     for offset in offsets:
         row = []
         for spectrum, forward_shifts in paths:
             yr, yi, inverse_shifts = correlate(spectrum, rr, ri, offset)
             row.append((yr, yi, forward_shifts + inverse_shifts))
+            inverse.append(inverse_shifts)
         result.append(row)
+
+    if trace is not None:
+        trace.append({
+            "block": block,
+            "capture": captures,
+            "spectrum": [spectrum for spectrum, _ in paths],
+            "forward_shifts": [shifts for _, shifts in paths],
+            "inverse_shifts": [inverse[index:index + 2] for index in range(0, len(inverse), 2)],
+        })
     return result
 
 
@@ -327,11 +340,13 @@ def accumulate(correlations, grid_scale, bins=BINS):
 
 
 class SearchResult:
-    def __init__(self, grid, start_block, blocks, correlations):
+    def __init__(self, grid, start_block, blocks, correlations, front_end_outputs, trace):
         self.grid = grid
         self.start_block = start_block
         self.blocks = blocks
         self.correlations = correlations
+        self.front_end_outputs = front_end_outputs
+        self.trace = trace
         self.peak = peak_search(grid)
         self.peak_register = peak_register(*self.peak)
 
@@ -350,6 +365,8 @@ def run_search(smp_i, smp_q, replica_words, search, doppler, bins=BINS, first_co
         raise ValueError(f"samples end before block {blocks[-1]} is complete")
 
     replica = unpack_replica(replica_words)
-    correlations = [block_correlations(upper, lower, block, replica, offsets) for block in blocks]
+    trace = []
+    correlations = [block_correlations(upper, lower, block, replica, offsets, trace)
+                    for block in blocks]
     grid = accumulate(correlations, fields["grid_scale"], bins)
-    return SearchResult(grid, blocks[0], blocks, correlations)
+    return SearchResult(grid, blocks[0], blocks, correlations, (upper, lower), trace)
