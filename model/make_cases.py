@@ -7,7 +7,6 @@ import numpy as np
 
 import pinafore_model as model
 
-CHIP_RATE = 1.023e6
 CHIPS_PER_MS = 1023
 SAMPLES_PER_CHIP = 20
 LEAD_LINES = 2

@@ -187,7 +187,7 @@ def test_front_end_rounding():
     assert lower[1][0] == (model.NCO_SIN[:10].sum() + 32) >> 6
 
 
-# code phase sweep (R2)
+# code phase sweep
 
 def boc_sideband_cumulative(code):
     """Running integral of the upper sideband of BOC(1,1), mixed to baseband, on the fine grid."""
@@ -261,7 +261,7 @@ def test_code_phase_sweep():
     assert late.min() > 1000 and len(late) > 1000
 
 
-# partial overlap of a replica segment (R3)
+# partial overlap of a replica segment
 
 def test_segment_overlap_loss():
     rng_seeds = range(21, 37)
