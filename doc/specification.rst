@@ -218,13 +218,16 @@ A pass of 1,024 butterflies ends when its last write is done. The butterfly
 latency from the bank read at the macro to the bank write at the macro is
 exactly 9 cycles, and each pass waits for the previous pass's last write,
 since the next pass's scale depends on it. A full-rate pass takes 1,033
-cycles and a half-rate pass 2,057.
+cycles and a half-rate pass 2,057. Counted from ``pass_start``, ``pass_done``
+comes in the cycle that presents the last write to the macro, or after the
+inverse last pass in the cycle after its last output.
 
 Forward pass 1 starts in the cycle after the block's 2,048th capture write.
 The next block's writes refill word n about 50(n+1) cycles later, so the
 reader stays ahead. The writer has priority on the single-port capture RAMs.
 Whenever it writes, both paths take a one-cycle bubble together, at most 21 a
-block.
+block. Forward pass 1 requests its first capture word in the cycle of
+``pass_start``, so each bubble adds one cycle to its 1,033.
 
 .. table:: Cycles per block
 
