@@ -128,6 +128,22 @@ def test_product_applies_offset_and_conjugate():
     assert yi[7] == (300 * 2047 - 1000 * 1024 + 1024) >> 11
 
 
+def test_correlation_exponent():
+    rng = np.random.default_rng(6)
+    re, im = random_samples(rng, 2048, 6)
+    rr, ri = random_samples(rng, 2048, 12)
+    spectrum, forward_shifts = model.forward(model.capture_words(re, im))
+    for offset in (0, 3, 2047):
+        yr, yi, inverse_shifts = model.correlate(spectrum, rr, ri, offset)
+        shifts = forward_shifts + inverse_shifts
+        xr, xi = model.spectrum_bins(spectrum)
+        product = np.roll(xr + 1j * xi, -offset) * np.conj(rr + 1j * ri) / 2048
+        reference = 2048 * np.fft.ifft(product) * 2.0 ** forward_shifts
+        error = (yr + 1j * yi) * 2.0 ** shifts - reference
+        relative = np.sqrt(np.mean(np.abs(error) ** 2) / np.mean(np.abs(reference) ** 2))
+        assert relative < 5e-3, relative
+
+
 # resampler and front end
 
 def test_resampler_positions():
