@@ -28,27 +28,22 @@ module capture (
 
   assign clear = fifo_overflow | fe_reset_active | bist_hold;
 
-  // one pop every second cycle leaves a free slot for the second output of a sample
-  logic pop_last;
+  // one multiplier serves the four parts in turn, so a sample is popped only once
+  // the parts of its predecessor have all been issued
+  logic       issuing;
+  logic [1:0] part;
+  logic       second;
+  logic       last_issue;
+  logic       two_outputs;
 
-  assign fifo_pop = fifo_valid & ~pop_last;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pop_last <= 1'b0;
-    end else begin
-      pop_last <= fifo_pop;
-    end
-  end
+  assign last_issue = issuing & (part == 2'd3) & (second | ~two_outputs);
+  assign fifo_pop = fifo_valid & (~issuing | last_issue);
 
   // current and previous input sample
   logic [31:0] sample;
   logic [31:0] previous;
   logic [10:0] index;
   logic        intact;
-  logic        sample_valid;
-  logic        second_valid;
-  logic        two_outputs;
 
   always_ff @(posedge clk) begin
     if (fifo_pop) begin
@@ -81,13 +76,29 @@ module capture (
 
   assign two_outputs = (index == 11'd1023) | (index == 11'(BLOCK_INPUTS - 1));
 
+  // issue order: parts of the first output, then of the second
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sample_valid <= 1'b0;
-      second_valid <= 1'b0;
-    end else begin
-      sample_valid <= fifo_pop & ~bist_hold;
-      second_valid <= sample_valid & two_outputs & ~bist_hold;
+      issuing <= 1'b0;
+      part <= '0;
+      second <= 1'b0;
+    end else if (bist_hold) begin
+      issuing <= 1'b0;
+      part <= '0;
+      second <= 1'b0;
+    end else if (fifo_pop) begin
+      issuing <= 1'b1;
+      part <= '0;
+      second <= 1'b0;
+    end else if (issuing) begin
+      part <= part + 2'd1;
+      if (part == 2'd3) begin
+        if (second | ~two_outputs) begin
+          issuing <= 1'b0;
+        end else begin
+          second <= 1'b1;
+        end
+      end
     end
   end
 
@@ -98,7 +109,7 @@ module capture (
   logic        last;
 
   always_comb begin
-    if (second_valid) begin
+    if (second) begin
       weight = 11'd1024;
       word = index[10] ? 10'd1023 : 10'd0;
       high = 1'b1;
@@ -121,32 +132,28 @@ module capture (
     end
   end
 
-  // difference to the previous sample, per part
-  logic signed [7:0] sample_part [4];
-  logic signed [7:0] previous_part [4];
-  logic signed [8:0] difference [4];
-  logic        [7:0] base [4];
+  // difference to the previous sample
+  logic signed [7:0] sample_part;
+  logic signed [7:0] previous_part;
+  logic signed [8:0] difference;
+  logic        [7:0] base;
   logic       [10:0] difference_weight;
   logic        [9:0] difference_word;
   logic              difference_high;
+  logic        [1:0] difference_part;
   logic              difference_last;
   logic              difference_valid;
 
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      sample_part[k] = sample[8*k +: 8];
-      previous_part[k] = previous[8*k +: 8];
-    end
-  end
+  assign sample_part = sample[8*part +: 8];
+  assign previous_part = previous[8*part +: 8];
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
-      difference[k] <= 9'(sample_part[k]) - 9'(previous_part[k]);
-      base[k] <= previous[8*k +: 8];
-    end
+    difference <= 9'(sample_part) - 9'(previous_part);
+    base <= previous_part;
     difference_weight <= weight;
     difference_word <= word;
     difference_high <= high;
+    difference_part <= part;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -154,36 +161,32 @@ module capture (
       difference_valid <= 1'b0;
       difference_last <= 1'b0;
     end else begin
-      difference_valid <= (sample_valid | second_valid) & ~bist_hold;
-      difference_last <= second_valid & last & ~clear;
+      difference_valid <= issuing & ~bist_hold;
+      difference_last <= issuing & last & ~clear;
     end
   end
 
   // weighted step, rounded
   logic signed [11:0] signed_weight;
-  logic signed [19:0] product [4];
-  logic signed [8:0]  step [4];
-  logic        [7:0]  step_base [4];
+  logic signed [17:0] product;
+  logic        [7:0]  step;
+  logic        [7:0]  step_base;
   logic        [9:0]  step_word;
   logic               step_high;
+  logic        [1:0]  step_part;
   logic               step_last;
   logic               step_valid;
 
   assign signed_weight = {1'b0, difference_weight};
-
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      product[k] = signed_weight * difference[k] + 20'sd512;
-    end
-  end
+  // the 8-bit result needs only the low byte of the step, so the sum may wrap
+  assign product = signed_weight * difference + 18'sd512;
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
-      step[k] <= product[k][18:10];
-      step_base[k] <= base[k];
-    end
+    step <= product[17:10];
+    step_base <= base;
     step_word <= difference_word;
     step_high <= difference_high;
+    step_part <= difference_part;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -196,24 +199,30 @@ module capture (
     end
   end
 
-  // write staging; the reader is refused while this register holds a write
-  logic [7:0]  result [4];
-  logic [31:0] write_data;
+  // parts gather into the write staging; the reader is refused while it holds a write
+  logic [7:0]  result;
+  logic [23:0] gathered;
+  logic [15:0] write_upper;
+  logic [15:0] write_lower;
   logic [9:0]  write_word;
   logic        write_high;
   logic        write_last;
   logic        write_pending;
+  logic        part_done;
 
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      result[k] = step_base[k] + step[k][7:0];
-    end
-  end
+  assign result = step_base + step;
+  assign part_done = step_valid & (step_part == 2'd3);
 
   always_ff @(posedge clk) begin
-    write_data <= {result[3], result[2], result[1], result[0]};
-    write_word <= step_word;
-    write_high <= step_high;
+    if (step_valid) begin
+      gathered[8*step_part[1:0] +: 8] <= result;
+    end
+    if (part_done) begin
+      write_upper <= gathered[15:0];
+      write_lower <= {result, gathered[23:16]};
+      write_word <= step_word;
+      write_high <= step_high;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -221,8 +230,8 @@ module capture (
       write_pending <= 1'b0;
       write_last <= 1'b0;
     end else begin
-      write_pending <= step_valid & ~bist_hold;
-      write_last <= step_last & ~clear;
+      write_pending <= part_done & ~bist_hold;
+      write_last <= part_done & step_last & ~clear;
     end
   end
 
@@ -247,16 +256,27 @@ module capture (
     end
   end
 
+  // each data and mask register drives both halves
+  logic [15:0] ram_data_u;
+  logic [15:0] ram_data_l;
+  logic        ram_mask_high;
+  logic        ram_mask_low;
+
   always_ff @(posedge clk) begin
     if (write_issue) begin
       ram_addr <= write_word;
-      ram_wdata_u <= {2{write_data[15:0]}};
-      ram_wdata_l <= {2{write_data[31:16]}};
-      ram_wmask <= write_high ? 32'hffff_0000 : 32'h0000_ffff;
+      ram_data_u <= write_upper;
+      ram_data_l <= write_lower;
+      ram_mask_high <= write_high;
+      ram_mask_low <= ~write_high;
     end else if (read_taken) begin
       ram_addr <= read_address;
     end
   end
+
+  assign ram_wdata_u = {2{ram_data_u}};
+  assign ram_wdata_l = {2{ram_data_l}};
+  assign ram_wmask = {{16{ram_mask_high}}, {16{ram_mask_low}}};
 
   // complete blocks
   always_ff @(posedge clk or negedge rst_n) begin
@@ -271,7 +291,7 @@ module capture (
     end
   end
 
-  assign quiet = hold_seen & ~ram_men & ~write_pending & ~step_valid & ~difference_valid & ~sample_valid & ~second_valid & ~intact;
+  assign quiet = hold_seen & ~ram_men & ~write_pending & ~step_valid & ~difference_valid & ~issuing & ~intact;
 
   // the next block refills a word only after pass 1 has read it
   logic written_since_ready;
