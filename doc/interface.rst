@@ -190,6 +190,7 @@ Front-end reset
 
 Writing CTRL.FE_RESET resets the sample domain and both sides of the FIFO by a
 request and acknowledge through two-stage synchronizers. ``STATUS.fe_reset``
-is high until the handshake completes, about four sample clocks and four core
-clocks. The capture count clears and the next block starts with the first
-sample after the reset. The handshake needs ``smp_clk`` running.
+is high until the handshake completes, at most eight sample clocks and eight
+core clocks after the write. A write of FE_RESET while ``STATUS.fe_reset`` is
+high has no further effect. The capture count clears and the next block starts
+with the first sample after the reset. The handshake needs ``smp_clk`` running.
