@@ -45,6 +45,7 @@ module capture (
   logic [10:0] index;
   logic        intact;
 
+  // a block's first sample is its own predecessor, so weight 1024 yields it exactly
   always_ff @(posedge clk) begin
     if (fifo_pop) begin
       sample <= fifo_data[31:0];
