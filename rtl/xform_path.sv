@@ -141,7 +141,7 @@ module xform_path (
   assign issue_replica = running && (kind_now == INV_FIRST) && !phase_now;
   assign issue_spectrum = running && (kind_now == INV_FIRST) && phase_now;
   // capture takes the first request in the pass_start cycle itself, so pass 1 lasts 1,033 cycles plus bubbles
-  assign cap_read_request = running && (kind_now == FWD_FIRST);
+  assign cap_read_request = running && (kind_now == FWD_FIRST) && !flush;
   assign cap_read_address = count_now;
   assign take_capture = cap_read_request & cap_read_taken;
   assign advance = issue_bank | issue_spectrum | take_capture;
@@ -539,9 +539,14 @@ module xform_path (
   assign out_low = bank0_wdata;
   assign out_high = bank1_wdata;
 
+  // at most 10 forward and 11 inverse shifts, so five bits hold the sum
+  logic [4:0] exponent;
+
   always_ff @(posedge clk) begin
-    out_exponent <= {2'd0, forward_shifts} + {2'd0, inverse_shifts};
+    exponent <= {1'b0, forward_shifts} + {1'b0, inverse_shifts};
   end
+
+  assign out_exponent = {1'b0, exponent};
 
   // a pass may start only once the previous one has drained
   logic pipeline_busy;
