@@ -2,16 +2,16 @@ include = "signoff/pinafore.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/synth.v"
+synth = "build/flow/synth/pinafore_chip.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
-# the DEF holds the pad ring, whose LEF the kit's default list lacks
+# the layout's own views: the kit's reference LEFs and the pad ring, which the default list lacks
 [platform]
 lef = [
-  "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
-  "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
-  "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
+  "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
+  "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef",
+  "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef",
   "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef",
 ]
 
