@@ -1,0 +1,14 @@
+# threads for every tool run; the machine is shared
+THREADS ?= 8
+
+# synthesis: tools/synth.tcl reads SYNTH_DIR, SYNTH_SDC, RTL_FILES and THREADS from the environment
+SYNTHESIZE = TMPDIR=/tmp gatesyn tools/synth.tcl
+
+# placement and routing: runs one OpenROAD script of flow/
+ROUTER = laypnr -threads $(THREADS) -no_splash -exit
+
+# simulation
+SIMULATE = poppy sim
+
+# equivalence
+PROVE = eqcheck --threads $(THREADS)
