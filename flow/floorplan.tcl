@@ -1,0 +1,151 @@
+source $::env(FLOW_DIR)/libraries.tcl
+source $::env(FLOW_DIR)/scan_rules.tcl
+
+read_verilog $::env(NETLIST)
+link_design pinafore_chip
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# macros by the wrapper that holds them
+set north_row {u_cap_u u_bank0_u u_bank1_u u_spec_u u_grid0}
+set south_row {u_cap_l u_bank0_l u_bank1_l u_spec_l u_grid1}
+set macro {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    set parts [split [$inst getName] /]
+    set wrapper [lindex [split [lindex $parts end-1] .] end]
+    dict set macro $wrapper $inst
+  }
+}
+foreach wrapper [concat $north_row $south_row u_replica] {
+  if {![dict exists $macro $wrapper]} {
+    error "no macro found for $wrapper"
+  }
+}
+
+# area of cells and macros, with every flop counted as its scan twin
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master getType] eq "BLOCK"} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master isCore]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+foreach inst [scan_candidates $block] {
+  set master [$inst getMaster]
+  set twin [[ord::get_db] findMaster [scan_twin [$master getName]]]
+  if {$twin ne "NULL"} {
+    set cell_area [expr {$cell_area + double([$twin getWidth] - [$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+
+# core: the macro rows with their channels set the width, 54% utilization the height
+set channel 60.0
+set utilization 0.54
+set row_width 0.0
+foreach row [list $north_row $south_row] {
+  set width [expr {$channel * [llength $row]}]
+  foreach wrapper $row {
+    set width [expr {$width + double([[[dict get $macro $wrapper] getMaster] getWidth]) / $dbu}]
+  }
+  set row_width [expr {max($row_width, $width)}]
+}
+set site_width 0.48
+set row_height 3.78
+set core_width [expr {ceil($row_width / $site_width) * $site_width}]
+set core_height [expr {($macro_area + $cell_area) / $utilization / $core_width}]
+set core_height [expr {round($core_height / $row_height) * $row_height}]
+
+# pad ring: seal ring 70, bond pad 70, pad cell 180 and the core ring 45 on each side
+set margin 365.0
+set core_x [expr {round($margin / 0.48) * 0.48}]
+set core_y [expr {round($margin / $row_height) * $row_height}]
+set die_width [expr {ceil($core_x + $core_width + $margin)}]
+set die_height [expr {ceil($core_y + $core_height + $margin)}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.0f x %.0f um" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
+
+# tracks
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# supplies, joined before the pad ring so that its abutting rails take these nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+add_global_connection -net VDD -pin_pattern {^vdd$}
+add_global_connection -net VSS -pin_pattern {^vss$}
+add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
+add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
+global_connect
+
+source $::env(FLOW_DIR)/pad_ring.tcl
+
+# macro rows flush with the north and south core edges, pins towards the middle band
+set core [$block getCoreArea]
+set core_lx [expr {double([$core xMin]) / $dbu}]
+set core_ly [expr {double([$core yMin]) / $dbu}]
+set core_ux [expr {double([$core xMax]) / $dbu}]
+set core_uy [expr {double([$core yMax]) / $dbu}]
+
+set x $core_lx
+foreach wrapper $north_row {
+  set inst [dict get $macro $wrapper]
+  set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
+  place_macro -macro_name [$inst getName] -location [list $x [expr {$core_uy - $height}]] -orientation R0 -exact
+  set x [expr {$x + double([[$inst getMaster] getWidth]) / $dbu + $channel}]
+}
+set x $core_lx
+foreach wrapper $south_row {
+  set inst [dict get $macro $wrapper]
+  place_macro -macro_name [$inst getName] -location [list $x $core_ly] -orientation MX -exact
+  set x [expr {$x + double([[$inst getMaster] getWidth]) / $dbu + $channel}]
+}
+
+# replica at the east end of the middle band, centred on it
+set inst [dict get $macro u_replica]
+set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
+set replica_y [expr {round(($core_ly + $core_uy - $height) / 2.0 / 0.42) * 0.42}]
+place_macro -macro_name [$inst getName] -location [list [expr {$core_ux - $width}] $replica_y] -orientation R0 -exact
+
+foreach inst [dict values $macro] {
+  $inst setPlacementStatus FIRM
+}
+
+# channels between the macros of a row take buffers only
+foreach row [list $north_row $south_row] {
+  set previous ""
+  foreach wrapper $row {
+    set box [[dict get $macro $wrapper] getBBox]
+    if {$previous ne ""} {
+      set blockage [odb::dbBlockage_create $block [$previous xMax] [expr {min([$previous yMin], [$box yMin])}] \
+        [$box xMin] [expr {max([$previous yMax], [$box yMax])}]]
+      $blockage setSoft
+    }
+    set previous $box
+  }
+}
+
+# rows end 10 um short of every macro; the kit has no well taps, so this is the whole tap step
+set halo 10.0
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
+write_db $::env(RESULTS)/1_floorplan.odb
+write_def $::env(RESULTS)/1_floorplan.def

@@ -1,0 +1,42 @@
+set skip_lef 1
+source $::env(FLOW_DIR)/libraries.tcl
+source $::env(FLOW_DIR)/scan_rules.tcl
+read_db $::env(RESULTS)/1_floorplan.odb
+
+set block [ord::get_db_block]
+set scan_enable [[[$block findInst u_pad_scan_en] findITerm p2c] getNet]
+
+# the twins have two more pins, so each flop is made anew under its own name
+set swapped 0
+set flops 0
+foreach inst [$block getInsts] {
+  if {[scan_twin [[$inst getMaster] getName]] ne ""} {
+    incr flops
+  }
+}
+foreach inst [scan_candidates $block] {
+  set twin [scan_twin [[$inst getMaster] getName]]
+  if {$twin eq ""} {
+    continue
+  }
+  set name [$inst getName]
+  set connections {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $twin] $name]
+  foreach {pin net} $connections {
+    [$inst findITerm $pin] connect $net
+  }
+  [$inst findITerm SCE] connect $scan_enable
+  incr swapped
+}
+puts "scan swap: $swapped of $flops flip-flops replaced by their scan twins"
+
+global_connect
+
+write_db $::env(RESULTS)/2_scan.odb
+write_def $::env(RESULTS)/2_scan.def
