@@ -9,7 +9,7 @@ foreach master {RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bis
 read_def $::env(PICTURE_DEF)
 
 # cells and macros over the core ring, without the mesh that would hide them
-save_image -width 900 \
+save_image -width 1200 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Names false} \

@@ -36,6 +36,32 @@ foreach inst [scan_candidates $block] {
 }
 puts "scan swap: $swapped of $flops flip-flops replaced by their scan twins"
 
+# clock gates that synthesis inferred hold their test enable low, which would stop the shift behind them
+set opened 0
+foreach inst [$block getInsts] {
+  if {![regexp {^sg13g2_s?lgcp_} [[$inst getMaster] getName]] || [regexp {/u_cg_[a-z_]+/u_cell$} [$inst getName]]} {
+    continue
+  }
+  set enable [$inst findITerm SCE]
+  set net [$enable getNet]
+  set constant 1
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && ![regexp {^sg13g2_tie} [[[$iterm getInst] getMaster] getName]]} {
+        set constant 0
+      }
+    }
+  }
+  if {$constant} {
+    if {$net ne "NULL"} {
+      $enable disconnect
+    }
+    $enable connect $scan_enable
+    incr opened
+  }
+}
+puts "scan swap: test enable of $opened inferred clock gates tied to scan_en"
+
 global_connect
 
 write_db $::env(RESULTS)/2_scan.odb
