@@ -127,7 +127,7 @@ foreach rank $ranked pad $pads {
     }
     [$inst findITerm SCD] connect $source
     set source [output_net $inst Q]
-    lappend listing "cell [$inst getName] $branch"
+    lappend listing "cell [string map {\\ {}} [$inst getName]] $branch"
     set previous $item
   }
 
