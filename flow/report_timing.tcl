@@ -17,3 +17,6 @@ report_tns -digits 3 >> $report
 report_worst_slack -min -digits 3 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_design_area >> $report
+
+# enables of the root clock gates, which sit at the trunk end and see the whole path before them
+report_checks -path_delay max -to [get_pins u_core/u_cg_*/u_cell/GATE] -group_path_count 4 -digits 3 >> $report
