@@ -81,8 +81,10 @@ ci-flow: $(RESULTS)/5_stitch.odb
 	  CHECK_DB=$(RESULTS)/5_stitch.odb CHECK_SDC=constraints/$$mode.sdc \
 	    $(ROUTER) -log $(LOGS)/checks_$$mode.log flow/checks.tcl > /dev/null || status=1; \
 	  python3 flow/check_log.py $(LOGS)/checks_$$mode.log || status=1; \
-	done; test $$status = 0
-	python3 flow/check_floorplan.py --def $(RESULTS)/5_stitch.def --chains $(RESULTS)/scan_chains.txt --global-placement
+	done; \
+	python3 flow/check_floorplan.py --def $(RESULTS)/5_stitch.def --chains $(RESULTS)/scan_chains.txt \
+	  --global-placement || status=1; \
+	test $$status = 0
 
 clean-flow:
 	rm -rf $(BUILD)/results $(BUILD)/reports $(BUILD)/logs
