@@ -1,0 +1,2 @@
+tests/unit/sequencer/tb_sequencer.sv
+rtl/sequencer.sv
