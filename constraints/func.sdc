@@ -14,5 +14,5 @@ source constraints/sample.sdc
 source constraints/host.sdc
 source constraints/tap.sdc
 
-# the chain ends are read only in the scan modes, which time them against clk_core
-set_false_path -to [get_ports {scan_out[*]}]
+# the chain ends are read only in the scan modes, so in function they keep just the scan budget's 20 ns as a bound
+set_max_delay 20.0 -ignore_clock_latency -to [get_ports {scan_out[*]}]
