@@ -161,7 +161,8 @@ TAP
 
 The TAP is an IEEE 1149.1 controller with a 4-bit instruction register, which
 captures 0b0001. ``trst_n`` or five TCK cycles with TMS high reset it to
-Test-Logic-Reset with IDCODE selected. TDO changes on the falling edge of
+Test-Logic-Reset with IDCODE selected. ``trst_n`` must be released while
+``tms`` is high, so that the controller stays in Test-Logic-Reset. TDO changes on the falling edge of
 ``tck`` and is driven low outside Shift-IR and Shift-DR. The pads carry no
 boundary cells, so there is no boundary-scan register, EXTEST or SAMPLE.
 

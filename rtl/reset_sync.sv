@@ -18,7 +18,13 @@ module reset_sync (
     end
   end
 
-  // scan controls the reset directly in test mode
-  assign rst_out_n = test_mode ? rst_n : stage2;
+  // scan controls the reset directly in test mode. One mux cell, so that
+  // synthesis adds no path from rst_n around the synchronizer in function
+  sg13g2_mux2_1 u_bypass (
+    .A0 (stage2),
+    .A1 (rst_n),
+    .S  (test_mode),
+    .X  (rst_out_n)
+  );
 
 endmodule
