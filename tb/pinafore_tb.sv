@@ -1,0 +1,1061 @@
+`timescale 1ns/1ps
+
+module pinafore_tb;
+
+  // register map
+  localparam logic [6:0] ID           = 7'h00;
+  localparam logic [6:0] CTRL         = 7'h01;
+  localparam logic [6:0] STATUS       = 7'h02;
+  localparam logic [6:0] IRQ_EN       = 7'h03;
+  localparam logic [6:0] SEARCH       = 7'h04;
+  localparam logic [6:0] DOPPLER      = 7'h05;
+  localparam logic [6:0] BLOCK_COUNT  = 7'h06;
+  localparam logic [6:0] START_BLOCK  = 7'h07;
+  localparam logic [6:0] PEAK         = 7'h08;
+  localparam logic [6:0] BLOCK_CYCLES = 7'h09;
+  localparam logic [6:0] MEM_ADDR     = 7'h10;
+  localparam logic [6:0] MEM_WDATA_LO = 7'h11;
+  localparam logic [6:0] MEM_WDATA_HI = 7'h12;
+  localparam logic [6:0] MEM_RDATA_LO = 7'h13;
+  localparam logic [6:0] MEM_RDATA_HI = 7'h14;
+
+  localparam logic [31:0] CHIP_ID = 32'h5041_4301;
+  localparam logic [31:0] IDCODE_VALUE = 32'h1AC0_0001;
+
+  localparam logic [31:0] START = 32'h1;
+  localparam logic [31:0] STOP = 32'h2;
+  localparam logic [31:0] FE_RESET = 32'h4;
+
+  // STATUS bits
+  localparam int BUSY = 0;
+  localparam int DONE = 1;
+  localparam int ERROR = 2;
+  localparam int REFUSED = 6;
+  localparam int OVERFLOW = 7;
+  localparam int FE_RESETTING = 8;
+  localparam int MBIST_HOLD = 9;
+
+  localparam logic [2:0] CAUSE_STOP = 3'd1;
+  localparam logic [2:0] CAUSE_FE_RESET = 3'd2;
+  localparam logic [2:0] CAUSE_OVERFLOW = 3'd3;
+  localparam logic [2:0] CAUSE_MEMORY_TEST = 3'd4;
+  localparam logic [2:0] CAUSE_OVERRUN = 3'd5;
+
+  // TAP
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_MBIST = 4'b1000;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+  localparam int MACROS = 11;
+
+  // memories behind MEM_ADDR
+  localparam int REPLICA = 0;
+  localparam int GRID_MACROS = 2;
+
+  localparam realtime BLOCK_TIME = 20460 * 48.9;
+
+  // clocks
+  realtime core_period = 9.775;
+  realtime smp_period = 48.9;
+  bit core_running = 1'b1;
+  bit smp_running = 1'b1;
+
+  logic clk_core = 1'b0;
+  logic smp_clk = 1'b0;
+  logic tck = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever begin
+      #(core_period / 2.0);
+      clk_core = ~clk_core & core_running;
+    end
+  end
+
+  // the sample clock runs 0.05% slow, so its phase against clk_core drifts through every relation
+  initial begin
+    #3.1;
+    forever begin
+      #(smp_period / 2.0);
+      smp_clk = ~smp_clk & smp_running;
+    end
+  end
+
+  initial begin
+    #17.0;
+    forever begin
+      #50.0;
+      tck = ~tck;
+    end
+  end
+
+  // design
+  logic rst_n = 1'b1;
+  logic [3:0] smp_i = 4'd0;
+  logic [3:0] smp_q = 4'd0;
+  wire spi_miso;
+  wire irq;
+  wire busy;
+  wire tdo;
+  wire [7:0] scan_out;
+
+  spi_host spi ();
+  tap_host tap (.tck(tck));
+
+  pinafore_chip dut (
+    .smp_clk   (smp_clk),
+    .smp_i     (smp_i),
+    .smp_q     (smp_q),
+    .clk_core  (clk_core),
+    .rst_n     (rst_n),
+    .spi_sclk  (spi.sclk),
+    .spi_csn   (spi.csn),
+    .spi_mosi  (spi.mosi),
+    .spi_miso  (spi_miso),
+    .irq       (irq),
+    .busy      (busy),
+    .tck       (tck),
+    .tms       (tap.tms),
+    .tdi       (tap.tdi),
+    .tdo       (tdo),
+    .trst_n    (tap.trst_n),
+    .scan_in   (8'h00),
+    .scan_out  (scan_out),
+    .scan_en   (1'b0),
+    .test_mode (1'b0)
+  );
+
+  assign spi.miso = spi_miso;
+  assign tap.tdo = tdo;
+
+  // checking
+  int errors = 0;
+  string test_name = "workload";
+  bit overflow_allowed = 1'b0;
+  bit outputs_known = 1'b0;
+  bit keep_going = 1'b0;
+
+  // a run ends at its first mismatch unless +keep_going asks for all of them
+  task automatic fail(input string message);
+    errors++;
+    $display("ERROR at %0.3f us: %s", $realtime / 1000.0, message);
+    if (!keep_going) begin
+      finish();
+    end
+  endtask
+
+  task automatic check(input string what, input logic [63:0] got, input logic [63:0] want);
+    if (got !== want) begin
+      fail($sformatf("%s: got 0x%0h, expected 0x%0h", what, got, want));
+    end
+  endtask
+
+  task automatic check_bit(input string what, input logic got, input logic want);
+    if (got !== want) begin
+      fail($sformatf("%s: got %b, expected %b", what, got, want));
+    end
+  endtask
+
+  // outputs are never unknown once both resets have acted
+  always @(posedge clk_core) begin
+    if (outputs_known && $isunknown({busy, irq, spi_miso, tdo})) begin
+      fail($sformatf("unknown output: busy %b irq %b spi_miso %b tdo %b", busy, irq, spi_miso, tdo));
+    end
+  end
+
+  // samples
+  logic [8:0] samples [0:65535];
+  bit case_samples = 1'b0;
+  int edges = 0;
+
+  task automatic drive_sample();
+    logic [8:0] line;
+    if (case_samples) begin
+      line = (edges >= 0 && edges < 65536) ? samples[edges] : 9'h100;
+      if (line[8]) begin
+        line = 9'h000;
+      end
+    end else begin
+      line = 9'($urandom);
+    end
+    smp_q = line[7:4];
+    smp_i = line[3:0];
+  endtask
+
+  // line j is present at the (j+1)-th rising edge of smp_clk after rst_n rises
+  always @(posedge smp_clk) begin
+    edges++;
+  end
+
+  always @(negedge smp_clk) begin
+    drive_sample();
+  end
+
+  int replica_probe [4] = '{0, 1, 511, 1023};
+  logic [6:0] reserved [8] = '{7'h0A, 7'h0B, 7'h0F, 7'h15, 7'h1F, 7'h40, 7'h7E, 7'h7F};
+
+  // case files
+  logic [63:0] replica [0:1023];
+  logic [31:0] params [0:63];
+  logic [63:0] grid [0:63];
+
+  task automatic load_case(input string name);
+    string folder;
+    folder = {"tests/cases/", name};
+    for (int index = 0; index < 65536; index++) begin
+      samples[index] = 9'h100;
+    end
+    $readmemh({folder, "/samples.hex"}, samples);
+    $readmemh({folder, "/replica.hex"}, replica);
+    $readmemh({folder, "/params.hex"}, params);
+    $readmemh({folder, "/grid.hex"}, grid);
+    $display("case %s: SEARCH 0x%08h DOPPLER 0x%08h PEAK 0x%08h START_BLOCK %0d, %0d grid words",
+             name, params[0], params[1], params[2], params[4], params[3]);
+  endtask
+
+  // register access
+  task automatic reg_write(input logic [6:0] address, input logic [31:0] data);
+    spi.write(address, data);
+  endtask
+
+  task automatic reg_read(input logic [6:0] address, output logic [31:0] data);
+    spi.read(address, data);
+  endtask
+
+  task automatic expect_reg(input logic [6:0] address, input logic [31:0] want, input string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    check($sformatf("%s (register 0x%02h)", what, address), data, want);
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    reg_read(STATUS, status);
+    if (!overflow_allowed && status[OVERFLOW] !== 1'b0) begin
+      fail($sformatf("STATUS.overflow set: the FIFO dropped a sample (STATUS 0x%03h)", status));
+    end
+  endtask
+
+  task automatic clear_status();
+    reg_write(STATUS, 32'h0000_00C6);
+  endtask
+
+  // replica and grid
+  task automatic mem_select(input int memory, input int word);
+    reg_write(MEM_ADDR, (32'(memory) << 12) | 32'(word));
+  endtask
+
+  task automatic mem_write(input logic [63:0] data);
+    reg_write(MEM_WDATA_LO, data[31:0]);
+    reg_write(MEM_WDATA_HI, data[63:32]);
+  endtask
+
+  task automatic mem_read(output logic [63:0] data);
+    logic [31:0] low;
+    logic [31:0] high;
+    reg_read(MEM_RDATA_LO, low);
+    reg_read(MEM_RDATA_HI, high);
+    data = {high, low};
+  endtask
+
+  task automatic load_replica();
+    logic [63:0] data;
+    mem_select(REPLICA, 0);
+    for (int word = 0; word < 1024; word++) begin
+      mem_write(replica[word]);
+    end
+    foreach (replica_probe[index]) begin
+      mem_select(REPLICA, replica_probe[index]);
+      mem_read(data);
+      check($sformatf("replica word %0d read back", replica_probe[index]), data & 64'h00FF_FFFF_00FF_FFFF,
+            replica[replica_probe[index]] & 64'h00FF_FFFF_00FF_FFFF);
+    end
+  endtask
+
+  // resets
+  task automatic first_access_after_reset();
+    logic [31:0] data;
+    repeat (2) @(posedge clk_core);
+    #0.5;
+    reg_read(ID, data);
+    check("ID in the first frame after rst_n", data, CHIP_ID);
+  endtask
+
+  task automatic pulse_rst_n(input realtime length);
+    rst_n = 1'b0;
+    #(length);
+    rst_n = 1'b1;
+    edges = 0;
+    drive_sample();
+  endtask
+
+  task automatic chip_reset();
+    @(negedge clk_core);
+    #1.0;
+    pulse_rst_n(200.0);
+    first_access_after_reset();
+  endtask
+
+  task automatic tap_first_access();
+    logic [63:0] captured;
+    tap.step(1'b0);
+    tap.shift_dr(32, 64'h0, captured);
+    check("IDCODE in the first TCK cycles after trst_n", captured[31:0], IDCODE_VALUE);
+  endtask
+
+  task automatic tap_reset();
+    @(negedge tck);
+    #10.0;
+    tap.trst_n = 1'b0;
+    #100.0;
+    tap.trst_n = 1'b1;
+    tap_first_access();
+  endtask
+
+  task automatic power_on(input bit hold_samples);
+    rst_n = 1'b0;
+    tap.trst_n = 1'b0;
+    #300.0;
+    if (hold_samples) begin
+      smp_running = 1'b0;
+      wait (smp_clk === 1'b0);
+      #1.0;
+    end
+    @(negedge clk_core);
+    #1.0;
+    rst_n = 1'b1;
+    edges = 0;
+    drive_sample();
+    first_access_after_reset();
+    @(negedge tck);
+    #10.0;
+    tap.trst_n = 1'b1;
+    tap.check_idle = 1'b1;
+    tap_first_access();
+    outputs_known = 1'b1;
+  endtask
+
+  // search
+  task automatic start_search();
+    reg_write(CTRL, START);
+    #50.0;
+    check_bit("busy after an accepted START", busy, 1'b1);
+  endtask
+
+  task automatic wait_search_end(input realtime timeout, output logic [31:0] status);
+    realtime limit;
+    limit = $realtime + timeout;
+    while (busy !== 1'b0 && $realtime < limit) begin
+      read_status(status);
+      #20000.0;
+    end
+    if (busy !== 1'b0) begin
+      fail($sformatf("search did not end within %0.0f us", timeout / 1000.0));
+    end
+    read_status(status);
+  endtask
+
+  task automatic expect_normal_end(input logic [31:0] status, input string what);
+    check_bit({what, ": STATUS.done"}, status[DONE], 1'b1);
+    check_bit({what, ": STATUS.error"}, status[ERROR], 1'b0);
+    check_bit({what, ": STATUS.busy"}, status[BUSY], 1'b0);
+  endtask
+
+  task automatic expect_error_end(input logic [31:0] status, input logic [2:0] cause, input string what);
+    check_bit({what, ": STATUS.error"}, status[ERROR], 1'b1);
+    check_bit({what, ": STATUS.done"}, status[DONE], 1'b0);
+    check_bit({what, ": STATUS.busy"}, status[BUSY], 1'b0);
+    check({what, ": STATUS.cause"}, status[5:3], cause);
+  endtask
+
+  function automatic realtime search_time(input logic [31:0] search);
+    int blocks;
+    int stride;
+    blocks = (search[7:0] == 0) ? 1 : int'(search[7:0]);
+    stride = int'(search[11:8]) + 1;
+    return (blocks * stride + 1) * BLOCK_TIME + 2_000_000.0;
+  endfunction
+
+  task automatic check_grid_words();
+    logic [63:0] data;
+    for (int index = 0; index < int'(params[3]); index++) begin
+      reg_write(MEM_ADDR, params[5 + index]);
+      mem_read(data);
+      check($sformatf("grid word %0d (MEM_ADDR 0x%04h)", index, params[5 + index]), data, grid[index]);
+    end
+  endtask
+
+  // a whole case from its files, from power-on to the grid check
+  task automatic run_case(input string name, output logic [31:0] status);
+    logic [31:0] data;
+    load_case(name);
+    case_samples = 1'b1;
+    power_on(1'b1);
+    load_replica();
+    reg_write(SEARCH, params[0]);
+    reg_write(DOPPLER, params[1]);
+    reg_write(IRQ_EN, 32'h3);
+    check_bit("irq before the search", irq, 1'b0);
+    start_search();
+    smp_running = 1'b1;
+    wait_search_end(search_time(params[0]), status);
+    expect_normal_end(status, name);
+    check_bit("irq at done", irq, 1'b1);
+    expect_reg(PEAK, params[2], {name, ": PEAK"});
+    expect_reg(START_BLOCK, params[4], {name, ": START_BLOCK"});
+    check_grid_words();
+    reg_read(BLOCK_COUNT, data);
+    if (data < params[4] + 1) begin
+      fail($sformatf("%s: BLOCK_COUNT %0d after a search that used block %0d", name, data, params[4]));
+    end
+    clear_status();
+    read_status(data);
+    check("STATUS after clearing done", data[7:0], 8'h00);
+    #20.0;
+    check_bit("irq after clearing done", irq, 1'b0);
+  endtask
+
+  // test: workload
+  task automatic test_workload();
+    logic [31:0] status;
+    logic [31:0] cycles;
+    run_case("workload", status);
+    reg_read(BLOCK_CYCLES, cycles);
+    $display("FIGURE block_cycles %0d", cycles[16:0]);
+    // forward 11,363 with up to 21 bubbles, and four inverse transforms of 13,411
+    if (cycles[16:0] < 65007 || cycles[16:0] > 65028) begin
+      fail($sformatf("BLOCK_CYCLES %0d outside 65,007 to 65,028 for four bins", cycles[16:0]));
+    end
+  endtask
+
+  // test: regs
+  task automatic test_regs();
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [63:0] word;
+    case_samples = 1'b0;
+    power_on(1'b0);
+
+    // reset values
+    expect_reg(IRQ_EN, 32'h0, "IRQ_EN after reset");
+    expect_reg(SEARCH, 32'h0, "SEARCH after reset");
+    expect_reg(DOPPLER, 32'h0, "DOPPLER after reset");
+    expect_reg(MEM_ADDR, 32'h0, "MEM_ADDR after reset");
+    expect_reg(MEM_WDATA_LO, 32'h0, "MEM_WDATA_LO after reset");
+    expect_reg(MEM_WDATA_HI, 32'h0, "MEM_WDATA_HI after reset");
+    expect_reg(STATUS, 32'h0, "STATUS after reset");
+    expect_reg(START_BLOCK, 32'h0, "START_BLOCK after reset");
+    expect_reg(PEAK, 32'h0, "PEAK after reset");
+
+    // read-write registers keep exactly their fields
+    // MEM_ADDR goes last, since a write to MEM_WDATA_HI increments it
+    reg_write(IRQ_EN, 32'hFFFF_FFFF);
+    reg_write(SEARCH, 32'hFFFF_FFFF);
+    reg_write(DOPPLER, 32'hFFFF_FFFF);
+    reg_write(MEM_WDATA_LO, 32'hFFFF_FFFF);
+    reg_write(MEM_WDATA_HI, 32'hFFFF_FFFF);
+    reg_write(MEM_ADDR, 32'hFFFF_FFFF);
+    expect_reg(IRQ_EN, 32'h0000_0003, "IRQ_EN ones");
+    expect_reg(SEARCH, 32'h003F_FFFF, "SEARCH ones");
+    expect_reg(DOPPLER, 32'h07FF_07FF, "DOPPLER ones");
+    expect_reg(MEM_ADDR, 32'h0000_73FF, "MEM_ADDR ones");
+    expect_reg(MEM_WDATA_LO, 32'hFFFF_FFFF, "MEM_WDATA_LO ones");
+    expect_reg(MEM_WDATA_HI, 32'hFFFF_FFFF, "MEM_WDATA_HI ones");
+    reg_write(IRQ_EN, 32'h5555_5555);
+    reg_write(SEARCH, 32'h5A5A_5A5A);
+    reg_write(DOPPLER, 32'hA5A5_A5A5);
+    reg_write(MEM_WDATA_LO, 32'h1234_5678);
+    reg_write(MEM_WDATA_HI, 32'h9ABC_DEF0);
+    reg_write(MEM_ADDR, 32'h0000_3155);
+    expect_reg(IRQ_EN, 32'h0000_0001, "IRQ_EN pattern");
+    expect_reg(SEARCH, 32'h001A_5A5A, "SEARCH pattern");
+    expect_reg(DOPPLER, 32'h05A5_05A5, "DOPPLER pattern");
+    expect_reg(MEM_ADDR, 32'h0000_3155, "MEM_ADDR pattern");
+    expect_reg(MEM_WDATA_LO, 32'h1234_5678, "MEM_WDATA_LO pattern");
+    expect_reg(MEM_WDATA_HI, 32'h9ABC_DEF0, "MEM_WDATA_HI pattern");
+
+    // read-only registers ignore writes
+    reg_write(ID, 32'h0);
+    reg_write(BLOCK_COUNT, 32'hFFFF_FFFF);
+    reg_write(START_BLOCK, 32'hFFFF_FFFF);
+    reg_write(PEAK, 32'hFFFF_FFFF);
+    reg_write(BLOCK_CYCLES, 32'hFFFF_FFFF);
+    expect_reg(ID, CHIP_ID, "ID after a write");
+    expect_reg(START_BLOCK, 32'h0, "START_BLOCK after a write");
+    expect_reg(PEAK, 32'h0, "PEAK after a write");
+    expect_reg(BLOCK_CYCLES, 32'h0, "BLOCK_CYCLES after a write");
+
+    // reserved addresses read as zero and ignore writes
+    foreach (reserved[index]) begin
+      reg_write(reserved[index], 32'hFFFF_FFFF);
+      expect_reg(reserved[index], 32'h0, "reserved address");
+    end
+    expect_reg(SEARCH, 32'h001A_5A5A, "SEARCH after writes to reserved addresses");
+
+    // a frame cut short writes nothing, and bits past the 48th of a read are low
+    spi.write_short(SEARCH, 32'h0000_0001, 39);
+    expect_reg(SEARCH, 32'h001A_5A5A, "SEARCH after a frame of 39 bits");
+    spi.read_long(SEARCH, 8, data);
+    check("SEARCH by a frame of 56 bits", data, 32'h001A_5A5A);
+    reg_write(SEARCH, 32'h0);
+    reg_write(DOPPLER, 32'h0);
+    reg_write(IRQ_EN, 32'h0);
+
+    // replica with auto-increment, and both grid macros
+    mem_select(REPLICA, 100);
+    for (int index = 0; index < 4; index++) begin
+      mem_write(pattern(index));
+    end
+    expect_reg(MEM_ADDR, 32'd104, "MEM_ADDR after four writes");
+    mem_select(REPLICA, 100);
+    for (int index = 0; index < 4; index++) begin
+      mem_read(word);
+      check($sformatf("replica word %0d", 100 + index), word & 64'h00FF_FFFF_00FF_FFFF,
+            pattern(index) & 64'h00FF_FFFF_00FF_FFFF);
+    end
+    expect_reg(MEM_ADDR, 32'd104, "MEM_ADDR after four reads");
+    for (int macro = 0; macro < GRID_MACROS; macro++) begin
+      mem_select(1 + macro, 1000);
+      mem_write(pattern(4 + macro));
+      mem_write(pattern(6 + macro));
+    end
+    for (int macro = 0; macro < GRID_MACROS; macro++) begin
+      mem_select(1 + macro, 1000);
+      mem_read(word);
+      check($sformatf("grid macro %0d word 1000", macro), word, pattern(4 + macro));
+      mem_read(word);
+      check($sformatf("grid macro %0d word 1001", macro), word, pattern(6 + macro));
+    end
+
+    // a grid macro beyond the last reads as zero and ignores writes
+    mem_select(1 + GRID_MACROS, 7);
+    mem_write(pattern(8));
+    mem_select(1 + GRID_MACROS, 7);
+    mem_read(word);
+    check("grid macro that does not exist", word, 64'h0);
+    read_status(status);
+    check_bit("STATUS.refused after accesses while idle", status[REFUSED], 1'b0);
+
+    // refused while busy: the search waits for its block, since smp_clk carries random samples
+    mem_select(REPLICA, 200);
+    mem_write(pattern(9));
+    mem_select(1, 300);
+    mem_write(pattern(10));
+    start_search();
+    mem_select(1, 300);
+    mem_read(word);
+    check("grid read while busy", word, 64'h0);
+    mem_select(REPLICA, 200);
+    mem_write(pattern(11));
+    read_status(status);
+    check_bit("STATUS.refused after accesses while busy", status[REFUSED], 1'b1);
+    check_bit("STATUS.busy during a search", status[BUSY], 1'b1);
+
+    // sticky bits clear only with a one
+    reg_write(STATUS, 32'hFFFF_FFBF);
+    read_status(status);
+    check_bit("STATUS.refused after writing zero to it", status[REFUSED], 1'b1);
+    reg_write(STATUS, 32'h0000_0040);
+    read_status(status);
+    check_bit("STATUS.refused after writing one to it", status[REFUSED], 1'b0);
+    reg_write(CTRL, START);
+    read_status(status);
+    check_bit("STATUS.refused after START while busy", status[REFUSED], 1'b1);
+    reg_write(IRQ_EN, 32'h2);
+
+    // stop ends the search with an error
+    reg_write(CTRL, STOP);
+    wait_search_end(200_000.0, status);
+    expect_error_end(status, CAUSE_STOP, "search stop");
+    check_bit("irq after an error with IRQ_EN.error", irq, 1'b1);
+    reg_write(STATUS, 32'h0000_0004);
+    read_status(status);
+    check_bit("STATUS.error after writing one to it", status[ERROR], 1'b0);
+    check_bit("STATUS.refused kept while error clears", status[REFUSED], 1'b1);
+    #20.0;
+    check_bit("irq after clearing error", irq, 1'b0);
+    clear_status();
+
+    // the refused accesses changed nothing
+    mem_select(REPLICA, 200);
+    mem_read(word);
+    check("replica word after a refused write", word & 64'h00FF_FFFF_00FF_FFFF, pattern(9) & 64'h00FF_FFFF_00FF_FFFF);
+    mem_select(1, 300);
+    mem_read(word);
+    check("grid word after a search was stopped", word, pattern(10));
+
+    // STOP while idle has no effect, and STOP with START starts nothing
+    reg_write(CTRL, STOP);
+    reg_write(CTRL, START | STOP);
+    #100.0;
+    check_bit("busy after STOP with START", busy, 1'b0);
+    read_status(status);
+    check("STATUS after STOP while idle", {status[7:6], status[2:0]}, 5'h00);
+
+    // the front-end reset is visible while smp_clk is held
+    smp_running = 1'b0;
+    reg_write(CTRL, FE_RESET);
+    read_status(status);
+    check_bit("STATUS.fe_reset with smp_clk held", status[FE_RESETTING], 1'b1);
+    smp_running = 1'b1;
+    #1000.0;
+    read_status(status);
+    check_bit("STATUS.fe_reset once smp_clk runs", status[FE_RESETTING], 1'b0);
+    expect_reg(ID, CHIP_ID, "ID after the front-end reset");
+
+    // first accesses after rst_n and trst_n, and the register values that rst_n clears
+    reg_write(IRQ_EN, 32'h3);
+    chip_reset();
+    expect_reg(IRQ_EN, 32'h0, "IRQ_EN after rst_n");
+    tap_reset();
+  endtask
+
+  function automatic logic [63:0] pattern(input int index);
+    return {32'(index) * 32'h0101_0101 ^ 32'hC3A5_96F0, 32'(index) * 32'h1357_9BDF ^ 32'h5A0F_F0A5};
+  endfunction
+
+  // test: resets
+  task automatic test_resets();
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [63:0] captured;
+    logic [3:0] instruction;
+    int seed;
+    int first_edge;
+    case_samples = 1'b0;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+
+    // the chip runs from its random start state before both resets arrive together at their minimum lengths
+    rst_n = 1'b1;
+    tap.trst_n = 1'b1;
+    #(1000.0 + 1000.0 * ($urandom % 8));
+    @(negedge tck);
+    #10.0;
+    fork
+      pulse_rst_n(200.0);
+      begin
+        #40.0;
+        tap.trst_n = 1'b0;
+        #100.0;
+        tap.trst_n = 1'b1;
+      end
+    join
+    first_access_after_reset();
+    @(negedge tck);
+    tap.check_idle = 1'b1;
+    tap_first_access();
+    outputs_known = 1'b1;
+    read_status(status);
+    check("STATUS after both resets", status, 32'h0);
+
+    // trst_n alone, in the middle of a BYPASS shift and of an SPI write
+    tap.shift_ir(IR_BYPASS, instruction);
+    check("IR capture", instruction, 4'b0001);
+    reg_write(SEARCH, 32'h0000_0101);
+    fork
+      reg_write(DOPPLER, 32'h0123_0456);
+      begin
+        tap.step(1'b1);
+        tap.step(1'b0);
+        tap.step(1'b0);
+        for (int index = 0; index < 12; index++) begin
+          tap.cycle(1'b0, 1'b1, 1'b1, captured[index]);
+        end
+        #10.0;
+        tap.trst_n = 1'b0;
+        #100.0;
+        tap.trst_n = 1'b1;
+        tap_first_access();
+      end
+    join
+    expect_reg(DOPPLER, 32'h0123_0456, "DOPPLER written across trst_n");
+    expect_reg(SEARCH, 32'h0000_0101, "SEARCH kept across trst_n");
+
+    // rst_n alone, in the middle of an SPI write and of a BYPASS shift, which it leaves alone
+    tap.shift_ir(IR_BYPASS, instruction);
+    fork
+      spi.write(IRQ_EN, 32'h3);
+      begin
+        #2000.0;
+        pulse_rst_n(200.0);
+      end
+      begin
+        tap.shift_dr(24, 64'h00A5_C30F, captured);
+        check("BYPASS shift across rst_n", captured[23:0], 24'h4B_861E);
+      end
+    join
+    expect_reg(IRQ_EN, 32'h0, "IRQ_EN after a write cut by rst_n");
+    expect_reg(SEARCH, 32'h0, "SEARCH after rst_n");
+    expect_reg(DOPPLER, 32'h0, "DOPPLER after rst_n");
+    tap.shift_dr(8, 64'h81, captured);
+    check("TAP keeps BYPASS across rst_n", captured[7:0], 8'h02);
+    chip_reset();
+
+    // front-end reset alone, between samples and SPI traffic
+    reg_write(SEARCH, 32'h0000_0100);
+    reg_read(BLOCK_COUNT, data);
+    reg_write(CTRL, FE_RESET);
+    read_status(status);
+    check("STATUS after a front-end reset", status, 32'h0);
+    expect_reg(SEARCH, 32'h0000_0100, "SEARCH kept across the front-end reset");
+    reg_read(BLOCK_COUNT, status);
+    if (status != data && status != data + 1) begin
+      fail($sformatf("BLOCK_COUNT %0d after a front-end reset, %0d before", status, data));
+    end
+
+    // front-end reset and rst_n together: the handshake waits on the held smp_clk when rst_n arrives
+    smp_running = 1'b0;
+    reg_write(CTRL, FE_RESET);
+    read_status(status);
+    check_bit("STATUS.fe_reset with smp_clk held", status[FE_RESETTING], 1'b1);
+    chip_reset();
+    smp_running = 1'b1;
+    #1000.0;
+    read_status(status);
+    check("STATUS after rst_n in a front-end reset", status, 32'h0);
+
+    // rst_n in a memory test: the test ends and the TAP keeps MBIST
+    tap.shift_ir(IR_MBIST, instruction);
+    #30000.0;
+    read_status(status);
+    check_bit("STATUS.mbist during the memory test", status[MBIST_HOLD], 1'b1);
+    chip_reset();
+    tap.shift_dr(24, 64'h1, captured);
+    check("TAP keeps MBIST across rst_n: TDI comes out after 12 bits", captured[23:12], 12'h001);
+    tap.shift_ir(IR_BYPASS, instruction);
+    tap.idle(4);
+    #1000.0;
+    read_status(status);
+    check_bit("STATUS.mbist after the instruction is left", status[MBIST_HOLD], 1'b0);
+    chip_reset();
+
+    // rst_n asserted in each core cycle across one sample-to-core transfer
+    first_edge = 12 + ($urandom % 8);
+    for (int step = 0; step < 64; step++) begin
+      pulse_rst_n(200.0);
+      while (edges < first_edge) @(posedge smp_clk);
+      #(core_period * step + 0.3);
+      pulse_rst_n(200.0);
+      read_status(status);
+      check($sformatf("STATUS after rst_n at core cycle %0d of a transfer", step), status, 32'h0);
+    end
+    tap_reset();
+
+    // recovery: a one-block search
+    reg_read(BLOCK_COUNT, data);
+    reg_write(SEARCH, 32'h0000_0001);
+    start_search();
+    wait_search_end(search_time(32'h1), status);
+    expect_normal_end(status, "search after the resets");
+    expect_reg(START_BLOCK, data, "START_BLOCK after the resets");
+  endtask
+
+  // tests: stride4 (R3) and ties (R9)
+  task automatic test_case(input string name);
+    logic [31:0] status;
+    run_case(name, status);
+  endtask
+
+  // test: frontend (R6, front-end reset, FIFO overflow)
+  task automatic test_frontend();
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [31:0] peak;
+    int phase;
+    realtime normal_period;
+    load_case("workload");
+    case_samples = 1'b1;
+    power_on(1'b1);
+    load_replica();
+    reg_write(SEARCH, params[0]);
+    reg_write(DOPPLER, params[1]);
+
+    // half a block of offset gives the stream before the reset another code phase
+    edges = 10230;
+    smp_running = 1'b1;
+    reg_read(BLOCK_COUNT, data);
+    while (data != 1) begin
+      #100000.0;
+      reg_read(BLOCK_COUNT, data);
+    end
+    #500000.0;
+
+    // front-end reset mid-block, then START in the next frame
+    reg_write(CTRL, FE_RESET);
+    edges = 0;
+    start_search();
+    wait_search_end(search_time(params[0]), status);
+    expect_normal_end(status, "search after a front-end reset");
+    expect_reg(START_BLOCK, 32'd1, "START_BLOCK after a front-end reset in block 1");
+    reg_read(PEAK, peak);
+    $display("PEAK 0x%08h after a front-end reset, 0x%08h in the model's alignment", peak, params[2]);
+    phase = int'(peak[26:16]);
+    check("PEAK bin after a front-end reset", peak[30:28], params[2][30:28]);
+    if (phase < int'(params[2][26:16]) - 1 || phase > int'(params[2][26:16]) + 1 || peak[15:0] < params[2][15:0] / 4) begin
+      fail($sformatf("PEAK 0x%08h after a front-end reset, expected near 0x%08h", peak, params[2]));
+    end
+    clear_status();
+
+    // front-end reset during a search
+    start_search();
+    #300000.0;
+    reg_write(CTRL, FE_RESET);
+    wait_search_end(200_000.0, status);
+    expect_error_end(status, CAUSE_FE_RESET, "front-end reset during a search");
+    clear_status();
+
+    // FIFO overflow: clk_core stops for long enough to fill the FIFO
+    start_search();
+    #200000.0;
+    @(negedge clk_core);
+    core_running = 1'b0;
+    #10000.0;
+    core_running = 1'b1;
+    overflow_allowed = 1'b1;
+    wait_search_end(200_000.0, status);
+    expect_error_end(status, CAUSE_OVERFLOW, "FIFO overflow during a search");
+    check_bit("STATUS.overflow after the FIFO dropped samples", status[OVERFLOW], 1'b1);
+    reg_write(STATUS, 32'h0000_0080);
+    overflow_allowed = 1'b0;
+    clear_status();
+    read_status(status);
+    check("STATUS after clearing overflow", {status[9:6], status[2:0]}, 7'h00);
+
+    // overrun: with clk_core at 18 ns a block takes longer than the next block's capture, and SPI waits
+    // for the normal clock, since its oversampling needs it
+    start_search();
+    normal_period = core_period;
+    core_period = 18.0;
+    for (int wait_step = 0; wait_step < 70 && busy !== 1'b0; wait_step++) begin
+      #50000.0;
+    end
+    core_period = normal_period;
+    #1000.0;
+    check_bit("busy after an overrun", busy, 1'b0);
+    read_status(status);
+    expect_error_end(status, CAUSE_OVERRUN, "block completed during processing");
+    clear_status();
+
+    // rst_n mid-block, then START in the first frame after it; every cell of grid_scale 0 saturates
+    #300000.0;
+    @(negedge clk_core);
+    #1.0;
+    pulse_rst_n(200.0);
+    repeat (2) @(posedge clk_core);
+    #0.5;
+    start_search();
+    wait_search_end(search_time(32'h0), status);
+    expect_normal_end(status, "search in the first frame after rst_n");
+    expect_reg(START_BLOCK, 32'h0, "START_BLOCK after rst_n");
+    expect_reg(PEAK, 32'h0000_FFFF, "PEAK with grid_scale 0");
+  endtask
+
+  // test: bist (R4, memory test request during a search, R8 during the test)
+  task automatic test_bist();
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [63:0] word;
+    logic [63:0] captured;
+    logic [3:0] instruction;
+    case_samples = 1'b0;
+    power_on(1'b0);
+    reg_write(IRQ_EN, 32'h2);
+
+    // memory test request during a search
+    start_search();
+    #100000.0;
+    tap.shift_ir(IR_MBIST, instruction);
+    wait_search_end(200_000.0, status);
+    expect_error_end(status, CAUSE_MEMORY_TEST, "memory test request during a search");
+    check_bit("irq after the memory test error", irq, 1'b1);
+    clear_status();
+
+    // host access and START are refused during the test
+    read_status(status);
+    check_bit("STATUS.mbist during the memory test", status[MBIST_HOLD], 1'b1);
+    mem_select(REPLICA, 5);
+    mem_read(word);
+    check("replica read during the memory test", word, 64'h0);
+    reg_write(CTRL, START);
+    #100.0;
+    check_bit("busy after START during the memory test", busy, 1'b0);
+    read_status(status);
+    check_bit("STATUS.refused after accesses during the memory test", status[REFUSED], 1'b1);
+    check_bit("STATUS.busy after START during the memory test", status[BUSY], 1'b0);
+    clear_status();
+    wait_mbist_done(captured);
+    check("memory test result after a search was ended", captured[MACROS:0], {1'b1, {MACROS{1'b0}}});
+    tap.shift_ir(IR_IDCODE, instruction);
+    #1000.0;
+    read_status(status);
+    check_bit("STATUS.mbist after the instruction is left", status[MBIST_HOLD], 1'b0);
+
+    // trst_n in the middle of a memory test (R4)
+    tap.shift_ir(IR_MBIST, instruction);
+    #50000.0;
+    read_status(status);
+    check_bit("STATUS.mbist in the middle of the test", status[MBIST_HOLD], 1'b1);
+    tap_reset();
+    #1000.0;
+    read_status(status);
+    check_bit("STATUS.mbist after trst_n", status[MBIST_HOLD], 1'b0);
+    mem_select(REPLICA, 5);
+    mem_write(pattern(12));
+    mem_select(REPLICA, 5);
+    mem_read(word);
+    check("replica access after trst_n ended the test", word & 64'h00FF_FFFF_00FF_FFFF, pattern(12) & 64'h00FF_FFFF_00FF_FFFF);
+    read_status(status);
+    check("STATUS after trst_n ended the test", {status[9:6], status[2:0]}, 7'h00);
+
+    // a search that passes
+    reg_read(BLOCK_COUNT, data);
+    reg_write(SEARCH, 32'h0000_0001);
+    start_search();
+    wait_search_end(search_time(32'h1), status);
+    expect_normal_end(status, "search after trst_n in a memory test");
+    reg_read(START_BLOCK, status);
+    if (status < data || status > data + 1) begin
+      fail($sformatf("START_BLOCK %0d, expected %0d", status, data));
+    end
+  endtask
+
+  task automatic wait_mbist_done(output logic [63:0] captured);
+    realtime limit;
+    limit = $realtime + 300_000.0;
+    do begin
+      #20000.0;
+      tap.shift_dr(MACROS + 1, 64'h0, captured);
+    end while (captured[MACROS] !== 1'b1 && $realtime < limit);
+    if (captured[MACROS] !== 1'b1) begin
+      fail("memory test not done within 300 us");
+    end
+  endtask
+
+  // test: mbist
+  task automatic test_mbist();
+    logic [31:0] status;
+    logic [63:0] captured;
+    logic [63:0] word;
+    logic [3:0] instruction;
+    realtime started;
+    case_samples = 1'b0;
+    power_on(1'b0);
+
+    // IDCODE and BYPASS
+    tap.shift_ir(IR_BYPASS, instruction);
+    check("IR capture", instruction, 4'b0001);
+    tap.shift_dr(16, 64'hB38F, captured);
+    check("BYPASS", captured[15:0], 16'h671E);
+    tap.shift_ir(4'b0101, instruction);
+    tap.shift_dr(16, 64'h4C70, captured);
+    check("unused instruction 0101 selects BYPASS", captured[15:0], 16'h98E0);
+    tap.shift_ir(4'b0000, instruction);
+    tap.shift_dr(8, 64'hFF, captured);
+    check("unused instruction 0000 selects BYPASS", captured[7:0], 8'hFE);
+    tap.shift_ir(IR_IDCODE, instruction);
+    tap.shift_dr(40, 64'hA5_0000_0000, captured);
+    check("IDCODE", captured[31:0], IDCODE_VALUE);
+    check("TDI after IDCODE", captured[39:32], 8'h00);
+    tap.shift_ir(IR_BYPASS, instruction);
+    tap.reset_by_tms();
+    tap.shift_dr(32, 64'h0, captured);
+    check("IDCODE after five TCK cycles with TMS high", captured[31:0], IDCODE_VALUE);
+
+    // memory test, passing
+    tap.shift_ir(IR_MBIST, instruction);
+    started = $realtime;
+    #1000.0;
+    read_status(status);
+    check_bit("STATUS.mbist during the memory test", status[MBIST_HOLD], 1'b1);
+    tap.shift_dr(MACROS + 1, 64'h0, captured);
+    check_bit("memory test done right after the request", captured[MACROS], 1'b0);
+    mem_select(REPLICA, 0);
+    mem_write(pattern(13));
+    read_status(status);
+    check_bit("STATUS.refused after a replica write during the test", status[REFUSED], 1'b1);
+    clear_status();
+    wait_mbist_done(captured);
+    check("memory test result", captured[MACROS:0], {1'b1, {MACROS{1'b0}}});
+    $display("memory test done within %0.1f us", ($realtime - started) / 1000.0);
+    tap.shift_dr(MACROS + 1, 64'h0, captured);
+    check("memory test result read twice", captured[MACROS:0], {1'b1, {MACROS{1'b0}}});
+    tap.shift_ir(IR_IDCODE, instruction);
+    #1000.0;
+    read_status(status);
+    check("STATUS after the memory test", status[9:0], 10'h000);
+
+    // March C- ends on zeros, so a search with the cleared replica gives an empty grid
+    mem_select(REPLICA, 0);
+    mem_read(word);
+    check("replica word 0 after the memory test", word, 64'h0);
+    mem_select(REPLICA, 777);
+    mem_read(word);
+    check("replica word 777 after the memory test", word, 64'h0);
+    reg_write(SEARCH, 32'h0000_0001);
+    start_search();
+    wait_search_end(search_time(32'h1), status);
+    expect_normal_end(status, "search after the memory test");
+    expect_reg(PEAK, 32'h0, "PEAK with a cleared replica");
+    mem_select(2, 512);
+    mem_read(word);
+    check("grid word with a cleared replica", word, 64'h0);
+  endtask
+
+  // test: mbist_fault, with the faulty macro models of the fault bench
+  task automatic test_mbist_fault();
+    logic [31:0] status;
+    logic [63:0] captured;
+    logic [3:0] instruction;
+    case_samples = 1'b0;
+    power_on(1'b0);
+    for (int round = 0; round < 2; round++) begin
+      tap.shift_ir(IR_MBIST, instruction);
+      wait_mbist_done(captured);
+      check($sformatf("memory test result with faults in u_cap_l, u_bank0_u and u_grid1, round %0d", round),
+            captured[MACROS:0], {1'b1, 11'b100_0000_0110});
+      tap.shift_ir(IR_BYPASS, instruction);
+      #1000.0;
+      read_status(status);
+      check_bit("STATUS.mbist after the instruction is left", status[MBIST_HOLD], 1'b0);
+    end
+  endtask
+
+  // run
+  realtime watchdog = 40_000_000.0;
+
+  task automatic finish();
+    if (errors + spi.errors + tap.errors == 0) begin
+      $display("test %s: no errors at %0.3f ms", test_name, $realtime / 1e6);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: test %s, %0d errors", test_name, errors + spi.errors + tap.errors);
+    end
+    $finish;
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    keep_going = $test$plusargs("keep_going");
+    case (test_name)
+      "workload": test_workload();
+      "regs": test_regs();
+      "resets": test_resets();
+      "stride4": test_case("stride4");
+      "ties": test_case("ties");
+      "noise": test_case("noise");
+      "frontend": test_frontend();
+      "bist": test_bist();
+      "mbist": test_mbist();
+      "mbist_fault": test_mbist_fault();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish();
+  end
+
+  initial begin
+    #(watchdog);
+    fail($sformatf("watchdog: test %s still running at %0.1f ms", test_name, $realtime / 1e6));
+    finish();
+  end
+
+endmodule
