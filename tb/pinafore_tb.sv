@@ -169,13 +169,9 @@ module pinafore_tb;
 
   task automatic drive_sample();
     logic [8:0] line;
-    if (case_samples) begin
-      line = (edges >= 0 && edges < 65536) ? samples[edges] : 9'h100;
-      if (line[8]) begin
-        line = 9'h000;
-      end
-    end else begin
-      line = 9'($urandom);
+    line = (case_samples && edges >= 0 && edges < 65536) ? samples[edges] : 9'h100;
+    if (line[8]) begin
+      line = 9'($urandom % 256);
     end
     smp_q = line[7:4];
     smp_i = line[3:0];
@@ -310,7 +306,8 @@ module pinafore_tb;
     tap_first_access();
   endtask
 
-  task automatic power_on(input bit hold_samples);
+  // only the runs that test the resets access the chip in the first cycle after them
+  task automatic power_on(input bit hold_samples, input bit first_cycle);
     rst_n = 1'b0;
     tap.trst_n = 1'b0;
     #300.0;
@@ -324,13 +321,19 @@ module pinafore_tb;
     rst_n = 1'b1;
     edges = 0;
     drive_sample();
-    first_access_after_reset();
+    if (first_cycle) begin
+      first_access_after_reset();
+    end else begin
+      #1000.0;
+      expect_reg(ID, CHIP_ID, "ID after rst_n");
+    end
     @(negedge tck);
     #10.0;
     tap.trst_n = 1'b1;
     tap.check_idle = 1'b1;
     tap_first_access();
     outputs_known = 1'b1;
+    spi.check_idle = 1'b1;
   endtask
 
   // search
@@ -340,11 +343,20 @@ module pinafore_tb;
     check_bit("busy after an accepted START", busy, 1'b1);
   endtask
 
+  realtime first_block_seen = 0.0;
+
   task automatic wait_search_end(input realtime timeout, output logic [31:0] status);
     realtime limit;
+    logic [31:0] blocks;
     limit = $realtime + timeout;
     while (busy !== 1'b0 && $realtime < limit) begin
       read_status(status);
+      if (first_block_seen == 0.0) begin
+        reg_read(BLOCK_COUNT, blocks);
+        if (blocks != 0) begin
+          first_block_seen = $realtime;
+        end
+      end
       #20000.0;
     end
     if (busy !== 1'b0) begin
@@ -388,7 +400,7 @@ module pinafore_tb;
     logic [31:0] data;
     load_case(name);
     case_samples = 1'b1;
-    power_on(1'b1);
+    power_on(1'b1, 1'b0);
     load_replica();
     reg_write(SEARCH, params[0]);
     reg_write(DOPPLER, params[1]);
@@ -396,6 +408,7 @@ module pinafore_tb;
     check_bit("irq before the search", irq, 1'b0);
     start_search();
     smp_running = 1'b1;
+    first_block_seen = 0.0;
     wait_search_end(search_time(params[0]), status);
     expect_normal_end(status, name);
     check_bit("irq at done", irq, 1'b1);
@@ -424,6 +437,13 @@ module pinafore_tb;
     if (cycles[16:0] < 65007 || cycles[16:0] > 65028) begin
       fail($sformatf("BLOCK_CYCLES %0d outside 65,007 to 65,028 for four bins", cycles[16:0]));
     end
+
+    // windows for power: both paths on the first block, then capture alone after the search
+    $display("FIGURE load_from_ns %0.0f", first_block_seen);
+    $display("FIGURE load_to_ns %0.0f", first_block_seen + 550000.0);
+    $display("FIGURE idle_from_ns %0.0f", $realtime);
+    #200000.0;
+    $display("FIGURE idle_to_ns %0.0f", $realtime);
   endtask
 
   // test: regs
@@ -432,7 +452,7 @@ module pinafore_tb;
     logic [31:0] status;
     logic [63:0] word;
     case_samples = 1'b0;
-    power_on(1'b0);
+    power_on(1'b0, 1'b1);
 
     // reset values
     expect_reg(IRQ_EN, 32'h0, "IRQ_EN after reset");
@@ -495,6 +515,8 @@ module pinafore_tb;
     expect_reg(SEARCH, 32'h001A_5A5A, "SEARCH after a frame of 39 bits");
     spi.read_long(SEARCH, 8, data);
     check("SEARCH by a frame of 56 bits", data, 32'h001A_5A5A);
+    spi.write_long(DOPPLER, 32'h0246_0135, 8'hFF);
+    expect_reg(DOPPLER, 32'h0246_0135, "DOPPLER by a write frame of 48 bits");
     reg_write(SEARCH, 32'h0);
     reg_write(DOPPLER, 32'h0);
     reg_write(IRQ_EN, 32'h0);
@@ -545,6 +567,11 @@ module pinafore_tb;
     check("grid read while busy", word, 64'h0);
     mem_select(REPLICA, 200);
     mem_write(pattern(11));
+    mem_select(REPLICA, 200);
+    mem_read(word);
+    check("replica read while busy", word, 64'h0);
+    mem_select(1, 300);
+    mem_write(pattern(14));
     read_status(status);
     check_bit("STATUS.refused after accesses while busy", status[REFUSED], 1'b1);
     check_bit("STATUS.busy during a search", status[BUSY], 1'b1);
@@ -566,6 +593,10 @@ module pinafore_tb;
     wait_search_end(200_000.0, status);
     expect_error_end(status, CAUSE_STOP, "search stop");
     check_bit("irq after an error with IRQ_EN.error", irq, 1'b1);
+    reg_write(IRQ_EN, 32'h1);
+    #20.0;
+    check_bit("irq after an error with IRQ_EN.done alone", irq, 1'b0);
+    reg_write(IRQ_EN, 32'h2);
     reg_write(STATUS, 32'h0000_0004);
     read_status(status);
     check_bit("STATUS.error after writing one to it", status[ERROR], 1'b0);
@@ -645,6 +676,7 @@ module pinafore_tb;
     tap.check_idle = 1'b1;
     tap_first_access();
     outputs_known = 1'b1;
+    spi.check_idle = 1'b1;
     read_status(status);
     check("STATUS after both resets", status, 32'h0);
 
@@ -765,7 +797,7 @@ module pinafore_tb;
     realtime normal_period;
     load_case("workload");
     case_samples = 1'b1;
-    power_on(1'b1);
+    power_on(1'b1, 1'b1);
     load_replica();
     reg_write(SEARCH, params[0]);
     reg_write(DOPPLER, params[1]);
@@ -858,7 +890,7 @@ module pinafore_tb;
     logic [63:0] captured;
     logic [3:0] instruction;
     case_samples = 1'b0;
-    power_on(1'b0);
+    power_on(1'b0, 1'b0);
     reg_write(IRQ_EN, 32'h2);
 
     // memory test request during a search
@@ -939,7 +971,7 @@ module pinafore_tb;
     logic [3:0] instruction;
     realtime started;
     case_samples = 1'b0;
-    power_on(1'b0);
+    power_on(1'b0, 1'b0);
 
     // IDCODE and BYPASS
     tap.shift_ir(IR_BYPASS, instruction);
@@ -953,9 +985,11 @@ module pinafore_tb;
     tap.shift_dr(8, 64'hFF, captured);
     check("unused instruction 0000 selects BYPASS", captured[7:0], 8'hFE);
     tap.shift_ir(IR_IDCODE, instruction);
-    tap.shift_dr(40, 64'hA5_0000_0000, captured);
+    tap.shift_dr(40, 64'hA5, captured);
     check("IDCODE", captured[31:0], IDCODE_VALUE);
-    check("TDI after IDCODE", captured[39:32], 8'h00);
+    check("TDI after IDCODE", captured[39:32], 8'hA5);
+    tap.shift_dr_paused(40, 64'h3C, 13, captured);
+    check("IDCODE across Pause-DR", captured[39:0], {8'h3C, IDCODE_VALUE});
     tap.shift_ir(IR_BYPASS, instruction);
     tap.reset_by_tms();
     tap.shift_dr(32, 64'h0, captured);
@@ -1007,7 +1041,7 @@ module pinafore_tb;
     logic [63:0] captured;
     logic [3:0] instruction;
     case_samples = 1'b0;
-    power_on(1'b0);
+    power_on(1'b0, 1'b0);
     for (int round = 0; round < 2; round++) begin
       tap.shift_ir(IR_MBIST, instruction);
       wait_mbist_done(captured);

@@ -11,10 +11,15 @@ interface spi_host;
   realtime half_period = 50.0;
   realtime frame_gap = 100.0;
   int errors = 0;
+  bit check_idle = 1'b0;
 
   // one frame of up to 64 bits, most significant first; received bits come back in the same places
   task automatic frame(input int bits, input logic [63:0] outgoing, output logic [63:0] incoming);
     incoming = '0;
+    if (check_idle && miso !== 1'b0) begin
+      errors++;
+      $display("ERROR at %0.3f us: spi: miso is %b while csn is high", $realtime / 1000.0, miso);
+    end
     csn = 1'b0;
     for (int index = bits - 1; index >= 0; index--) begin
       mosi = outgoing[index];
@@ -33,6 +38,12 @@ interface spi_host;
   task automatic write(input logic [6:0] address, input logic [31:0] data);
     logic [63:0] incoming;
     frame(40, {24'd0, 1'b1, address, data}, incoming);
+  endtask
+
+  // a write frame with extra bits after the 40th, which the port ignores
+  task automatic write_long(input logic [6:0] address, input logic [31:0] data, input logic [7:0] extra);
+    logic [63:0] incoming;
+    frame(48, {16'd0, 1'b1, address, data, extra}, incoming);
   endtask
 
   // a write frame cut short after the given number of bits

@@ -52,6 +52,26 @@ interface tap_host (input logic tck);
     step(1'b0);
   endtask
 
+  // a data shift that rests in Pause-DR after the given number of bits
+  task automatic shift_dr_paused(input int bits, input logic [63:0] data, input int pause_after, output logic [63:0] captured);
+    captured = '0;
+    step(1'b1);
+    step(1'b0);
+    step(1'b0);
+    for (int index = 0; index < bits; index++) begin
+      cycle(index == bits - 1 || index == pause_after - 1, data[index], 1'b1, captured[index]);
+      if (index == pause_after - 1) begin
+        step(1'b0);
+        step(1'b0);
+        step(1'b0);
+        step(1'b1);
+        step(1'b0);
+      end
+    end
+    step(1'b1);
+    step(1'b0);
+  endtask
+
   task automatic shift_dr(input int bits, input logic [63:0] data, output logic [63:0] captured);
     captured = '0;
     step(1'b1);
