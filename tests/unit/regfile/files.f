@@ -1,0 +1,4 @@
+tb_regfile.sv
+../../../rtl/sync_2ff.sv
+../../../rtl/spi_slave.sv
+../../../rtl/regfile.sv
