@@ -124,7 +124,9 @@ within 8 core cycles, well inside one SPI frame. Writing ``MEM_WDATA_HI``
 writes {``MEM_WDATA_HI``, ``MEM_WDATA_LO``} to the selected word and then
 increments the word address. Reading ``MEM_RDATA_HI`` increments the word
 address and starts a read of the next word. A refused access sets
-``STATUS.refused``, writes nothing and loads zero into the read data.
+``STATUS.refused``, writes nothing and loads zero into the read data. The
+word address is incremented after a refused access just as after one that is
+served.
 
 The replica word k holds R[k] in bits 23:0 and R[k+1024] in bits 55:32, each
 with the real part in the low 12 bits. Grid word layout is given in the
