@@ -203,6 +203,7 @@ module acq_core #(
 
   sram_1p_1024x32 u_cap_u (
     .clk          (ck_aon),
+    .rst_n        (rst_core_n),
     .test_mode    (test_mode),
     .men          (cap_men),
     .wen          (cap_wen),
@@ -225,6 +226,7 @@ module acq_core #(
 
   sram_1p_1024x32 u_cap_l (
     .clk          (ck_aon),
+    .rst_n        (rst_core_n),
     .test_mode    (test_mode),
     .men          (cap_men),
     .wen          (cap_wen),
@@ -336,6 +338,7 @@ module acq_core #(
 
   sram_2p_1024x32 u_bank0_u (
     .clk          (ck_path_u),
+    .rst_n        (rst_core_n),
     .test_mode    (test_mode),
     .ren          (bank0_ren_u),
     .raddr        (bank0_raddr_u),
@@ -357,6 +360,7 @@ module acq_core #(
 
   sram_2p_1024x32 u_bank1_u (
     .clk          (ck_path_u),
+    .rst_n        (rst_core_n),
     .test_mode    (test_mode),
     .ren          (bank1_ren_u),
     .raddr        (bank1_raddr_u),
@@ -378,6 +382,7 @@ module acq_core #(
 
   sram_1p_1024x64 u_spec_u (
     .clk          (ck_path_u),
+    .rst_n        (rst_core_n),
     .test_mode    (test_mode),
     .men          (spec_men_u),
     .wen          (spec_wen_u),
@@ -470,6 +475,7 @@ module acq_core #(
 
   sram_2p_1024x32 u_bank0_l (
     .clk          (ck_path_l),
+    .rst_n        (rst_core_n),
     .test_mode    (test_mode),
     .ren          (bank0_ren_l),
     .raddr        (bank0_raddr_l),
@@ -491,6 +497,7 @@ module acq_core #(
 
   sram_2p_1024x32 u_bank1_l (
     .clk          (ck_path_l),
+    .rst_n        (rst_core_n),
     .test_mode    (test_mode),
     .ren          (bank1_ren_l),
     .raddr        (bank1_raddr_l),
@@ -512,6 +519,7 @@ module acq_core #(
 
   sram_1p_1024x64 u_spec_l (
     .clk          (ck_path_l),
+    .rst_n        (rst_core_n),
     .test_mode    (test_mode),
     .men          (spec_men_l),
     .wen          (spec_wen_l),
@@ -619,6 +627,7 @@ module acq_core #(
 
   sram_1p_1024x64 u_replica (
     .clk          (ck_grid),
+    .rst_n        (rst_core_n),
     .test_mode    (test_mode),
     .men          (rep_men),
     .wen          (rep_wen),
@@ -641,6 +650,7 @@ module acq_core #(
 
   sram_1p_1024x64 u_grid0 (
     .clk          (ck_grid),
+    .rst_n        (rst_core_n),
     .test_mode    (test_mode),
     .men          (grid_men[0]),
     .wen          (grid_wen[0]),
@@ -664,7 +674,8 @@ module acq_core #(
   if (GRID_MACROS > 1) begin : g_grid1
     sram_1p_1024x64 u_grid1 (
       .clk          (ck_grid),
-      .test_mode    (test_mode),
+      .rst_n        (rst_core_n),
+    .test_mode    (test_mode),
       .men          (grid_men[1]),
       .wen          (grid_wen[1]),
       .ren          (grid_ren[1]),
@@ -688,7 +699,8 @@ module acq_core #(
   if (GRID_MACROS > 2) begin : g_grid2
     sram_1p_1024x64 u_grid2 (
       .clk          (ck_grid),
-      .test_mode    (test_mode),
+      .rst_n        (rst_core_n),
+    .test_mode    (test_mode),
       .men          (grid_men[2]),
       .wen          (grid_wen[2]),
       .ren          (grid_ren[2]),

@@ -1,5 +1,6 @@
 module sram_1p_1024x64 (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        test_mode,
   input  logic        men,
   input  logic        wen,
@@ -89,11 +90,13 @@ module sram_1p_1024x64 (
     changed_last <= bist_en_pin != bist_en_last;
   end
 
+  // a chip reset ends a memory test at once and leaves the array undefined,
+  // so the rule holds only outside reset
   always_ff @(posedge clk) begin
-    if (bist_en_pin != bist_en_last) begin
+    if (rst_n && (bist_en_pin != bist_en_last)) begin
       bist_enable_rule: assert (!(access_pin | access_last));
     end
-    if (changed_last) begin
+    if (rst_n && changed_last) begin
       bist_enable_after: assert (!access_pin);
     end
   end
