@@ -314,3 +314,59 @@ keeps a sticky fail bit. At the end, or when the request drops early,
 holds the result. Units resume when the request drops. The macros allow no
 access in the cycle before and after a change of BIST_EN, and every SRAM
 wrapper asserts this rule in simulation.
+
+Floorplan and clocking
+----------------------
+
+Data flows from west to east. The two transform paths are mirror images
+about the horizontal centre line of the core.
+
+- North row, west to east, pins facing south: ``u_cap_u``, ``u_bank0_u``,
+  ``u_bank1_u``, ``u_spec_u``, ``u_grid0``. South row, mirrored about the
+  horizontal axis with pins facing north: ``u_cap_l``, ``u_bank0_l``,
+  ``u_bank1_l``, ``u_spec_l``, ``u_grid1``. Both rows are flush with the core
+  edge with 60 um channels between macros. No macro is rotated, so the Metal5
+  straps cross every macro's vertical Metal4 supply pins.
+- The middle band holds the front end and the FIFO at the west, path U's
+  logic under its row and path L's over its row, ``twiddle_rom`` and the clock
+  trunk on the centre line, and ``combine``, ``sequencer``, ``spi_slave`` and
+  ``regfile`` at the east. ``u_replica`` sits in the band at the east centre.
+- ``tap_ctrl`` and ``mbist_ctrl`` sit in the band opposite the south channel
+  nearest the TAP pads.
+
+``clk_core`` has five root branches: ``ck_aon`` (free running), and
+``ck_path_u``, ``ck_path_l``, ``ck_grid`` and ``ck_bist``, each behind a
+``clock_gate`` (sg13g2_slgcp_1) at the trunk end in the middle of the core,
+whose test enable is ``scan_en``. In test mode ``clock_mux`` clocks the sample
+domain from ``clk_core``.
+
+Sizes and margins
+-----------------
+
+.. table:: Derived figures
+
+   ============================= ======================================================================
+   figure                        derivation
+   ============================= ======================================================================
+   macro area                    2 x 140,186 + 4 x 264,167 + 5 x 263,946 um2 = 2.657 mm2
+   macro row width               416.64 + 2 x 685.49 + 2 x 784.48 + 4 x 60 um = 3,596.6 um
+   core                          (2.657 mm2 + cell area) / 0.54, at the row width plus margins
+   die                           core + 2 x 365 um: 70 um seal ring, 70 um bond pad, 180 um pad cell,
+                                 45 um core power ring and spacing
+   SRAM read path                9.775 - 0.3 (uncertainty) - 1.05 x 7.48 (macro clock to output, slow)
+                                 - 0.15 (register setup) = 1.47 ns of slack before clock skew
+   butterfly                     9 cycles from bank read to bank write at the macros
+   output pad                    4.24 ns into 10 pF at the slow corner (sg13g2_IOPadOut16mA)
+   TDO                           launched on the falling edge of ``tck``; 100 - 45 = 55 ns for the
+                                 clock pad, tree, register and output pad, of which about 7 ns is used
+   TAP inputs                    100 - 40 = 60 ns for pad and logic to the rising edge
+   sample inputs                 48.875 - 22 = 26.9 ns setup budget; hold needs the 2 ns minimum delay
+                                 plus the input pad to exceed the ``smp_clk`` insertion delay
+   scan ports                    40 - 16 = 24 ns in and 40 - 20 = 20 ns out, at 25 MHz
+   IR drop                       2% at 1.25 times the sustained workload's power is 1.6% at its own
+                                 power, since static drop scales with current
+   ============================= ======================================================================
+
+The planned size is about 31,000 standard cells. The first full synthesis
+with every unit gave the counts in the table below, which stand as the
+planned size of record, and ``DOPPLER_BINS`` stays at 4.
