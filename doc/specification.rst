@@ -311,7 +311,8 @@ Writes on the two-port banks use port B and reads port A, as in function. Each
 macro's collar compares the read data against the expected background and
 keeps a sticky fail bit. At the end, or when the request drops early,
 ``mbist_ctrl`` clears MEN, waits a cycle, clears BIST_EN, waits a cycle and
-holds the result. Units resume when the request drops. The macros allow no
+holds the result. ``rst_n`` during a test ends it at once, and the contents of
+every macro are then undefined. Units resume when the request drops. The macros allow no
 access in the cycle before and after a change of BIST_EN, and every SRAM
 wrapper asserts this rule in simulation.
 
