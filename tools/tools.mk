@@ -10,5 +10,5 @@ ROUTER = laypnr -threads $(THREADS) -no_splash -exit
 # simulation
 SIMULATE = poppy sim
 
-# equivalence
-PROVE = eqcheck --threads $(THREADS)
+# equivalence: reference, libraries and job in OUT, then the proof (tools/prove.sh OUT NETLIST SYNTH_DIR RTL..)
+PROVE = bash tools/prove.sh
