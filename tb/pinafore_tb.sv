@@ -510,6 +510,14 @@ module pinafore_tb;
     end
     expect_reg(SEARCH, 32'h001A_5A5A, "SEARCH after writes to reserved addresses");
 
+    // SCLK high and low for 40 ns each, the shortest that the port allows
+    spi.half_period = 40.0;
+    reg_write(SEARCH, 32'h0012_3456);
+    expect_reg(SEARCH, 32'h0012_3456, "SEARCH with 40 ns SCLK phases");
+    expect_reg(ID, CHIP_ID, "ID with 40 ns SCLK phases");
+    spi.half_period = 50.0;
+    reg_write(SEARCH, 32'h001A_5A5A);
+
     // a frame cut short writes nothing, and bits past the 48th of a read are low
     spi.write_short(SEARCH, 32'h0000_0001, 39);
     expect_reg(SEARCH, 32'h001A_5A5A, "SEARCH after a frame of 39 bits");
@@ -556,7 +564,7 @@ module pinafore_tb;
     read_status(status);
     check_bit("STATUS.refused after accesses while idle", status[REFUSED], 1'b0);
 
-    // refused while busy: the search waits for its block, since smp_clk carries random samples
+    // refused while busy, as the search waits for its first block
     mem_select(REPLICA, 200);
     mem_write(pattern(9));
     mem_select(1, 300);
@@ -761,6 +769,11 @@ module pinafore_tb;
     check_bit("STATUS.mbist after the instruction is left", status[MBIST_HOLD], 1'b0);
     chip_reset();
 
+    // the noise case's replica goes in once the memory test has cleared the macros
+    load_case("noise");
+    load_replica();
+    case_samples = 1'b1;
+
     // rst_n asserted in each core cycle across one sample-to-core transfer
     first_edge = 12 + ($urandom % 8);
     for (int step = 0; step < 64; step++) begin
@@ -773,13 +786,15 @@ module pinafore_tb;
     end
     tap_reset();
 
-    // recovery: a one-block search
-    reg_read(BLOCK_COUNT, data);
-    reg_write(SEARCH, 32'h0000_0001);
+    // recovery: the noise case, from the samples after the last release, word for word
+    reg_write(SEARCH, params[0]);
+    reg_write(DOPPLER, params[1]);
     start_search();
-    wait_search_end(search_time(32'h1), status);
+    wait_search_end(search_time(params[0]), status);
     expect_normal_end(status, "search after the resets");
-    expect_reg(START_BLOCK, data, "START_BLOCK after the resets");
+    expect_reg(PEAK, params[2], "PEAK after the resets");
+    expect_reg(START_BLOCK, params[4], "START_BLOCK after the resets");
+    check_grid_words();
   endtask
 
   // tests: stride4 (R3) and ties (R9)
@@ -939,11 +954,11 @@ module pinafore_tb;
     read_status(status);
     check("STATUS after trst_n ended the test", {status[9:6], status[2:0]}, 7'h00);
 
-    // a search that passes
+    // a search that passes, with SEARCH.blocks of 0 taken as one block
     reg_read(BLOCK_COUNT, data);
-    reg_write(SEARCH, 32'h0000_0001);
+    reg_write(SEARCH, 32'h0);
     start_search();
-    wait_search_end(search_time(32'h1), status);
+    wait_search_end(search_time(32'h0), status);
     expect_normal_end(status, "search after trst_n in a memory test");
     reg_read(START_BLOCK, status);
     if (status < data || status > data + 1) begin
@@ -1010,7 +1025,12 @@ module pinafore_tb;
     clear_status();
     wait_mbist_done(captured);
     check("memory test result", captured[MACROS:0], {1'b1, {MACROS{1'b0}}});
+
+    // March C- takes ten accesses a word, about 10,300 cycles, and the result is polled every 22 us
     $display("memory test done within %0.1f us", ($realtime - started) / 1000.0);
+    if ($realtime - started < 90000.0 || $realtime - started > 140000.0) begin
+      fail($sformatf("memory test done after %0.1f us, expected about 101 us", ($realtime - started) / 1000.0));
+    end
     tap.shift_dr(MACROS + 1, 64'h0, captured);
     check("memory test result read twice", captured[MACROS:0], {1'b1, {MACROS{1'b0}}});
     tap.shift_ir(IR_IDCODE, instruction);
