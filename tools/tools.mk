@@ -7,8 +7,9 @@ SYNTHESIZE = TMPDIR=/tmp gatesyn tools/synth.tcl
 # placement and routing: runs one OpenROAD script of flow/
 ROUTER = laypnr -threads $(THREADS) -no_splash -exit
 
-# simulation
+# simulation, and of netlists with the kit's cell models and no timing
 SIMULATE = poppy sim
+SIMULATE_NETLIST = poppy sim -nospecify --threads 4
 
 # equivalence: reference, libraries and job in OUT, then the proof (tools/prove.sh OUT NETLIST SYNTH_DIR RTL..)
 PROVE = bash tools/prove.sh
