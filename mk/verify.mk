@@ -1,8 +1,11 @@
 VERIFY := build/verif
 STITCHED := $(VERIFY)/netlist/pinafore_chip.v
 STITCHED_PROVE := $(VERIFY)/netlist/pinafore_chip_prove.v
+CHAINS := $(RESULTS)/scan_chains.txt
+export SIMULATE_NETLIST
 
-.PHONY: prove check-targets
+.PHONY: prove check-targets checks checks-final check-scan check-scan-refuses check-scan-final check-reset \
+  check-reset-final check-mbist check-mbist-fault check-mbist-final
 
 # netlist of the stitched placement, and its copy without scan outputs for the equivalence check
 $(STITCHED) $(STITCHED_PROVE) &: $(RESULTS)/5_stitch.odb verify/write_netlist.tcl
@@ -15,4 +18,35 @@ prove: $(STITCHED_PROVE) $(NETLIST)
 
 # floorplan and scan targets on the stitched placement
 check-targets: $(RESULTS)/5_stitch.odb
-	python3 flow/check_floorplan.py --def $(RESULTS)/5_stitch.def --chains $(RESULTS)/scan_chains.txt --global-placement
+	python3 flow/check_floorplan.py --def $(RESULTS)/5_stitch.def --chains $(CHAINS) --global-placement
+
+# simulations of the stitched netlist, and of the final one at sign-off
+checks: check-scan check-scan-refuses check-reset check-mbist check-mbist-fault
+checks-final: check-scan-final check-reset-final check-mbist-final
+
+check-scan: $(STITCHED)
+	python3 verify/scan_shift.py --netlist $(STITCHED) --chains $(CHAINS) --out $(VERIFY)/scan
+
+# a copy with one scan input rewired must fail in that chain alone
+check-scan-refuses: $(STITCHED)
+	python3 verify/scan_shift.py --netlist $(STITCHED) --chains $(CHAINS) --out $(VERIFY)/scan_broken --break-chain 3
+
+check-scan-final: $(BUILD)/final.v
+	python3 verify/scan_shift.py --netlist $(BUILD)/final.v --chains $(CHAINS) --out $(VERIFY)/scan_final
+
+check-reset: $(NETLIST)
+	python3 verify/reset_state.py --design $(RTL_FILES) --out $(VERIFY)/reset_rtl
+	python3 verify/reset_state.py --design $(NETLIST) --out $(VERIFY)/reset_synth
+
+check-reset-final: $(BUILD)/final.v
+	python3 verify/reset_state.py --design $(BUILD)/final.v --out $(VERIFY)/reset_final
+
+check-mbist: $(STITCHED)
+	python3 verify/mbist.py --netlist $(STITCHED) --out $(VERIFY)/mbist
+
+check-mbist-fault: $(STITCHED)
+	python3 verify/mbist.py --netlist $(STITCHED) --out $(VERIFY)/mbist_fault --fault u_spec_l
+
+check-mbist-final: $(BUILD)/final.v
+	python3 verify/mbist.py --netlist $(BUILD)/final.v --out $(VERIFY)/mbist_final
+	python3 verify/mbist.py --netlist $(BUILD)/final.v --out $(VERIFY)/mbist_final_fault --fault u_spec_l
