@@ -209,7 +209,9 @@ and 63:48.
 Peak search runs on the writes of the last block. It starts at value 0, bin 0,
 phase 0, and a cell replaces the peak when its value is higher, or equal with
 a lower bin, or the same bin and a lower phase. The result is therefore
-independent of the order in which phases arrive.
+independent of the order in which phases arrive. The flush that begins or ends
+a search clears the peak, so ``PEAK`` reads zero after a search that ends with
+an error.
 
 Schedule
 --------
@@ -241,7 +243,10 @@ block. Forward pass 1 requests its first capture word in the cycle of
 
 An inverse transform is 2,057 + 9 x 1,033 + 2,057 = 13,411 cycles. The
 figure ``block_cycles`` counts from the first cycle of forward pass 1 to the
-last grid write of the block.
+last grid write of the block. Each pass starts in the cycle after the previous
+``pass_done``, which adds one cycle a pass to the table (55 at 4 bins), and the
+last grid write comes three cycles after the last ``pass_done``. Without
+bubbles ``block_cycles`` therefore reads 65,065 at 4 bins.
 
 Search control
 --------------
@@ -275,6 +280,13 @@ flush keeps the gated clocks running for 16 cycles while every valid bit and
 memory enable in the paths and the combine is cleared, and only then closes
 the gates and drops ``busy``. A search start also begins with this flush, so
 no operation left behind a closed gate can reach the grid.
+
+The search takes ``SEARCH`` and ``DOPPLER`` as they are at the accepted start.
+A block that completes during the start flush is taken, and its forward pass 1
+starts when the flush ends. An overrun is a block that the search would take
+and that completes no later than the cycle after the previous block's last
+grid write. A front-end reset ends a search only if it begins during the search.
+When several causes meet in one cycle, the lowest cause number is reported.
 
 Resets
 ------
