@@ -77,9 +77,9 @@ module combine #(
   logic [9:0]  index_write;
 
   always_ff @(posedge clk) begin
-    high_u <= u_high;
-    high_l <= l_high;
     if (u_valid) begin
+      high_u <= u_high;
+      high_l <= l_high;
       index_stream <= u_index;
     end
     if (valid[2]) begin
@@ -104,12 +104,18 @@ module combine #(
   end
 
   // squares, low phase first, then the high phase a cycle later
+  logic [31:0] stream_u;
+  logic [31:0] stream_l;
   logic [15:0] square_in [4];
 
-  assign square_in[0] = valid[1] ? high_u[15:0] : u_low[15:0];
-  assign square_in[1] = valid[1] ? high_u[31:16] : u_low[31:16];
-  assign square_in[2] = valid[1] ? high_l[15:0] : l_low[15:0];
-  assign square_in[3] = valid[1] ? high_l[31:16] : l_low[31:16];
+  // the path's write data changes in every pass, so it is held off the squarers between elements
+  assign stream_u = u_low & {32{u_valid}};
+  assign stream_l = l_low & {32{u_valid}};
+
+  assign square_in[0] = valid[1] ? high_u[15:0] : stream_u[15:0];
+  assign square_in[1] = valid[1] ? high_u[31:16] : stream_u[31:16];
+  assign square_in[2] = valid[1] ? high_l[15:0] : stream_l[15:0];
+  assign square_in[3] = valid[1] ? high_l[31:16] : stream_l[31:16];
 
   // each part split as 256a + b, with a signed and b unsigned
   logic [15:0]        upper_squares [2];
