@@ -4,8 +4,11 @@ STITCHED_PROVE := $(VERIFY)/netlist/pinafore_chip_prove.v
 CHAINS := $(RESULTS)/scan_chains.txt
 export SIMULATE_NETLIST
 
-.PHONY: prove check-targets checks checks-final check-scan check-scan-refuses check-scan-final check-reset \
+.PHONY: ci prove check-targets checks checks-final check-scan check-scan-refuses check-scan-final check-reset \
   check-reset-final check-mbist check-mbist-fault check-mbist-final
+
+ci:
+	bash verify/ci.sh
 
 # netlist of the stitched placement, and its copy without scan outputs for the equivalence check
 $(STITCHED) $(STITCHED_PROVE) &: $(RESULTS)/5_stitch.odb verify/write_netlist.tcl

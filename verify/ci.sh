@@ -1,0 +1,61 @@
+#!/bin/bash
+# steps of make ci, in order, up to the first failure
+set -uo pipefail
+
+log_dir=build/verif/ci
+mkdir -p "$log_dir"
+summary=()
+failed=""
+
+step() {
+  local name=$1
+  shift
+  local log="$log_dir/${name// /_}.log"
+  local start=$SECONDS
+  echo "== $name: $*"
+  "$@" > "$log" 2>&1
+  local status=$?
+  tail -n 15 "$log"
+  local verdict=PASS
+  if [ $status -ne 0 ]; then
+    verdict=FAIL
+    failed=$name
+  fi
+  summary+=("$(printf '%-5s %-14s %5d s  %s' "$verdict" "$name" $((SECONDS - start)) "$log")")
+  return $status
+}
+
+# signoff exits 1 on a FAIL verdict, and a run that prints no verdict has judged nothing
+signoff_run() {
+  local output
+  output=$(mktemp)
+  signoff run "$@" 2>&1 | tee "$output"
+  local status=${PIPESTATUS[0]}
+  if ! grep -q '^SIGNOFF ' "$output" || grep -q '^SIGNOFF FAIL' "$output"; then
+    status=1
+  fi
+  rm -f "$output"
+  return $status
+}
+
+report() {
+  echo
+  echo "== ci summary"
+  printf '%s\n' "${summary[@]}"
+  if [ -n "$failed" ]; then
+    echo "CI FAIL at $failed after $SECONDS s"
+    exit 1
+  fi
+  echo "CI PASS after $SECONDS s"
+  exit 0
+}
+
+step "model" python3 model/test_model.py || report
+step "bench" signoff_run signoff/pinafore.toml --only lock,design,bench --out build/signoff/ci || report
+step "mutants" signoff_run signoff/pinafore.toml --only mutants --out build/signoff/ci-mutants || report
+step "flow" make ci-flow || report
+step "prove" make prove || report
+step "early" signoff_run signoff/pinafore.toml --early build/flow/results/5_stitch.def --out build/signoff/early || report
+step "floorplan" make check-targets || report
+step "simulation" make checks || report
+report
