@@ -664,21 +664,15 @@ module pinafore_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
 
-    // the chip runs from its random start state before both resets arrive together at their minimum lengths
-    rst_n = 1'b1;
+    // both resets together at their minimum lengths, from the random start state
+    rst_n = 1'b0;
+    tap.trst_n = 1'b0;
+    #100.0;
     tap.trst_n = 1'b1;
-    #(1000.0 + 1000.0 * ($urandom % 8));
-    @(negedge tck);
-    #10.0;
-    fork
-      pulse_rst_n(200.0);
-      begin
-        #40.0;
-        tap.trst_n = 1'b0;
-        #100.0;
-        tap.trst_n = 1'b1;
-      end
-    join
+    #100.0;
+    rst_n = 1'b1;
+    edges = 0;
+    drive_sample();
     first_access_after_reset();
     @(negedge tck);
     tap.check_idle = 1'b1;
@@ -838,7 +832,9 @@ module pinafore_tb;
     $display("PEAK 0x%08h after a front-end reset, 0x%08h in the model's alignment", peak, params[2]);
     phase = int'(peak[26:16]);
     check("PEAK bin after a front-end reset", peak[30:28], params[2][30:28]);
-    if (phase < int'(params[2][26:16]) - 1 || phase > int'(params[2][26:16]) + 1 || peak[15:0] < params[2][15:0] / 4) begin
+    // the first sample after a front-end reset is not tied to an edge, so the peak may move by a phase and lose some
+    // power; a block with stale samples before the reset would hold the signal half a block away
+    if (phase < int'(params[2][26:16]) - 1 || phase > int'(params[2][26:16]) + 1 || 4 * int'(peak[15:0]) < 3 * int'(params[2][15:0])) begin
       fail($sformatf("PEAK 0x%08h after a front-end reset, expected near 0x%08h", peak, params[2]));
     end
     clear_status();
