@@ -233,20 +233,21 @@ block. Forward pass 1 requests its first capture word in the cycle of
 
 .. table:: Cycles per block
 
-   ======== ========================= ============= ====================
-   bins     forward + bubbles         inverse       total (of 102,300)
-   ======== ========================= ============= ====================
-   2        11,363 + 21               2 x 13,411    38,206 (37%)
-   4        11,363 + 21               4 x 13,411    65,028 (64%)
-   6        11,363 + 21               6 x 13,411    91,850 (90%)
-   ======== ========================= ============= ====================
+   ======== ===================== ============= ===================================
+   bins     forward               inverse       most, with 21 bubbles (of 102,300)
+   ======== ===================== ============= ===================================
+   2        11 x 1,034            2 x 13,422    38,245 (37%)
+   4        11 x 1,034            4 x 13,422    65,086 (64%)
+   6        11 x 1,034            6 x 13,422    91,930 (90%)
+   ======== ===================== ============= ===================================
 
-An inverse transform is 2,057 + 9 x 1,033 + 2,057 = 13,411 cycles. The
-figure ``block_cycles`` counts from the first cycle of forward pass 1 to the
-last grid write of the block. Each pass starts in the cycle after the previous
-``pass_done``, which adds one cycle a pass to the table (55 at 4 bins), and the
-last grid write comes three cycles after the last ``pass_done``. Without
-bubbles ``block_cycles`` therefore reads 65,065 at 4 bins.
+A full-rate pass takes 1,033 cycles to its ``pass_done`` and the next pass
+starts in the cycle after, so each pass costs 1,034 cycles in the schedule and
+a half-rate pass 2,058. An inverse transform is 2 x 2,058 + 9 x 1,034 = 13,422
+cycles. The figure ``block_cycles`` counts from the first cycle of forward
+pass 1 to the last grid write of the block, which comes three cycles after
+the last ``pass_done``, and adds one cycle for each capture bubble. At 4 bins
+it reads between 65,065 and 65,086.
 
 Search control
 --------------
