@@ -29,7 +29,7 @@ step() {
 signoff_run() {
   local output
   output=$(mktemp)
-  signoff run "$@" 2>&1 | tee "$output"
+  signoff run -j "${THREADS:-8}" "$@" 2>&1 | tee "$output"
   local status=${PIPESTATUS[0]}
   if ! grep -q '^SIGNOFF ' "$output" || grep -q '^SIGNOFF FAIL' "$output"; then
     status=1
