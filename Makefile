@@ -18,7 +18,9 @@ export SYNTH_SDC := $(SDC)
 
 VIEWER = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit
 
-.PHONY: synth floorplan scan power global_place stitch place timing cts route gds picture check-floorplan check-floorplan-refuses ci-flow clean-flow
+.PHONY: synth floorplan scan power global_place stitch place timing cts modes global_route detail_route route eco fill gds handoff \
+  clock-reports signoff signoff-slack signoff-scripts check-scripts-refuse picture check-floorplan check-floorplan-refuses ci-flow \
+  clean-flow
 
 synth: $(NETLIST)
 floorplan: $(RESULTS)/1_floorplan.odb
@@ -57,13 +59,135 @@ $(RESULTS)/6_place.odb: $(RESULTS)/5_stitch.odb flow/detail_place.tcl
 $(REPORTS)/place_timing.rpt: $(RESULTS)/6_place.odb flow/report_timing.tcl
 	$(ROUTER) -log $(LOGS)/place_timing.log flow/report_timing.tcl
 
-# later stages
-cts route gds:
-	@echo "$@: not built yet"; false
+cts: $(RESULTS)/7_cts.odb
+modes: $(RESULTS)/7_modes.odb
+global_route: $(RESULTS)/8_global_route.odb
+detail_route: $(RESULTS)/9_route.odb
+eco: $(RESULTS)/10_eco.odb
+route: $(RESULTS)/10_eco.odb
+fill: $(RESULTS)/11_fill.odb
+gds: $(FINAL_GDS)
+
+FINAL_DEF := $(BUILD)/final.def
+FINAL_GDS := $(BUILD)/final.gds
+FINAL_NETLIST := $(BUILD)/final.v
+export FINAL_DEF FINAL_NETLIST
+
+$(RESULTS)/7_cts.odb: $(RESULTS)/6_place.odb flow/cts.tcl
+	$(ROUTER) -log $(LOGS)/7_cts.log flow/cts.tcl
+
+# the functional repair of the tree step, then each other mode in turn and func once more
+REPAIR_MODES := shift capture mbist func
+
+$(RESULTS)/7_modes.odb: $(RESULTS)/7_cts.odb flow/repair_mode.tcl $(SDC_FILES)
+	cp $< $@
+	for mode in $(REPAIR_MODES); do \
+	  MODE=$$mode MODE_SDC=constraints/$$mode.sdc MODE_DB_IN=$@ MODE_DB_OUT=$@ \
+	    $(ROUTER) -log $(LOGS)/7_mode_$$mode.log flow/repair_mode.tcl > /dev/null || exit 1; \
+	done
+
+$(RESULTS)/8_global_route.odb: $(RESULTS)/7_modes.odb flow/global_route.tcl
+	$(ROUTER) -log $(LOGS)/8_global_route.log flow/global_route.tcl
+
+$(RESULTS)/9_route.odb: $(RESULTS)/8_global_route.odb flow/detail_route.tcl
+	$(ROUTER) -log $(LOGS)/9_route.log flow/detail_route.tcl
+
+# the last violations of every mode on the routed database, twice round
+ECO_MODES := func shift capture mbist func shift capture mbist
+
+$(RESULTS)/10_eco.odb: $(RESULTS)/9_route.odb flow/eco.tcl $(SDC_FILES)
+	cp $< $@
+	round=0; for mode in $(ECO_MODES); do \
+	  round=$$((round + 1)); \
+	  ECO_MODE=$$mode ECO_SDC=constraints/$$mode.sdc ECO_DB_IN=$@ ECO_DB_OUT=$@ \
+	    $(ROUTER) -log $(LOGS)/10_eco_$${round}_$$mode.log flow/eco.tcl > /dev/null || exit 1; \
+	  grep "^eco $$mode:" $(LOGS)/10_eco_$${round}_$$mode.log; \
+	done
+
+$(RESULTS)/11_fill.odb: $(RESULTS)/10_eco.odb flow/fill.tcl
+	$(ROUTER) -log $(LOGS)/11_fill.log flow/fill.tcl
+
+$(FINAL_DEF) $(FINAL_NETLIST): $(RESULTS)/11_fill.odb
+
+# the GDS: the kit's cell layouts, the seal ring and metal fill merged onto the routed DEF
+KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+DIE_SIZE = $$(awk '/^DIEAREA/ {print $$7 / 1000, $$8 / 1000}' $(FINAL_DEF))
+
+$(BUILD)/sealring.gds: $(FINAL_DEF)
+	set -- $(DIE_SIZE); \
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
+	  klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py -rd width=$$2 -rd height=$$1 -rd output=$(CURDIR)/$@ \
+	  > $(LOGS)/sealring.log 2>&1
+	test -s $@
+
+$(FINAL_GDS): $(FINAL_DEF) $(BUILD)/sealring.gds flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(FINAL_DEF) --seal $(BUILD)/sealring.gds --out $@ > $(LOGS)/gds.log 2>&1
+
+# hand-off views: LEF abstract, Liberty and SPEF of each corner in a session of its own, netlist, GDS and constraints
+HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := slow typ fast
+
+handoff: $(FINAL_GDS) $(RESULTS)/11_fill.odb flow/handoff.tcl
+	mkdir -p $(HANDOFF)/constraints
+	for corner in $(HANDOFF_CORNERS); do \
+	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) \
+	    $(ROUTER) -log $(LOGS)/handoff_$$corner.log flow/handoff.tcl > /dev/null || exit 1; \
+	done
+	cp $(FINAL_GDS) $(FINAL_NETLIST) $(HANDOFF)/
+	cp constraints/*.sdc $(HANDOFF)/constraints/
+	ls $(HANDOFF)
+
+# clock pins of every mode and corner on the extracted layout
+CHECK_MODES := func shift capture mbist
+CHECK_CORNERS := slow fast
+
+clock-reports: $(RESULTS)/11_fill.odb flow/clock_report.tcl $(SDC_FILES)
+	for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
+	  CHECK_DB=$(RESULTS)/11_fill.odb CHECK_SDC=constraints/$$mode.sdc CHECK_CORNER=$$corner \
+	    CHECK_SPEF=$(HANDOFF)/pinafore_chip_$$corner.spef CHECK_OUT=$(REPORTS)/clocks_$${mode}_$$corner.tsv \
+	    $(ROUTER) -log $(LOGS)/clocks_$${mode}_$$corner.log flow/clock_report.tcl > /dev/null || exit 1; \
+	done; done
+
+# the project's own layout checks, which sign-off does not make
+LAYOUT_LEFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef \
+  $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/*.lef)
+SIGNOFF_OUT ?= build/signoff/full
+
+signoff-scripts:
+	status=0; \
+	python3 flow/check_clocks.py --reports $(REPORTS) --modes $(CHECK_MODES) --corners $(CHECK_CORNERS) || status=1; \
+	python3 flow/check_layout.py hold-area --def $(FINAL_DEF) --lef $(LAYOUT_LEFS) || status=1; \
+	python3 flow/check_layout.py utilization --def $(FINAL_DEF) --lef $(LAYOUT_LEFS) || status=1; \
+	python3 flow/check_ir.py --report $(SIGNOFF_OUT)/report.json || status=1; \
+	test $$status = 0
+
+# each script must refuse a damaged input
+check-scripts-refuse: $(FINAL_DEF) clock-reports
+	python3 tests/flow/bad_layout_inputs.py $(BUILD)/bad
+	! python3 flow/check_clocks.py --reports $(BUILD)/bad/skew --modes func --corners slow
+	! python3 flow/check_clocks.py --reports $(BUILD)/bad/slew --modes func --corners slow
+	! python3 flow/check_clocks.py --reports $(BUILD)/bad/missing --modes func --corners slow
+	! python3 flow/check_layout.py hold-area --def $(BUILD)/bad/hold.def --lef $(LAYOUT_LEFS)
+	! python3 flow/check_layout.py utilization --def $(BUILD)/bad/crowded.def --lef $(LAYOUT_LEFS)
+	! python3 flow/check_layout.py utilization --def $(BUILD)/bad/missing.def --lef $(LAYOUT_LEFS)
+	! python3 flow/check_ir.py --report $(BUILD)/bad/ir.json
+	! python3 flow/check_ir.py --report $(BUILD)/bad/missing.json
+
+# timing and limits alone, between layouts
+signoff-slack: $(FINAL_GDS)
+	signoff run signoff/pinafore.toml --only slack,electrical --out build/signoff/slack
+
+# every stage from the checkout to the GDS, the whole sign-off and the own checks
+signoff: $(FINAL_GDS) handoff clock-reports
+	status=0; \
+	signoff run signoff/pinafore.toml --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) signoff-scripts SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; \
+	test $$status = 0
 
 picture: doc/layout.png
-doc/layout.png: $(RESULTS)/6_place.odb flow/picture.tcl
-	PICTURE_DEF=$(RESULTS)/6_place.def PICTURE=$@ $(VIEWER) flow/picture.tcl
+doc/layout.png: $(FINAL_DEF) flow/picture.tcl
+	PICTURE_DEF=$(FINAL_DEF) PICTURE=$@ $(VIEWER) flow/picture.tcl
 
 check-floorplan: $(RESULTS)/6_place.odb
 	python3 flow/check_floorplan.py --def $(RESULTS)/6_place.def --chains $(RESULTS)/scan_chains.txt

@@ -13,11 +13,26 @@ if {![info exists skip_lef]} {
   }
 }
 
-# slow corner
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-foreach master $macro_masters {
-  read_liberty $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+# timing corners: the slow one alone unless a stage names more
+if {![info exists corners]} {
+  set corners slow
+}
+set corner_suffix {
+  slow {1p08V_125C 1p08V_3p0V_125C 1p08V_125C}
+  typ {1p20V_25C 1p2V_3p3V_25C 1p20V_25C}
+  fast {1p32V_m40C 1p32V_3p6V_m40C 1p32V_m55C}
+}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach corner $corners {
+  lassign [dict get $corner_suffix $corner] cells pads macros
+  set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  read_liberty {*}$scope $kit/sg13g2_stdcell/lib/sg13g2_stdcell_${corner}_$cells.lib
+  read_liberty {*}$scope $kit/sg13g2_io/lib/sg13g2_io_${corner}_$pads.lib
+  foreach master $macro_masters {
+    read_liberty {*}$scope $kit/sg13g2_sram/lib/${master}_${corner}_$macros.lib
+  }
 }
 
 set_thread_count $::env(THREADS)

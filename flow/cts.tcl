@@ -1,0 +1,74 @@
+set skip_lef 1
+set corners {slow fast}
+source $::env(FLOW_DIR)/libraries.tcl
+read_db $::env(RESULTS)/6_place.odb
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dl*}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# root gates of the four gated branches in a square at the centre of the core, where the trunk from
+# the east clock pad ends, so that every branch starts from the same point
+set core [$block getCoreArea]
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set offsets {{-1 -1} {1 -1} {-1 1} {1 1}}
+set gates [lsort [get_cells u_core/u_cg_*/u_cell]]
+if {[llength $gates] != 4} {
+  error "expected four root clock gates, found [llength $gates]"
+}
+foreach gate $gates offset $offsets {
+  set inst [$block findInst [get_full_name $gate]]
+  lassign $offset dx dy
+  set x [expr {$centre_x + $dx * 6 * $dbu - ($dx < 0 ? [[$inst getMaster] getWidth] : 0)}]
+  set y [expr {$centre_y + $dy * 4 * $dbu}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+detailed_placement
+
+# tree: at most eight sinks a driver, which the Liberty fanout limit asks of clock nets too
+set cts_args [list \
+  -root_buf sg13g2_buf_16 \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 200]
+if {[info exists ::env(CTS_EXTRA_ARGS)]} {
+  lappend cts_args {*}$::env(CTS_EXTRA_ARGS)
+}
+clock_tree_synthesis {*}$cts_args
+
+# port budgets count from the tree, so the constraints are read again now that it stands
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_clock_skew -setup -digits 3 > $::env(REPORTS)/7_cts_skew.rpt
+report_clock_skew -hold -digits 3 >> $::env(REPORTS)/7_cts_skew.rpt
+
+# repairs at both corners: setup first, then hold with room for routing, 0.1 ns into the macros
+# whose input hold grows with the clock slew at their pins
+repair_design
+repair_timing -setup -setup_margin 0.0 -skip_buffer_removal
+repair_timing -hold -hold_margin 0.1 -max_buffer_percent 10
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+set report $::env(REPORTS)/7_cts_timing.rpt
+report_checks -path_delay max -group_path_count 5 -digits 3 > $report
+report_checks -path_delay min -group_path_count 5 -digits 3 >> $report
+report_wns -digits 3 >> $report
+report_tns -digits 3 >> $report
+report_worst_slack -min -digits 3 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_design_area >> $report
+
+write_db $::env(RESULTS)/7_cts.odb
+write_def $::env(RESULTS)/7_cts.def
