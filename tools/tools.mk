@@ -13,3 +13,6 @@ SIMULATE_NETLIST = poppy sim -nospecify --threads 4
 
 # equivalence: reference, libraries and job in OUT, then the proof (tools/prove.sh OUT NETLIST SYNTH_DIR RTL..)
 PROVE = bash tools/prove.sh
+
+# clock tree: the builder's own bound on skew, which it otherwise trades for slack
+export CTS_EXTRA_ARGS = -max_skew 0.5
