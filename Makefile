@@ -137,14 +137,16 @@ handoff: $(FINAL_GDS) $(RESULTS)/11_fill.odb flow/handoff.tcl
 	cp constraints/*.sdc $(HANDOFF)/constraints/
 	ls $(HANDOFF)
 
-# clock pins of every mode and corner on the extracted layout
+# clock pins of every mode and corner, on the parasitics that sign-off extracted
 CHECK_MODES := func shift capture mbist
 CHECK_CORNERS := slow fast
+SIGNOFF_OUT ?= build/signoff/full
 
 clock-reports: $(RESULTS)/11_fill.odb flow/clock_report.tcl $(SDC_FILES)
 	for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
-	  CHECK_DB=$(RESULTS)/11_fill.odb CHECK_SDC=constraints/$$mode.sdc CHECK_CORNER=$$corner \
-	    CHECK_SPEF=$(HANDOFF)/pinafore_chip_$$corner.spef CHECK_OUT=$(REPORTS)/clocks_$${mode}_$$corner.tsv \
+	  spef=$$(ls $(SIGNOFF_OUT)/parasitics/$${corner}_*.spef | head -1); \
+	  CHECK_DB=$(RESULTS)/11_fill.odb CHECK_SDC=constraints/$$mode.sdc CHECK_CORNER=$$corner CHECK_SPEF=$$spef \
+	    CHECK_OUT=$(REPORTS)/clocks_$${mode}_$$corner.tsv \
 	    $(ROUTER) -log $(LOGS)/clocks_$${mode}_$$corner.log flow/clock_report.tcl > /dev/null || exit 1; \
 	done; done
 
@@ -152,7 +154,6 @@ clock-reports: $(RESULTS)/11_fill.odb flow/clock_report.tcl $(SDC_FILES)
 LAYOUT_LEFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef \
   $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/*.lef)
-SIGNOFF_OUT ?= build/signoff/full
 
 signoff-scripts:
 	status=0; \
@@ -163,7 +164,7 @@ signoff-scripts:
 	test $$status = 0
 
 # each script must refuse a damaged input
-check-scripts-refuse: $(FINAL_DEF) clock-reports
+check-scripts-refuse: $(FINAL_DEF)
 	python3 tests/flow/bad_layout_inputs.py $(BUILD)/bad
 	! python3 flow/check_clocks.py --reports $(BUILD)/bad/skew --modes func --corners slow
 	! python3 flow/check_clocks.py --reports $(BUILD)/bad/slew --modes func --corners slow
@@ -179,10 +180,10 @@ signoff-slack: $(FINAL_GDS)
 	signoff run signoff/pinafore.toml --only slack,electrical --out build/signoff/slack
 
 # every stage from the checkout to the GDS, the whole sign-off and the own checks
-signoff: $(FINAL_GDS) handoff clock-reports
+signoff: $(FINAL_GDS) handoff
 	status=0; \
 	signoff run signoff/pinafore.toml --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) signoff-scripts SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; \
+	$(MAKE) clock-reports signoff-scripts SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; \
 	test $$status = 0
 
 picture: doc/layout.png

@@ -43,6 +43,69 @@ if {[info exists ::env(CTS_EXTRA_ARGS)]} {
 }
 clock_tree_synthesis {*}$cts_args
 
+# Registers on the falling edge of a clock sit behind one inverter at a leaf, and the tree's fall edge
+# reaches them later than its rise edge reaches the other registers. Each such inverter is fed from
+# the level of the tree whose fall arrival makes up the difference.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set input [$inst findITerm A]
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL" || [$input getNet] eq "NULL"} {
+    continue
+  }
+  set input_pin [get_pins [$inst getName]/A]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [get_pins [$iterm getName /]]
+    }
+  }
+  if {![llength $loads] || [get_property $input_pin clocks] eq ""} {
+    continue
+  }
+  if {[llength [lsearch -all -exact [lmap pin $loads {get_property $pin is_register_clock}] 0]]} {
+    continue
+  }
+  set clock [lindex [get_property $input_pin clocks] 0]
+  set fall_edge [expr {[lindex [$clock waveform] 1] * 1e9}]
+  set late 0.0
+  foreach pin $loads {
+    set late [expr {max($late, [get_property $pin arrival_max_rise] - $fall_edge)}]
+  }
+  set target [expr {[get_property $input_pin arrival_max_fall] - $fall_edge - ($late - [get_property $input_pin arrival_max_rise])}]
+
+  set net [$input getNet]
+  set best $net
+  set best_error [expr {abs([get_property $input_pin arrival_max_fall] - $fall_edge - $target)}]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+    set error [expr {abs([get_property [get_pins [$driver getName]/A] arrival_max_fall] - $fall_edge - $target)}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  if {$best ne [$input getNet]} {
+    puts [format "inverted leaf %s: %.3f ns late, fed from %s" [$inst getName] \
+      [expr {$late - [get_property $input_pin arrival_max_rise]}] [$best getName]]
+    $input disconnect
+    $input connect $best
+  }
+}
+
 # port budgets count from the tree, so the constraints are read again now that it stands
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

@@ -9,14 +9,6 @@ source $platform/setRC.tcl
 
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dl*}
-set rules $platform/rcx_patterns.rules
-
-# the timer sees extracted wires only once they come back through a SPEF
-proc extract {rules spef} {
-  extract_parasitics -ext_model_file $rules
-  write_spef $spef
-  read_spef $spef
-}
 
 proc report_slack {report} {
   report_wns -digits 3 >> $report
@@ -25,16 +17,18 @@ proc report_slack {report} {
 }
 
 set report $::env(REPORTS)/10_eco_$::env(ECO_MODE).rpt
-set spef $::env(RESULTS)/10_eco_$::env(ECO_MODE).spef
 file delete $report
-extract $rules $spef
+
+# The router's extraction counts the metal of each pad pin as 1.5 pF of wire, which sign-off does
+# not, so the repairs go by estimates, and sign-off's own slack run judges the result.
+estimate_parasitics -placement
 puts "eco $::env(ECO_MODE): before"
 report_slack $report
 set setup_before [expr {[sta::worst_slack_cmd max] * 1e9}]
 set hold_before [expr {[sta::worst_slack_cmd min] * 1e9}]
 puts [format "eco %s: setup %.3f hold %.3f" $::env(ECO_MODE) $setup_before $hold_before]
 
-# only a mode with a miss is touched: repairs on the extracted wires, then the changed nets are routed again
+# only a mode with a miss is touched, and the changed nets are routed again
 if {$setup_before < 0.0 || $hold_before < 0.02} {
   global_route -start_incremental
   repair_timing -setup -setup_margin 0.0 -skip_buffer_removal
@@ -47,7 +41,7 @@ if {$setup_before < 0.0 || $hold_before < 0.02} {
     -top_routing_layer Metal5 \
     -droute_end_iter 64 \
     -or_seed 7
-  extract $rules $spef
+  estimate_parasitics -placement
 }
 
 puts "eco $::env(ECO_MODE): after"
