@@ -15,4 +15,4 @@ SIMULATE_NETLIST = poppy sim -nospecify --threads 4
 PROVE = bash tools/prove.sh
 
 # clock tree: the builder's own bound on skew, which it otherwise trades for slack
-export CTS_EXTRA_ARGS = -max_skew 0.5
+export CTS_EXTRA_ARGS = -max_skew 0.25
