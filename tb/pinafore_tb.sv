@@ -791,13 +791,13 @@ module pinafore_tb;
     check_grid_words();
   endtask
 
-  // tests: stride4 (R3) and ties (R9)
+  // tests: stride4 and ties
   task automatic test_case(input string name);
     logic [31:0] status;
     run_case(name, status);
   endtask
 
-  // test: frontend (R6, front-end reset, FIFO overflow)
+  // test: frontend
   task automatic test_frontend();
     logic [31:0] status;
     logic [31:0] data;
@@ -893,7 +893,7 @@ module pinafore_tb;
     expect_reg(PEAK, 32'h0000_FFFF, "PEAK with grid_scale 0");
   endtask
 
-  // test: bist (R4, memory test request during a search, R8 during the test)
+  // test: bist
   task automatic test_bist();
     logic [31:0] status;
     logic [31:0] data;
@@ -933,7 +933,7 @@ module pinafore_tb;
     read_status(status);
     check_bit("STATUS.mbist after the instruction is left", status[MBIST_HOLD], 1'b0);
 
-    // trst_n in the middle of a memory test (R4)
+    // trst_n in the middle of a memory test
     tap.shift_ir(IR_MBIST, instruction);
     #50000.0;
     read_status(status);

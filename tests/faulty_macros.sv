@@ -1,7 +1,7 @@
 `timescale 1ns/1ps
 
-// The kit's behavioural SRAMs with one faulty cell each, for the memory test's failing case. Every instance of
-// a macro type takes this model, so the fault is planted only where the instance path names the chosen macro.
+// every instance of a macro type takes its model from here, so the faulty cell is planted only where the
+// instance path names the chosen macro
 
 module RM_IHPSG13_1P_1024x32_c2_bm_bist (
   input  logic        A_CLK,
