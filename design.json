@@ -75,8 +75,7 @@
       "+test=noise",
       "+test=frontend",
       "+test=bist",
-      "+test=mbist",
-      "+test=mbist_fault"
+      "+test=mbist"
     ]
   },
   "spec": "doc/specification.rst",

@@ -77,7 +77,7 @@ address that is not listed reads as 0 and ignores writes.
    addr   name             type  contents
    ====== ================ ===== ===================================================================
    0x00   ``ID``           R     0x5041_4301
-   0x01   ``CTRL``         W     bit 0 START, bit 1 STOP, bit 2 FE_RESET (each a one-cycle pulse)
+   0x01   ``CTRL``         W     bit 0 START, bit 1 STOP, bit 2 FE_RESET (each a one-cycle pulse); reads 0
    0x02   ``STATUS``       R/W1C see below
    0x03   ``IRQ_EN``       RW    bit 0 done, bit 1 error
    0x04   ``SEARCH``       RW    7:0 blocks, 11:8 stride-1, 15:12 phase, 21:16 grid_scale
@@ -129,7 +129,10 @@ word address is incremented after a refused access just as after one that is
 served.
 
 The replica word k holds R[k] in bits 23:0 and R[k+1024] in bits 55:32, each
-with the real part in the low 12 bits. Grid word layout is given in the
+with the real part in the low 12 bits. Bits 31:24 and 63:56 are stored and
+read back but not used. The word address wraps from 1023 to 0 and never
+changes the memory select. ``MEM_ADDR`` itself is written even when the read
+that the write starts is refused. Grid word layout is given in the
 specification. A grid macro that does not exist (select above the number of
 grid macros) reads as zero and ignores writes.
 
@@ -153,7 +156,8 @@ Requests that meet
                                             block that meets its phase
    memory test request during a search      search ends with error cause 4; the test starts once
                                             the engine is flushed and the capture writer is idle
-   ``rst_n`` during a memory test           test ends at once; the TAP keeps its instruction
+   ``rst_n`` during a memory test           test ends at once; the TAP keeps its instruction, so
+                                            the test runs again after the reset
    ``trst_n`` during a memory test          request drops; ``mbist_ctrl`` clears MEN, then BIST_EN,
                                             and goes idle; the result reads as not done
    ======================================== =========================================================
@@ -182,7 +186,7 @@ boundary cells, so there is no boundary-scan register, EXTEST or SAMPLE.
 While MBIST is the current instruction, the memory test is requested. It runs
 once per request. Capture-DR loads the done bit, synchronized into TCK, and
 the fail bits, which are stable once done is set. A fail bit of 1 means the
-macro failed. The fail bits are in macro order: ``u_cap_u``, ``u_cap_l``,
+macro failed. The fail bits are in macro order from bit 0: ``u_cap_u``, ``u_cap_l``,
 ``u_bank0_u``, ``u_bank1_u``, ``u_bank0_l``, ``u_bank1_l``, ``u_spec_u``,
 ``u_spec_l``, ``u_replica``, then the grid macros. The test takes about 10,300
 core cycles (101 us). Leaving the instruction ends the request and releases the

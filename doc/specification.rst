@@ -313,8 +313,8 @@ Memory test
 
 The TAP instruction MBIST requests the test. The request is synchronized into
 ``clk_core``. ``mbist_ctrl`` first asks every unit to stop: a running search
-ends with an error and is flushed, the capture writer stops and clears the
-block count, and host accesses to the replica and the grid are refused. When
+ends with an error and is flushed, the capture writer stops and drops the
+writes of the partial block (``BLOCK_COUNT`` keeps its value), and host accesses to the replica and the grid are refused. When
 all are quiet, it waits a cycle, sets BIST_EN on all macros, waits a cycle and
 runs March C- on all 11 macros at once at the core clock:
 

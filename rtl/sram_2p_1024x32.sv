@@ -104,10 +104,16 @@ module sram_2p_1024x32 (
 
   assign access_pin = read_pin | write_pin | bist_read_pin | bist_write_pin;
 
-  always_ff @(posedge clk) begin
-    bist_en_last <= bist_en_pin;
-    access_last <= access_pin;
-    changed_last <= bist_en_pin != bist_en_last;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_en_last <= 1'b0;
+      access_last <= 1'b0;
+      changed_last <= 1'b0;
+    end else begin
+      bist_en_last <= bist_en_pin;
+      access_last <= access_pin;
+      changed_last <= bist_en_pin != bist_en_last;
+    end
   end
 
   // a chip reset ends a memory test at once and leaves the array undefined,

@@ -120,3 +120,9 @@ reason = "scan chains are stitched after global placement"
 what = "latch"
 names = ["*lockup*"]
 reason = "lockup latches where a chain passes between clock domains or gated root branches"
+
+# the memory test with one stuck cell in three macro models
+[[extra_bench]]
+top = "pinafore_tb"
+files = ["tb/spi_host.sv", "tb/tap_host.sv", "tb/pinafore_tb.sv", "tests/faulty_macros.sv"]
+plusargs = ["+test=mbist_fault"]

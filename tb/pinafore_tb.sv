@@ -433,9 +433,10 @@ module pinafore_tb;
     run_case("workload", status);
     reg_read(BLOCK_CYCLES, cycles);
     $display("FIGURE block_cycles %0d", cycles[16:0]);
-    // forward 11,363 with up to 21 bubbles, and four inverse transforms of 13,411
-    if (cycles[16:0] < 65007 || cycles[16:0] > 65028) begin
-      fail($sformatf("BLOCK_CYCLES %0d outside 65,007 to 65,028 for four bins", cycles[16:0]));
+    // 11 forward passes of 1,034, four inverse transforms of 13,422, three
+    // cycles to the last grid write, and up to 21 capture bubbles
+    if (cycles[16:0] < 65065 || cycles[16:0] > 65086) begin
+      fail($sformatf("BLOCK_CYCLES %0d outside 65,065 to 65,086 for four bins", cycles[16:0]));
     end
 
     // windows for power: both paths on the first block, then capture alone after the search
