@@ -10,10 +10,11 @@ source $platform/setRC.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dl*}
 
-# Metal2 and Metal3 carry most pin access, so the global router leaves them room for the detailed one
-set_global_routing_layer_adjustment Metal2 0.65
+# Metal2 and Metal3 carry most pin access, so the global router leaves half of them to the detailed one.
+# A reserve of 0.65 on Metal2 left 21 tracks of overflow at the macros' pin edges.
+set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_global_routing_layer_adjustment Metal4-Metal5 0.05
 
 global_route -congestion_report_file $::env(REPORTS)/8_congestion.rpt -verbose
 
