@@ -1,10 +1,11 @@
 VERIFY := build/verif
 STITCHED := $(VERIFY)/netlist/pinafore_chip.v
 STITCHED_PROVE := $(VERIFY)/netlist/pinafore_chip_prove.v
+FINAL_PROVE := $(VERIFY)/netlist/final_prove.v
 CHAINS := $(RESULTS)/scan_chains.txt
 export SIMULATE_NETLIST
 
-.PHONY: ci prove check-targets checks checks-final check-scan check-scan-refuses check-scan-final check-reset \
+.PHONY: ci prove prove-final check-targets checks checks-final check-scan check-scan-refuses check-scan-final check-reset \
   check-reset-final check-mbist check-mbist-fault check-mbist-final
 
 ci:
@@ -19,13 +20,22 @@ $(STITCHED) $(STITCHED_PROVE) &: $(RESULTS)/5_stitch.odb verify/write_netlist.tc
 prove: $(STITCHED_PROVE) $(NETLIST)
 	$(PROVE) $(VERIFY)/prove $(STITCHED_PROVE) $(SYNTH_DIR) $(RTL_FILES)
 
+# the routed and filled layout, proved the same way at sign-off
+$(FINAL_PROVE): $(RESULTS)/11_fill.odb verify/write_netlist.tcl
+	mkdir -p $(VERIFY)/netlist $(VERIFY)/logs
+	NETLIST_DB=$(RESULTS)/11_fill.odb NETLIST_OUT=$(VERIFY)/netlist/final.v NETLIST_PROVE_OUT=$@ \
+	  $(ROUTER) -log $(VERIFY)/logs/final_netlist.log verify/write_netlist.tcl
+
+prove-final: $(FINAL_PROVE) $(NETLIST)
+	$(PROVE) $(VERIFY)/prove_final $(FINAL_PROVE) $(SYNTH_DIR) $(RTL_FILES)
+
 # floorplan and scan targets on the stitched placement
 check-targets: $(RESULTS)/5_stitch.odb
 	python3 flow/check_floorplan.py --def $(RESULTS)/5_stitch.def --chains $(CHAINS) --global-placement
 
 # simulations of the stitched netlist, and of the final one at sign-off
 checks: check-scan check-scan-refuses check-reset check-mbist check-mbist-fault
-checks-final: check-scan-final check-reset-final check-mbist-final
+checks-final: prove-final check-scan-final check-reset-final check-mbist-final
 
 check-scan: $(STITCHED)
 	python3 verify/scan_shift.py --netlist $(STITCHED) --chains $(CHAINS) --out $(VERIFY)/scan
