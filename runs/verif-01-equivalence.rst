@@ -21,6 +21,7 @@ synthesized, pads as black boxes       equivalent       14 s
 stitched, pads as black boxes          not equivalent   21 s
 stitched, pads as buffers              equivalent       12 s
 stitched, one NAND turned into a NOR   not equivalent   32 s
+routed and filled, pads as buffers     equivalent       58 s
 =====================================  ===============  ==========
 
 The last row shows that the check fails on a changed gate in the register file. A netlist with a
