@@ -59,6 +59,11 @@ $(RESULTS)/6_place.odb: $(RESULTS)/5_stitch.odb flow/detail_place.tcl
 $(REPORTS)/place_timing.rpt: $(RESULTS)/6_place.odb flow/report_timing.tcl
 	$(ROUTER) -log $(LOGS)/place_timing.log flow/report_timing.tcl
 
+FINAL_DEF := $(BUILD)/final.def
+FINAL_GDS := $(BUILD)/final.gds
+FINAL_NETLIST := $(BUILD)/final.v
+export FINAL_DEF FINAL_NETLIST
+
 cts: $(RESULTS)/7_cts.odb
 modes: $(RESULTS)/7_modes.odb
 global_route: $(RESULTS)/8_global_route.odb
@@ -67,11 +72,6 @@ eco: $(RESULTS)/10_eco.odb
 route: $(RESULTS)/10_eco.odb
 fill: $(RESULTS)/11_fill.odb
 gds: $(FINAL_GDS)
-
-FINAL_DEF := $(BUILD)/final.def
-FINAL_GDS := $(BUILD)/final.gds
-FINAL_NETLIST := $(BUILD)/final.v
-export FINAL_DEF FINAL_NETLIST
 
 $(RESULTS)/7_cts.odb: $(RESULTS)/6_place.odb flow/cts.tcl
 	$(ROUTER) -log $(LOGS)/7_cts.log flow/cts.tcl
@@ -108,6 +108,7 @@ $(RESULTS)/11_fill.odb: $(RESULTS)/10_eco.odb flow/fill.tcl
 	$(ROUTER) -log $(LOGS)/11_fill.log flow/fill.tcl
 
 $(FINAL_DEF) $(FINAL_NETLIST): $(RESULTS)/11_fill.odb
+	test -s $@
 
 # the GDS: the kit's cell layouts, the seal ring and metal fill merged onto the routed DEF
 KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
