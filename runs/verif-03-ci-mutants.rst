@@ -1,0 +1,53 @@
+CI and the mutants check
+========================
+
+``make ci`` was run in a fresh clone, as root, with ``CI=true`` and an empty ``HOME``, through
+``.ci/run``. The model checks and the bench pass. The mutants check fails before it draws a
+mutant, because the unmutated design does not pass the workload run:
+
+::
+
+  error run: with no mutant on, run test=workload of pinafore_tb does not pass on the RTL as Yosys
+  reads it: BENCH FAIL: test workload, 1 errors, after: ERROR at 11239.517 us: workload: PEAK
+  (register 0x08): got 0x15dc2473, expected 0x15dc923b
+
+The mutants check flattens the RTL with Yosys and runs the bench on it in Verilator. The RTL itself
+passes in Verilator, and the synthesized netlist passes the same run in the project's simulator. A
+flat Yosys reading of the RTL, made by hand, fails in Verilator in the same way (``stride4``: PEAK
+0x212c256a against 0x212c9d28) and passes in the project's simulator. The grid words that the
+combine writes in the last block already differ from the first one on (``0x000c001e000c001e`` in
+the RTL, ``0x0007000700070007`` in the flat design), so the difference starts upstream of the peak
+search, most likely at an edge where Verilator orders the flattened design's derived clocks
+differently from the hierarchical one.
+
+=====================================  ==========================================
+Module simulated as written            run with no mutant
+=====================================  ==========================================
+none                                   fails
+``clock_gate``                         fails
+``combine``                            fails
+``acq_core``                           passes, 20 of 30 top-level mutants caught
+=====================================  ==========================================
+
+Keeping ``acq_core`` as written is no fix, since it leaves no mutant inside the core. The scan pins
+survive there (``scan_in``, ``scan_en`` and ``scan_out`` stuck or inverted), since no run uses them.
+
+.. table:: Step times, in seconds
+
+   ==============================  =====  ==========================================================
+   step                            time   state
+   ==============================  =====  ==========================================================
+   packages                        5      pass
+   model checks                    3      pass
+   design and bench                37     pass
+   mutants                         43     fails at the unmutated run
+   flow to global placement        15     fails, 3 SPI synchronizer inputs unconstrained in func and mbist
+   proof of the stitched netlist   14     pass
+   early sign-off run              46     partial, as expected
+   floorplan and scan targets      1      pass
+   netlist simulations             7      pass
+   ==============================  =====  ==========================================================
+
+The steps after the mutants were timed in the same clone with the bench and mutants left out. They
+take about two minutes together. The mutants themselves were not timed with a full draw, since the
+unmutated run fails. 30 mutants of the top level took 114 s on 8 cores.
