@@ -14,11 +14,23 @@ mutant, because the unmutated design does not pass the workload run:
 The mutants check flattens the RTL with Yosys and runs the bench on it in Verilator. The RTL itself
 passes in Verilator, and the synthesized netlist passes the same run in the project's simulator. A
 flat Yosys reading of the RTL, made by hand, fails in Verilator in the same way (``stride4``: PEAK
-0x212c256a against 0x212c9d28) and passes in the project's simulator. The grid words that the
-combine writes in the last block already differ from the first one on (``0x000c001e000c001e`` in
-the RTL, ``0x0007000700070007`` in the flat design), so the difference starts upstream of the peak
-search, most likely at an edge where Verilator orders the flattened design's derived clocks
-differently from the hierarchical one.
+0x212c256a against 0x212c9d28) and passes in the project's simulator.
+
+Monitors on both Verilator runs show the front end and the FIFO alike, and the capture writes
+different from the first word on (``cap_wdata_u`` 0x010d010d in the RTL, 0x000d000d flat). Bytes
+1 and 2 of the capture's ``gathered`` register stay zero. The RTL writes it with a variable part
+select, ``gathered[8*step_part +: 8] <= result``, which Yosys writes out as a part select that
+starts below bit 0 (``result[-8 +: 24]`` for part 1). Verilator reads such a select as if it
+started at bit 0, where the standard and the project's simulator give the byte at bit 8:
+
+::
+
+  r = 8'hab;  o = r[$signed(i) +: 24];
+  i = -8:  Verilator 0000ab, the project's simulator xxabxx
+
+So the fault lies between Yosys's output and Verilator, not in the design, and it can hit any
+variable part select on the left of an assignment that Yosys writes this way. Writing the byte positions of
+``gathered`` by a case on ``step_part`` avoids it.
 
 =====================================  ==========================================
 Module simulated as written            run with no mutant
