@@ -20,8 +20,9 @@ set report $::env(REPORTS)/10_eco_$::env(ECO_MODE).rpt
 file delete $report
 
 # The router's extraction counts the metal of each pad pin as 1.5 pF of wire, which sign-off does
-# not, so the repairs go by estimates, and sign-off's own slack run judges the result.
-estimate_parasitics -placement
+# not, so the repairs go by estimates on the global routes, which came within 0.25 ns of sign-off
+# on long input paths, and sign-off's own slack run judges the result.
+estimate_parasitics -global_routing
 puts "eco $::env(ECO_MODE): before"
 report_slack $report
 set setup_before [expr {[sta::worst_slack_cmd max] * 1e9}]
@@ -41,7 +42,7 @@ if {$setup_before < 0.0 || $hold_before < 0.02} {
     -top_routing_layer Metal5 \
     -droute_end_iter 64 \
     -or_seed 7
-  estimate_parasitics -placement
+  estimate_parasitics -global_routing
 }
 
 puts "eco $::env(ECO_MODE): after"
