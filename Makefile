@@ -154,7 +154,7 @@ clock-reports: $(RESULTS)/11_fill.odb flow/clock_report.tcl $(SDC_FILES)
 # the project's own layout checks, which sign-off does not make
 LAYOUT_LEFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef \
-  $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/*.lef)
+  $(foreach macro,1P_1024x32 2P_1024x32 1P_1024x64,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_$(macro)_c2_bm_bist.lef)
 
 signoff-scripts:
 	status=0; \

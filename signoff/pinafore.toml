@@ -15,6 +15,10 @@ lef = [
   "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef",
 ]
 
+# the kit's extra rules take the deck over an hour on this 10 mm2 die, and a release run leaves them out too
+[decks]
+extra_rules = false
+
 # modes
 [[mode]]
 name = "func"
