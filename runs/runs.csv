@@ -7,6 +7,6 @@ flow-05,check,,,,,,,,,floorplan check on a DEF with u_spec_u turned to E: refuse
 r10,synth,,,,,,3406252,,33455,acq_core alone at DOPPLER_BINS 2 (32581 cells) and 6 (33455 cells); both elaborate; see synth-bins.rst
 flow-06,cts,,,,,,,,,tree bound 0.5 ns and buffers 200 um apart: clk_core skew 0.52 ns and tck 0.65 ns at placement; bound 0.25 ns and falling-edge inverter moved: 0.14 and 0.12 ns; latency 5.7 ns
 flow-07,global_route,,,,27,,,,,reserves 0.65/0.5/0.15 on Metal2/Metal3/above; 0.5/0.5/0.05 left 1 track over the adjusted capacity with free tracks
-flow-08,route,0.979,0.000,-0.546,1,0,3261437,55.1,41797,sign-off slack: hold of scan_in[1] in shift and capture on placement estimates; ECO moved to global-route estimates
-flow-09,route,-0.939,-4.102,0.039,1,0,3261437,55.1,41797,sign-off slack: spi_sclk and rst_n over their 9.775 ns bound in func after 9.4 ns of scan-mode hold padding at 5.7 ns clock latency
+flow-08,route,0.979,0.000,-0.546,1,0,,,,sign-off slack: hold of scan_in[1] in shift and capture on placement estimates; ECO moved to global-route estimates
+flow-09,route,-0.939,-4.102,0.039,1,0,,,,sign-off slack: spi_sclk and rst_n over their 9.775 ns bound in func after 9.4 ns of scan-mode hold padding at 5.7 ns clock latency
 flow-10,route,0.927,0.000,0.023,1,0,3261437,55.1,41797,trunk buffers 800 um apart: latency 2.9 ns; sign-off slack and electrical pass in every mode and corner
