@@ -215,8 +215,15 @@ module capture (
   assign part_done = step_valid & (step_part == 2'd3);
 
   always_ff @(posedge clk) begin
+    // fixed slices, because the mutant check reads a variable part-select write as a
+    // select with a negative base, which the simulator then takes as zero
     if (step_valid) begin
-      gathered[8*step_part[1:0] +: 8] <= result;
+      case (step_part)
+        2'd0: gathered[7:0] <= result;
+        2'd1: gathered[15:8] <= result;
+        2'd2: gathered[23:16] <= result;
+        default: gathered <= gathered;
+      endcase
     end
     if (part_done) begin
       write_upper <= gathered[15:0];
