@@ -312,11 +312,12 @@ module capture (
     end
   end
 
+  // checked only out of reset, since the state is arbitrary until reset has acted
   always_ff @(posedge clk) begin
-    if (read_taken & (read_address == 10'd0)) begin
+    if (rst_n & read_taken & (read_address == 10'd0)) begin
       reader_starts_first: assert (!written_since_ready);
     end
-    if (write_issue & read_request) begin
+    if (rst_n & write_issue & read_request) begin
       writer_behind_reader: assert (write_word < read_address);
     end
   end

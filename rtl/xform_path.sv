@@ -553,8 +553,9 @@ module xform_path (
 
   assign pipeline_busy = active | valid0 | valid1 | valid2 | valid3 | valid4 | valid5 | valid6 | valid7 | valid8 | second3 | second4 | second5 | second6 | bank0_wen | spec_men | out_valid;
 
+  // checked only out of reset, since the state is arbitrary until reset has acted
   always_ff @(posedge clk) begin
-    if (pass_start) begin
+    if (rst_n & pass_start) begin
       pass_start_idle: assert (!pipeline_busy);
     end
   end
