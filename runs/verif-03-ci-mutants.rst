@@ -30,7 +30,9 @@ started at bit 0, where the standard and the project's simulator give the byte a
 
 So the fault lies between Yosys's output and Verilator, not in the design, and it can hit any
 variable part select on the left of an assignment that Yosys writes this way. Writing the byte positions of
-``gathered`` by a case on ``step_part`` avoids it.
+``gathered`` by a case on ``step_part`` avoids it. With that change the unmutated runs pass, and
+the full draw takes 263 s on 8 cores: 25 of 30 mutants caught over all modules, one short of the
+bar, and 16 of 20 in control logic, which passes. The survivors are listed in ``mutants.csv``.
 
 =====================================  ==========================================
 Module simulated as written            run with no mutant
@@ -52,7 +54,7 @@ survive there (``scan_in``, ``scan_en`` and ``scan_out`` stuck or inverted), sin
    packages                        5      pass
    model checks                    3      pass
    design and bench                37     pass
-   mutants                         43     fails at the unmutated run
+   mutants                         263    full draw with the capture fix, 25 of 30
    flow to global placement        15     fails, 3 SPI synchronizer inputs unconstrained in func and mbist
    proof of the stitched netlist   14     pass
    early sign-off run              46     partial, as expected
@@ -61,5 +63,5 @@ survive there (``scan_in``, ``scan_en`` and ``scan_out`` stuck or inverted), sin
    ==============================  =====  ==========================================================
 
 The steps after the mutants were timed in the same clone with the bench and mutants left out. They
-take about two minutes together. The mutants themselves were not timed with a full draw, since the
-unmutated run fails. 30 mutants of the top level took 114 s on 8 cores.
+take about two minutes together, so a whole CI run takes about eight minutes once the mutants draw
+runs in full.
