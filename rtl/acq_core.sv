@@ -45,11 +45,15 @@ module acq_core #(
   logic gate_path;
   logic gate_grid;
   logic gate_bist;
+  logic rst_core_n;
+  logic rst_smp_n;
 
+  // the gated branches also run while the core is in reset, so that every
+  // register behind them is cleared by a clock edge as well as by the reset
   assign ck_aon = clk_core;
-  assign gate_path = en_path | bist_active;
-  assign gate_grid = en_grid | host_grid_clock | bist_active;
-  assign gate_bist = bist_request_sync | ~mbist_idle;
+  assign gate_path = en_path | bist_active | ~rst_core_n;
+  assign gate_grid = en_grid | host_grid_clock | bist_active | ~rst_core_n;
+  assign gate_bist = bist_request_sync | ~mbist_idle | ~rst_core_n;
 
   clock_gate u_cg_path_u (
     .clk         (clk_core),
@@ -87,8 +91,6 @@ module acq_core #(
   );
 
   // resets
-  logic rst_core_n;
-  logic rst_smp_n;
 
   reset_sync u_rst_core (
     .clk       (ck_aon),
