@@ -1,5 +1,6 @@
 import argparse
 import os
+import re
 import sys
 import time
 
@@ -88,14 +89,14 @@ def routes(number, datatype=0):
     return db.Region(shapes).merged()
 
 
-def fill(name, number, width, height, space, keepout, area, datatype=22):
+def fill(name, number, width, height, space, keepout, area, origin=db.Point(0, 0), step_y=None, datatype=22):
     tile = layout.create_cell(f"fill_{name}")
     target = layout.layer(number, datatype)
     tile.shapes(target).insert(db.Box(0, 0, int(width * 1000), int(height * 1000)))
     holder = layout.create_cell(f"fill_{name}_array")
     step_x = db.Vector(int((width + space) * 1000), 0)
-    step_y = db.Vector(0, int((height + space) * 1000))
-    holder.fill_region(area - keepout, tile.cell_index(), tile.bbox(), step_x, step_y, db.Point(0, 0), None,
+    step_y = db.Vector(0, int((step_y or height + space) * 1000))
+    holder.fill_region(area - keepout, tile.cell_index(), tile.bbox(), step_x, step_y, origin, None,
                        db.Vector(), None, db.Box())
 
     # fill goes into the top cell as plain shapes, since the layout must match the database cell for cell
@@ -114,6 +115,7 @@ if not arguments.no_fill:
     pads = db.Region()
     macro_boxes = db.Region()
     cells = db.Region()
+    logic = db.Region()
     for instance in top.each_inst():
         name = instance.cell.name
         box = db.Region(instance.bbox())
@@ -123,22 +125,31 @@ if not arguments.no_fill:
             macro_boxes += box
         if not name.startswith("VIA") and "via" not in name.lower():
             cells += box
+            if not name.startswith("sg13g2_fill_"):
+                logic += box
     print(f"gds: outlines of {cells.count()} instances ({time.time() - start:.0f} s)")
     pads.merge()
     macro_boxes.merge()
     cells.merge()
+    logic.merge()
 
-    # metals: tiles of 2 x 5 um, 1 um from any drawn shape. Metal1 stays out of the rows, whose rails and
-    # cells leave no room for a tile, and Metal1 to Metal4 out of the macros, which use them inside.
-    metals = [("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67)]
+    # Metal1 fills the rows between the rails of the filler cells, one 5 x 2 um tile a row, 0.67 um
+    # from either rail, so it keeps out of every other cell alone
+    rows = [int(y) for y in re.findall(r"^ROW\s+\S+\s+\S+\s+-?\d+\s+(-?\d+)", open(arguments.def_file).read(), re.M)]
+    if not rows:
+        sys.exit("gds: no rows in the DEF")
+    keepout = routes(8).sized(500) + pads.sized(2000) + logic.sized(500)
+    fill("Metal1", 8, 5.0, 2.0, 0.6, keepout, inner, db.Point(0, min(rows) + 890), 3.78)
+
+    # Metal2 to Metal5: tiles of 2 x 5 um, 0.5 um from any other metal (the rule asks 0.42), and out
+    # of the macros, which use Metal2 to Metal4 inside
+    metals = [("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67)]
     for index, (name, number) in enumerate(metals):
-        keepout = routes(number).sized(1000) + pads.sized(2000)
-        if index == 0:
-            keepout += cells.sized(1000)
-        elif index < 4:
+        keepout = routes(number).sized(500) + pads.sized(2000)
+        if index < 3:
             keepout += macro_boxes.sized(2000)
-        width, height = (2.0, 5.0) if index % 2 == 0 else (5.0, 2.0)
-        fill(name, number, width, height, 1.2, keepout, inner)
+        width, height = (5.0, 2.0) if index % 2 == 0 else (2.0, 5.0)
+        fill(name, number, width, height, 0.6, keepout, inner)
 
     for name, number, width, height in [("TopMetal1", 126, 10.0, 5.0), ("TopMetal2", 134, 5.0, 10.0)]:
         keepout = routes(number).sized(4900) + pads.sized(5000)
