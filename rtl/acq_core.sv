@@ -26,8 +26,16 @@ module acq_core #(
   localparam int GRID_MACROS = (DOPPLER_BINS + 1) / 2;
   localparam int MACROS = 9 + GRID_MACROS;
 
-  // scan chains are stitched after placement
-  assign scan_out = '0;
+  // scan outputs: the chains are stitched after placement to each gate's
+  // chain input, so that the pads stay low in function
+  scan_gate u_scan_gate0 (.chain (1'b0), .test_mode (test_mode), .scan_out (scan_out[0]));
+  scan_gate u_scan_gate1 (.chain (1'b0), .test_mode (test_mode), .scan_out (scan_out[1]));
+  scan_gate u_scan_gate2 (.chain (1'b0), .test_mode (test_mode), .scan_out (scan_out[2]));
+  scan_gate u_scan_gate3 (.chain (1'b0), .test_mode (test_mode), .scan_out (scan_out[3]));
+  scan_gate u_scan_gate4 (.chain (1'b0), .test_mode (test_mode), .scan_out (scan_out[4]));
+  scan_gate u_scan_gate5 (.chain (1'b0), .test_mode (test_mode), .scan_out (scan_out[5]));
+  scan_gate u_scan_gate6 (.chain (1'b0), .test_mode (test_mode), .scan_out (scan_out[6]));
+  scan_gate u_scan_gate7 (.chain (1'b0), .test_mode (test_mode), .scan_out (scan_out[7]));
 
   // clocks
   logic ck_aon;
