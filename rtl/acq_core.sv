@@ -147,6 +147,7 @@ module acq_core #(
     .wr_soft_reset    (fe_soft_reset),
     .rd_clk           (ck_aon),
     .rd_rst_n         (rst_core_n),
+    .scan_en          (scan_en),
     .rd_valid         (fifo_valid),
     .rd_data          (fifo_data),
     .rd_pop           (fifo_pop),
@@ -176,6 +177,7 @@ module acq_core #(
   capture u_capture (
     .clk             (ck_aon),
     .rst_n           (rst_core_n),
+    .scan_en         (scan_en),
     .fifo_valid      (fifo_valid),
     .fifo_data       (fifo_data),
     .fifo_pop        (fifo_pop),
@@ -751,6 +753,7 @@ module acq_core #(
   ) u_sequencer (
     .clk             (ck_aon),
     .rst_n           (rst_core_n),
+    .scan_en         (scan_en),
     .start           (search_start),
     .stop            (search_stop),
     .blocks          (search_blocks),
@@ -812,6 +815,7 @@ module acq_core #(
   ) u_regfile (
     .clk              (ck_aon),
     .rst_n            (rst_core_n),
+    .scan_en          (scan_en),
     .reg_write        (reg_write),
     .reg_read         (reg_read),
     .reg_addr         (reg_addr),

@@ -1,6 +1,7 @@
 module capture (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        fifo_valid,
   input  logic [32:0] fifo_data,
   output logic        fifo_pop,
@@ -44,16 +45,24 @@ module capture (
   logic [31:0] previous;
   logic [10:0] index;
   logic        intact;
+  logic        input_clock;
+
+  clock_gate u_cg_input (
+    .clk         (clk),
+    .enable      (fifo_pop | clear),
+    .test_enable (scan_en),
+    .gclk        (input_clock)
+  );
 
   // a block's first sample is its own predecessor, so weight 1024 yields it exactly
-  always_ff @(posedge clk) begin
+  always_ff @(posedge input_clock) begin
     if (fifo_pop) begin
       sample <= fifo_data[31:0];
       previous <= fifo_data[32] ? fifo_data[31:0] : sample;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge input_clock or negedge rst_n) begin
     if (!rst_n) begin
       index <= '0;
       intact <= 1'b0;
@@ -133,6 +142,31 @@ module capture (
     end
   end
 
+  // resampler clock
+  // the two stages below load every cycle, but their inputs change only in the cycle
+  // after a pop, an issue or a hold, and the second stage one cycle later still; the
+  // flags come out of reset set, so that both stages load during and right after reset
+  logic stage_inputs_changed;
+  logic step_inputs_changed;
+  logic resample_clock;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_inputs_changed <= 1'b1;
+      step_inputs_changed <= 1'b1;
+    end else begin
+      stage_inputs_changed <= fifo_pop | issuing | bist_hold;
+      step_inputs_changed <= stage_inputs_changed;
+    end
+  end
+
+  clock_gate u_cg_resample (
+    .clk         (clk),
+    .enable      (stage_inputs_changed | step_inputs_changed),
+    .test_enable (scan_en),
+    .gclk        (resample_clock)
+  );
+
   // difference to the previous sample
   logic signed [7:0] sample_part;
   logic signed [7:0] previous_part;
@@ -148,7 +182,7 @@ module capture (
   assign sample_part = sample[8*part +: 8];
   assign previous_part = previous[8*part +: 8];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge resample_clock) begin
     difference <= 9'(sample_part) - 9'(previous_part);
     base <= previous_part;
     difference_weight <= weight;
@@ -182,7 +216,7 @@ module capture (
   // the 8-bit result needs only the low byte of the step, so the sum may wrap
   assign product = signed_weight * difference + 18'sd512;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge resample_clock) begin
     step <= product[17:10];
     step_base <= base;
     step_word <= difference_word;
@@ -211,10 +245,19 @@ module capture (
   logic        write_pending;
   logic        part_done;
 
+  logic        gather_clock;
+
   assign result = step_base + step;
   assign part_done = step_valid & (step_part == 2'd3);
 
-  always_ff @(posedge clk) begin
+  clock_gate u_cg_gather (
+    .clk         (clk),
+    .enable      (step_valid),
+    .test_enable (scan_en),
+    .gclk        (gather_clock)
+  );
+
+  always_ff @(posedge gather_clock) begin
     // fixed slices, because the mutant check reads a variable part-select write as a
     // select with a negative base, which the simulator then takes as zero
     if (step_valid) begin
@@ -247,8 +290,18 @@ module capture (
   logic hold_seen;
   logic write_issue;
 
+  logic port_clock;
+
   assign write_issue = write_pending & ~bist_hold;
   assign read_taken = read_request & ~write_pending & ~hold_seen;
+
+  // address, data and block count load only on a RAM access
+  clock_gate u_cg_port (
+    .clk         (clk),
+    .enable      (write_issue | read_taken),
+    .test_enable (scan_en),
+    .gclk        (port_clock)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -270,7 +323,7 @@ module capture (
   logic        ram_mask_high;
   logic        ram_mask_low;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_clock) begin
     if (write_issue) begin
       ram_addr <= write_word;
       ram_data_u <= write_upper;
@@ -290,12 +343,16 @@ module capture (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       block_ready <= 1'b0;
-      block_count <= '0;
     end else begin
       block_ready <= write_issue & write_last & ~clear;
-      if (write_issue & write_last & ~clear) begin
-        block_count <= block_count + 32'd1;
-      end
+    end
+  end
+
+  always_ff @(posedge port_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      block_count <= '0;
+    end else if (write_issue & write_last & ~clear) begin
+      block_count <= block_count + 32'd1;
     end
   end
 
@@ -304,7 +361,7 @@ module capture (
   // the next block refills a word only after pass 1 has read it
   logic written_since_ready;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge port_clock or negedge rst_n) begin
     if (!rst_n) begin
       written_since_ready <= 1'b0;
     end else if (write_issue) begin

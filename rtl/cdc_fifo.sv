@@ -6,6 +6,7 @@ module cdc_fifo (
   output logic        wr_soft_reset,
   input  logic        rd_clk,
   input  logic        rd_rst_n,
+  input  logic        scan_en,
   output logic        rd_valid,
   output logic [32:0] rd_data,
   input  logic        rd_pop,
@@ -167,7 +168,16 @@ module cdc_fifo (
   end
 
   // words are taken only once the synchronized write pointer shows them
-  always_ff @(posedge rd_clk) begin
+  logic read_clock;
+
+  clock_gate u_cg_read (
+    .clk         (rd_clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gclk        (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
     if (load) begin
       rd_data <= entries[read_pointer[2:0]];
     end

@@ -3,6 +3,7 @@ module regfile #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        reg_write,
   input  logic        reg_read,
   input  logic [6:0]  reg_addr,
@@ -81,10 +82,39 @@ module regfile #(
   assign write_wdata_hi = reg_write & (reg_addr == ADDR_MEM_WDATA_HI);
   assign read_rdata_hi = reg_read & (reg_addr == ADDR_MEM_RDATA_HI);
 
+  // clock gates
+  // each gate opens for at least the union of the load conditions behind it, and every
+  // register keeps its own condition, so that gating changes no register value
+  logic write_clock;
+  logic read_clock;
+  logic memory_clock;
+  logic memory_load;
+
+  clock_gate u_cg_write (
+    .clk         (clk),
+    .enable      (reg_write),
+    .test_enable (scan_en),
+    .gclk        (write_clock)
+  );
+
+  clock_gate u_cg_read (
+    .clk         (clk),
+    .enable      (reg_read),
+    .test_enable (scan_en),
+    .gclk        (read_clock)
+  );
+
+  clock_gate u_cg_memory (
+    .clk         (clk),
+    .enable      (memory_load),
+    .test_enable (scan_en),
+    .gclk        (memory_clock)
+  );
+
   // settings
   logic [1:0] irq_enable;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge write_clock or negedge rst_n) begin
     if (!rst_n) begin
       irq_enable <= '0;
     end else if (write_irq_en) begin
@@ -92,7 +122,7 @@ module regfile #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge write_clock or negedge rst_n) begin
     if (!rst_n) begin
       search_blocks <= '0;
       search_stride <= '0;
@@ -106,7 +136,7 @@ module regfile #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge write_clock or negedge rst_n) begin
     if (!rst_n) begin
       doppler_base <= '0;
       doppler_step <= '0;
@@ -146,7 +176,7 @@ module regfile #(
   assign access_skipped = mem_access & (mem_blocked | select_absent);
   assign access_begin = mem_access & ~mem_blocked & ~select_absent;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge write_clock or negedge rst_n) begin
     if (!rst_n) begin
       mem_select <= '0;
     end else if (write_mem_addr) begin
@@ -168,7 +198,7 @@ module regfile #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge memory_clock or negedge rst_n) begin
     if (!rst_n) begin
       mem_word <= '0;
     end else if (word_load) begin
@@ -176,7 +206,7 @@ module regfile #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge write_clock or negedge rst_n) begin
     if (!rst_n) begin
       wdata_lo <= '0;
     end else if (write_wdata_lo) begin
@@ -184,7 +214,7 @@ module regfile #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge write_clock or negedge rst_n) begin
     if (!rst_n) begin
       wdata_hi <= '0;
     end else if (write_wdata_hi) begin
@@ -215,7 +245,7 @@ module regfile #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge memory_clock or negedge rst_n) begin
     if (!rst_n) begin
       host_mem_write <= 1'b0;
     end else if (access_begin) begin
@@ -235,8 +265,9 @@ module regfile #(
 
   assign rdata_load = access_end & ~host_mem_write;
   assign rdata_clear = access_refused | (access_skipped & ~write_wdata_hi);
+  assign memory_load = word_load | access_begin | rdata_load | rdata_clear;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge memory_clock or negedge rst_n) begin
     if (!rst_n) begin
       rdata_lo <= '0;
       rdata_hi <= '0;
@@ -360,7 +391,7 @@ module regfile #(
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge read_clock or negedge rst_n) begin
     if (!rst_n) begin
       reg_rdata <= '0;
     end else if (reg_read) begin

@@ -3,6 +3,7 @@ module sequencer #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic        stop,
   input  logic [7:0]  blocks,
@@ -64,7 +65,15 @@ module sequencer #(
   state_t state;
 
   // block number modulo every possible stride
+  logic       residue_clock;
   logic [3:0] residue [16];
+
+  clock_gate u_cg_residue (
+    .clk         (clk),
+    .enable      (block_ready),
+    .test_enable (scan_en),
+    .gclk        (residue_clock)
+  );
 
   assign residue[0] = 4'd0;
 
@@ -72,7 +81,7 @@ module sequencer #(
     localparam int WIDTH = $clog2(modulus);
     logic [WIDTH-1:0] count;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge residue_clock or negedge rst_n) begin
       if (!rst_n) begin
         count <= '0;
       end else if (block_ready) begin
@@ -156,6 +165,21 @@ module sequencer #(
     end
   end
 
+  // search clock, open from the start until the last pulse of a search has cleared;
+  // every register on it keeps its own load condition, which lies inside this window
+  logic first_taken;
+  logic search_active;
+  logic search_clock;
+
+  assign search_active = accept | (state != IDLE) | flush | pass_start | first_taken;
+
+  clock_gate u_cg_search (
+    .clk         (clk),
+    .enable      (search_active),
+    .test_enable (scan_en),
+    .gclk        (search_clock)
+  );
+
   // search state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -163,51 +187,25 @@ module sequencer #(
       busy <= 1'b0;
       engine_owns <= 1'b0;
       flush <= 1'b0;
-      flush_count <= 4'd0;
-      pending <= 1'b0;
-      first_pending <= 1'b0;
       done <= 1'b0;
       error <= 1'b0;
-      error_cause <= 3'd0;
-      stride_held <= 4'd0;
-      target <= 4'd0;
-      blocks_left <= 8'd0;
-      base_held <= 11'd0;
-      step_held <= 11'd0;
       fe_reset_last <= 1'b0;
     end else begin
       done <= 1'b0;
       error <= 1'b0;
       fe_reset_last <= fe_reset_active;
 
-      if (flush) begin
-        flush_count <= flush_count + 4'd1;
-      end
-
       if (accept) begin
         state <= START_FLUSH;
         busy <= 1'b1;
         engine_owns <= 1'b1;
         flush <= 1'b1;
-        flush_count <= 4'd0;
-        pending <= 1'b0;
-        first_pending <= 1'b1;
-        stride_held <= stride;
-        target <= 4'(5'(phase) % stride_length);
-        blocks_left <= (blocks == 8'd0) ? 8'd1 : blocks;
-        base_held <= doppler_base;
-        step_held <= doppler_step;
       end else if (abort) begin
         state <= ABORT_FLUSH;
         flush <= 1'b1;
-        flush_count <= 4'd0;
-        error_cause <= cause;
       end else begin
         case (state)
           START_FLUSH: begin
-            if (block_match) begin
-              pending <= 1'b1;
-            end
             if (flush_end) begin
               flush <= 1'b0;
               state <= (pending | block_match) ? RUN : WAIT_BLOCK;
@@ -248,6 +246,43 @@ module sequencer #(
             state <= IDLE;
           end
         endcase
+      end
+    end
+  end
+
+  // search settings and flush progress
+  always_ff @(posedge search_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      flush_count <= 4'd0;
+      pending <= 1'b0;
+      first_pending <= 1'b0;
+      error_cause <= 3'd0;
+      stride_held <= 4'd0;
+      target <= 4'd0;
+      blocks_left <= 8'd0;
+      base_held <= 11'd0;
+      step_held <= 11'd0;
+    end else begin
+      if (flush) begin
+        flush_count <= flush_count + 4'd1;
+      end
+
+      if (accept) begin
+        flush_count <= 4'd0;
+        pending <= 1'b0;
+        first_pending <= 1'b1;
+        stride_held <= stride;
+        target <= 4'(5'(phase) % stride_length);
+        blocks_left <= (blocks == 8'd0) ? 8'd1 : blocks;
+        base_held <= doppler_base;
+        step_held <= doppler_step;
+      end else if (abort) begin
+        flush_count <= 4'd0;
+        error_cause <= cause;
+      end else begin
+        if ((state == START_FLUSH) & block_match) begin
+          pending <= 1'b1;
+        end
 
         if (block_begin) begin
           blocks_left <= blocks_left - 8'd1;
@@ -260,7 +295,7 @@ module sequencer #(
   // pass schedule
   logic [2:0] bin_count;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge search_clock or negedge rst_n) begin
     if (!rst_n) begin
       pass_start <= 1'b0;
       pass_kind <= FWD_FIRST;
@@ -348,9 +383,8 @@ module sequencer #(
 
   // block figures
   logic [16:0] cycle_count;
-  logic        first_taken;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge search_clock or negedge rst_n) begin
     if (!rst_n) begin
       cycle_count <= 17'd0;
       block_cycles <= 17'd0;

@@ -8,11 +8,11 @@ mkdir -p "$out"
 
 verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 4 \
   --top-module tb_front --Mdir "$out/obj_front" -o tb_front \
-  "$root/tests/unit/front/sg13g2_mux2_1.sv" "$root/rtl/sync_2ff.sv" "$root/rtl/reset_sync.sv" "$root/rtl/fe_sideband.sv" \
+  "$root/tests/unit/front/sg13g2_mux2_1.sv" "$root/tests/unit/mbist_ctrl/sg13g2_slgcp_1.sv" "$root/rtl/clock_gate.sv" "$root/rtl/sync_2ff.sv" "$root/rtl/reset_sync.sv" "$root/rtl/fe_sideband.sv" \
   "$root/rtl/cdc_fifo.sv" "$root/rtl/capture.sv" "$root/tests/unit/front/tb_front.sv" > "$out/build_front.log" 2>&1
 verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 4 \
   --top-module tb_fifo --Mdir "$out/obj_fifo" -o tb_fifo \
-  "$root/tests/unit/front/sg13g2_mux2_1.sv" "$root/rtl/sync_2ff.sv" "$root/rtl/reset_sync.sv" "$root/rtl/cdc_fifo.sv" \
+  "$root/tests/unit/front/sg13g2_mux2_1.sv" "$root/tests/unit/mbist_ctrl/sg13g2_slgcp_1.sv" "$root/rtl/clock_gate.sv" "$root/rtl/sync_2ff.sv" "$root/rtl/reset_sync.sv" "$root/rtl/cdc_fifo.sv" \
   "$root/tests/unit/front/tb_fifo.sv" > "$out/build_fifo.log" 2>&1
 
 passed=0

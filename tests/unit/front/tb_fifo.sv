@@ -51,6 +51,7 @@ module tb_fifo;
     .wr_soft_reset    (wr_soft_reset),
     .rd_clk           (rd_clk),
     .rd_rst_n         (rd_rst_n),
+    .scan_en          (1'b0),
     .rd_valid         (rd_valid),
     .rd_data          (rd_data),
     .rd_pop           (rd_pop),

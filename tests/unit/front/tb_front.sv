@@ -81,6 +81,7 @@ module tb_front;
     .wr_soft_reset    (fe_soft_reset),
     .rd_clk           (clk_core),
     .rd_rst_n         (rst_core_n),
+    .scan_en          (1'b0),
     .rd_valid         (fifo_valid),
     .rd_data          (fifo_data),
     .rd_pop           (fifo_pop),
@@ -92,6 +93,7 @@ module tb_front;
   capture u_capture (
     .clk             (clk_core),
     .rst_n           (rst_core_n),
+    .scan_en         (1'b0),
     .fifo_valid      (fifo_valid),
     .fifo_data       (fifo_data),
     .fifo_pop        (fifo_pop),

@@ -84,6 +84,7 @@ module tb_regfile;
     .DOPPLER_BINS (4)
   ) u_regfile (
     .clk              (clk),
+    .scan_en          (1'b0),
     .rst_n            (core_rst_n),
     .reg_write        (reg_write),
     .reg_read         (reg_read),

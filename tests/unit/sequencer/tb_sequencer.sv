@@ -50,6 +50,7 @@ module tb_sequencer;
   ) dut (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (1'b0),
     .start           (start),
     .stop            (stop),
     .blocks          (blocks),
