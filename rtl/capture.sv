@@ -47,9 +47,10 @@ module capture (
   logic        intact;
   logic        input_clock;
 
+  // every gate here also opens in reset, so that its registers see clock edges while reset is held
   clock_gate u_cg_input (
     .clk         (clk),
-    .enable      (fifo_pop | clear),
+    .enable      (fifo_pop | clear | ~rst_n),
     .test_enable (scan_en),
     .gclk        (input_clock)
   );
@@ -252,7 +253,7 @@ module capture (
 
   clock_gate u_cg_gather (
     .clk         (clk),
-    .enable      (step_valid),
+    .enable      (step_valid | ~rst_n),
     .test_enable (scan_en),
     .gclk        (gather_clock)
   );
@@ -298,7 +299,7 @@ module capture (
   // address, data and block count load only on a RAM access
   clock_gate u_cg_port (
     .clk         (clk),
-    .enable      (write_issue | read_taken),
+    .enable      (write_issue | read_taken | ~rst_n),
     .test_enable (scan_en),
     .gclk        (port_clock)
   );

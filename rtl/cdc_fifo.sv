@@ -172,7 +172,7 @@ module cdc_fifo (
 
   clock_gate u_cg_read (
     .clk         (rd_clk),
-    .enable      (load),
+    .enable      (load | ~rd_rst_n),
     .test_enable (scan_en),
     .gclk        (read_clock)
   );

@@ -84,7 +84,8 @@ module regfile #(
 
   // clock gates
   // each gate opens for at least the union of the load conditions behind it, and every
-  // register keeps its own condition, so that gating changes no register value
+  // register keeps its own condition, so that gating changes no register value; the gates
+  // also open in reset, so that their registers see clock edges while it is held
   logic write_clock;
   logic read_clock;
   logic memory_clock;
@@ -92,21 +93,21 @@ module regfile #(
 
   clock_gate u_cg_write (
     .clk         (clk),
-    .enable      (reg_write),
+    .enable      (reg_write | ~rst_n),
     .test_enable (scan_en),
     .gclk        (write_clock)
   );
 
   clock_gate u_cg_read (
     .clk         (clk),
-    .enable      (reg_read),
+    .enable      (reg_read | ~rst_n),
     .test_enable (scan_en),
     .gclk        (read_clock)
   );
 
   clock_gate u_cg_memory (
     .clk         (clk),
-    .enable      (memory_load),
+    .enable      (memory_load | ~rst_n),
     .test_enable (scan_en),
     .gclk        (memory_clock)
   );

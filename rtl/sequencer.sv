@@ -70,7 +70,7 @@ module sequencer #(
 
   clock_gate u_cg_residue (
     .clk         (clk),
-    .enable      (block_ready),
+    .enable      (block_ready | ~rst_n),
     .test_enable (scan_en),
     .gclk        (residue_clock)
   );
@@ -165,13 +165,13 @@ module sequencer #(
     end
   end
 
-  // search clock, open from the start until the last pulse of a search has cleared;
-  // every register on it keeps its own load condition, which lies inside this window
+  // search clock, open from the start until the last pulse of a search has cleared, and
+  // in reset; every register on it keeps its own load condition, which lies inside this window
   logic first_taken;
   logic search_active;
   logic search_clock;
 
-  assign search_active = accept | (state != IDLE) | flush | pass_start | first_taken;
+  assign search_active = accept | (state != IDLE) | flush | pass_start | first_taken | ~rst_n;
 
   clock_gate u_cg_search (
     .clk         (clk),
