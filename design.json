@@ -13,6 +13,7 @@
     "rtl/pinafore_chip.sv",
     "rtl/regfile.sv",
     "rtl/reset_sync.sv",
+    "rtl/scan_gate.sv",
     "rtl/sequencer.sv",
     "rtl/spi_slave.sv",
     "rtl/sram_1p_1024x32.sv",

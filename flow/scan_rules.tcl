@@ -16,7 +16,7 @@ proc clock_root {inst} {
     set source [$driver getInst]
     set master [[$source getMaster] getName]
     set name [$source getName]
-    if {[regexp {^u_pad_|/u_cg_[a-z_]+/u_cell$|/u_smp_mux/u_cell$} $name]} {
+    if {[regexp {^u_pad_|^u_core/u_cg_[a-z_]+/u_cell$|^u_core/u_smp_mux/u_cell$} $name]} {
       return [list $name $inverted]
     }
     if {[regexp {^sg13g2_inv_} $master]} {

@@ -131,8 +131,12 @@ foreach rank $ranked pad $pads {
     set previous $item
   }
 
-  # the scan output pad took a constant until now
-  set out [[$block findInst u_pad_scan_out_$chain] findITerm c2p]
+  # the chain ends on its scan output's AND gate, whose chain input took a constant until now
+  set gate [$block findInst u_core/u_scan_gate$chain/u_cell]
+  if {$gate eq "NULL"} {
+    error "no scan output gate u_core/u_scan_gate$chain/u_cell"
+  }
+  set out [$gate findITerm A]
   set old [$out getNet]
   $out disconnect
   if {$old ne "NULL"} {
