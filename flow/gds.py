@@ -151,6 +151,9 @@ if not arguments.no_fill:
         width, height = (5.0, 2.0) if index % 2 == 0 else (2.0, 5.0)
         fill(name, number, width, height, 0.6, keepout, inner)
 
+        # squares of 1.2 um between dense wires, where the long tiles do not fit
+        fill(f"{name}_small", number, 1.2, 1.2, 0.6, keepout + routes(number, 22).sized(600), inner)
+
     for name, number, width, height in [("TopMetal1", 126, 10.0, 5.0), ("TopMetal2", 134, 5.0, 10.0)]:
         keepout = routes(number).sized(4900) + pads.sized(5000)
         fill(name, number, width, height, 3.0, keepout, inner)
