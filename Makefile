@@ -215,3 +215,4 @@ ci-flow: $(RESULTS)/5_stitch.odb
 clean-flow:
 	rm -rf $(BUILD)/results $(BUILD)/reports $(BUILD)/logs
 include mk/verify.mk
+include mk/power.mk
