@@ -395,7 +395,34 @@ module pinafore_tb;
     end
   endtask
 
+  // clk_core stops as the last sample of block 0 enters, at edge 20462, and runs again 300 ns later, once
+  // the front end has passed that sample on. The START frame runs at 2.5 MHz, and its 40th SCLK edge, 79
+  // half periods after it begins, comes 80 ns into the stop. The search then starts as block 0 completes,
+  // within the flush that begins the search, and must still take block 0
+  task automatic start_as_block_completes();
+    wait (edges == 20140);
+    #(322 * smp_period + 80.0 - 79 * 200.0);
+    spi.half_period = 200.0;
+    spi.last_high = 1000.0;
+    fork
+      reg_write(CTRL, START);
+      begin
+        wait (edges == 20462);
+        #1.0;
+        core_running = 1'b0;
+        #300.0;
+        core_running = 1'b1;
+      end
+    join
+    spi.half_period = 50.0;
+    spi.last_high = 0.0;
+    check_bit("busy after a START as block 0 completes", busy, 1'b1);
+  endtask
+
   // a whole case from its files, from power-on to the grid check
+  bit start_at_block_end = 1'b0;
+  bit pause_in_capture = 1'b0;
+
   task automatic run_case(input string name, output logic [31:0] status);
     logic [31:0] data;
     load_case(name);
@@ -406,9 +433,22 @@ module pinafore_tb;
     reg_write(DOPPLER, params[1]);
     reg_write(IRQ_EN, 32'h3);
     check_bit("irq before the search", irq, 1'b0);
-    start_search();
-    smp_running = 1'b1;
+    if (start_at_block_end) begin
+      smp_running = 1'b1;
+      start_as_block_completes();
+    end else begin
+      start_search();
+      smp_running = 1'b1;
+    end
     first_block_seen = 0.0;
+    if (pause_in_capture) begin
+      // clk_core stops for 2.5 us in block 0, so the capture finds five samples waiting when it runs again
+      #300000.0;
+      @(negedge clk_core);
+      core_running = 1'b0;
+      #2500.0;
+      core_running = 1'b1;
+    end
     wait_search_end(search_time(params[0]), status);
     expect_normal_end(status, name);
     check_bit("irq at done", irq, 1'b1);
@@ -1092,8 +1132,14 @@ module pinafore_tb;
       "regs": test_regs();
       "resets": test_resets();
       "stride4": test_case("stride4");
-      "ties": test_case("ties");
-      "noise": test_case("noise");
+      "ties": begin
+        pause_in_capture = 1'b1;
+        test_case("ties");
+      end
+      "noise": begin
+        start_at_block_end = 1'b1;
+        test_case("noise");
+      end
       "frontend": test_frontend();
       "bist": test_bist();
       "mbist": test_mbist();

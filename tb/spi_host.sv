@@ -10,6 +10,7 @@ interface spi_host;
   // 10 MHz, and the shortest gap between frames that the port allows
   realtime half_period = 50.0;
   realtime frame_gap = 100.0;
+  realtime last_high = 0.0;
   int errors = 0;
   bit check_idle = 1'b0;
 
@@ -27,6 +28,10 @@ interface spi_host;
       incoming[index] = miso;
       sclk = 1'b1;
       #(half_period);
+      // a longer last high phase lets a core clock that was stopped at the last edge still see it
+      if (index == 0 && last_high > 0.0) begin
+        #(last_high);
+      end
       sclk = 1'b0;
     end
     mosi = 1'b0;
