@@ -165,11 +165,19 @@ module pinafore_tb;
   // samples
   logic [8:0] samples [0:65535];
   bit case_samples = 1'b0;
+  bit tone_samples = 1'b0;
   int edges = 0;
+
+  // round(7 cos(2 pi n / 20)) on smp_i, a 1.023 MHz tone that both mixers take to DC
+  logic [3:0] tone [20] = '{4'd7, 4'd7, 4'd6, 4'd4, 4'd2, 4'd0, 4'hE, 4'hC, 4'hA, 4'h9,
+                            4'h9, 4'h9, 4'hA, 4'hC, 4'hE, 4'd0, 4'd2, 4'd4, 4'd6, 4'd7};
 
   task automatic drive_sample();
     logic [8:0] line;
     line = (case_samples && edges >= 0 && edges < 65536) ? samples[edges] : 9'h100;
+    if (tone_samples) begin
+      line = {5'd0, tone[edges % 20]};
+    end
     if (line[8]) begin
       line = 9'($urandom % 256);
     end
@@ -1010,9 +1018,9 @@ module pinafore_tb;
     read_status(status);
     check("STATUS after trst_n ended the test", {status[9:6], status[2:0]}, 7'h00);
 
-    // a search that passes, with SEARCH.blocks of 0 taken as one block
+    // a search that passes, with SEARCH.blocks of 0 taken as one block and the largest grid_scale
     reg_read(BLOCK_COUNT, data);
-    reg_write(SEARCH, 32'h0);
+    reg_write(SEARCH, 32'h003F_0000);
     start_search();
     wait_search_end(search_time(32'h0), status);
     expect_normal_end(status, "search after trst_n in a memory test");
@@ -1043,6 +1051,7 @@ module pinafore_tb;
     realtime started;
     case_samples = 1'b0;
     power_on(1'b0, 1'b0);
+    tone_samples = 1'b1;
 
     // IDCODE and BYPASS
     tap.shift_ir(IR_BYPASS, instruction);
@@ -1094,7 +1103,9 @@ module pinafore_tb;
     read_status(status);
     check("STATUS after the memory test", status[9:0], 10'h000);
 
-    // March C- ends on zeros, so a search with the cleared replica gives an empty grid
+    // March C- ends on zeros, so a search with the cleared replica gives an empty grid. The tone at smp_i
+    // raises each path's exponent above 8, so grid_scale 0 asks for a left shift of more than 16 bits,
+    // which must still leave zero power at zero
     mem_select(REPLICA, 0);
     mem_read(word);
     check("replica word 0 after the memory test", word, 64'h0);
@@ -1109,6 +1120,17 @@ module pinafore_tb;
     mem_select(2, 512);
     mem_read(word);
     check("grid word with a cleared replica", word, 64'h0);
+
+    // one replica bin gives every code phase the same nonzero power, which the same shift saturates
+    mem_select(REPLICA, 0);
+    mem_write(64'h0000_0000_0000_07FF);
+    start_search();
+    wait_search_end(search_time(32'h1), status);
+    expect_normal_end(status, "search with one replica bin");
+    expect_reg(PEAK, 32'h0000_FFFF, "PEAK with one replica bin");
+    mem_select(1, 700);
+    mem_read(word);
+    check("grid word with one replica bin", word, 64'hFFFF_FFFF_FFFF_FFFF);
   endtask
 
   // test: mbist_fault, with the faulty macro models of the fault bench
