@@ -90,6 +90,7 @@ module pinafore_tb;
 
   // design
   logic rst_n = 1'b1;
+  logic test_mode = 1'b0;
   logic [3:0] smp_i = 4'd0;
   logic [3:0] smp_q = 4'd0;
   wire spi_miso;
@@ -121,7 +122,7 @@ module pinafore_tb;
     .scan_in   (8'h00),
     .scan_out  (scan_out),
     .scan_en   (1'b0),
-    .test_mode (1'b0)
+    .test_mode (test_mode)
   );
 
   assign spi.miso = spi_miso;
@@ -810,6 +811,28 @@ module pinafore_tb;
     #1000.0;
     read_status(status);
     check_bit("STATUS.mbist after the instruction is left", status[MBIST_HOLD], 1'b0);
+    chip_reset();
+
+    // in test mode rst_n drives the core reset directly, so a reset while clk_core is stopped must clear a
+    // START that the port took just before, in whichever cycle after the 40th SCLK edge the clock stopped
+    test_mode = 1'b1;
+    for (int step = 0; step < 10; step++) begin
+      fork
+        reg_write(CTRL, START);
+        begin
+          #(79 * spi.half_period + core_period * step + 0.5);
+          core_running = 1'b0;
+        end
+      join
+      rst_n = 1'b0;
+      #200.0;
+      rst_n = 1'b1;
+      #100.0;
+      core_running = 1'b1;
+      #1000.0;
+      check_bit($sformatf("busy after rst_n with clk_core stopped %0d cycles after a START, in test mode", step), busy, 1'b0);
+    end
+    test_mode = 1'b0;
     chip_reset();
 
     // the noise case's replica goes in once the memory test has cleared the macros
