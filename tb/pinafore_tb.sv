@@ -1024,6 +1024,27 @@ module pinafore_tb;
     read_status(status);
     check_bit("STATUS.mbist after the instruction is left", status[MBIST_HOLD], 1'b0);
 
+    // trst_n in each core cycle as the request crosses into clk_core and the test begins; the request
+    // rises at the falling TCK edge that ends Update-IR, the ninth of the instruction shift
+    for (int step = 0; step < 16; step++) begin
+      @(negedge tck);
+      #1.0;
+      fork
+        tap.shift_ir(IR_MBIST, instruction);
+        begin
+          repeat (9) @(negedge tck);
+          #(core_period * step + 1.0);
+          tap.trst_n = 1'b0;
+          #100.0;
+          tap.trst_n = 1'b1;
+        end
+      join
+      tap_first_access();
+      #1000.0;
+      read_status(status);
+      check_bit($sformatf("STATUS.mbist after trst_n %0d core cycles into a memory test request", step), status[MBIST_HOLD], 1'b0);
+    end
+
     // trst_n in the middle of a memory test
     tap.shift_ir(IR_MBIST, instruction);
     #50000.0;
