@@ -1119,6 +1119,18 @@ module pinafore_tb;
     tap.shift_dr(32, 64'h0, captured);
     check("IDCODE after five TCK cycles with TMS high", captured[31:0], IDCODE_VALUE);
 
+    // Pause-IR within and after an instruction shift, and scans that skip the shift state
+    tap.shift_ir_paused(IR_BYPASS, 2, instruction);
+    check("IR capture across Pause-IR", instruction, 4'b0001);
+    tap.shift_dr(8, 64'h5A, captured);
+    check("BYPASS after an instruction shift across Pause-IR", captured[7:0], 8'hB4);
+    tap.scan_without_shift(1'b1);
+    tap.shift_dr(32, 64'h0, captured);
+    check("IDCODE after an instruction scan that updates the captured 0001", captured[31:0], IDCODE_VALUE);
+    tap.scan_without_shift(1'b0);
+    tap.shift_dr(32, 64'h0, captured);
+    check("IDCODE after a data scan without Shift-DR", captured[31:0], IDCODE_VALUE);
+
     // memory test, passing
     tap.shift_ir(IR_MBIST, instruction);
     started = $realtime;

@@ -52,6 +52,39 @@ interface tap_host (input logic tck);
     step(1'b0);
   endtask
 
+  // an instruction shift that rests in Pause-IR after the given number of bits, and again before Update-IR
+  task automatic shift_ir_paused(input logic [3:0] code, input int pause_after, output logic [3:0] captured);
+    step(1'b1);
+    step(1'b1);
+    step(1'b0);
+    step(1'b0);
+    for (int index = 0; index < 4; index++) begin
+      cycle(index == 3 || index == pause_after - 1, code[index], 1'b1, captured[index]);
+      if (index == pause_after - 1 && index != 3) begin
+        step(1'b0);
+        step(1'b0);
+        step(1'b1);
+        step(1'b0);
+      end
+    end
+    step(1'b0);
+    step(1'b1);
+    step(1'b1);
+    step(1'b0);
+  endtask
+
+  // Capture, Exit1 and Update with no shift in between
+  task automatic scan_without_shift(input bit instruction_register);
+    step(1'b1);
+    if (instruction_register) begin
+      step(1'b1);
+    end
+    step(1'b0);
+    step(1'b1);
+    step(1'b1);
+    step(1'b0);
+  endtask
+
   // a data shift that rests in Pause-DR after the given number of bits
   task automatic shift_dr_paused(input int bits, input logic [63:0] data, input int pause_after, output logic [63:0] captured);
     captured = '0;
