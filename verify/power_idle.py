@@ -239,18 +239,23 @@ def span(vcd):
             if b"$enddefinitions" in line:
                 break
         for line in handle:
-            if line.startswith(b"#"):
+            stamp = re.match(rb"#(\d+)\s*$", line)
+            if stamp:
                 if first is None:
-                    first = int(line[1:])
+                    first = int(stamp.group(1))
             elif line.strip():
                 changes += 1
                 if changes > 1000:
                     break
+
+        # the tail, from the first whole line on
         handle.seek(max(0, os.path.getsize(vcd) - (1 << 20)))
+        handle.readline()
         last = None
         for line in handle:
-            if line.startswith(b"#"):
-                last = int(line[1:])
+            stamp = re.match(rb"#(\d+)\s*$", line)
+            if stamp:
+                last = int(stamp.group(1))
     if unit is None or first is None or last is None:
         return None
     return first * unit, last * unit, changes
