@@ -43,6 +43,9 @@ set cts_args [list \
 if {[info exists ::env(CTS_EXTRA_ARGS)]} {
   lappend cts_args {*}$::env(CTS_EXTRA_ARGS)
 }
+# the tree aims at 0.17 ns on the clock path of clk_core, so that routed wires stay under the
+# constraints' 0.2 ns, which a first routed tree passed by 1 ps at four leaf buffers
+set_max_transition -clock_path 0.17 [get_clocks clk_core]
 clock_tree_synthesis {*}$cts_args
 
 # Registers on the falling edge of a clock sit behind one inverter at a leaf, and the tree's fall edge
