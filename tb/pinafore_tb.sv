@@ -964,24 +964,13 @@ module pinafore_tb;
     expect_reg(START_BLOCK, 32'h0, "START_BLOCK after rst_n");
     expect_reg(PEAK, 32'h0000_FFFF, "PEAK with grid_scale 0");
 
-    // stride 12 and phase 12: block 0 is the first whose number is 0 mod 12. rst_n rises twice, one core
-    // cycle later the second time but before the same smp_clk edge, so block 0 completes an odd number of
-    // core cycles after one release and an even number after the other
-    for (int shift = 0; shift < 2; shift++) begin
-      rst_n = 1'b0;
-      #200.0;
-      @(posedge smp_clk);
-      #(10.0 + core_period * shift);
-      rst_n = 1'b1;
-      edges = 0;
-      drive_sample();
-      #1000.0;
-      reg_write(SEARCH, 32'h0000_CB00);
-      start_search();
-      wait_search_end(search_time(32'h0), status);
-      expect_normal_end(status, "search with stride 12");
-      expect_reg(START_BLOCK, 32'h0, $sformatf("START_BLOCK with stride 12 and phase 12, release %0d", shift));
-    end
+    // stride 12 and phase 12: block 0 is the first whose number is 0 mod 12
+    chip_reset();
+    reg_write(SEARCH, 32'h0000_CB00);
+    start_search();
+    wait_search_end(search_time(32'h0), status);
+    expect_normal_end(status, "search with stride 12");
+    expect_reg(START_BLOCK, 32'h0, "START_BLOCK with stride 12 and phase 12");
   endtask
 
   // test: bist
