@@ -228,7 +228,10 @@ Forward pass 1 starts in the cycle after the block's 2,048th capture write.
 The next block's writes refill word n about 50(n+1) cycles later, so the
 reader stays ahead. The writer has priority on the single-port capture RAMs.
 Whenever it writes, both paths take a one-cycle bubble together, at most 21 a
-block. Forward pass 1 requests its first capture word in the cycle of
+block. This holds while ``clk_core`` runs without a stop. A stop of more than
+about 300 ns as a block ends queues samples in the FIFO, and the next block's
+first writes can then reach word 0 before pass 1 has read it; capture's
+assertion reports this in simulation. Forward pass 1 requests its first capture word in the cycle of
 ``pass_start``, so each bubble adds one cycle to its 1,033.
 
 .. table:: Cycles per block
