@@ -112,6 +112,10 @@ address that is not listed reads as 0 and ignores writes.
    9     mbist            memory test holds the engine
    ===== ================ ======================================================================
 
+Drops reach the core domain through a request and acknowledge, and one or more
+drops while a report is in flight give exactly one further report, even across
+a front-end reset.
+
 ``irq`` is (done and IRQ_EN bit 0) or (error and IRQ_EN bit 1).
 
 Replica and grid access

@@ -101,7 +101,6 @@ module cdc_fifo (
   // write side
   logic [32:0] entries [DEPTH];
   logic        full;
-  logic        overflow_toggle;
 
   assign full = write_gray == {~read_gray_sync[3:2], read_gray_sync[1:0]};
 
@@ -124,12 +123,34 @@ module cdc_fifo (
     end
   end
 
-  // a toggle survives the front-end reset, so the read side never sees a false drop
+  // dropped words, sample side
+  // a drop while a report is in flight is kept in overflow_pending and raises the flag
+  // again once the acknowledge has dropped, so no drop goes unreported. The front-end
+  // reset leaves this handshake alone because the core side may already have seen the flag.
+  logic overflow_flag;
+  logic overflow_pending;
+  logic overflow_ack_sync;
+  logic drop;
+  logic overflow_idle;
+
+  assign drop = wr_valid & full & ~wr_soft_reset;
+  assign overflow_idle = ~overflow_flag & ~overflow_ack_sync;
+
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
-      overflow_toggle <= 1'b0;
-    end else if (wr_valid & full & ~wr_soft_reset) begin
-      overflow_toggle <= ~overflow_toggle;
+      overflow_flag <= 1'b0;
+      overflow_pending <= 1'b0;
+    end else begin
+      if (overflow_idle & (drop | overflow_pending)) begin
+        overflow_flag <= 1'b1;
+      end else if (overflow_flag & overflow_ack_sync) begin
+        overflow_flag <= 1'b0;
+      end
+      if (overflow_idle) begin
+        overflow_pending <= 1'b0;
+      end else if (drop) begin
+        overflow_pending <= 1'b1;
+      end
     end
   end
 
@@ -183,25 +204,32 @@ module cdc_fifo (
     end
   end
 
-  // dropped words
-  logic overflow_sync;
-  logic overflow_seen;
+  // dropped words, core side
+  logic overflow_flag_sync;
+  logic overflow_ack;
 
   sync_2ff u_sync_overflow (
     .clk   (rd_clk),
     .rst_n (rd_rst_n),
-    .d     (overflow_toggle),
-    .q     (overflow_sync)
+    .d     (overflow_flag),
+    .q     (overflow_flag_sync)
   );
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
-      overflow_seen <= 1'b0;
+      overflow_ack <= 1'b0;
       rd_overflow <= 1'b0;
     end else begin
-      overflow_seen <= overflow_sync;
-      rd_overflow <= overflow_sync ^ overflow_seen;
+      overflow_ack <= overflow_flag_sync;
+      rd_overflow <= overflow_flag_sync & ~overflow_ack;
     end
   end
+
+  sync_2ff u_sync_overflow_ack (
+    .clk   (wr_clk),
+    .rst_n (wr_rst_n),
+    .d     (overflow_ack),
+    .q     (overflow_ack_sync)
+  );
 
 endmodule

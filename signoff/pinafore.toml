@@ -76,8 +76,8 @@ reason = "FIFO pointers in Gray code, one bit changing a write or a read"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_fifo.reset_request", "u_core.u_fifo.reset_ack", "u_core.u_fifo.overflow_toggle"]
-reason = "front-end reset request and acknowledge, and the overflow toggle, each a level held until seen"
+from = ["u_core.u_fifo.reset_request", "u_core.u_fifo.reset_ack", "u_core.u_fifo.overflow_flag", "u_core.u_fifo.overflow_ack"]
+reason = "front-end reset and overflow report, each a request and acknowledge held as levels until seen"
 
 [[crossing]]
 scheme = "qualified"

@@ -7,13 +7,19 @@ module tb_fifo;
   logic wr_clk = 1'b0;
   logic rd_clk = 1'b0;
   logic rst_n = 1'b0;
+  logic read_run = 1'b1;
 
   initial begin
     forever #(write_half) wr_clk = ~wr_clk;
   end
 
   initial begin
-    forever #(read_half) rd_clk = ~rd_clk;
+    forever begin
+      #(read_half);
+      if (read_run | rd_clk) begin
+        rd_clk = ~rd_clk;
+      end
+    end
   end
 
   logic wr_rst_n;
@@ -66,6 +72,8 @@ module tb_fifo;
   int written = 0;
   int first_after_reset = -1;
   logic soft_reset_last = 1'b0;
+  logic free_writer = 1'b1;
+  int write_budget = 0;
 
   always @(posedge wr_clk) begin
     soft_reset_last <= wr_soft_reset;
@@ -75,13 +83,30 @@ module tb_fifo;
     if (soft_reset_last & ~wr_soft_reset) begin
       first_after_reset = int'(wr_data[31:0]) + (wr_valid ? 0 : 1);
     end
-    if (gap_count == 0) begin
+    if (!free_writer) begin
+      wr_valid <= write_budget > 0;
+      if (write_budget > 0) begin
+        wr_data <= wr_data + 33'd1;
+        write_budget--;
+      end
+    end else if (gap_count == 0) begin
       wr_valid <= 1'b1;
       wr_data <= wr_data + 33'd1;
       gap_count = write_gap;
     end else begin
       wr_valid <= 1'b0;
       gap_count--;
+    end
+  end
+
+  // drops seen on the sample side, each waiting for a report that follows it
+  int drops = 0;
+  longint unreported[$];
+
+  always @(posedge wr_clk) begin
+    if (wr_valid & u_fifo.full & ~wr_soft_reset) begin
+      drops++;
+      unreported.push_back($time);
     end
   end
 
@@ -99,6 +124,7 @@ module tb_fifo;
 
   logic pop_enable = 1'b0;
   logic stalls_on = 1'b1;
+  logic check_latency = 1'b0;
 
   assign rd_pop = rd_valid & (stall == 0) & pop_enable;
 
@@ -112,8 +138,21 @@ module tb_fifo;
     end else if (stalls_on && $urandom % 4000 == 0) begin
       stall = 200 + $urandom % 600;
     end
+    // a report covers the drops at least three read cycles older than it
     if (rd_overflow) begin
       overflows++;
+      if (overflows > drops) begin
+        $display("ERROR: report %0d with only %0d drops", overflows, drops);
+        errors++;
+      end
+      while (unreported.size() != 0 && unreported[0] < $time - 6 * read_half) begin
+        void'(unreported.pop_front());
+      end
+    end
+    if (check_latency && unreported.size() != 0 && $time - unreported[0] > 40 * write_half) begin
+      $display("ERROR: drop at %0t not reported within 20 sample cycles", unreported[0]);
+      errors++;
+      void'(unreported.pop_front());
     end
     if (fe_reset_active) begin
       active_cycles++;
@@ -151,6 +190,11 @@ module tb_fifo;
   int seed;
   int resets;
   int overflow_before;
+  int drops_before;
+  int lost_before;
+  int burst_reports;
+  int single_reports;
+  int double_reports;
 
   initial begin
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -161,13 +205,86 @@ module tb_fifo;
     #(100_000 + $urandom % 50_000);
     rst_n = 1'b1;
     // stalls that overflow the FIFO
+    check_latency = 1'b1;
     repeat (200_000) @(posedge rd_clk);
     stalls_on = 1'b0;
     repeat (1000) @(posedge rd_clk);
-    if (lost != overflows) begin
-      $display("ERROR: %0d words lost, %0d overflows reported", lost, overflows);
+    check_latency = 1'b0;
+    if (lost != drops) begin
+      $display("ERROR: %0d words lost, %0d drops at the write side", lost, drops);
       errors++;
     end
+    if (drops != 0 && overflows == 0) begin
+      $display("ERROR: %0d drops and no report", drops);
+      errors++;
+    end
+    if (unreported.size() != 0) begin
+      $display("ERROR: %0d drops without a later report", unreported.size());
+      errors++;
+    end
+    $display("stalls: %0d drops, %0d reports", drops, overflows);
+
+    // bursts of 0 to 16 drops while the read clock is stopped, the second round
+    // with a front-end reset as soon as the read clock runs again
+    free_writer = 1'b0;
+    single_reports = 0;
+    double_reports = 0;
+    for (int round = 0; round < 2; round++) begin
+      for (int burst = 0; burst <= 16; burst++) begin
+        repeat (30) @(posedge wr_clk);
+        @(negedge rd_clk);
+        read_run = 1'b0;
+        drops_before = drops;
+        overflow_before = overflows;
+        lost_before = lost;
+        repeat (3) @(posedge wr_clk);
+        @(negedge wr_clk);
+        write_budget = 8 + burst;
+        wait (write_budget == 0);
+        repeat (4) @(posedge wr_clk);
+        if (drops - drops_before != burst) begin
+          $display("ERROR: burst of %0d gave %0d drops", burst, drops - drops_before);
+          errors++;
+        end
+        #($urandom % 20_000);
+        read_run = 1'b1;
+        if (round == 1) begin
+          @(posedge rd_clk);
+          fe_reset_request <= 1'b1;
+          @(posedge rd_clk);
+          fe_reset_request <= 1'b0;
+        end
+        repeat (40) @(posedge wr_clk);
+        burst_reports = overflows - overflow_before;
+        if (burst == 0 && burst_reports != 0) begin
+          $display("ERROR: %0d reports without a drop (round %0d)", burst_reports, round);
+          errors++;
+        end
+        if (burst != 0 && (burst_reports == 0 || burst_reports > burst)) begin
+          $display("ERROR: burst of %0d drops gave %0d reports (round %0d)", burst, burst_reports, round);
+          errors++;
+        end
+        if (unreported.size() != 0) begin
+          $display("ERROR: burst of %0d left %0d drops without a later report (round %0d)", burst,
+                   unreported.size(), round);
+          errors++;
+          unreported.delete();
+        end
+        single_reports += burst_reports == 1 ? 1 : 0;
+        double_reports += burst_reports == 2 ? 1 : 0;
+
+        // one more word shows the gap to the reader
+        @(negedge wr_clk);
+        write_budget = 1;
+        repeat (30) @(posedge wr_clk);
+        if (round == 0 && lost - lost_before != burst) begin
+          $display("ERROR: burst of %0d lost %0d words", burst, lost - lost_before);
+          errors++;
+        end
+      end
+    end
+    free_writer = 1'b1;
+    $display("bursts: %0d with one report, %0d with two", single_reports, double_reports);
 
     // front-end resets at random points, some requested twice
     overflow_before = overflows;
