@@ -60,8 +60,15 @@ foreach row [list $north_row $south_row] {
 set site_width 0.48
 set row_height 3.78
 set core_width [expr {ceil($row_width / $site_width) * $site_width}]
-set core_height [expr {($macro_area + $cell_area) / $utilization / $core_width}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
+set derived_height [expr {($macro_area + $cell_area) / $utilization / $core_width}]
+set derived_height [expr {round($derived_height / $row_height) * $row_height}]
+
+# the outline is frozen with the RTL at 54% of the design of that freeze; the
+# height derived from this netlist must stay within 2% of it
+set core_height 1617.84
+if {abs($derived_height - $core_height) > 0.02 * $core_height} {
+  error [format "floorplan: 54%% utilization now needs a core %.2f um high, against the frozen %.2f um" $derived_height $core_height]
+}
 
 # pad ring: seal ring 70, bond pad 70, pad cell 180 and the core ring 45 on each side
 set margin 365.0
