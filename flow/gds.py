@@ -100,7 +100,8 @@ def fill(name, number, width, height, space, keepout, area, origin=db.Point(0, 0
                        db.Vector(), None, db.Box())
 
     # fill goes into the top cell as plain shapes, since the layout must match the database cell for cell
-    shapes = db.Region(holder.begin_shapes_rec(target))
+    # the small squares came out between the 5 nm grid lines of the kit, so every tile is snapped to it
+    shapes = db.Region(holder.begin_shapes_rec(target)).snapped(5, 5)
     count = shapes.count()
     top.shapes(target).insert(shapes)
     del shapes
