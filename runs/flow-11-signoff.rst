@@ -44,8 +44,8 @@ Figure                     first run    second run   third run
 Metal1 density, die        32.71%       43.37%       43.32%
 Metal2 density, die        28.56%       33.88%       35.17%
 Activ density, die         36.40%       36.40%       36.41%
-setup slack, ns            +0.927       +0.927       +0.690
-hold slack, ns             +0.023       +0.023       n/a
+setup slack, ns            +0.927       +0.927       +0.888
+hold slack, ns             +0.023       +0.023       +0.033
 =========================  ===========  ===========  ===========
 
 The RTL changed between the second and third runs (clock gates on rarely loaded registers and the

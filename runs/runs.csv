@@ -11,5 +11,5 @@ flow-08,route,0.979,0.000,-0.546,1,0,,,,sign-off slack: hold of scan_in[1] in sh
 flow-09,route,-0.939,-4.102,0.039,1,0,,,,sign-off slack: spi_sclk and rst_n over their 9.775 ns bound in func after 9.4 ns of scan-mode hold padding at 5.7 ns clock latency
 flow-10,route,0.927,0.000,0.023,1,0,3261437,55.1,41797,trunk buffers 800 um apart: latency 2.9 ns; sign-off slack and electrical pass in every mode and corner
 flow-11,signoff,0.927,0.000,0.023,1,0,3261437,55.1,41797,full sign-off: Metal1 32.7% and Metal2 28.6% under the 35% density; ports on TopMetal2; LVS and IR pass
-flow-12,signoff,0.690,0.000,,1,0,,,,full sign-off after new RTL: every density rule passes; small fill squares off the 5 nm grid; LVS and IR (0.074%) pass
+flow-12,signoff,0.888,0.000,0.033,1,0,,,,full sign-off after new RTL: every density rule passes; small fill squares off the 5 nm grid; LVS and IR (0.074%) pass
 flow-13,signoff-slack,0.951,0.000,0.014,6,0,3263214,55.2,,tree for 0.17 ns clock slew and fill snapped: slack, electrical, clocks and antenna pass; worst clk_core skew 0.379 ns in shift
