@@ -14,5 +14,4 @@ source constraints/sample.sdc
 source constraints/host.sdc
 source constraints/tap.sdc
 
-# the chain ends are read only in the scan modes, so in function they keep just the scan budget's 20 ns as a bound
-set_max_delay 20.0 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+# scan_out is held low by test_mode in function, so it has no path to bound
