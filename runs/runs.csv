@@ -13,3 +13,4 @@ flow-10,route,0.927,0.000,0.023,1,0,3261437,55.1,41797,trunk buffers 800 um apar
 flow-11,signoff,0.927,0.000,0.023,1,0,3261437,55.1,41797,full sign-off: Metal1 32.7% and Metal2 28.6% under the 35% density; ports on TopMetal2; LVS and IR pass
 flow-12,signoff,0.888,0.000,0.033,1,0,,,,full sign-off after new RTL: every density rule passes; small fill squares off the 5 nm grid; LVS and IR (0.074%) pass
 flow-13,signoff-slack,0.951,0.000,0.014,6,0,3263214,55.2,,tree for 0.17 ns clock slew and fill snapped: slack, electrical, clocks and antenna pass; worst clk_core skew 0.379 ns in shift
+flow-14,signoff,0.951,0.000,0.014,6,0,3263214,55.2,41968,frozen RTL at c4eb2db: 27 checks pass, DRC clean, LVS and IR pass; routing top_layer open (bond pad pins on TopMetal2)
