@@ -53,6 +53,7 @@ report() {
 step "model" python3 model/test_model.py || report
 step "bench" signoff_run signoff/pinafore.toml --only lock,design,bench --out build/signoff/ci || report
 step "mutants" signoff_run signoff/pinafore.toml --only mutants --out build/signoff/ci-mutants || report
+step "coverage" signoff_run signoff/pinafore.toml --only coverage --out build/signoff/ci-coverage || report
 step "flow" make ci-flow || report
 step "prove" make prove || report
 step "early" signoff_run signoff/pinafore.toml --early build/flow/results/5_stitch.def --out build/signoff/early || report
