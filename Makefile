@@ -184,7 +184,7 @@ signoff-slack: $(FINAL_GDS)
 signoff: $(FINAL_GDS) handoff
 	status=0; \
 	signoff run signoff/pinafore.toml --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) clock-reports signoff-scripts SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; \
+	$(MAKE) clock-reports signoff-scripts checks-final SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; \
 	test $$status = 0
 
 picture: doc/layout.png
