@@ -16,11 +16,17 @@ and have been removed.
           fail pending/rule/metal2_filler_Offgrid: nothing fails under the pending row ...
   SIGNOFF FAIL pinafore (not signed off): 27 passed; failed: drc; open: routing
 
-The one open item is the routing check's top layer. It counts the 40 signal
-ports as nets above Metal5, because each port is its bond pad's own pin on
-TopMetal2. The same report gives 0 um of wire on TopMetal1 and TopMetal2, so
-no core wire leaves Metal2 to Metal5. With the stale rows removed the verdict
-of this layout is SIGNOFF OPEN, which was not rerun.
+The one open item was the routing check's top layer. The limit then held
+signal nets to Metal5, and the check counts ports, whose pins are the bond
+pads on TopMetal2, so the 40 signal ports failed it. The row in
+``signoff/pending`` called this a fault of the sign-off command, which was
+wrong: the check did what it states, and the limit misstated the
+specification, which holds core signal and clock wires to Metal1 to Metal5 and
+not the pads. The limits now set no signal top layer, and the project's own
+check of the final DEF holds the core's wires and vias to Metal1 to Metal5.
+The same report gives 0 um of wire on TopMetal1 and TopMetal2. With the stale
+rows removed the verdict of this layout would have been SIGNOFF OPEN, which
+was not rerun.
 
 .. table:: Figures of the run
 

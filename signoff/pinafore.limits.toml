@@ -20,8 +20,10 @@ role = "fast"
 [limits]
 ir_drop_pct = 1.6
 
+# The bond pads are the chip's signal ports, on TopMetal2, and ports count in the routing check, so no
+# signal top layer is set here. Core signal and clock wires are held to Metal1 to Metal5 by the
+# project's own check of the final layout.
 [routing]
-top_layer = "Metal5"
 top_supply_layer = "TopMetal2"
 
 [decks]
@@ -97,3 +99,9 @@ output_ns = [0.0, 20.0]
 [[goal]]
 figure = "bench_block_cycles"
 max = 102300
+
+# outline fixed at RTL freeze: 54% utilization gives a die of 4,387 x 2,350 um
+[[goal]]
+figure = "die_area_um2"
+min = 10309450
+max = 10309450
