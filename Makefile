@@ -156,16 +156,19 @@ LAYOUT_LEFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef \
   $(foreach macro,1P_1024x32 2P_1024x32 1P_1024x64,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_$(macro)_c2_bm_bist.lef)
 
+TECH_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+
 signoff-scripts:
 	status=0; \
 	python3 flow/check_clocks.py --reports $(REPORTS) --modes $(CHECK_MODES) --corners $(CHECK_CORNERS) || status=1; \
 	python3 flow/check_layout.py hold-area --def $(FINAL_DEF) --lef $(LAYOUT_LEFS) || status=1; \
 	python3 flow/check_layout.py utilization --def $(FINAL_DEF) --lef $(LAYOUT_LEFS) || status=1; \
 	python3 flow/check_ir.py --report $(SIGNOFF_OUT)/report.json || status=1; \
+	python3 flow/check_layers.py --def $(FINAL_DEF) --lef $(TECH_LEF) || status=1; \
 	test $$status = 0
 
 # each script must refuse a damaged input
-check-scripts-refuse: $(FINAL_DEF)
+check-scripts-refuse:
 	python3 tests/flow/bad_layout_inputs.py $(BUILD)/bad
 	! python3 flow/check_clocks.py --reports $(BUILD)/bad/skew --modes func --corners slow
 	! python3 flow/check_clocks.py --reports $(BUILD)/bad/slew --modes func --corners slow
@@ -175,6 +178,7 @@ check-scripts-refuse: $(FINAL_DEF)
 	! python3 flow/check_layout.py utilization --def $(BUILD)/bad/missing.def --lef $(LAYOUT_LEFS)
 	! python3 flow/check_ir.py --report $(BUILD)/bad/ir.json
 	! python3 flow/check_ir.py --report $(BUILD)/bad/missing.json
+	! python3 flow/check_layers.py --def $(BUILD)/bad/top_metal.def --lef $(TECH_LEF)
 
 # timing and limits alone, between layouts
 signoff-slack: $(FINAL_GDS)

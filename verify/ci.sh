@@ -59,4 +59,5 @@ step "prove" make prove || report
 step "early" signoff_run signoff/pinafore.toml --early build/flow/results/5_stitch.def --out build/signoff/early || report
 step "floorplan" make check-targets || report
 step "simulation" make checks || report
+step "refusals" make check-scripts-refuse || report
 report

@@ -39,6 +39,16 @@ layout(os.path.join(out, "hold.def"), [(f"hold{index}", "sg13g2_buf_1") for inde
 # rows of 38 um2 holding 16 flip-flops
 layout(os.path.join(out, "crowded.def"), [(f"flop{index}", "sg13g2_sdfrbp_1") for index in range(16)])
 
+# a signal net that climbs to TopMetal1 over a Metal5 jog
+with open(os.path.join(out, "top_metal.def"), "w") as design:
+    design.write("VERSION 5.8 ;\nDESIGN bad ;\nUNITS DISTANCE MICRONS 1000 ;\n")
+    design.write("DIEAREA ( 0 0 ) ( 20000 20000 ) ;\nNETS 2 ;\n")
+    design.write("    - inside ( a Y ) ( b A ) + USE SIGNAL\n      + ROUTED Metal2 ( 1000 1000 ) ( * 5000 ) Via2_YX\n"
+                 "      NEW Metal3 ( 1000 5000 ) ( 9000 * ) ;\n")
+    design.write("    - climbs ( c Y ) ( d A ) + USE SIGNAL\n      + ROUTED Metal5 ( 2000 2000 ) ( 12000 * )\n"
+                 "      NEW TopMetal1 ( 12000 2000 ) ( * 15000 ) ;\n")
+    design.write("END NETS\nEND DESIGN\n")
+
 with open(os.path.join(out, "ir.json"), "w") as report:
     json.dump({"figures": {"ir_drop_pct": 1.7, "power_mw": 80.0}}, report)
 print(f"bad inputs in {out}")
