@@ -16,7 +16,11 @@ set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.05
 
-global_route -congestion_report_file $::env(REPORTS)/8_congestion.rpt -verbose
+# the router writes a congestion report only where overflow is left, so a stale one must go first
+set congestion $::env(REPORTS)/8_congestion.rpt
+set congestion_repair $::env(REPORTS)/8_congestion_repair.rpt
+file delete -force $congestion $congestion_repair
+global_route -congestion_report_file $congestion -verbose
 
 # repairs on the routed estimates, rerouting only what they touch
 estimate_parasitics -global_routing
@@ -25,7 +29,12 @@ repair_design
 repair_timing -setup -setup_margin 0.0 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 10
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS)/8_congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $congestion_repair
+foreach report [list $congestion $congestion_repair] {
+  if {[file exists $report]} {
+    error "global routing left overflow, listed in $report"
+  }
+}
 
 # antennas: diodes where the long nets need them, with margin for the detailed routes
 repair_antennas sg13g2_antennanp -ratio_margin 30

@@ -13,7 +13,9 @@ add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -pitch 75.6 -offset 13.6 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -pitch 75.6 -offset 13.6 -extend_to_core_ring
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# four columns of cuts from the rails up: a stack across the whole 6 um strap closed every
+# Metal2 and Metal4 track beneath it at each rail, and global routing overflowed there
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # memories: Metal5 straps across their vertical Metal4 supply pins, up to the mesh
