@@ -189,12 +189,13 @@ boundary cells, so there is no boundary-scan register, EXTEST or SAMPLE.
 
 While MBIST is the current instruction, the memory test is requested. It runs
 once per request. Capture-DR loads the done bit, synchronized into TCK, and
-the fail bits, which are stable once done is set. A fail bit of 1 means the
+the fail bits, which read as zero until done is set. A fail bit of 1 means the
 macro failed. The fail bits are in macro order from bit 0: ``u_cap_u``, ``u_cap_l``,
 ``u_bank0_u``, ``u_bank1_u``, ``u_bank0_l``, ``u_bank1_l``, ``u_spec_u``,
-``u_spec_l``, ``u_replica``, then the grid macros. The test takes about 10,300
-core cycles (101 us). Leaving the instruction ends the request and releases the
-engine.
+``u_spec_l``, ``u_replica``, then the grid macros. The test takes 10,255 core
+cycles from the request to done (100.2 us). Leaving the instruction ends the
+request and releases the engine. The steps, the wait before the result is read
+and its margin are given in the Test Procedures, section Memory test.
 
 Front-end reset
 ---------------

@@ -57,8 +57,11 @@ check-reset-final: $(BUILD)/final.v
 check-mbist: $(STITCHED)
 	python3 verify/mbist.py --netlist $(STITCHED) --out $(VERIFY)/mbist
 
+# a planted fault must fail its own bit alone, and a wrong IDCODE or bit order must be refused
 check-mbist-fault: $(STITCHED)
 	python3 verify/mbist.py --netlist $(STITCHED) --out $(VERIFY)/mbist_fault --fault u_spec_l
+	python3 verify/mbist.py --netlist $(STITCHED) --out $(VERIFY)/mbist_wrong_idcode --refuse idcode
+	python3 verify/mbist.py --netlist $(STITCHED) --out $(VERIFY)/mbist_wrong_order --fault u_spec_l --refuse order
 
 check-mbist-final: $(BUILD)/final.v
 	python3 verify/mbist.py --netlist $(BUILD)/final.v --out $(VERIFY)/mbist_final

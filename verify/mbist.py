@@ -13,7 +13,11 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", required=True, help="flat netlist of pinafore_chip")
 parser.add_argument("--out", required=True)
 parser.add_argument("--fault", choices=MACROS, help="single-port macro that gets a stuck bit, whose fail bit alone must rise")
+parser.add_argument("--refuse", choices=["idcode", "order"],
+                    help="give the testbench a wrong IDCODE or a reversed bit order, which it must refuse")
 args = parser.parse_args()
+if args.refuse == "order" and not args.fault:
+    sys.exit("mbist: a wrong bit order shows only with a fault")
 
 simulator = shlex.split(os.environ.get("SIMULATE_NETLIST", ""))
 if not simulator:
@@ -61,6 +65,7 @@ if args.fault:
     print(f"mbist: bit 3 of word 5 stuck at 1 in {args.fault} ({macro})")
 
 files = [
+    "tb/tap_host.sv",
     os.path.join(kit, "sg13g2_stdcell", "verilog", "sg13g2_udp.v"),
     os.path.join(kit, "sg13g2_stdcell", "verilog", "sg13g2_stdcell.v"),
     os.path.join(kit, "sg13g2_io", "verilog", "sg13g2_io.v"),
@@ -69,21 +74,38 @@ files = [
     netlist,
     "verify/mbist_tb.sv",
 ]
+plusargs = []
+if args.fault:
+    plusargs.append(f"+fault={args.fault}")
+if args.refuse:
+    plusargs.append(f"+wrong_{args.refuse}")
 log_path = os.path.join(args.out, "mbist.log")
 with open(log_path, "w") as log:
-    result = subprocess.run(simulator + ["+define+FUNCTIONAL"] + files + ["--top", "mbist_tb"],
+    result = subprocess.run(simulator + ["+define+FUNCTIONAL"] + files + ["--top", "mbist_tb"] + plusargs,
                             stdout=log, stderr=subprocess.STDOUT)
 lines = open(log_path).read().splitlines()
 for line in lines:
-    if line.startswith(("at ", "MBIST")):
+    if re.match(r"(M\d|ERROR|MBIST)", line):
         print(line)
 done = [line for line in lines if line.startswith("MBIST DONE fail ")]
-if result.returncode != 0 or not done:
+verdict = [line for line in lines if line in ("MBIST PASS", "MBIST FAIL")]
+if result.returncode != 0 or not done or not verdict:
     print(f"mbist: the test did not finish, see {log_path}")
     sys.exit(1)
+
+# a refusal run passes when the flipped expectation alone fails
+if args.refuse:
+    errors = [line for line in lines if line.startswith("ERROR")]
+    flipped = r"ERROR M[37] IDCODE" if args.refuse == "idcode" else r"ERROR M6 bit "
+    if verdict[-1] == "MBIST FAIL" and errors and all(re.match(flipped, line) for line in errors):
+        print(f"mbist: the wrong {'IDCODE' if args.refuse == 'idcode' else 'bit order'} is refused")
+        sys.exit(0)
+    print(f"mbist: the wrong {args.refuse} was not refused as expected, see {log_path}")
+    sys.exit(1)
+
 fail = done[-1].split()[-1]
 expected = "".join("1" if macro == args.fault else "0" for macro in reversed(MACROS))
-if fail != expected:
+if verdict[-1] != "MBIST PASS" or fail != expected:
     print(f"mbist: fail bits {fail}, expected {expected}, see {log_path}")
     sys.exit(1)
 print("mbist: every macro passes" if not args.fault else f"mbist: {args.fault} alone fails")

@@ -3,19 +3,23 @@
 module mbist_tb;
 
   localparam int MACROS = 11;
+  localparam logic [31:0] IDCODE_VALUE = 32'h1AC0_0001;
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_MBIST = 4'b1000;
+  localparam logic [3:0] IR_CAPTURED = 4'b0001;
+  localparam int WAIT_CYCLES = 1300;
 
   logic       smp_clk = 1'b0;
   logic       clk_core = 1'b0;
   logic       tck = 1'b0;
   logic       rst_n = 1'b0;
-  logic       trst_n = 1'b0;
-  logic       tms = 1'b1;
-  logic       tdi = 1'b0;
   logic       spi_miso;
   logic       irq;
   logic       busy;
   logic       tdo;
   logic [7:0] scan_out;
+
+  tap_host tap (.tck(tck));
 
   pinafore_chip dut (
     .smp_clk   (smp_clk),
@@ -30,80 +34,116 @@ module mbist_tb;
     .irq       (irq),
     .busy      (busy),
     .tck       (tck),
-    .tms       (tms),
-    .tdi       (tdi),
+    .tms       (tap.tms),
+    .tdi       (tap.tdi),
     .tdo       (tdo),
-    .trst_n    (trst_n),
+    .trst_n    (tap.trst_n),
     .scan_in   (8'd0),
     .scan_out  (scan_out),
     .scan_en   (1'b0),
     .test_mode (1'b0)
   );
 
+  assign tap.tdo = tdo;
+
   always #4.8875 clk_core = ~clk_core;
   always #24.4375 smp_clk = ~smp_clk;
   always #50 tck = ~tck;
 
-  // tdo changes on the falling edge, so it is strobed just before one
-  task automatic tap_step(input logic tms_value, input logic tdi_value, output logic tdo_value);
-    tms = tms_value;
-    tdi = tdi_value;
-    @(posedge tck);
-    #49;
-    tdo_value = tdo;
-    @(negedge tck);
-  endtask
+  // result bits from bit 0 on
+  string macro_names[MACROS] = '{"u_cap_u", "u_cap_l", "u_bank0_u", "u_bank1_u", "u_bank0_l", "u_bank1_l",
+                                 "u_spec_u", "u_spec_l", "u_replica", "u_grid0", "u_grid1"};
 
-  // both shifts start and end in Run-Test/Idle
-  task automatic shift_ir(input logic [3:0] code);
-    logic ignored;
-    tap_step(1'b1, 1'b0, ignored);
-    tap_step(1'b1, 1'b0, ignored);
-    tap_step(1'b0, 1'b0, ignored);
-    tap_step(1'b0, 1'b0, ignored);
-    for (int index = 0; index < 4; index++) begin
-      tap_step(index == 3, code[index], ignored);
+  int errors = 0;
+  string fault = "";
+  logic [31:0] expected_idcode = IDCODE_VALUE;
+
+  task automatic check(input string what, input logic [31:0] seen, input logic [31:0] expected);
+    if (seen !== expected) begin
+      errors++;
+      $display("ERROR %s: %h, expected %h", what, seen, expected);
     end
-    tap_step(1'b1, 1'b0, ignored);
-    tap_step(1'b0, 1'b0, ignored);
   endtask
 
-  task automatic read_dr(output logic [MACROS:0] captured);
-    logic ignored;
-    tap_step(1'b1, 1'b0, ignored);
-    tap_step(1'b0, 1'b0, ignored);
-    tap_step(1'b0, 1'b0, ignored);
-    for (int index = 0; index <= MACROS; index++) begin
-      tap_step(index == MACROS, 1'b0, captured[index]);
-    end
-    tap_step(1'b1, 1'b0, ignored);
-    tap_step(1'b0, 1'b0, ignored);
-  endtask
+  function automatic real now_us();
+    return $realtime / 1000.0;
+  endfunction
 
-  logic [MACROS:0] status;
-  logic ignored;
+  logic [63:0] captured;
+  logic [3:0] instruction;
+  logic [MACROS-1:0] fail;
+  logic expected_fail;
+  string listed[MACROS];
 
   initial begin
+    void'($value$plusargs("fault=%s", fault));
+
+    // refusal runs: one expectation is made wrong on purpose, and the check must then fail
+    if ($test$plusargs("wrong_idcode")) begin
+      expected_idcode ^= 32'h2;
+    end
+    if ($test$plusargs("wrong_order")) begin
+      listed = macro_names;
+      foreach (listed[index]) begin
+        macro_names[index] = listed[MACROS - 1 - index];
+      end
+    end
+
+    // M1 mode and clocks
+    tap.trst_n = 1'b0;
+    tap.tms = 1'b1;
+    $display("M1 at %0.3f us: test_mode 0, scan_en 0, clk_core 102.3 MHz, smp_clk 20.46 MHz, tck 10 MHz", now_us());
+
+    // M2 resets, released with tms high
     #100;
-    trst_n = 1'b1;
+    tap.trst_n = 1'b1;
     #100;
     rst_n = 1'b1;
-    #1000;
+    $display("M2 at %0.3f us: trst_n released after 100 ns, rst_n after 200 ns", now_us());
 
-    // MBIST instruction, then the status register until done
+    // M3 IDCODE
     @(negedge tck);
-    tap_step(1'b0, 1'b0, ignored);
-    shift_ir(4'b1000);
-    status = '0;
-    for (int poll = 0; poll < 40 && status[MACROS] !== 1'b1; poll++) begin
-      #10000;
-      read_dr(status);
-      $display("at %0.1f us: done %b fail %b", $realtime / 1000.0, status[MACROS], status[MACROS-1:0]);
+    tap.step(1'b0);
+    tap.shift_dr(32, '0, captured);
+    $display("M3 at %0.3f us: IDCODE %h", now_us(), captured[31:0]);
+    check("M3 IDCODE", captured[31:0], expected_idcode);
+
+    // M4 MBIST instruction
+    tap.shift_ir(IR_MBIST, instruction);
+    $display("M4 at %0.3f us: instruction %b loaded, %b captured", now_us(), IR_MBIST, instruction);
+    check("M4 captured instruction", 32'(instruction), 32'(IR_CAPTURED));
+
+    // M5 wait in Run-Test/Idle
+    tap.idle(WAIT_CYCLES);
+    $display("M5 at %0.3f us: %0d TCK cycles in Run-Test/Idle", now_us(), WAIT_CYCLES);
+
+    // M6 result, checked bit by bit in the documented order
+    tap.shift_dr(MACROS + 1, '0, captured);
+    fail = captured[MACROS-1:0];
+    $display("M6 at %0.3f us: done %b fail %b", now_us(), captured[MACROS], fail);
+    check("M6 done", 32'(captured[MACROS]), 32'd1);
+    for (int bit_index = 0; bit_index < MACROS; bit_index++) begin
+      expected_fail = macro_names[bit_index] == fault;
+      $display("M6 bit %0d %s: %s", bit_index, macro_names[bit_index], fail[bit_index] ? "fail" : "pass");
+      if (fail[bit_index] !== expected_fail) begin
+        errors++;
+        $display("ERROR M6 bit %0d %s: %b, expected %b", bit_index, macro_names[bit_index], fail[bit_index],
+          expected_fail);
+      end
     end
-    if (status[MACROS] === 1'b1) begin
-      $display("MBIST DONE fail %b", status[MACROS-1:0]);
+
+    // M7 end of the test
+    tap.shift_ir(IR_IDCODE, instruction);
+    check("M7 captured instruction", 32'(instruction), 32'(IR_CAPTURED));
+    tap.shift_dr(32, '0, captured);
+    $display("M7 at %0.3f us: IDCODE instruction loaded, IDCODE %h", now_us(), captured[31:0]);
+    check("M7 IDCODE", captured[31:0], expected_idcode);
+
+    $display("MBIST DONE fail %b", fail);
+    if (errors == 0) begin
+      $display("MBIST PASS");
     end else begin
-      $display("MBIST TIMEOUT");
+      $display("MBIST FAIL");
     end
     $finish;
   end

@@ -74,7 +74,7 @@ with open(log_path, "w") as log:
 lines = open(log_path).read().splitlines()
 wrong = {}
 for line in lines:
-    if line.startswith(("chain ", "ERROR", "SCAN ")):
+    if line.startswith(("S1 ", "S2 ", "chain ", "ERROR", "SCAN ")):
         print(line)
     match = re.match(r"chain (\d+): \d+ flops, (\d+) bits checked, (\d+) wrong", line)
     if match and int(match.group(2)) > 0:

@@ -58,6 +58,10 @@ module scan_shift_tb;
       checked[chain] = 0;
     end
 
+    $display("S1 at %0.0f ns: test_mode 1, scan_en 1, rst_n 1, trst_n 0", $realtime);
+    $display("S2 at %0.0f ns: %0d shift cycles at 25 MHz, zeros for %0d, then random bits", $realtime,
+      2 * longest + 8 + PATTERN, longest + 8);
+
     // zeros through every flop first, then random bits, each of which must leave exactly a chain length later
     for (int cycle = 0; cycle < 2 * longest + 8 + PATTERN; cycle++) begin
       @(negedge clk_core);

@@ -1,0 +1,308 @@
+Test Procedures
+===============
+
+Production test of ``pinafore_chip`` has two parts. Scan test reaches the
+standard-cell logic through eight chains of scan flip-flops, shifted by
+``clk_core`` at 25 MHz with ``test_mode`` high. The memory test runs March C-
+on all 11 SRAM macros at once at the 102.3 MHz core clock in the functional
+mode, and is started and read through the TAP at 10 MHz.
+
+.. table:: Test modes
+
+   ========= ============= =========== ===================================================
+   mode      ``test_mode`` ``scan_en`` clocks
+   ========= ============= =========== ===================================================
+   shift     1             1           ``clk_core`` 40 ns, which also clocks the sample
+                                       domain
+   capture   1             0           as shift
+   mbist     0             0           ``clk_core`` 9.775 ns, ``tck`` 100 ns
+   ========= ============= =========== ===================================================
+
+Scan
+----
+
+Test mode
+~~~~~~~~~
+
+``test_mode`` and ``scan_en`` are static inputs. With ``test_mode`` high:
+
+- ``clock_mux`` clocks the sample domain from ``clk_core``, so every flop on
+  the chains runs on ``clk_core`` and ``smp_clk`` is not used.
+- The reset synchronizers of the core and sample domains are bypassed, and
+  ``rst_n`` drives the flop resets directly. It must be high while the chains
+  shift.
+- Every SRAM wrapper holds MEN, BIST_MEN and BIST_EN low, so neither shift nor
+  capture accesses a macro.
+- The AND gate at the end of each chain passes the chain to its ``scan_out``
+  pad. With ``test_mode`` low the pads are held low.
+
+``scan_en`` high selects the scan input of every chained flop. Through their
+test enable it also opens the four clock gates at the root (``ck_path_u``,
+``ck_path_l``, ``ck_grid`` and ``ck_bist``) and the ten unit clock gates in
+``capture``, ``cdc_fifo``, ``regfile`` and ``sequencer``. With ``scan_en`` low every gate follows its functional
+enable, so in capture a gated branch is clocked only where the loaded state
+enables it.
+
+The TAP is not on the chains. ``trst_n`` and ``tck`` are held low during scan
+test, which keeps the TAP in reset and the memory test request low.
+
+.. table:: Tester timing in shift and capture
+
+   ================================= ===========================================================
+   pin                               timing
+   ================================= ===========================================================
+   ``clk_core``                      40 ns period (25 MHz)
+   ``scan_in[7:0]``, ``rst_n``,      change after a rising edge of ``clk_core`` and settle
+   ``smp_i``, ``smp_q``, SPI inputs  within 16 ns
+   ``scan_out[7:0]``, ``spi_miso``,  valid 20 ns after a rising edge, strobed before the next
+   ``irq``, ``busy``                 rising edge
+   ``scan_en``                       changed only while ``clk_core`` is stopped low, at least
+                                     40 ns before the next rising edge
+   ``test_mode``                     high throughout
+   ``trst_n``, ``tck``, ``smp_clk``  low
+   ================================= ===========================================================
+
+``scan_en`` is set by case analysis in both scan modes, so its edges are not
+timed and it must settle through its buffer tree with the clock stopped.
+``rst_n`` is timed against ``clk_core`` in test mode, so a pattern may use it
+as an input in capture.
+
+Shift and capture
+~~~~~~~~~~~~~~~~~
+
+.. table:: Scan procedure
+
+   ==== ==========================================================================================
+   step action
+   ==== ==========================================================================================
+   S1   Set ``test_mode`` high, ``scan_en`` high and ``rst_n`` high. Hold ``trst_n``, ``tck`` and
+        ``smp_clk`` low.
+   S2   Shift 531 cycles of ``clk_core`` at 25 MHz. All eight chains shift together, and each
+        loads the next pattern while its previous response leaves at ``scan_out``. A chain of 530
+        flops takes one padding bit first.
+   S3   Capture. Stop ``clk_core`` low, set ``scan_en`` low and wait 40 ns. Apply the primary
+        inputs of the pattern, strobe the outputs, and give one ``clk_core`` pulse of the 40 ns
+        period. Stop ``clk_core`` low, set ``scan_en`` high and wait 40 ns.
+   S4   Repeat S2 and S3 for every pattern, and unload the last response with a final S2.
+   ==== ==========================================================================================
+
+Chains
+~~~~~~
+
+The chains are stitched in placement order after global placement. The flops
+of each clock branch are taken in a snake over stripes 60 um high, the
+branches follow each other from west to east, and the sequence is cut into
+eight pieces of equal length. A chain is shifted in as many cycles as it has
+flops, since the lockup latches add no cycle. The chain list of run flow-14
+gives 4,241 flops in eight chains, the longest 0.19% over the shortest.
+
+.. table:: Chains of run flow-14
+
+   ===== ================ ================= ===== ======= =================================
+   chain scan input       scan output       flops lockup  clock branches, scan input first
+   ===== ================ ================= ===== ======= =================================
+   0     ``scan_in[0]``   ``scan_out[0]``   531   0       ``ck_grid``
+   1     ``scan_in[1]``   ``scan_out[1]``   530   0       ``ck_aon``
+   2     ``scan_in[2]``   ``scan_out[2]``   530   1       ``ck_aon``, ``ck_grid``
+   3     ``scan_in[3]``   ``scan_out[3]``   530   1       ``ck_path_l``, ``ck_path_u``
+   4     ``scan_in[4]``   ``scan_out[4]``   530   0       ``ck_path_u``
+   5     ``scan_in[5]``   ``scan_out[5]``   530   1       ``ck_path_u``, ``ck_aon``
+   6     ``scan_in[6]``   ``scan_out[6]``   530   0       ``ck_path_l``
+   7     ``scan_in[7]``   ``scan_out[7]``   530   2       ``ck_smp``, ``ck_bist``, ``ck_path_l``
+   ===== ================ ================= ===== ======= =================================
+
+Off the chains are the 48 flops of the TCK domain (``tap_ctrl`` with its
+``done`` synchronizer) and the first stage of each of the other 18 two-stage
+synchronizers.
+
+A lockup latch (sg13g2_dllrq_1) sits wherever a chain passes from one clock
+branch to another. Its enable is the clock of the flop before it, and it is
+closed while that clock is high, so a bit launched at a rising edge passes on
+only at the falling edge. The next flop, on a branch whose insertion delay
+behind its clock gate differs, then has half a period of hold margin.
+
+.. table:: Lockup latches of run flow-14
+
+   ========================= ===== ================ ================
+   latch                     chain from             to
+   ========================= ===== ================ ================
+   ``u_core/scan_lockup_0``  7     ``ck_smp``       ``ck_bist``
+   ``u_core/scan_lockup_1``  7     ``ck_bist``      ``ck_path_l``
+   ``u_core/scan_lockup_2``  5     ``ck_path_u``    ``ck_aon``
+   ``u_core/scan_lockup_3``  3     ``ck_path_l``    ``ck_path_u``
+   ``u_core/scan_lockup_4``  2     ``ck_aon``       ``ck_grid``
+   ========================= ===== ================ ================
+
+The chain definitions are in the chain definition file in the hand-off views.
+
+The stitch step of the flow writes the chain list of each layout with its
+results (``scan_chains.txt``), one line a flop from scan input to scan output
+with its clock branch, and one line for each lockup latch.
+
+Shift test
+~~~~~~~~~~
+
+The shift test simulates steps S1 and S2 on a netlist with the kit's cell
+models and no timing, and prints the step labels as it runs. It takes the
+chain lengths from the chain list, and shifts all eight chains together for
+twice the longest chain plus 408 cycles (1,470 for run flow-14). The first
+longest-plus-8 cycles shift zeros through every flop, and random bits follow.
+Every bit must leave its ``scan_out`` as many cycles after it entered as the
+chain has flops. The testbench changes ``scan_in`` and strobes ``scan_out``
+at each falling edge of ``clk_core``. Capture is not simulated.
+
+``make check-scan`` runs the test on the stitched placement netlist and
+``make check-scan-final`` on the final one. ``make check-scan-refuses`` runs
+it on a copy in which one flop of chain 3 takes the scan input of the flop
+before it, and passes only if chain 3 alone fails.
+
+Test access port
+----------------
+
+The TAP is an IEEE 1149.1 controller with a 4-bit instruction register and
+no boundary-scan register. Its instructions and reset are specified in the
+Pinafore-ACQ interface, section TAP. The memory test uses these registers:
+
+.. table:: TAP registers
+
+   ============ ====== ====== ========================================================
+   register     code   bits   content
+   ============ ====== ====== ========================================================
+   instruction         4      captures 0001
+   IDCODE       0001   32     0x1AC00001, selected after ``trst_n`` or Test-Logic-Reset
+   MBIST        1000   12     done (bit 11) and the fail bits (bits 10:0)
+   BYPASS       others 1      captures 0
+   ============ ====== ====== ========================================================
+
+Every register shifts from TDI towards TDO, bit 0 first. TMS and TDI are
+sampled on the rising edge of TCK. TDO changes on the falling edge and is low
+outside Shift-IR and Shift-DR. Every scan below starts and ends in
+Run-Test/Idle:
+
+- An IR scan is TMS 1, 1, 0, 0, then four cycles in which TDI carries the
+  code from bit 0 and TMS is high on the last, then TMS 1, 0. It takes 10 TCK
+  cycles.
+- A DR scan of n bits is TMS 1, 0, 0, then n cycles with TMS high on the last,
+  then TMS 1, 0. It takes n + 5 TCK cycles.
+
+The MBIST instruction requests the memory test for as long as it is the
+current instruction.
+
+Memory test
+-----------
+
+Procedure
+~~~~~~~~~
+
+.. table:: Memory test procedure
+
+   ==== ================================================================ ===== ====================================
+   step action                                                           TCK   check
+   ==== ================================================================ ===== ====================================
+   M1   ``test_mode`` and ``scan_en`` low, ``spi_csn`` high, TMS high,
+        ``trst_n`` and ``rst_n`` low. ``clk_core`` runs at 102.3 MHz
+        and ``tck`` at 10 MHz. ``smp_clk`` runs at 20.46 MHz or is
+        stopped.
+   M2   Release ``trst_n`` after 100 ns and ``rst_n`` after 200 ns,
+        with TMS high.
+   M3   TMS 0 to Run-Test/Idle, then a DR scan of 32 bits with TDI       38    TDO gives 0x1AC00001
+        low.
+   M4   IR scan of 1000 (MBIST). The request rises at Update-IR.         10    TDO gives 1, 0, 0, 0 (the captured
+                                                                               0001)
+   M5   Stay in Run-Test/Idle with TMS low.                              1,300
+   M6   DR scan of 12 bits with TDI low.                                 17    done (bit 11) is 1 and every fail
+                                                                               bit is 0
+   M7   IR scan of 0001 (IDCODE), which ends the request, then a DR      47    TDO gives 1, 0, 0, 0, then
+        scan of 32 bits.                                                       0x1AC00001
+   ==== ================================================================ ===== ====================================
+
+A fail bit of 1 marks its macro as failed. Done of 0 at M6 fails the whole
+test, because the result was not ready within the wait. The fail bits read as
+zero until done is set.
+
+.. table:: MBIST register bits
+
+   ===== ================= ==================================
+   bit   instance          macro
+   ===== ================= ==================================
+   0     ``u_cap_u``       RM_IHPSG13_1P_1024x32_c2_bm_bist
+   1     ``u_cap_l``       RM_IHPSG13_1P_1024x32_c2_bm_bist
+   2     ``u_bank0_u``     RM_IHPSG13_2P_1024x32_c2_bm_bist
+   3     ``u_bank1_u``     RM_IHPSG13_2P_1024x32_c2_bm_bist
+   4     ``u_bank0_l``     RM_IHPSG13_2P_1024x32_c2_bm_bist
+   5     ``u_bank1_l``     RM_IHPSG13_2P_1024x32_c2_bm_bist
+   6     ``u_spec_u``      RM_IHPSG13_1P_1024x64_c2_bm_bist
+   7     ``u_spec_l``      RM_IHPSG13_1P_1024x64_c2_bm_bist
+   8     ``u_replica``     RM_IHPSG13_1P_1024x64_c2_bm_bist
+   9     ``u_grid0``       RM_IHPSG13_1P_1024x64_c2_bm_bist
+   10    ``u_grid1``       RM_IHPSG13_1P_1024x64_c2_bm_bist
+   11    done
+   ===== ================= ==================================
+
+Wait
+~~~~
+
+The request reaches ``clk_core`` through a two-stage synchronizer. March C-
+(Pinafore-ACQ specification, section Memory test) makes ten accesses to each
+of the 1,024 words, one access a core cycle, and the controller adds a few
+cycles before and after the march. Its ``done`` reaches TCK through a second
+two-stage synchronizer and is loaded at the next Capture-DR.
+
+.. table:: Memory test length
+
+   ==================================================================== ================
+   part                                                                 cycles
+   ==================================================================== ================
+   request synchronizer and the opening of ``ck_bist``                  3 core
+   hold until the other units are quiet, with no search running         5 core
+   clear the fail bits, set BIST_EN, and a gap after each               4 core
+   March C-, 10 x 1,024                                                 10,240 core
+   clear MEN, clear BIST_EN, gap, then done                             3 core
+   total from the request to done                                       10,255 core
+   at 9.775 ns, plus one core cycle for the synchronizer's phase        1,003 TCK
+   ``done`` into TCK and the next Capture-DR                            3 TCK
+   needed from Update-IR to Capture-DR                                  1,006 TCK
+   ==================================================================== ================
+
+The hold is longer while a search is running, since the search is first
+ended and flushed, so the procedure starts the test straight after reset.
+From Update-IR to the Capture-DR of M6 the procedure spends the 1,300 TCK
+cycles of M5 and 3 more (entering Run-Test/Idle, Select-DR-Scan and
+Capture-DR). These 1,303 TCK cycles leave a margin of 297 cycles, or 30%, over
+the 1,006 needed. The result is therefore ready for any TCK up to 10 MHz and
+for a core clock down to 79 MHz.
+
+Ending early
+~~~~~~~~~~~~
+
+The request drops when the instruction changes at Update-IR, when the TAP
+enters Test-Logic-Reset, or when ``trst_n`` is asserted, which also selects
+IDCODE. Once BIST_EN is set, ``mbist_ctrl`` clears MEN, waits a cycle, clears
+BIST_EN, waits a cycle and goes idle. Before that it goes idle at once. The
+other units then resume. From the drop on, done is 0 and the fail bits read
+as zero until a test runs to its end. The next MBIST instruction starts the
+test again from its beginning, with the fail bits cleared. An IR scan that
+loads MBIST again while it is current keeps the request high and does not
+restart the test.
+
+``rst_n`` during the test ends it at once and leaves the macro contents
+undefined. The TAP keeps MBIST, so the test starts again when the reset is
+released, and the full wait of M5 applies from that release.
+
+Simulation
+~~~~~~~~~~
+
+The memory test simulation of the final netlist follows this procedure step
+by step. Its testbench performs M1 to M7 in order with the values and the wait
+of the table, prints each step label as it runs, and checks every bit of the
+MBIST register against the bit table above. It changes TMS and TDI at the
+falling edge of TCK and strobes TDO 1 ns before the next falling edge, and it
+runs with the kit's cell and SRAM models and no timing.
+
+``make check-mbist-final`` (in ``mk/verify.mk``) runs it twice on the final
+netlist. The first run must pass on every macro. The second plants a stuck bit
+(bit 3 of word 5 held at 1) in the model of ``u_spec_l``, and must read a 1 in
+bit 7 alone. ``make check-mbist`` and ``make check-mbist-fault`` run the same
+on the stitched placement netlist. ``check-mbist-fault`` also gives the
+testbench a wrong IDCODE and, with the stuck bit, a reversed bit table, and
+passes only if the testbench refuses each of them.
