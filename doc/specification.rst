@@ -146,7 +146,7 @@ k and k+1024 with t = k and produces bins X[k] and X[k+1024] in natural order.
 
 The twiddle table holds T[n] = round(32767 cos(2 pi n / 2048)) for n from 0 to
 512. For t from 0 to 1023, cos = T[t] for t <= 512 and -T[1024-t] above, and
-sin = T[|512-t|]. The forward twiddle is W = cos - j sin and the inverse
+sin = T[\|512-t\|]. The forward twiddle is W = cos - j sin and the inverse
 W = cos + j sin.
 
 A butterfly with operands a and b in pass s:
@@ -353,9 +353,278 @@ about the horizontal centre line of the core.
 
 ``clk_core`` has five root branches: ``ck_aon`` (free running), and
 ``ck_path_u``, ``ck_path_l``, ``ck_grid`` and ``ck_bist``, each behind a
-``clock_gate`` (sg13g2_slgcp_1) at the trunk end in the middle of the core,
-whose test enable is ``scan_en``. In test mode ``clock_mux`` clocks the sample
-domain from ``clk_core``.
+``clock_gate`` (sg13g2_slgcp_1) whose test enable is ``scan_en``. The gates
+are placed at the trunk end in the middle of the core before the tree is
+built, and end near their branches (see Clock tree). In test mode
+``clock_mux`` clocks the sample domain from ``clk_core``.
+
+Power grid
+----------
+
+The core takes its supply from a ring and a mesh on TopMetal1 and TopMetal2,
+fed from the six VDD and six VSS core supply pads alone. IOVDD and IOVSS
+supply the pad ring only.
+
+.. table:: Power grid
+
+   ============ ===================== ======= ========== ==================================================
+   element      layer                 width   pitch      connection
+   ============ ===================== ======= ========== ==================================================
+   core ring    TopMetal2 north and   10 um   5 um apart to the core supply rails of the I/O cells, by a
+                south, TopMetal1 east                    TopMetal2 strap at every I/O cell of the east and
+                and west                                 west sides
+   straps       TopMetal1, vertical   6 um    75.6 um    end on the ring
+   straps       TopMetal2, horizontal 6 um    75.6 um    end on the ring, via array at every crossing with
+                                                         TopMetal1
+   cell rails   Metal1 follow-pins    0.44 um 3.78 um    via stack to every TopMetal1 strap crossed
+   macro straps Metal5, horizontal    3 um    24 um      across each macro, via arrays down to its vertical
+                                                         Metal4 VDD, VDDARRAY and VSS pins and up to every
+                                                         TopMetal1 strap crossed
+   ============ ===================== ======= ========== ==================================================
+
+Pitches are per net, and the VDD and VSS straps of a layer alternate every
+37.8 um. The ring lies in the 45 um between the pad cells and the core, VSS
+inside, 5 um from the core edge, and VDD outside, 5 um from VSS. The I/O cells
+abut, so their core supply rails close round the die. The ring is strapped to
+those rails on the east and west sides, and the supply pads of the north and
+south sides reach it through the rails. The macros' VDDARRAY pins are joined
+to VDD, and every macro keeps a 10 um halo free of cell rows.
+
+All current therefore enters the core ring on its east and west sides. The
+north and south ring segments and the TopMetal2 straps carry it towards the
+middle, and the TopMetal1 straps spread it north and south. For current drawn
+evenly over the core, W = 3,656.64 um wide and H = 1,617.84 um high, a strap
+of width w that is fed at both ends and serves a strip as wide as the pitch p
+drops at its middle
+
+    dV2 = I p R2 W / (8 H w)     (TopMetal2, east to west)
+
+    dV1 = I p R1 H / (8 W w)     (TopMetal1, north to south)
+
+with R2 = 0.0145 and R1 = 0.021 ohm per square, the sheet resistances of the
+kit's technology LEF. The static drop must stay within 2% per rail at 1.25
+times the power P of the sustained workload, in which both transform paths
+run. A quarter of that budget is given to the straps.
+
+.. table:: Strap width and pitch
+
+   ======================================= ===========================================================
+   figure                                  value
+   ======================================= ===========================================================
+   core supply V                           1.20 V
+   sustained power P                       33.80 mW, standard cells at full load without the macros,
+                                           typical corner, flow-14 layout
+   current I = 1.25 P / V                  35.2 mA per rail
+   budget, 2% of V                         24 mV per rail
+   share of the straps                     6 mV
+   bound w / p >= I R2 W / (8 H x 6 mV)    0.024, so a 6 um strap at most every 250 um
+   built on both layers                    6 um every 75.6 um, w / p = 0.079
+   drop of the built straps                dV2 = 1.8 mV, dV1 = 0.5 mV
+   ======================================= ===========================================================
+
+Both top layers use the same width and pitch, with a via array at every
+crossing of two straps of one net. The Metal1 rails add about 9 uV
+between two TopMetal1 straps at the current density of the middle band
+(35.2 mA over 3.26 mm2). A transform bank that reads and writes in every
+cycle draws about 11 mW at the typical corner (48 and 59 pJ an access in the
+kit's Liberty), or 9.1 mA over its 16 Metal5 straps a net, which drop about
+20 uV between two TopMetal1 feeds. The remaining 22 mV of the budget is left
+to the supply pads, the rails of the I/O cells and the core ring.
+
+The sign-off IR analysis of the flow-14 layout solves each rail with its six
+bond pads as the only sources. At 6.39 mW on VDD it found 0.809 mV (0.067%)
+on VDD and 0.643 mV on VSS. The worst node lies in the middle band near
+(2,106, 1,081) um, and the core edges are already 0.12 to 0.58 mV down, so the
+pads and the rings take most of the drop. Static drop follows the current, so
+at 1.25 P the drop is 0.809 x 1.25 x 33.80 / 6.39 = 5.3 mV (0.45%) on VDD and
+4.3 mV on VSS. The budget holds up to a sustained power of about 150 mW.
+
+Clock tree
+----------
+
+``clk_core`` enters at the east clock pad and runs on a trunk to the middle
+of the core, where the flow places the four root gates in a square of
+12 x 8 um before the tree is built. One tree is then built from each clock
+port to the register and macro clock pins, with these settings:
+
+- sg13g2_buf_16 at the root and sg13g2_buf_2 to sg13g2_buf_16 in the tree,
+  with at most eight sinks a driver, the fanout limit of the Liberty.
+- Sinks clustered within 60 um, and trunk buffers up to 800 um apart. Against
+  200 um spacing this took the latency from 5.7 to 2.9 ns (run flow-06), and
+  with it the hold padding of the tester's inputs in the scan modes.
+- A skew bound of 0.25 ns for the tree builder, which otherwise trades skew
+  for slack (0.52 ns at placement, run flow-06).
+- A clock-path slew target of 0.17 ns on ``clk_core``, so that the routed
+  tree stays under the 0.2 ns of the constraints.
+
+The tree builder and the repairs after it move each root gate towards its
+branch. In flow-14 the builder made 1,140 buffers on ``clk_core`` in 16
+levels for 4,295 sinks, 17 on ``tck`` and one on ``smp_clk``.
+
+.. table:: Root clock gates, places in the final layout of flow-14
+
+   ============= ================= ========================================= ================ ==============
+   branch        gate              enabled by                                place (um)       clock in, slow
+   ============= ================= ========================================= ================ ==============
+   ``ck_path_u`` ``u_cg_path_u``   block processing and flushes, memory      2,172, 1,421     1.81 ns
+                                   test, core reset
+   ``ck_path_l`` ``u_cg_path_l``   as ``ck_path_u``                          2,002, 862       1.81 ns
+   ``ck_grid``   ``u_cg_grid``     as the paths until the combine drains,    3,211, 1,036     1.87 ns
+                                   host access to replica or grid
+   ``ck_bist``   ``u_cg_bist``     test request or controller not idle,      1,871, 1,100     2.27 ns
+                                   core reset
+   ============= ================= ========================================= ================ ==============
+
+The core centre is at (2,193, 1,176) um, so the path gates sit 0.25 and
+0.37 mm from it, the grid gate 1.03 mm east towards the combine and the
+replica, and the memory test gate 0.33 mm west. Ten gates of the same cell
+sit on ``ck_aon`` inside units, in front of registers that are rarely loaded:
+three in ``regfile``, two in ``sequencer``, four in ``capture`` and one on the
+read side of ``cdc_fifo``. Every gate takes ``scan_en`` as its test enable.
+
+The six registers of the TAP on the falling edge of ``tck`` hang behind one
+inverter at a leaf. The tree's fall edge reaches them later than its rise
+edge reaches the other ``tck`` registers, so the flow moves the inverter's
+input up to the tree level whose fall arrival makes up the difference
+(0.70 ns late in flow-14). In test
+mode ``clock_mux`` clocks the sample domain from ``clk_core``, so the tree
+below the mux is built as part of ``clk_core`` and balanced with it. In
+function ``smp_clk`` reaches the mux from its west pad through one buffer.
+
+The figures below come from the final layout of flow-14 with sign-off's
+extracted parasitics. The insertion delay counts from the clock port,
+including the input pad (0.43 ns at the slow corner for ``clk_core``). The
+capture mode gives the figures of shift, and the memory test mode those of
+function.
+
+.. table:: Insertion delay and skew at the register and macro clock pins
+
+   ============ ======= ====== ====== ============== ======== ==================
+   clock        mode    corner sinks  insertion ns   skew ns  worst slew ns
+   ============ ======= ====== ====== ============== ======== ==================
+   ``clk_core`` func    slow   3,831  2.820 - 3.137  0.317    0.161
+   ``clk_core`` shift   slow   4,294  2.759 - 3.137  0.379    0.174
+   ``clk_core`` func    fast   3,831  1.204 - 1.352  0.148    0.072
+   ``clk_core`` shift   fast   4,294  1.204 - 1.352  0.148    0.072
+   ``smp_clk``  func    slow   463    2.354 - 2.553  0.199    0.303
+   ``smp_clk``  func    fast   463    0.977 - 1.047  0.070    0.104
+   ``tck``      all     slow   48     1.459 - 1.519  0.059    0.191
+   ``tck``      all     fast   48     0.637 - 0.664  0.027    0.143
+   ============ ======= ====== ====== ============== ======== ==================
+
+.. table:: Branches of clk_core at the slow corner, the sample domain as clocked in shift
+
+   ============= ============= ========== ============== ========
+   branch        register pins macro pins insertion ns   skew ns
+   ============= ============= ========== ============== ========
+   ``ck_aon``    932           4          2.820 - 3.095  0.275
+   ``ck_path_u`` 1,080         10         2.882 - 3.028  0.146
+   ``ck_path_l`` 1,046         10         2.918 - 3.137  0.219
+   ``ck_grid``   695           6          2.916 - 3.071  0.155
+   ``ck_bist``   48            0          2.938 - 3.007  0.069
+   sample domain 463           0          2.759 - 2.958  0.199
+   ============= ============= ========== ============== ========
+
+Skew stays within the 0.6 ns of every domain with 0.22 ns to spare. The
+worst slew on the ``clk_core`` tree is 0.174 ns, at a buffer input in shift,
+and 0.119 ns at a macro clock pin (``u_bank0_u`` B_CLK).
+
+The slew limit of 0.2 ns on ``clk_core`` comes from the macros. Their input
+hold in the kit's Liberty grows with the transition at their clock pin, and
+every macro input comes straight from a register on the same tree, so the
+hold is padded with buffers at every data, mask and address pin.
+
+.. table:: Input hold of RM_IHPSG13_1P_1024x64_c2_bm_bist at the slow corner, worst over its inputs
+
+   ============== ======= ======= ======= ======= ======= =======
+   clock slew ns  0.008   0.062   0.107   0.192   0.350   0.595
+   hold ns        1.051   1.068   1.081   1.106   1.157   1.380
+   ============== ======= ======= ======= ======= ======= =======
+
+The clock pins accept up to 0.5952 ns at the slow corner (0.476 ns typical,
+0.38 ns fast), and their minimum pulse width of 0.4 ns is far from any limit
+here. At 0.2 ns the hold stays within 1.11 ns, 0.27 ns less than at the pins'
+own limit, and the hold buffers came to 1,017 cells, 1.25% of the cell area,
+in flow-14. The limit is set on the whole ``clk_core`` tree
+(set_max_transition -clock_path). The flow's own check reads the slew at
+every buffer, gate, mux, register and macro clock pin of each clock in every
+mode at the slow and fast corners of the final layout, and fails above the
+limit.
+
+Scan chains
+-----------
+
+After the floorplan, every flip-flop but the 48 of the TCK domain and the 18
+first stages of the synchronizers is replaced by its scan twin
+(sg13g2_sdfrbpq), 4,241 of 4,307 in flow-14. After global placement the flops
+are grouped by the root branch of their clock, with the sample domain as a
+branch of its own. The branches follow each other from west to east by their
+mean place, and each is walked in a snake over stripes 60 um high. The
+sequence is cut into eight pieces of equal length, which are matched from west
+to east to the scan input pads, and each piece ends on the gate of its scan
+output.
+
+.. table:: Chains of flow-14, from scan input to scan output
+
+   ===== ===== ============================================= ==============
+   chain flops branches in order (flops)                     lockup latches
+   ===== ===== ============================================= ==============
+   0     531   ``ck_grid``                                   0
+   1     530   ``ck_aon``                                    0
+   2     530   ``ck_aon`` (366), ``ck_grid`` (164)           1
+   3     530   ``ck_path_l`` (487), ``ck_path_u`` (43)       1
+   4     530   ``ck_path_u``                                 0
+   5     530   ``ck_path_u`` (506), ``ck_aon`` (24)          1
+   6     530   ``ck_path_l``                                 0
+   7     530   sample domain (455), ``ck_bist`` (47),        2
+               ``ck_path_l`` (28)
+   ===== ===== ============================================= ==============
+
+The longest chain is 0.19% over the shortest, against the 2% limit. A lockup
+latch (sg13g2_dllrq_1, its reset tied inactive) sits wherever a chain passes
+from one branch to another. Its enable is the clock of the flop before it,
+active low, so it passes that flop's new value only after the falling edge
+and holds it over the next rising edge. The flop after it receives the bit
+half a shift period (20 ns) after the edge that launched it, which covers any
+skew between the branches. Each latch is placed on the flop before it.
+
+.. table:: Cells that test mode uses
+
+   ============== ============================ ========================================================
+   wrapper        cell                         in test mode
+   ============== ============================ ========================================================
+   ``clock_mux``  sg13g2_mux2_2                ``test_mode`` selects ``clk_core`` for the sample domain
+   ``reset_sync`` sg13g2_mux2_1 (``u_bypass``) ``test_mode`` selects ``rst_n`` in place of the
+                                               synchronizer, in both domains
+   ``clock_gate`` sg13g2_slgcp_1               ``scan_en`` opens the gate (test enable), 14 gates
+   ``scan_gate``  sg13g2_and2_1                the last flop of a chain reaches ``scan_out`` only
+                                               while ``test_mode`` is high
+   ============== ============================ ========================================================
+
+Each bypass is one mux cell, so that synthesis adds no path from ``rst_n``
+around the synchronizer in function. In shift ``scan_en`` opens every clock
+gate and all eight chains shift on ``clk_core``. In capture the gates follow
+their enables, which scan flops drive, so the pattern decides which branches
+capture. In test mode ``rst_n`` drives the reset of every register directly
+and is timed against ``clk_core`` as a tester input (recovery and removal),
+so it must stay high while patterns shift. The SRAM wrappers hold MEN and
+BIST_MEN low and BIST_EN steady while ``test_mode`` is high, so no macro is
+accessed in shift or capture, and the wrappers' output registers are on the
+chains.
+
+``scan_en`` drives the 4,241 scan flops and the 14 clock gates. Its tree is
+built by the repair under the fanout limit of eight, and came to 801 cells
+(408 buffers and 393 inverters) in up to 18 levels in flow-14. Every mode
+holds ``scan_en`` constant, so sign-off does not time the tree. A timing run
+on the flow-14 layout with sign-off's slow parasitics put its arrival at the
+loads 1.3 to 7.1 ns after the pad. The tester's window that follows from this
+is given in the Pinafore-ACQ integration notes (Modes).
+
+Shift and capture run at 25 MHz, with +8.461 ns of setup slack at the slow
+corner and +0.036 ns of hold slack at the fast corner in flow-14. In the same
+run the netlist simulation of the final layout shifted zeros and then 400
+random bits through all eight chains, and every bit appeared at its
+``scan_out`` exactly a chain length later.
 
 Sizes and margins
 -----------------
@@ -387,3 +656,36 @@ Sizes and margins
 The planned size is about 31,000 standard cells. The first full synthesis
 with every unit gave the counts in the table below, which stand as the
 planned size of record, and ``DOPPLER_BINS`` stays at 4.
+
+.. table:: Cells by unit, core only, pads and macros not counted
+
+   ======================= ================ ========= ============== =========
+   unit                    first full                 frozen
+                           synthesis, cells registers netlist, cells registers
+   ======================= ================ ========= ============== =========
+   ``u_path_u``            7,537            945       7,551          945
+   ``u_path_l``            7,453            911       7,455          911
+   ``u_combine``           5,314            433       5,489          433
+   ``u_twiddle``           1,885            64        1,883          64
+   ``u_fe``                1,547            173       1,545          173
+   ``u_capture``           1,537            304       1,543          306
+   ``u_fifo``              1,355            342       1,374          345
+   ``u_regfile``           1,134            235       1,140          235
+   ``u_sequencer``         1,054            201       1,039          201
+   1024x64 wrappers (5)    1,622            330       1,609          330
+   1024x32 2P wrappers (4) 774              136       777            136
+   1024x32 1P wrappers (2) 331              68        331            68
+   ``u_mbist``             266              47        268            47
+   ``u_spi``               236              61        237            59
+   ``u_tap``               222              48        224            48
+   glue and small units    223              6         219            6
+   total                   32,490           4,304     32,684         4,307
+   ======================= ================ ========= ============== =========
+
+The first full synthesis is the netlist that run flow-03 placed, counted by
+unit in the record of run flow-01. The frozen netlist is that of run flow-14,
+synthesized from commit c4eb2db with the RTL frozen at commit a07188f, and
+counted by ``flow/unit_cells.py``. The small units are the reset and memory
+test request synchronizers, the clock gates and mux of ``acq_core`` and, in
+the frozen netlist, the scan output gates. Sign-off counts 32,724 cells for
+the frozen netlist, since it adds the 40 signal pads.

@@ -1,0 +1,324 @@
+Pinafore-ACQ integration notes
+==============================
+
+Pinafore-ACQ is a flat IHP SG13G2 chip of 4,387 x 2,350 um, seal ring
+included, with 64 pads, 16 on each side. The core runs at 102.3 MHz from
+``clk_core``. An RF front end delivers 4-bit samples with their own clock on
+the west side, a host controls the chip over SPI on the east side, and a
+tester reaches eight scan chains on the south and north sides and, through
+the TAP, the memory test of the 11 SRAM macros. The processing is specified in
+the Pinafore-ACQ specification and the ports and registers in the
+Pinafore-ACQ interface. The scan and memory test sequences are given in Test
+Procedures. Figures are those of run flow-14, the last full sign-off, unless
+another run is named.
+
+Pads
+----
+
+The pad cells are the kit's I/O cells, 80 um wide and 180 um deep, closed into
+a ring by sg13g2_Corner and sg13g2_Filler cells, and their supply rails join
+by abutment. Each has a 70 x 70 um bond pad on TopMetal2 outside it, whose
+centre lies 105 um from the die edge, just inside the 70 um seal ring. Bond
+pads are 105 um apart on the west and east sides and 225 um apart on the
+south and north sides. Pads are numbered from the south on the west and east
+sides and from the west on the south and north sides, and positions are
+given from the lower left corner of the die.
+
+Every input is an sg13g2_IOPadIn. Every output is an sg13g2_IOPadOut16mA,
+which is always driven and takes 4.24 ns into 10 pF at the slow corner.
+
+.. table:: Signal pads, bond pad centres from the final DEF of flow-14
+
+   =============== ===== === ============ =================== === =====
+   port            side  no. centre (um)  pad cell            dir drive
+   =============== ===== === ============ =================== === =====
+   ``smp_clk``     west  2   105, 490     sg13g2_IOPadIn      in
+   ``smp_i[3]``    west  4   105, 700     sg13g2_IOPadIn      in
+   ``smp_i[2]``    west  5   105, 805     sg13g2_IOPadIn      in
+   ``smp_i[1]``    west  6   105, 910     sg13g2_IOPadIn      in
+   ``smp_i[0]``    west  10  105, 1,330   sg13g2_IOPadIn      in
+   ``smp_q[3]``    west  11  105, 1,435   sg13g2_IOPadIn      in
+   ``smp_q[2]``    west  12  105, 1,540   sg13g2_IOPadIn      in
+   ``smp_q[1]``    west  14  105, 1,750   sg13g2_IOPadIn      in
+   ``smp_q[0]``    west  15  105, 1,855   sg13g2_IOPadIn      in
+   ``clk_core``    east  7   4,282, 1,015 sg13g2_IOPadIn      in
+   ``rst_n``       east  9   4,282, 1,225 sg13g2_IOPadIn      in
+   ``spi_sclk``    east  10  4,282, 1,330 sg13g2_IOPadIn      in
+   ``spi_csn``     east  11  4,282, 1,435 sg13g2_IOPadIn      in
+   ``spi_mosi``    east  12  4,282, 1,540 sg13g2_IOPadIn      in
+   ``spi_miso``    east  13  4,282, 1,645 sg13g2_IOPadOut16mA out 16 mA
+   ``irq``         east  14  4,282, 1,750 sg13g2_IOPadOut16mA out 16 mA
+   ``busy``        east  15  4,282, 1,855 sg13g2_IOPadOut16mA out 16 mA
+   ``tck``         south 1   505, 105     sg13g2_IOPadIn      in
+   ``tms``         south 2   730, 105     sg13g2_IOPadIn      in
+   ``tdi``         south 3   955, 105     sg13g2_IOPadIn      in
+   ``tdo``         south 5   1,405, 105   sg13g2_IOPadOut16mA out 16 mA
+   ``trst_n``      south 6   1,630, 105   sg13g2_IOPadIn      in
+   ``scan_in[7]``  south 8   2,080, 105   sg13g2_IOPadIn      in
+   ``scan_in[6]``  south 9   2,305, 105   sg13g2_IOPadIn      in
+   ``scan_in[5]``  south 10  2,530, 105   sg13g2_IOPadIn      in
+   ``scan_in[4]``  south 11  2,755, 105   sg13g2_IOPadIn      in
+   ``scan_in[3]``  south 13  3,205, 105   sg13g2_IOPadIn      in
+   ``scan_in[2]``  south 14  3,430, 105   sg13g2_IOPadIn      in
+   ``scan_in[1]``  south 15  3,655, 105   sg13g2_IOPadIn      in
+   ``scan_in[0]``  south 16  3,880, 105   sg13g2_IOPadIn      in
+   ``scan_out[7]`` north 2   730, 2,245   sg13g2_IOPadOut16mA out 16 mA
+   ``scan_out[6]`` north 3   955, 2,245   sg13g2_IOPadOut16mA out 16 mA
+   ``scan_out[5]`` north 4   1,180, 2,245 sg13g2_IOPadOut16mA out 16 mA
+   ``scan_out[4]`` north 6   1,630, 2,245 sg13g2_IOPadOut16mA out 16 mA
+   ``scan_out[3]`` north 7   1,855, 2,245 sg13g2_IOPadOut16mA out 16 mA
+   ``scan_out[2]`` north 9   2,305, 2,245 sg13g2_IOPadOut16mA out 16 mA
+   ``scan_out[1]`` north 10  2,530, 2,245 sg13g2_IOPadOut16mA out 16 mA
+   ``scan_out[0]`` north 12  2,980, 2,245 sg13g2_IOPadOut16mA out 16 mA
+   ``scan_en``     north 13  3,205, 2,245 sg13g2_IOPadIn      in
+   ``test_mode``   north 15  3,655, 2,245 sg13g2_IOPadIn      in
+   =============== ===== === ============ =================== === =====
+
+Supplies
+--------
+
+.. table:: Supply pads
+
+   ===== ================================= ================= ===============================================
+   net   voltage                           pad cell          pads
+   ===== ================================= ================= ===============================================
+   VDD   1.20 V, timed from 1.08 to 1.32 V sg13g2_IOPadVdd   west 7, east 4 and 8, south 4, north 1 and 14
+   VSS   0 V                               sg13g2_IOPadVss   west 9, east 3 and 6, south 7, north 8 and 16
+   IOVDD 3.3 V, timed from 3.0 to 3.6 V    sg13g2_IOPadIOVdd west 3 and 13, east 2 and 16, south 12, north 5
+   IOVSS 0 V                               sg13g2_IOPadIOVss west 1, 8 and 16, east 1 and 5, north 11
+   ===== ================================= ================= ===============================================
+
+VDD and VSS feed the core alone, through the core ring and mesh that the
+specification derives (Pinafore-ACQ specification, Power grid). IOVDD and
+IOVSS feed the pad drivers. The macros' array supply is joined to VDD on the
+chip. Every side has at least one VDD and VSS pair. The core ring is strapped
+to the core supply rails of the I/O cells on the east and west sides only, so
+the core pads of the north and south sides feed it through those rails. The
+IR analysis takes all six pads of each core rail as sources, so every one of
+them must be bonded. The chip has no regulator, power switch or power-on
+reset.
+
+At the typical corner the standard cells draw 33.80 mW with both transform
+paths running and 2.88 mW with capture alone between searches, macros and
+pads not counted. The kit's Liberty gives the macros 48 to 111 pJ an access
+at the typical corner.
+
+Power-up and reset
+------------------
+
+#. Hold ``rst_n``, ``trst_n``, ``test_mode`` and ``scan_en`` low while VDD
+   and IOVDD come up. The design itself sets no order between the two
+   supplies, and the outputs are undefined until both are up and the resets
+   have been applied.
+#. Start ``clk_core`` and ``smp_clk``. Both must run during the reset, since
+   each domain releases its reset through a synchronizer, and the gated
+   clock branches run while the core is in reset so that every register
+   behind them also sees a clock edge.
+#. Release ``rst_n`` after at least 200 ns low with both clocks running. The
+   core leaves reset two ``clk_core`` cycles later, and the first SPI frame
+   may start in the next core cycle. The sample domain leaves reset at the
+   second rising edge of ``smp_clk``, and the first sample used is the one at
+   the third.
+#. Hold ``trst_n`` low for at least 100 ns and release it while ``tms`` is
+   high, so that the TAP stays in Test-Logic-Reset. Five ``tck`` cycles with
+   ``tms`` high also reset the TAP.
+
+.. table:: Resets
+
+   =============== ======================== ============================ ===============================
+   reset           clears                   minimum length               release
+   =============== ======================== ============================ ===============================
+   ``rst_n``       core and sample domains  200 ns, with ``clk_core``    through a synchronizer in each
+                                            and ``smp_clk`` running      domain, direct in test mode
+   ``trst_n``      the TAP alone, ending a  100 ns                       asynchronous, with ``tms`` high
+                   memory test
+   front-end reset sample domain, both FIFO self-timed, at most eight    needs ``smp_clk`` running
+                   sides, block count       sample and eight core clocks
+   =============== ======================== ============================ ===============================
+
+The lengths are the specification's (Pinafore-ACQ specification, Resets).
+From the end of the resets on, ``busy``, ``irq``, ``spi_miso``, ``tdo`` and
+``scan_out`` are at known levels at every core clock, which the reset-state
+simulation of the final netlist checks.
+
+Clocks
+------
+
+.. table:: Clocks
+
+   ============ ======= ======================= ============== =============================
+   clock        pad     frequency               modes          relation
+   ============ ======= ======================= ============== =============================
+   ``clk_core`` east 7  102.3 MHz (9.775 ns)    func, mbist    clocks the core
+   ``clk_core`` east 7  25 MHz (40 ns) at most  shift, capture also clocks the sample domain
+   ``smp_clk``  west 2  20.46 MHz (48.875 ns)   func, mbist    asynchronous to ``clk_core``,
+                                                               forwarded with the samples
+   ``tck``      south 1 10 MHz (100 ns) at most all            asynchronous
+   ``spi_sclk`` east 10 10 MHz at most, 40 ns   func           oversampled by ``clk_core``
+                        high and 40 ns low
+   ============ ======= ======================= ============== =============================
+
+Every clock is timed with a 50% duty cycle, 0.3 ns of setup uncertainty and
+50 ps of hold uncertainty, which must cover the jitter of its source. From the
+pad to the register and macro clock pins the insertion delay is 2.76 to
+3.14 ns for ``clk_core`` at the slow corner and 1.20 to 1.35 ns at the fast
+corner, 2.35 to 2.55 ns and 0.98 to 1.05 ns for ``smp_clk``, and 1.46 to
+1.52 ns and 0.64 to 0.66 ns for ``tck``. ``clk_core`` must run without a stop
+while a search is in progress (see Known limits), and ``smp_clk`` must run for
+the front-end reset to complete. The SPI frame and its timing are given in
+the Pinafore-ACQ interface.
+
+Ports and board
+---------------
+
+.. table:: Board and port timing (the constraints of each mode)
+
+   =============================== ============== ======================================================
+   ports                           modes          requirement
+   =============================== ============== ======================================================
+   every input                     all            driven as by an sg13g2_buf_4
+   every output                    all            drives 10 pF
+   ``smp_i``, ``smp_q``            func, mbist    valid from 22 ns after a rising ``smp_clk`` at its pad
+                                                  to 2 ns after the next
+   ``rst_n``, SPI inputs           func, mbist    asynchronous into two-stage synchronizers, with the
+                                                  path to the first stage held to 9.775 ns
+   ``spi_miso``, ``irq``, ``busy`` func, mbist    from registers on ``clk_core`` and read by level, with
+                                                  the path to the pad held to 9.775 ns
+   ``tms``, ``tdi``                all            valid from 40 ns after a rising ``tck`` to the next
+                                                  rising edge
+   ``tdo``                         all            changes after a falling ``tck``, valid within 55 ns
+                                                  and until the next falling edge, where it is strobed
+   ``trst_n``                      all            asynchronous, released while ``tms`` is high
+   ``scan_in``, other inputs       shift, capture valid from 16 ns after a rising ``clk_core`` to the
+                                                  next rising edge
+   ``scan_out``, other outputs     shift, capture valid within 20 ns after a rising ``clk_core`` and
+                                                  until the next rising edge
+   =============================== ============== ======================================================
+
+Inputs may change at their clock edge, since every minimum input delay but
+that of the sample port is zero.
+
+Modes
+-----
+
+.. table:: Modes
+
+   ============ ============= =========== ========================== ================================
+   mode         ``test_mode`` ``scan_en`` clocks                     entered by
+   ============ ============= =========== ========================== ================================
+   functional   0             0           ``clk_core`` 102.3 MHz,    the power-up sequence
+                                          ``smp_clk`` 20.46 MHz,
+                                          ``tck`` up to 10 MHz
+   scan shift   1             1           ``clk_core`` up to 25 MHz, ``test_mode`` raised, then
+                                          ``smp_clk`` unused         ``scan_en``, with ``rst_n`` high
+   scan capture 1             0           ``clk_core`` pulses, up to ``scan_en`` lowered after the
+                                          25 MHz                     last shift cycle
+   memory BIST  0             0           as functional              TAP instruction MBIST (1000)
+   ============ ============= =========== ========================== ================================
+
+In test mode ``clk_core`` also clocks the sample domain through a mux, every
+reset synchronizer is bypassed so that ``rst_n`` resets each register
+directly, and ``scan_out`` shows the last flop of each chain. In function
+``scan_out`` is held low. ``scan_en`` opens every clock gate. While
+``test_mode`` is high the SRAM wrappers keep the macros idle.
+
+Each mode's constraints hold ``test_mode`` and ``scan_en`` constant, so
+sign-off does not time them. The clock mux and the reset bypasses are plain
+mux cells, so ``test_mode`` changes only while ``clk_core`` and ``smp_clk``
+are both low or stopped. At the slow corner ``scan_en`` reaches its 4,255
+loads 1.3 to 7.1 ns after its pad, and ``test_mode`` reaches its loads within
+7.6 ns, while ``clk_core`` reaches its registers 2.8 to 3.1 ns after its own
+pad (timing run on the flow-14 layout with sign-off's slow parasitics).
+``scan_en`` therefore changes while ``clk_core`` is low and at least 10 ns
+before its next rising edge, which in a 40 ns cycle is 20 to 30 ns after a
+rising edge.
+
+The memory test runs March C- on all 11 macros at once at 102.3 MHz, once for
+each request, and takes about 10,300 core cycles (101 us). The MBIST data
+register holds 12 bits, done in bit 11 and one fail bit per macro in bits 10
+to 0, in the order of the Pinafore-ACQ interface. Leaving the instruction
+releases the engine. In flow-14 the netlist simulation of the final layout ran
+the test through the TAP, and with a stuck bit planted in ``u_spec_l`` that
+macro's fail bit alone was set.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the filled layout under
+``build/flow/handoff``, each corner in a session of its own, and then checks
+the views against each other. The slow corner is 1.08 V and 125 C, the
+typical 1.20 V and 25 C, and the fast 1.32 V and -40 C, with IOVDD at 3.0,
+3.3 and 3.6 V.
+
+.. table:: Hand-off views
+
+   ============ =============================== ========================================================== ===============
+   view         file                            made from                                                  corners
+   ============ =============================== ========================================================== ===============
+   GDS          ``pinafore_chip.gds``           the filled DEF merged by KLayout with the kit's layouts of one
+                                                the cells, pads and macros, the seal ring of the kit's
+                                                generator and metal fill
+   LEF abstract ``pinafore_chip.lef``           the pins of the filled layout, with every layer that       one
+                                                it uses blocked
+   Liberty      ``pinafore_chip_<corner>.lib``  timing model of the routed chip under ``func.sdc``,        slow, typ, fast
+                                                without the board's driving cell, on the corner's
+                                                Liberty and SPEF
+   netlist      ``pinafore_chip.v``             the filled layout, flat, with instance names that keep     one
+                                                the hierarchy (``u_core/u_bank0_u/u_macro``)
+   SDC          ``constraints/*.sdc``           one file per mode (``func``, ``shift``, ``capture``,       all
+                                                ``mbist``) and the interface files that they source
+   scan chains  ``chains/chain_<n>.txt``        ports, length and lockup latches of the chain, then        one
+                                                every flop and latch in shift order with its clock,
+                                                root branch and edge
+   SPEF         ``pinafore_chip_<corner>.spef`` extraction of the filled layout at the corner's RC,        slow, typ, fast
+                                                maximum for slow, nominal for typ, minimum for fast
+   ============ =============================== ========================================================== ===============
+
+The SDC files source the interface files by their path from the folder that
+holds ``constraints/``, and are read from there.
+
+Estimates
+---------
+
+The macros are the kit's RM_IHPSG13 memories, seen through the kit's LEF
+abstracts and Liberty. The Liberty exists at three corners only, 1.08 V and
+125 C, 1.20 V and 25 C, and 1.32 V and -55 C, so the fast corner pairs the
+macros at -55 C with the other cells at -40 C. These figures rest on those
+views and are estimates:
+
+- the macro timing, among it the chip's worst setup path (a transform bank
+  read, +0.951 ns at the slow corner) and the hold into every macro input,
+  which is padded to the macros' hold tables;
+- the macros' power, which the Liberty gives as one energy per access and
+  condition, and with it the macro share of sign-off's power and IR drop;
+- the macro arcs of the hand-off Liberty.
+
+The project's own power figures (full load and idle) leave the macros out and
+are made at the typical corner only. The netlist simulations use the kit's
+functional SRAM models without timing, so the memory test is shown at speed
+by static timing, and in function by simulation.
+
+Known limits
+------------
+
+- Capture keeps ahead of the transform only while ``clk_core`` runs. A stop
+  of more than about 300 ns as a block ends can let the next block's first
+  writes reach capture word 0 before forward pass 1 has read it
+  (Pinafore-ACQ specification, Schedule).
+- ``scan_en`` and ``test_mode`` are not timed by sign-off, and the tester
+  keeps the windows given under Modes.
+- Hold at the fast corner in function is thin, +14 ps.
+- The hand-off SPEF of flow-14 came from the router's extraction, which
+  counted the metal of each pad pin as 1.5 pF of wire, and served all three
+  corners. The extraction per corner above replaces it.
+- Global routing left up to 6 tracks over the adjusted capacity where tracks
+  were free. Detailed routing ended with no violation.
+- The kit's extra DRC rules were not run.
+- The routing check of flow-14 counted the 40 bond pads on TopMetal2 as
+  signal wires above Metal5. The limits now set no signal top layer, the
+  project's own check holds the core's wires to Metal1 to Metal5 (none on
+  TopMetal1 or TopMetal2 in flow-14), and the whole sign-off has not been run
+  again since.
+- The resampler's loss meets 1 dB only as peak over correlator noise (Design
+  review, Open points).
+- The pads carry no boundary cells, so the TAP offers no EXTEST or SAMPLE.
