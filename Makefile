@@ -95,10 +95,15 @@ $(RESULTS)/9_route.odb: $(RESULTS)/8_global_route.odb flow/detail_route.tcl
 # the last violations of every mode on the routed database, twice round
 ECO_MODES := func shift capture mbist func shift capture mbist
 
-$(RESULTS)/10_eco.odb: $(RESULTS)/9_route.odb flow/eco.tcl $(SDC_FILES)
+$(RESULTS)/10_eco.odb: $(RESULTS)/9_route.odb flow/extract.tcl flow/eco.tcl $(SDC_FILES)
 	cp $< $@
 	round=0; for mode in $(ECO_MODES); do \
 	  round=$$((round + 1)); \
+	  for corner in slow fast; do \
+	    EXTRACT_CORNER=$$corner EXTRACT_DB=$@ EXTRACT_SPEF=$(RESULTS)/10_eco_$$corner.spef EXTRACT_WORK=$(RESULTS) \
+	      $(ROUTER) -log $(LOGS)/10_eco_$${round}_extract_$$corner.log flow/extract.tcl > /dev/null || exit 1; \
+	  done; \
+	  ECO_SPEF_SLOW=$(RESULTS)/10_eco_slow.spef ECO_SPEF_FAST=$(RESULTS)/10_eco_fast.spef \
 	  ECO_MODE=$$mode ECO_SDC=constraints/$$mode.sdc ECO_DB_IN=$@ ECO_DB_OUT=$@ \
 	    $(ROUTER) -log $(LOGS)/10_eco_$${round}_$$mode.log flow/eco.tcl > /dev/null || exit 1; \
 	  grep "^eco $$mode:" $(LOGS)/10_eco_$${round}_$$mode.log; \
@@ -124,19 +129,7 @@ $(BUILD)/sealring.gds: $(FINAL_DEF)
 $(FINAL_GDS): $(FINAL_DEF) $(BUILD)/sealring.gds flow/gds.py
 	$(PYTHON_EXE) flow/gds.py --def $(FINAL_DEF) --seal $(BUILD)/sealring.gds --out $@ > $(LOGS)/gds.log 2>&1
 
-# hand-off views: LEF abstract, Liberty and SPEF of each corner in a session of its own, netlist, GDS and constraints
-HANDOFF := $(BUILD)/handoff
-HANDOFF_CORNERS := slow typ fast
-
-handoff: $(FINAL_GDS) $(RESULTS)/11_fill.odb flow/handoff.tcl
-	mkdir -p $(HANDOFF)/constraints
-	for corner in $(HANDOFF_CORNERS); do \
-	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) \
-	    $(ROUTER) -log $(LOGS)/handoff_$$corner.log flow/handoff.tcl > /dev/null || exit 1; \
-	done
-	cp $(FINAL_GDS) $(FINAL_NETLIST) $(HANDOFF)/
-	cp constraints/*.sdc $(HANDOFF)/constraints/
-	ls $(HANDOFF)
+include mk/handoff.mk
 
 # clock pins of every mode and corner, on the parasitics that sign-off extracted
 CHECK_MODES := func shift capture mbist
@@ -188,7 +181,7 @@ signoff-slack: $(FINAL_GDS)
 signoff: $(FINAL_GDS) handoff
 	status=0; \
 	signoff run signoff/pinafore.toml --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) clock-reports signoff-scripts checks-final SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; \
+	$(MAKE) clock-reports signoff-scripts checks-final handoff-refuses SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; \
 	test $$status = 0
 
 picture: doc/layout.png

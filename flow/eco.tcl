@@ -19,10 +19,9 @@ proc report_slack {report} {
 set report $::env(REPORTS)/10_eco_$::env(ECO_MODE).rpt
 file delete $report
 
-# The router's extraction counts the metal of each pad pin as 1.5 pF of wire, which sign-off does
-# not, so the repairs go by estimates on the global routes, which came within 0.25 ns of sign-off
-# on long input paths, and sign-off's own slack run judges the result.
-estimate_parasitics -global_routing
+# parasitics extracted at sign-off's RC corners from this database, before the round
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
 puts "eco $::env(ECO_MODE): before"
 report_slack $report
 set setup_before [expr {[sta::worst_slack_cmd max] * 1e9}]
@@ -33,7 +32,7 @@ puts [format "eco %s: setup %.3f hold %.3f" $::env(ECO_MODE) $setup_before $hold
 if {$setup_before < 0.0 || $hold_before < 0.02} {
   global_route -start_incremental
   repair_timing -setup -setup_margin 0.0 -skip_buffer_removal
-  repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+  repair_timing -hold -hold_margin 0.03 -max_buffer_percent 10
   detailed_placement
   global_route -end_incremental
   detailed_route \
@@ -42,9 +41,9 @@ if {$setup_before < 0.0 || $hold_before < 0.02} {
     -top_routing_layer Metal5 \
     -droute_end_iter 64 \
     -or_seed 7
-  estimate_parasitics -global_routing
 }
 
+# slack after a repair counts the changed nets by estimate until the next round extracts them
 puts "eco $::env(ECO_MODE): after"
 report_checks -path_delay max -group_path_count 5 -digits 3 >> $report
 report_checks -path_delay min -group_path_count 5 -digits 3 >> $report
