@@ -234,7 +234,8 @@ before its next rising edge, which in a 40 ns cycle is 20 to 30 ns after a
 rising edge.
 
 The memory test runs March C- on all 11 macros at once at 102.3 MHz, once for
-each request, and takes about 10,300 core cycles (101 us). The MBIST data
+each request, and takes 10,255 core cycles (100.2 us) from the request to
+done. The MBIST data
 register holds 12 bits, done in bit 11 and one fail bit per macro in bits 10
 to 0, in the order of the Pinafore-ACQ interface. Leaving the instruction
 releases the engine. In flow-14 the netlist simulation of the final layout ran
@@ -245,10 +246,11 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of the filled layout under
-``build/flow/handoff``, each corner in a session of its own, and then checks
-the views against each other. The slow corner is 1.08 V and 125 C, the
-typical 1.20 V and 25 C, and the fast 1.32 V and -40 C, with IOVDD at 3.0,
-3.3 and 3.6 V.
+``build/flow/handoff`` and then checks them against each other. It fails on
+any mismatch. Each corner's SPEF and Liberty are made in sessions of their
+own. The slow corner is 1.08 V and 125 C, the typical 1.20 V and 25 C, and
+the fast 1.32 V and -40 C (the macros -55 C), with IOVDD at 3.0, 3.3 and
+3.6 V.
 
 .. table:: Hand-off views
 
@@ -258,24 +260,67 @@ typical 1.20 V and 25 C, and the fast 1.32 V and -40 C, with IOVDD at 3.0,
    GDS          ``pinafore_chip.gds``           the filled DEF merged by KLayout with the kit's layouts of one
                                                 the cells, pads and macros, the seal ring of the kit's
                                                 generator and metal fill
-   LEF abstract ``pinafore_chip.lef``           the pins of the filled layout, with every layer that       one
-                                                it uses blocked
-   Liberty      ``pinafore_chip_<corner>.lib``  timing model of the routed chip under ``func.sdc``,        slow, typ, fast
-                                                without the board's driving cell, on the corner's
-                                                Liberty and SPEF
-   netlist      ``pinafore_chip.v``             the filled layout, flat, with instance names that keep     one
-                                                the hierarchy (``u_core/u_bank0_u/u_macro``)
+   LEF abstract ``pinafore_chip.lef``           the 40 signal and 4 supply pins on the TopMetal2 bond-pad  one
+                                                plates, with every layer blocked over the die
+   Liberty      ``pinafore_chip_<corner>.lib``  timing model of the routed chip under ``func.sdc`` on the  slow, typ, fast
+                                                corner's Liberty and SPEF, without the board's driving
+                                                cell
+   netlist      ``pinafore_chip.v``             the filled layout, flat, fill cells and bond pads          one
+                                                included, with instance names that keep the hierarchy
+                                                (``u_core/u_bank0_u/u_macro``)
    SDC          ``constraints/*.sdc``           one file per mode (``func``, ``shift``, ``capture``,       all
                                                 ``mbist``) and the interface files that they source
-   scan chains  ``chains/chain_<n>.txt``        ports, length and lockup latches of the chain, then        one
-                                                every flop and latch in shift order with its clock,
-                                                root branch and edge
-   SPEF         ``pinafore_chip_<corner>.spef`` extraction of the filled layout at the corner's RC,        slow, typ, fast
-                                                maximum for slow, nominal for typ, minimum for fast
+   scan chains  ``chains/chain_<n>.txt``        the chain traced in the final database, see below          one
+   SPEF         ``pinafore_chip_<corner>.spef`` extraction of the filled layout                            slow, typ, fast
    ============ =============================== ========================================================== ===============
+
+The SPEF corners are sign-off's RC corners. One set of extraction rules is
+used with its capacitances times 1.12 at slow, 1.00 at typ and 0.88 at fast,
+and resistance is nominal at every corner, with the kit's via resistances.
+Extraction runs before any Liberty is read, so that each pin counts as part
+of its cell. A pad net then carries the TopMetal2 plate of its port, 23.5 fF
+at typ. The SPEF divider is ``/``, which also appears in the flat net names.
 
 The SDC files source the interface files by their path from the folder that
 holds ``constraints/``, and are read from there.
+
+A chain file is plain text with one record a line and fields separated by
+spaces. Lines starting with ``#`` are comments. Instance names are those of
+the flat netlist without the Verilog escape. In shift and capture every chain
+is clocked by ``clk_core``.
+
+.. table:: Chain file records
+
+   ================================ ===========================================================================
+   record                           fields
+   ================================ ===========================================================================
+   ``chain``                        chain number
+   ``scan_in``, ``scan_out``        port
+   ``length``                       flops, which is the number of shift cycles
+   ``lockup_latches``               count
+   ``cell``                         position from ``scan_in``, instance, clock in the functional mode, root
+                                    branch, root pin, unit clock gate pin (or ``-``), active edge
+   ``lockup``                       instance, clock, branch before, branch after, root pin, unit clock gate
+                                    pin (or ``-``), phase in which it is open; it stands between the two cells
+                                    that it separates
+   ================================ ===========================================================================
+
+.. table:: Cross-checks of the views
+
+   ============ ====================================================================================
+   check        passes when
+   ============ ====================================================================================
+   views        every view, chain file and sourced SDC is present and not empty
+   netlist      the hand-off netlist is structurally identical to one written from the final DEF
+   annotation   with each SPEF read onto the netlist, no driver without parasitics is on a net that
+                has wires
+   pins         the LEF, each Liberty and the netlist agree on pin names, directions and bus widths,
+                and the LEF and Liberty agree on the supplies
+   ============ ====================================================================================
+
+``make handoff-refuses`` shows that the cross-check refuses a Liberty view
+that lacks one pin, and that the chain generator refuses a chain list out of
+order.
 
 Estimates
 ---------

@@ -133,7 +133,11 @@ behind its clock gate differs, then has half a period of hold margin.
    ``u_core/scan_lockup_4``  2     ``ck_aon``       ``ck_grid``
    ========================= ===== ================ ================
 
-The chain definitions are in the chain definition file in the hand-off views.
+The chain definitions are in the hand-off views, one file a chain
+(``chains/chain_<n>.txt``). Each gives the chain's ``scan_in`` and
+``scan_out`` ports, its length in shift cycles, and every flop and lockup
+latch in shift order with its functional clock, root branch and active edge.
+Pinafore-ACQ integration notes, Hand-off views, gives the format.
 
 The stitch step of the flow writes the chain list of each layout with its
 results (``scan_chains.txt``), one line a flop from scan input to scan output
