@@ -4,16 +4,16 @@ pinafore,bench_idle_from_ns,1.16007e+07
 pinafore,bench_idle_to_ns,1.18007e+07
 pinafore,bench_load_from_ns,9.61282e+06
 pinafore,bench_load_to_ns,1.01628e+07
-pinafore,cell_area_um2,606449
+pinafore,cell_area_um2,608374
 pinafore,core_area_um2,5.91586e+06
 pinafore,die_area_um2,1.03094e+07
-pinafore,excepted_endpoints,750
+pinafore,excepted_endpoints,754
 pinafore,exceptions,21
-pinafore,hold_slack_ns,0.014468
+pinafore,hold_slack_ns,0.083121
 pinafore,max_delays_ns,9.775
 pinafore,period_ns,9.775
-pinafore,power_mw,6.41026
-pinafore,setup_slack_ns,0.950887
+pinafore,power_mw,69.8882
+pinafore,setup_slack_ns,0.867738
 pinafore,synth_cells,32724
-pinafore,timed_endpoints,41204
-pinafore,wire_length_um,2.59478e+06
+pinafore,timed_endpoints,41206
+pinafore,wire_length_um,2.57439e+06
