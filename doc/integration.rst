@@ -9,7 +9,7 @@ tester reaches eight scan chains on the south and north sides and, through
 the TAP, the memory test of the 11 SRAM macros. The processing is specified in
 the Pinafore-ACQ specification and the ports and registers in the
 Pinafore-ACQ interface. The scan and memory test sequences are given in Test
-Procedures. Figures are those of run flow-14, the last full sign-off, unless
+Procedures. Figures are those of run flow-16, the last full sign-off, unless
 another run is named.
 
 Pads
@@ -27,7 +27,7 @@ given from the lower left corner of the die.
 Every input is an sg13g2_IOPadIn. Every output is an sg13g2_IOPadOut16mA,
 which is always driven and takes 4.24 ns into 10 pF at the slow corner.
 
-.. table:: Signal pads, bond pad centres from the final DEF of flow-14
+.. table:: Signal pads, bond pad centres from the final DEF of flow-16
 
    =============== ===== === ============ =================== === =====
    port            side  no. centre (um)  pad cell            dir drive
@@ -98,10 +98,11 @@ IR analysis takes all six pads of each core rail as sources, so every one of
 them must be bonded. The chip has no regulator, power switch or power-on
 reset.
 
-At the typical corner the standard cells draw 33.80 mW with both transform
-paths running and 2.88 mW with capture alone between searches, macros and
-pads not counted. The kit's Liberty gives the macros 48 to 111 pJ an access
-at the typical corner.
+At the typical corner sign-off measures 69.89 mW in the window in which both
+transform paths run, 37.07 mW of it in the SRAM macros. The project's own
+power check gives the standard cells 33.688 mW at full load and 2.958 mW with
+capture alone between searches (8.8%), macros and pads not counted. The kit's
+Liberty gives the macros 48 to 111 pJ an access at the typical corner.
 
 Power-up and reset
 ------------------
@@ -160,10 +161,10 @@ Clocks
 
 Every clock is timed with a 50% duty cycle, 0.3 ns of setup uncertainty and
 50 ps of hold uncertainty, which must cover the jitter of its source. From the
-pad to the register and macro clock pins the insertion delay is 2.76 to
-3.14 ns for ``clk_core`` at the slow corner and 1.20 to 1.35 ns at the fast
-corner, 2.35 to 2.55 ns and 0.98 to 1.05 ns for ``smp_clk``, and 1.46 to
-1.52 ns and 0.64 to 0.66 ns for ``tck``. ``clk_core`` must run without a stop
+pad to the register and macro clock pins the insertion delay is 2.72 to
+3.05 ns for ``clk_core`` at the slow corner and 1.17 to 1.30 ns at the fast
+corner, 2.27 to 2.42 ns and 0.94 to 1.00 ns for ``smp_clk``, and 1.49 to
+1.51 ns and 0.66 ns for ``tck``. ``clk_core`` must run without a stop
 while a search is in progress (see Known limits), and ``smp_clk`` must run for
 the front-end reset to complete. The SPI frame and its timing are given in
 the Pinafore-ACQ interface.
@@ -226,9 +227,9 @@ Each mode's constraints hold ``test_mode`` and ``scan_en`` constant, so
 sign-off does not time them. The clock mux and the reset bypasses are plain
 mux cells, so ``test_mode`` changes only while ``clk_core`` and ``smp_clk``
 are both low or stopped. At the slow corner ``scan_en`` reaches its 4,255
-loads 1.3 to 7.1 ns after its pad, and ``test_mode`` reaches its loads within
-7.6 ns, while ``clk_core`` reaches its registers 2.8 to 3.1 ns after its own
-pad (timing run on the flow-14 layout with sign-off's slow parasitics).
+loads 0.9 to 7.6 ns after its pad, and ``test_mode`` reaches its loads within
+7.8 ns, while ``clk_core`` reaches its registers 2.7 to 3.0 ns after its own
+pad (timing run on the flow-16 layout with sign-off's slow parasitics).
 ``scan_en`` therefore changes while ``clk_core`` is low and at least 10 ns
 before its next rising edge, which in a 40 ns cycle is 20 to 30 ns after a
 rising edge.
@@ -238,7 +239,7 @@ each request, and takes 10,255 core cycles (100.2 us) from the request to
 done. The MBIST data
 register holds 12 bits, done in bit 11 and one fail bit per macro in bits 10
 to 0, in the order of the Pinafore-ACQ interface. Leaving the instruction
-releases the engine. In flow-14 the netlist simulation of the final layout ran
+releases the engine. In flow-16 the netlist simulation of the final layout ran
 the test through the TAP, and with a stuck bit planted in ``u_spec_l`` that
 macro's fail bit alone was set.
 
@@ -331,9 +332,9 @@ abstracts and Liberty. The Liberty exists at three corners only, 1.08 V and
 macros at -55 C with the other cells at -40 C. These figures rest on those
 views and are estimates:
 
-- the macro timing, among it the chip's worst setup path (a transform bank
-  read, +0.951 ns at the slow corner) and the hold into every macro input,
-  which is padded to the macros' hold tables;
+- the macro timing, among it the worst setup path through a macro (a
+  transform bank read, +0.907 ns at the slow corner) and the hold into every
+  macro input, which is padded to the macros' hold tables;
 - the macros' power, which the Liberty gives as one energy per access and
   condition, and with it the macro share of sign-off's power and IR drop;
 - the macro arcs of the hand-off Liberty.
@@ -352,18 +353,8 @@ Known limits
   (Pinafore-ACQ specification, Schedule).
 - ``scan_en`` and ``test_mode`` are not timed by sign-off, and the tester
   keeps the windows given under Modes.
-- Hold at the fast corner in function is thin, +14 ps.
-- The hand-off SPEF of flow-14 came from the router's extraction, which
-  counted the metal of each pad pin as 1.5 pF of wire, and served all three
-  corners. The extraction per corner above replaces it.
-- Global routing left up to 6 tracks over the adjusted capacity where tracks
-  were free. Detailed routing ended with no violation.
-- The kit's extra DRC rules were not run.
-- The routing check of flow-14 counted the 40 bond pads on TopMetal2 as
-  signal wires above Metal5. The limits now set no signal top layer, the
-  project's own check holds the core's wires to Metal1 to Metal5 (none on
-  TopMetal1 or TopMetal2 in flow-14), and the whole sign-off has not been run
-  again since.
+- The kit's extra DRC rules were run once, on the layout of flow-16 (see the
+  run records).
 - The resampler's loss meets 1 dB only as peak over correlator noise (Design
   review, Open points).
 - The pads carry no boundary cells, so the TAP offers no EXTEST or SAMPLE.

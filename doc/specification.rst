@@ -376,19 +376,23 @@ supply the pad ring only.
    straps       TopMetal1, vertical   6 um    75.6 um    end on the ring
    straps       TopMetal2, horizontal 6 um    75.6 um    end on the ring, via array at every crossing with
                                                          TopMetal1
-   cell rails   Metal1 follow-pins    0.44 um 3.78 um    via stack to every TopMetal1 strap crossed
+   cell rails   Metal1 follow-pins    0.44 um 3.78 um    via stack four cuts wide to every TopMetal1 strap
+                                                         crossed
    macro straps Metal5, horizontal    3 um    24 um      across each macro, via arrays down to its vertical
                                                          Metal4 VDD, VDDARRAY and VSS pins and up to every
                                                          TopMetal1 strap crossed
    ============ ===================== ======= ========== ==================================================
 
 Pitches are per net, and the VDD and VSS straps of a layer alternate every
-37.8 um. The ring lies in the 45 um between the pad cells and the core, VSS
-inside, 5 um from the core edge, and VDD outside, 5 um from VSS. The I/O cells
-abut, so their core supply rails close round the die. The ring is strapped to
-those rails on the east and west sides, and the supply pads of the north and
-south sides reach it through the rails. The macros' VDDARRAY pins are joined
-to VDD, and every macro keeps a 10 um halo free of cell rows.
+37.8 um. The stacks from the cell rails are four cuts wide, because a stack
+across the whole strap closed every Metal2 and Metal4 track under the strap at
+each rail, and global routing overflowed there. The ring lies in the 45 um
+between the pad cells and the core, VSS inside, 5 um from the core edge, and
+VDD outside, 5 um from VSS. The I/O cells abut, so their core supply rails
+close round the die. The ring is strapped to those rails on the east and west
+sides, and the supply pads of the north and south sides reach it through the
+rails. The macros' VDDARRAY pins are joined to VDD, and every macro keeps a
+10 um halo free of cell rows.
 
 All current therefore enters the core ring on its east and west sides. The
 north and south ring segments and the TopMetal2 straps carry it towards the
@@ -412,32 +416,36 @@ run. A quarter of that budget is given to the straps.
    figure                                  value
    ======================================= ===========================================================
    core supply V                           1.20 V
-   sustained power P                       33.80 mW, standard cells at full load without the macros,
-                                           typical corner, flow-14 layout
-   current I = 1.25 P / V                  35.2 mA per rail
+   sustained power P                       69.89 mW in sign-off's window in which both transform
+                                           paths run, 37.07 mW of it in the SRAM macros, typical
+                                           corner, flow-16 layout
+   current I = 1.25 P / V                  72.8 mA per rail
    budget, 2% of V                         24 mV per rail
    share of the straps                     6 mV
-   bound w / p >= I R2 W / (8 H x 6 mV)    0.024, so a 6 um strap at most every 250 um
+   bound w / p >= I R2 W / (8 H x 6 mV)    0.050, so a 6 um strap at most every 120 um
    built on both layers                    6 um every 75.6 um, w / p = 0.079
-   drop of the built straps                dV2 = 1.8 mV, dV1 = 0.5 mV
+   drop of the built straps                dV2 = 3.8 mV, dV1 = 1.1 mV
    ======================================= ===========================================================
 
 Both top layers use the same width and pitch, with a via array at every
-crossing of two straps of one net. The Metal1 rails add about 9 uV
-between two TopMetal1 straps at the current density of the middle band
-(35.2 mA over 3.26 mm2). A transform bank that reads and writes in every
-cycle draws about 11 mW at the typical corner (48 and 59 pJ an access in the
-kit's Liberty), or 9.1 mA over its 16 Metal5 straps a net, which drop about
-20 uV between two TopMetal1 feeds. The remaining 22 mV of the budget is left
-to the supply pads, the rails of the I/O cells and the core ring.
+crossing of two straps of one net. The Metal1 rails add about 9 uV between two
+TopMetal1 straps at the current density of the middle band (34.2 mA, the
+standard cells' share of I, over 3.26 mm2). A transform bank that reads and
+writes in every cycle draws about 11 mW at the typical corner (48 and 59 pJ an
+access in the kit's Liberty), or 9.1 mA over its 16 Metal5 straps a net, which
+drop about 20 uV between two TopMetal1 feeds. The remaining 19 mV of the
+budget is left to the supply pads, the rails of the I/O cells and the core
+ring.
 
-The sign-off IR analysis of the flow-14 layout solves each rail with its six
-bond pads as the only sources. At 6.39 mW on VDD it found 0.809 mV (0.067%)
-on VDD and 0.643 mV on VSS. The worst node lies in the middle band near
-(2,106, 1,081) um, and the core edges are already 0.12 to 0.58 mV down, so the
-pads and the rings take most of the drop. Static drop follows the current, so
-at 1.25 P the drop is 0.809 x 1.25 x 33.80 / 6.39 = 5.3 mV (0.45%) on VDD and
-4.3 mV on VSS. The budget holds up to a sustained power of about 150 mW.
+The sign-off IR analysis of the flow-16 layout solves each rail with its six
+bond pads as the only sources, at the power P. It found 8.64 mV (0.720%) on
+VDD and 6.32 mV (0.527%) on VSS. The worst VDD node lies by the pin edge of
+``u_bank1_u`` at (1,948, 1,580) um (rebuffer2893), the worst VSS node by that
+of ``u_bank1_l`` at (1,997, 768) um (rebuffer2540), and the core edges are
+already 1.3 to 7.2 mV down on VDD, so the pads and the rings take most of the
+drop. Static drop follows the current, so at 1.25 P the drop is
+1.25 x 8.64 = 10.8 mV (0.90%) on VDD and 7.9 mV (0.66%) on VSS. The budget
+holds up to a sustained power of about 155 mW.
 
 Clock tree
 ----------
@@ -458,25 +466,25 @@ port to the register and macro clock pins, with these settings:
   tree stays under the 0.2 ns of the constraints.
 
 The tree builder and the repairs after it move each root gate towards its
-branch. In flow-14 the builder made 1,140 buffers on ``clk_core`` in 16
+branch. In flow-16 the builder made 1,140 buffers on ``clk_core`` in 16
 levels for 4,295 sinks, 17 on ``tck`` and one on ``smp_clk``.
 
-.. table:: Root clock gates, places in the final layout of flow-14
+.. table:: Root clock gates, places in the final layout of flow-16
 
    ============= ================= ========================================= ================ ==============
    branch        gate              enabled by                                place (um)       clock in, slow
    ============= ================= ========================================= ================ ==============
-   ``ck_path_u`` ``u_cg_path_u``   block processing and flushes, memory      2,172, 1,421     1.81 ns
+   ``ck_path_u`` ``u_cg_path_u``   block processing and flushes, memory      2,277, 1,418     1.65 ns
                                    test, core reset
-   ``ck_path_l`` ``u_cg_path_l``   as ``ck_path_u``                          2,002, 862       1.81 ns
-   ``ck_grid``   ``u_cg_grid``     as the paths until the combine drains,    3,211, 1,036     1.87 ns
+   ``ck_path_l`` ``u_cg_path_l``   as ``ck_path_u``                          2,050, 888       1.77 ns
+   ``ck_grid``   ``u_cg_grid``     as the paths until the combine drains,    3,113, 1,074     1.68 ns
                                    host access to replica or grid
-   ``ck_bist``   ``u_cg_bist``     test request or controller not idle,      1,871, 1,100     2.27 ns
+   ``ck_bist``   ``u_cg_bist``     test request or controller not idle,      1,869, 1,100     2.16 ns
                                    core reset
    ============= ================= ========================================= ================ ==============
 
-The core centre is at (2,193, 1,176) um, so the path gates sit 0.25 and
-0.37 mm from it, the grid gate 1.03 mm east towards the combine and the
+The core centre is at (2,193, 1,176) um, so the path gates sit 0.26 and
+0.32 mm from it, the grid gate 0.93 mm east towards the combine and the
 replica, and the memory test gate 0.33 mm west. Ten gates of the same cell
 sit on ``ck_aon`` inside units, in front of registers that are rarely loaded:
 three in ``regfile``, two in ``sequencer``, four in ``capture`` and one on the
@@ -486,12 +494,12 @@ The six registers of the TAP on the falling edge of ``tck`` hang behind one
 inverter at a leaf. The tree's fall edge reaches them later than its rise
 edge reaches the other ``tck`` registers, so the flow moves the inverter's
 input up to the tree level whose fall arrival makes up the difference
-(0.70 ns late in flow-14). In test
+(0.70 ns late in flow-16). In test
 mode ``clock_mux`` clocks the sample domain from ``clk_core``, so the tree
 below the mux is built as part of ``clk_core`` and balanced with it. In
 function ``smp_clk`` reaches the mux from its west pad through one buffer.
 
-The figures below come from the final layout of flow-14 with sign-off's
+The figures below come from the final layout of flow-16 with sign-off's
 extracted parasitics. The insertion delay counts from the clock port,
 including the input pad (0.43 ns at the slow corner for ``clk_core``). The
 capture mode gives the figures of shift, and the memory test mode those of
@@ -502,14 +510,14 @@ function.
    ============ ======= ====== ====== ============== ======== ==================
    clock        mode    corner sinks  insertion ns   skew ns  worst slew ns
    ============ ======= ====== ====== ============== ======== ==================
-   ``clk_core`` func    slow   3,831  2.820 - 3.137  0.317    0.161
-   ``clk_core`` shift   slow   4,294  2.759 - 3.137  0.379    0.174
-   ``clk_core`` func    fast   3,831  1.204 - 1.352  0.148    0.072
-   ``clk_core`` shift   fast   4,294  1.204 - 1.352  0.148    0.072
-   ``smp_clk``  func    slow   463    2.354 - 2.553  0.199    0.303
-   ``smp_clk``  func    fast   463    0.977 - 1.047  0.070    0.104
-   ``tck``      all     slow   48     1.459 - 1.519  0.059    0.191
-   ``tck``      all     fast   48     0.637 - 0.664  0.027    0.143
+   ``clk_core`` func    slow   3,831  2.750 - 3.046  0.296    0.197
+   ``clk_core`` shift   slow   4,294  2.717 - 3.046  0.329    0.197
+   ``clk_core`` func    fast   3,831  1.167 - 1.297  0.130    0.082
+   ``clk_core`` shift   fast   4,294  1.167 - 1.297  0.130    0.082
+   ``smp_clk``  func    slow   463    2.268 - 2.424  0.156    0.304
+   ``smp_clk``  func    fast   463    0.937 - 0.996  0.059    0.104
+   ``tck``      all     slow   48     1.485 - 1.506  0.021    0.207
+   ``tck``      all     fast   48     0.657 - 0.661  0.005    0.158
    ============ ======= ====== ====== ============== ======== ==================
 
 .. table:: Branches of clk_core at the slow corner, the sample domain as clocked in shift
@@ -517,17 +525,18 @@ function.
    ============= ============= ========== ============== ========
    branch        register pins macro pins insertion ns   skew ns
    ============= ============= ========== ============== ========
-   ``ck_aon``    932           4          2.820 - 3.095  0.275
-   ``ck_path_u`` 1,080         10         2.882 - 3.028  0.146
-   ``ck_path_l`` 1,046         10         2.918 - 3.137  0.219
-   ``ck_grid``   695           6          2.916 - 3.071  0.155
-   ``ck_bist``   48            0          2.938 - 3.007  0.069
-   sample domain 463           0          2.759 - 2.958  0.199
+   ``ck_aon``    932           4          2.750 - 3.001  0.251
+   ``ck_path_u`` 1,080         10         2.804 - 2.973  0.169
+   ``ck_path_l`` 1,046         10         2.811 - 3.044  0.233
+   ``ck_grid``   695           6          2.861 - 3.046  0.185
+   ``ck_bist``   48            0          2.847 - 2.905  0.058
+   sample domain 463           0          2.717 - 2.872  0.156
    ============= ============= ========== ============== ========
 
-Skew stays within the 0.6 ns of every domain with 0.22 ns to spare. The
-worst slew on the ``clk_core`` tree is 0.174 ns, at a buffer input in shift,
-and 0.119 ns at a macro clock pin (``u_bank0_u`` B_CLK).
+Skew stays within the 0.6 ns of every domain with 0.27 ns to spare. The
+worst slew on the ``clk_core`` tree is 0.197 ns, in every mode at the input of
+the leaf buffer ``clkbuf_leaf_5_u_core__1430_`` on ``ck_path_l``, and
+0.100 ns at a macro clock pin (``u_bank0_l`` B_CLK).
 
 The slew limit of 0.2 ns on ``clk_core`` comes from the macros. Their input
 hold in the kit's Liberty grows with the transition at their clock pin, and
@@ -544,8 +553,8 @@ hold is padded with buffers at every data, mask and address pin.
 The clock pins accept up to 0.5952 ns at the slow corner (0.476 ns typical,
 0.38 ns fast), and their minimum pulse width of 0.4 ns is far from any limit
 here. At 0.2 ns the hold stays within 1.11 ns, 0.27 ns less than at the pins'
-own limit, and the hold buffers came to 1,017 cells, 1.25% of the cell area,
-in flow-14. The limit is set on the whole ``clk_core`` tree
+own limit, and the hold buffers came to 1,183 cells, 1.44% of the cell area,
+in flow-16. The limit is set on the whole ``clk_core`` tree
 (set_max_transition -clock_path). The flow's own check reads the slew at
 every buffer, gate, mux, register and macro clock pin of each clock in every
 mode at the slow and fast corners of the final layout, and fails above the
@@ -556,7 +565,7 @@ Scan chains
 
 After the floorplan, every flip-flop but the 48 of the TCK domain and the 18
 first stages of the synchronizers is replaced by its scan twin
-(sg13g2_sdfrbpq), 4,241 of 4,307 in flow-14. After global placement the flops
+(sg13g2_sdfrbpq), 4,241 of 4,307 in flow-16. After global placement the flops
 are grouped by the root branch of their clock, with the sample domain as a
 branch of its own. The branches follow each other from west to east by their
 mean place, and each is walked in a snake over stripes 60 um high. The
@@ -564,7 +573,7 @@ sequence is cut into eight pieces of equal length, which are matched from west
 to east to the scan input pads, and each piece ends on the gate of its scan
 output.
 
-.. table:: Chains of flow-14, from scan input to scan output
+.. table:: Chains of flow-16, from scan input to scan output
 
    ===== ===== ============================================= ==============
    chain flops branches in order (flops)                     lockup latches
@@ -613,15 +622,15 @@ accessed in shift or capture, and the wrappers' output registers are on the
 chains.
 
 ``scan_en`` drives the 4,241 scan flops and the 14 clock gates. Its tree is
-built by the repair under the fanout limit of eight, and came to 801 cells
-(408 buffers and 393 inverters) in up to 18 levels in flow-14. Every mode
+built by the repair under the fanout limit of eight, and came to 764 cells
+(475 buffers and 289 inverters) in up to 22 levels in flow-16. Every mode
 holds ``scan_en`` constant, so sign-off does not time the tree. A timing run
-on the flow-14 layout with sign-off's slow parasitics put its arrival at the
-loads 1.3 to 7.1 ns after the pad. The tester's window that follows from this
+on the flow-16 layout with sign-off's slow parasitics put its arrival at the
+loads 0.9 to 7.6 ns after the pad. The tester's window that follows from this
 is given in the Pinafore-ACQ integration notes (Modes).
 
-Shift and capture run at 25 MHz, with +8.461 ns of setup slack at the slow
-corner and +0.036 ns of hold slack at the fast corner in flow-14. In the same
+Shift and capture run at 25 MHz, with +8.333 ns of setup slack at the slow
+corner and +0.107 ns of hold slack at the fast corner in flow-16. In the same
 run the netlist simulation of the final layout shifted zeros and then 400
 random bits through all eight chains, and every bit appeared at its
 ``scan_out`` exactly a chain length later.
@@ -683,9 +692,10 @@ planned size of record, and ``DOPPLER_BINS`` stays at 4.
    ======================= ================ ========= ============== =========
 
 The first full synthesis is the netlist that run flow-03 placed, counted by
-unit in the record of run flow-01. The frozen netlist is that of run flow-14,
-synthesized from commit c4eb2db with the RTL frozen at commit a07188f, and
-counted by ``flow/unit_cells.py``. The small units are the reset and memory
-test request synchronizers, the clock gates and mux of ``acq_core`` and, in
-the frozen netlist, the scan output gates. Sign-off counts 32,724 cells for
-the frozen netlist, since it adds the 40 signal pads.
+unit in the record of run flow-01. The frozen netlist is that of run flow-16,
+the same file that run flow-14 synthesized from commit c4eb2db with the RTL
+frozen at commit a07188f, and is counted by ``flow/unit_cells.py``. The small
+units are the reset and memory test request synchronizers, the clock gates and
+mux of ``acq_core`` and, in the frozen netlist, the scan output gates.
+Sign-off counts 32,724 cells for the frozen netlist, since it adds the 40
+signal pads.

@@ -93,10 +93,10 @@ The chains are stitched in placement order after global placement. The flops
 of each clock branch are taken in a snake over stripes 60 um high, the
 branches follow each other from west to east, and the sequence is cut into
 eight pieces of equal length. A chain is shifted in as many cycles as it has
-flops, since the lockup latches add no cycle. The chain list of run flow-14
+flops, since the lockup latches add no cycle. The chain list of run flow-16
 gives 4,241 flops in eight chains, the longest 0.19% over the shortest.
 
-.. table:: Chains of run flow-14
+.. table:: Chains of run flow-16
 
    ===== ================ ================= ===== ======= =================================
    chain scan input       scan output       flops lockup  clock branches, scan input first
@@ -121,7 +121,7 @@ closed while that clock is high, so a bit launched at a rising edge passes on
 only at the falling edge. The next flop, on a branch whose insertion delay
 behind its clock gate differs, then has half a period of hold margin.
 
-.. table:: Lockup latches of run flow-14
+.. table:: Lockup latches of run flow-16
 
    ========================= ===== ================ ================
    latch                     chain from             to
@@ -149,7 +149,7 @@ Shift test
 The shift test simulates steps S1 and S2 on a netlist with the kit's cell
 models and no timing, and prints the step labels as it runs. It takes the
 chain lengths from the chain list, and shifts all eight chains together for
-twice the longest chain plus 408 cycles (1,470 for run flow-14). The first
+twice the longest chain plus 408 cycles (1,470 for run flow-16). The first
 longest-plus-8 cycles shift zeros through every flop, and random bits follow.
 Every bit must leave its ``scan_out`` as many cycles after it entered as the
 chain has flops. The testbench changes ``scan_in`` and strobes ``scan_out``
