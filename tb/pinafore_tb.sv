@@ -980,6 +980,8 @@ module pinafore_tb;
     logic [63:0] word;
     logic [63:0] captured;
     logic [3:0] instruction;
+    realtime normal_period;
+    realtime busy_fell;
     case_samples = 1'b0;
     power_on(1'b0, 1'b0);
     reg_write(IRQ_EN, 32'h2);
@@ -987,7 +989,32 @@ module pinafore_tb;
     // memory test request during a search
     start_search();
     #100000.0;
+    normal_period = core_period;
+    core_period = 40.0;
     tap.shift_ir(IR_MBIST, instruction);
+    busy_fell = $realtime + 4000.0;
+    while (busy !== 1'b0 && $realtime < busy_fell) begin
+      #1.0;
+    end
+    check_bit("busy after a memory test request during a search", busy, 1'b0);
+    busy_fell = $realtime;
+
+    // the test starts only once the flush has dropped busy, and then takes 4 + 10,240 + 3 core cycles to done,
+    // less one for the edge that drops busy. clk_core runs at 40 ns meanwhile, so that a test started early
+    // reaches TCK through the done synchronizer before that bound. shift_dr captures 250 ns after it begins
+    tap.step(1'b0);
+    while ($realtime + 350.0 <= busy_fell + 10246 * core_period) begin
+      tap.step(1'b0);
+    end
+    tap.shift_dr(MACROS + 1, 64'h0, captured);
+    check_bit("memory test done within 10,246 core cycles of the end of the search's flush", captured[MACROS], 1'b0);
+    do begin
+      tap.shift_dr(MACROS + 1, 64'h0, captured);
+    end while (captured[MACROS] !== 1'b1 && $realtime < busy_fell + 11000 * core_period);
+    $display("memory test during a search: done seen %0.0f core cycles after busy fell", ($realtime - busy_fell) / core_period);
+    check("memory test result after a search was ended", captured[MACROS:0], {1'b1, {MACROS{1'b0}}});
+    core_period = normal_period;
+    #1000.0;
     wait_search_end(200_000.0, status);
     expect_error_end(status, CAUSE_MEMORY_TEST, "memory test request during a search");
     check_bit("irq after the memory test error", irq, 1'b1);
@@ -1006,8 +1033,6 @@ module pinafore_tb;
     check_bit("STATUS.refused after accesses during the memory test", status[REFUSED], 1'b1);
     check_bit("STATUS.busy after START during the memory test", status[BUSY], 1'b0);
     clear_status();
-    wait_mbist_done(captured);
-    check("memory test result after a search was ended", captured[MACROS:0], {1'b1, {MACROS{1'b0}}});
     tap.shift_ir(IR_IDCODE, instruction);
     #1000.0;
     read_status(status);
