@@ -353,8 +353,11 @@ Known limits
   (Pinafore-ACQ specification, Schedule).
 - ``scan_en`` and ``test_mode`` are not timed by sign-off, and the tester
   keeps the windows given under Modes.
-- The kit's extra DRC rules were run once, on the layout of flow-16 (see the
-  run records).
+- DRC with the kit's extra rules found no marker on the flow-16 layout. A
+  release leaves those rules out, so a changed layout needs that run again.
+- A memory test requested while ``test_mode`` is high is not specified and
+  not tested. The test procedures hold ``trst_n`` and ``tck`` low in test
+  mode.
 - The resampler's loss meets 1 dB only as peak over correlator noise (Design
   review, Open points).
 - The pads carry no boundary cells, so the TAP offers no EXTEST or SAMPLE.
