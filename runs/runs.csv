@@ -16,3 +16,6 @@ flow-13,signoff-slack,0.951,0.000,0.014,6,0,3263214,55.2,,tree for 0.17 ns clock
 flow-14,signoff,0.951,0.000,0.014,6,0,3263214,55.2,41968,frozen RTL at c4eb2db: 27 checks pass, DRC clean, LVS and IR pass; routing top_layer open (bond pad pins on TopMetal2)
 flow-15,signoff,0.854,0.000,-0.006,0,,,,,rail stacks to TopMetal1 cut to four columns: global route from 19407 to 15626 first-route overflow and 0 left; power window on both paths (70 mW); one fast hold miss into u_bank0_l B_ADDR[2]; run stopped before drc and lvs
 flow-16,signoff,0.868,0.000,0.083,0,0,608374,55.2,,ECO rounds on parasitics extracted at sign-off's RC corners: SIGNOFF PASS with 29 checks; IR 0.720% VDD at 69.89 mW; clk_core slew 0.197 ns
+clean-1,signoff,0.868,0.000,0.083,0,0,608374,55.2,,make signoff from a clean clone of e5b206a: same DEF as flow-16; SIGNOFF PASS with 30 checks and every own script passing
+drc-extra,drc,,,,,0,,,,drc with the kit's extra rules on the flow-16 DEF: 863 rules and no marker in 79 minutes
+release-1.0,release,0.868,0.000,0.083,0,0,608374,55.2,,make signoff and signoff run --release from a clean clone of 1c9babf: same DEF as flow-16; mutants 27 of 30
