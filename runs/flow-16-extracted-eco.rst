@@ -73,6 +73,6 @@ hand-off views and their cross-checks. The clock slew of 0.197 ns is 23 ps
 higher than in flow-14 and leaves 3 ps.
 
 The mutants check passed at 26 of 30, as before. Its four survivors are
-listed in the README and were given to better tests afterwards. The kit's
+worked through in ``verif-04-mutant-survivors.rst``, which added a test. The kit's
 extra DRC rules were left out of this run, as at a release, and were run on
 the same layout on their own (see ``drc-extra-rules.rst``).
