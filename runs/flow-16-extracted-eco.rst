@@ -28,9 +28,17 @@ The func round added 153 hold buffers and resized 10 cells, the shift round
 217 and 2, and each detailed route ended with no violation. The other six
 rounds found nothing to repair. The extracted hold of the missing path,
 -0.010 ns, was within 4 ps of sign-off's -0.006 ns. Setup reads 0.42 ns worse
-in the ECO than at sign-off, because the ECO's output pads drive the 10 pF
-board load beyond their Liberty tables, which sign-off holds to the tables'
-range; the ECO repairs no setup path while its own figure is positive.
+in the ECO than at sign-off; the ECO repairs no setup path while its own
+figure is positive.
+
+The cause first given here, output pads driving the 10 pF board load beyond
+their Liberty tables, was wrong. The pads' delay tables reach 15 pF (2 pF is
+their capacitance limit), and the ECO's worst path is a register-to-register
+path of ``clk_core`` (``u_core/u_path_l/bank0_wdata[1]`` to
+``u_core/u_combine/mixed_products[1][16]``). The difference is the cell
+Liberty: the flow reads the kit's revision 0.1.4, and sign-off then read the
+layout platform's older copy, revision 0.1.3. Run record
+``runs/signoff-kit-liberty.rst`` gives the figures and the change.
 
 Whole sign-off of flow-16
 -------------------------

@@ -9,11 +9,11 @@ pinafore,core_area_um2,5.91586e+06
 pinafore,die_area_um2,1.03094e+07
 pinafore,excepted_endpoints,754
 pinafore,exceptions,21
-pinafore,hold_slack_ns,0.083121
+pinafore,hold_slack_ns,0.07548
 pinafore,max_delays_ns,9.775
 pinafore,period_ns,9.775
-pinafore,power_mw,69.8882
-pinafore,setup_slack_ns,0.867738
+pinafore,power_mw,70.4139
+pinafore,setup_slack_ns,0.508122
 pinafore,synth_cells,32724
 pinafore,timed_endpoints,41206
 pinafore,wire_length_um,2.57439e+06
