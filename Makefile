@@ -181,7 +181,7 @@ signoff-slack: $(FINAL_GDS)
 signoff: $(FINAL_GDS) handoff
 	status=0; \
 	signoff run signoff/pinafore.toml --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) clock-reports signoff-scripts checks-final handoff-refuses SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; \
+	$(MAKE) clock-reports signoff-scripts checks-final handoff-refuses output-pads output-pads-refuses SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; \
 	test $$status = 0
 
 picture: doc/layout.png
@@ -213,3 +213,4 @@ clean-flow:
 	rm -rf $(BUILD)/results $(BUILD)/reports $(BUILD)/logs
 include mk/verify.mk
 include mk/power.mk
+include mk/output_pads.mk
