@@ -10,6 +10,7 @@ ROUTER = laypnr -threads $(THREADS) -no_splash -exit
 # simulation, and of netlists with the kit's cell models and no timing
 SIMULATE = poppy sim
 SIMULATE_NETLIST = poppy sim -nospecify --threads 4
+SIMULATE_NETLIST_SERIAL = poppy sim -nospecify --threads 1
 
 # equivalence: reference, libraries and job in OUT, then the proof (tools/prove.sh OUT NETLIST SYNTH_DIR RTL..)
 PROVE = bash tools/prove.sh
