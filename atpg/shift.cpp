@@ -1,0 +1,362 @@
+#include <algorithm>
+#include <iomanip>
+#include <memory>
+#include <sstream>
+
+#include "engine.h"
+
+namespace {
+
+struct SlotForce {
+  int slot;
+  uint64_t one[MAX_WORDS];
+  uint64_t zero[MAX_WORDS];
+};
+
+struct NodeForce {
+  uint64_t one[MAX_WORDS] = {0, 0, 0, 0};
+  uint64_t zero[MAX_WORDS] = {0, 0, 0, 0};
+  bool stem = false;
+  std::vector<SlotForce> slots;
+};
+
+}  // namespace
+
+// cycle-level simulation of the vectors of the STIL file, lane 0 the good machine and every other
+// lane one fault; each vector is one evaluation of the capture model: its clock-low frame gives
+// the strobe, and its capture nodes the state after a following rising edge
+class ShiftSimulator {
+ public:
+  ShiftSimulator(const Engine &engine, int words) : engine_(engine), dag_(engine.capture), words_(words) {
+    values_.resize(int(dag_.nodes.size()), words);
+    force_of_node_.assign(dag_.nodes.size(), -1);
+  }
+
+  void inject(const std::vector<int> &faults) {
+    forces_.clear();
+    std::fill(force_of_node_.begin(), force_of_node_.end(), -1);
+    faults_ = faults;
+    for (size_t i = 0; i < faults.size(); ++i) {
+      int lane = int(i) + 1;
+      int pin = faults[i] / 2;
+      int stuck = faults[i] % 2;
+      uint64_t bit = 1ULL << (lane & 63);
+      int word = lane >> 6;
+      for (int k = dag_.stem_begin[pin]; k < dag_.stem_begin[pin + 1]; ++k) {
+        NodeForce &force = force_for(dag_.stems[k]);
+        force.stem = true;
+        (stuck ? force.one : force.zero)[word] |= bit;
+      }
+      for (int k = dag_.branch_begin[pin]; k < dag_.branch_begin[pin + 1]; ++k) {
+        NodeForce &force = force_for(dag_.branches[k].node);
+        SlotForce *slot = nullptr;
+        for (auto &existing : force.slots)
+          if (existing.slot == dag_.branches[k].input) slot = &existing;
+        if (!slot) {
+          force.slots.push_back(SlotForce{dag_.branches[k].input, {0, 0, 0, 0}, {0, 0, 0, 0}});
+          slot = &force.slots.back();
+        }
+        (stuck ? slot->one : slot->zero)[word] |= bit;
+      }
+    }
+  }
+
+  void set_input(int port, int value) {
+    int n = port_node_[port];
+    if (n >= 0) set_all(values_.at(n), words_, value);
+  }
+
+  void prepare_ports() {
+    port_node_.assign(engine_.design.netlist.ports.size(), -1);
+    for (size_t i = 0; i < dag_.inputs.size(); ++i)
+      if (dag_.input_port[i] >= 0) port_node_[dag_.input_port[i]] = dag_.inputs[i];
+  }
+
+  // state of the chained flops: after a rising edge the capture values, otherwise the value after clears
+  void clock(bool edge) {
+    const std::vector<int> &source = edge ? dag_.capture_node : dag_.qeff_node;
+    for (size_t f = 0; f < dag_.state_node.size(); ++f) {
+      Rail *state = values_.at(dag_.state_node[f]);
+      const Rail *next = values_.at(source[f]);
+      for (int w = 0; w < words_; ++w) state[w] = next[w];
+    }
+  }
+
+  // every faulty lane starts from `init`, the good machine from unknown
+  void reset_state(int init) {
+    for (size_t f = 0; f < dag_.state_node.size(); ++f) {
+      Rail *rail = values_.at(dag_.state_node[f]);
+      set_all(rail, words_, init);
+      set_lane(rail, 0, 2);
+    }
+  }
+
+  void evaluate_all() {
+    int count = int(dag_.nodes.size());
+    for (int n = 0; n < count; ++n) {
+      const Node &node = dag_.nodes[n];
+      Rail *out = values_.at(n);
+      int fi = force_of_node_[n];
+      switch (node.kind) {
+      case NodeKind::CONST0: set_all(out, words_, 0); break;
+      case NodeKind::CONST1: set_all(out, words_, 1); break;
+      case NodeKind::XSOURCE: set_all(out, words_, 2); break;
+      case NodeKind::INPUT:
+      case NodeKind::STATE: break;
+      case NodeKind::GATE: {
+        const Rail *in[8];
+        const int *sources = dag_.fanin_of(n);
+        for (int k = 0; k < node.fanin_count; ++k) in[k] = values_.at(sources[k]);
+        if (fi >= 0 && !forces_[fi].slots.empty()) {
+          Rail modified[8][MAX_WORDS];
+          for (auto &slot : forces_[fi].slots) {
+            for (int w = 0; w < words_; ++w) {
+              uint64_t any = slot.one[w] | slot.zero[w];
+              modified[slot.slot][w].one = (in[slot.slot][w].one & ~any) | slot.one[w];
+              modified[slot.slot][w].zero = (in[slot.slot][w].zero & ~any) | slot.zero[w];
+            }
+            in[slot.slot] = modified[slot.slot];
+          }
+          eval_func(dag_.funcs[node.func], in, words_, out);
+        } else {
+          eval_func(dag_.funcs[node.func], in, words_, out);
+        }
+        break;
+      }
+      }
+      if (fi >= 0 && forces_[fi].stem) {
+        const NodeForce &force = forces_[fi];
+        for (int w = 0; w < words_; ++w) {
+          uint64_t any = force.one[w] | force.zero[w];
+          out[w].one = (out[w].one & ~any) | force.one[w];
+          out[w].zero = (out[w].zero & ~any) | force.zero[w];
+        }
+      }
+    }
+  }
+
+  // lanes where a known value differs from the expected one; lane 0 reports a good-machine mismatch
+  void strobe(int node, int expected, uint64_t *detected, bool &good_mismatch) {
+    if (expected == 2) return;
+    const Rail *value = values_.at(node);
+    for (int w = 0; w < words_; ++w) detected[w] |= expected ? value[w].zero : value[w].one;
+    if (lane_value(value, 0) != expected) good_mismatch = true;
+  }
+
+  Values values_;
+
+ private:
+  NodeForce &force_for(int node) {
+    if (force_of_node_[node] < 0) {
+      force_of_node_[node] = int(forces_.size());
+      forces_.emplace_back();
+    }
+    return forces_[force_of_node_[node]];
+  }
+
+  const Engine &engine_;
+  const Dag &dag_;
+  int words_;
+  std::vector<NodeForce> forces_;
+  std::vector<int> force_of_node_;
+  std::vector<int> faults_;
+  std::vector<int> port_node_;
+};
+
+void Engine::shift_simulation() {
+  auto begin = std::chrono::steady_clock::now();
+  std::vector<int> faults;
+  for (int fault = 0; fault < design.fault_count(); ++fault)
+    if (design.representative[fault] == fault && shift_fault[fault] && fault_class[fault] == FaultClass::NONE) faults.push_back(fault);
+  shift_simulated = int(faults.size());
+  if (faults.empty() || patterns.empty()) {
+    for (int fault : faults) {
+      fault_class[fault] = FaultClass::UNDETECTED;
+      fault_cause[fault] = Cause::ABORTED;
+    }
+    shift_undetected = int(faults.size());
+    phase_done("shift simulation", begin);
+    return;
+  }
+  std::vector<std::vector<uint8_t>> outputs_of;
+  std::vector<std::vector<uint8_t>> captured_of;
+  all_responses(outputs_of, captured_of);
+  int total_patterns = int(patterns.size());
+  int length = design.max_length;
+  const Netlist &netlist = design.netlist;
+
+  // nodes and ports that the vectors touch
+  std::vector<int> scan_in_port(design.chains.size());
+  std::vector<int> scan_out_node(design.chains.size());
+  for (size_t c = 0; c < design.chains.size(); ++c)
+    for (size_t p = 0; p < netlist.ports.size(); ++p) {
+      if (netlist.ports[p].name == design.chains[c].scan_in) scan_in_port[c] = int(p);
+      if (netlist.ports[p].name == design.chains[c].scan_out) scan_out_node[c] = capture.net_node_a[netlist.ports[p].net];
+    }
+  std::vector<int> po_node(design.po_ports.size());
+  for (size_t k = 0; k < design.po_ports.size(); ++k) po_node[k] = capture.net_node_a[netlist.ports[design.po_ports[k]].net];
+  std::vector<int> shift_value(netlist.ports.size(), 0);
+  for (size_t p = 0; p < netlist.ports.size(); ++p) {
+    auto it = design.settings.shift_values.find(netlist.ports[p].name);
+    if (it != design.settings.shift_values.end()) shift_value[p] = it->second;
+  }
+
+  // expected scan-in and scan-out bit k (1-based) of chain c for the load of pattern n (0-based)
+  auto load_bit = [&](int n, size_t c, int k) {
+    const Chain &chain = design.chains[c];
+    if (n >= total_patterns) return 0;
+    int position = length + 1 - k;
+    if (position > chain.length) return 0;
+    return patterns[n].state[chain.flops[position - 1]] ^ chain.load_parity[position - 1];
+  };
+  auto unload_bit = [&](int n, size_t c, int j) {
+    const Chain &chain = design.chains[c];
+    if (n <= 0 || j > chain.length) return 2;
+    int position = chain.length + 1 - j;
+    int bit = captured_of[n - 1][chain.flops[position - 1]];
+    return bit == 2 ? 2 : bit ^ chain.unload_parity[position - 1];
+  };
+
+  int group_size = LANES - 1;
+  // the vectors of up to `limit` patterns for one group; returns each fault's pattern or 0
+  auto simulate_group = [&](const std::vector<int> &group, int limit, int init, std::vector<int> &found, int &patterns_done,
+                            bool &good_mismatch) {
+    int lanes = int(group.size()) + 1;
+    int words = (lanes + 63) / 64;
+    int simulate_patterns = std::min(total_patterns, limit);
+    ShiftSimulator sim(*this, words);
+    sim.prepare_ports();
+    sim.inject(group);
+    found.assign(group.size(), 0);
+    int open = int(group.size());
+    auto credit = [&](uint64_t *detected, int pattern) {
+      for (int lane = 1; lane < lanes; ++lane)
+        if ((detected[lane >> 6] >> (lane & 63) & 1) && !found[lane - 1]) {
+          found[lane - 1] = pattern;
+          --open;
+        }
+    };
+    auto inputs_shift = [&](bool scan_enable) {
+      for (size_t p = 0; p < netlist.ports.size(); ++p) {
+        if (netlist.ports[p].output || design.port_constant[p] >= 0 || int(p) == design.clock_port) continue;
+        sim.set_input(int(p), int(p) == design.scan_enable_port ? (scan_enable ? 1 : 0) : shift_value[p]);
+      }
+    };
+    // test_setup
+    sim.reset_state(init);
+    inputs_shift(true);
+    for (size_t c = 0; c < design.chains.size(); ++c) sim.set_input(scan_in_port[c], 0);
+    sim.evaluate_all();
+    sim.clock(false);
+    sim.evaluate_all();
+    patterns_done = 0;
+    good_mismatch = false;
+    for (int n = 0; n <= simulate_patterns && open > 0; ++n) {
+      // load_unload: the load of pattern n and the unload of pattern n - 1
+      bool last = n == simulate_patterns;
+      uint64_t detected[MAX_WORDS] = {0, 0, 0, 0};
+      for (int k = 1; k <= length; ++k) {
+        sim.clock(k > 1);
+        inputs_shift(true);
+        for (size_t c = 0; c < design.chains.size(); ++c) sim.set_input(scan_in_port[c], last ? 0 : load_bit(n, c, k));
+        sim.evaluate_all();
+        for (size_t c = 0; c < design.chains.size(); ++c) sim.strobe(scan_out_node[c], unload_bit(n, c, k), detected, good_mismatch);
+      }
+      if (n > 0) credit(detected, n);
+      if (last) break;
+      sim.clock(true);
+      for (size_t c = 0; c < design.chains.size(); ++c) sim.set_input(scan_in_port[c], 0);
+      sim.evaluate_all();
+      // capture
+      sim.clock(false);
+      inputs_shift(false);
+      sim.evaluate_all();
+      sim.clock(false);
+      for (size_t k = 0; k < design.pi_ports.size(); ++k) sim.set_input(design.pi_ports[k], patterns[n].pi[k]);
+      sim.evaluate_all();
+      uint64_t strobed[MAX_WORDS] = {0, 0, 0, 0};
+      for (size_t k = 0; k < design.po_ports.size(); ++k) sim.strobe(po_node[k], outputs_of[n][k], strobed, good_mismatch);
+      credit(strobed, n + 1);
+      sim.clock(true);
+      sim.evaluate_all();
+      sim.clock(false);
+      inputs_shift(true);
+      sim.evaluate_all();
+      patterns_done = n + 1;
+    }
+  };
+
+  // passes of growing length, each on the faults that the one before left; the last two start the
+  // faulty machines from all zeros and from all ones, and a fault counts if it shows in both, so that a
+  // flop that is never clocked (its power-up value unknown) is seen whatever that value is
+  std::vector<int> detected_at(faults.size(), 0);
+  std::vector<char> completed(faults.size(), 0);
+  std::vector<int> pending(faults.size());
+  for (size_t i = 0; i < faults.size(); ++i) pending[i] = int(i);
+  struct Pass {
+    int limit;
+    std::vector<int> inits;
+  };
+  std::vector<Pass> passes{{1, {2}}, {options.shift_patterns, {2}}, {options.shift_patterns, {0, 1}}};
+  int checked_patterns = 0;
+  int mismatch_groups = 0;
+  for (size_t pass = 0; pass < passes.size() && !pending.empty(); ++pass) {
+    int limit = std::min(passes[pass].limit, total_patterns);
+    int groups = int((pending.size() + group_size - 1) / group_size);
+    std::vector<int> result(pending.size(), 0);
+    for (size_t run = 0; run < passes[pass].inits.size(); ++run) {
+      int init = passes[pass].inits[run];
+      std::vector<int> done(groups, 0);
+      std::vector<char> mismatch(groups, 0);
+      std::vector<int> found_all(pending.size(), 0);
+      parallel_for(groups, [&](int g, int) {
+        std::vector<int> group;
+        for (int i = g * group_size; i < std::min(int(pending.size()), (g + 1) * group_size); ++i) group.push_back(faults[pending[i]]);
+        std::vector<int> found;
+        bool good_mismatch = false;
+        simulate_group(group, limit, init, found, done[g], good_mismatch);
+        mismatch[g] = good_mismatch;
+        for (size_t i = 0; i < group.size(); ++i) found_all[g * group_size + i] = found[i];
+      });
+      for (size_t i = 0; i < pending.size(); ++i) {
+        if (run == 0) result[i] = found_all[i];
+        else result[i] = (result[i] && found_all[i]) ? std::max(result[i], found_all[i]) : 0;
+      }
+      for (int g = 0; g < groups; ++g) {
+        checked_patterns = std::max(checked_patterns, done[g]);
+        mismatch_groups += mismatch[g];
+      }
+    }
+    std::vector<int> still;
+    for (size_t i = 0; i < pending.size(); ++i) {
+      detected_at[pending[i]] = result[i];
+      completed[pending[i]] = limit >= total_patterns;
+      if (!result[i]) still.push_back(pending[i]);
+    }
+    note("shift model pass " + std::to_string(pass + 1) + ": " + std::to_string(pending.size()) + " faults over up to " +
+         std::to_string(limit) + " patterns" + (passes[pass].inits.size() > 1 ? " from zero and one states" : "") + ", " +
+         std::to_string(still.size()) + " left");
+    pending.swap(still);
+  }
+
+  for (size_t i = 0; i < faults.size(); ++i) {
+    int fault = faults[i];
+    if (detected_at[i] > 0) {
+      fault_class[fault] = FaultClass::DETECTED;
+      fault_pattern[fault] = detected_at[i];
+      ++shift_detected;
+    } else {
+      fault_class[fault] = FaultClass::UNDETECTED;
+      fault_cause[fault] = completed[i] ? Cause::UNKNOWN : Cause::ABORTED;
+      ++shift_undetected;
+    }
+  }
+  good_machine_checked = checked_patterns;
+  good_machine_mismatches = mismatch_groups;
+  std::ostringstream text;
+  text << "shift model: " << faults.size() << " faults, " << shift_detected << " detected, " << shift_undetected
+       << " undetected; good machine over " << good_machine_checked << " patterns, " << good_machine_mismatches
+       << " groups with a mismatch against the expected data";
+  note(text.str());
+  phase_done("shift simulation", begin);
+}
