@@ -80,7 +80,7 @@ class Engine {
 
   bool run(std::string &error);
 
-  // helpers used across the phases
+  // routines shared by the phases
   void note(const std::string &text);
   void phase_done(const std::string &name, std::chrono::steady_clock::time_point begin);
   double elapsed() const;

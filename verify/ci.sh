@@ -60,4 +60,5 @@ step "early" signoff_run signoff/pinafore.toml --early build/flow/results/5_stit
 step "floorplan" make check-targets || report
 step "simulation" make checks || report
 step "refusals" make check-scripts-refuse || report
+step "patterns" make patterns-cases-ci patterns-cases-refuses || report
 report

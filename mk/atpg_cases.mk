@@ -1,0 +1,17 @@
+ATPG_ENGINE := $(ATPG)
+ATPG_CASES := $(BUILD)/atpg-cases
+ATPG_CASE_CHECK := python3 tests/atpg/cases.py --engine $(ATPG_ENGINE) --threads 2
+
+.PHONY: patterns-cases patterns-cases-ci patterns-cases-refuses
+
+# every known-answer case through the generator, compared fault by fault with the exhaustive reference
+patterns-cases: $(ATPG_ENGINE)
+	$(ATPG_CASE_CHECK) --out $(ATPG_CASES)
+
+# the cases that CI runs; the chain case still disagrees with the reference and is listed as open
+patterns-cases-ci: $(ATPG_ENGINE)
+	$(ATPG_CASE_CHECK) --out $(ATPG_CASES) reconvergent tied
+
+# a detected fault listed as undetected, and a gate changed after the patterns were made, must both be refused
+patterns-cases-refuses: $(ATPG_ENGINE)
+	$(ATPG_CASE_CHECK) --out $(ATPG_CASES) --refuse reconvergent
