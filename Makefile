@@ -181,7 +181,7 @@ signoff-slack: $(FINAL_GDS)
 signoff: $(FINAL_GDS) handoff
 	status=0; \
 	signoff run signoff/pinafore.toml --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) clock-reports signoff-scripts checks-final handoff-refuses output-pads output-pads-refuses SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; \
+	$(MAKE) clock-reports signoff-scripts checks-final handoff-refuses output-pads output-pads-refuses patterns SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; \
 	test $$status = 0
 
 picture: doc/layout.png
@@ -214,3 +214,6 @@ clean-flow:
 include mk/verify.mk
 include mk/power.mk
 include mk/output_pads.mk
+include mk/patterns.mk
+include mk/pattern_sim.mk
+include mk/atpg_cases.mk

@@ -23,3 +23,11 @@ $(ATPG_CHAINS):
 patterns-atpg: $(ATPG) $(ATPG_SETTINGS) $(FINAL_NETLIST) $(ATPG_CHAINS)
 	$(ATPG) --settings $(ATPG_SETTINGS) --netlist $(FINAL_NETLIST) $(addprefix --chains ,$(ATPG_CHAINS)) \
 	  --out $(PATTERNS) --seed $(ATPG_SEED) --threads $(ATPG_THREADS)
+
+.PHONY: patterns
+
+# the whole pattern set: generation, the event simulation of every pattern, the refusals, the
+# fault injection and the known-answer cases
+patterns:
+	$(MAKE) patterns-atpg
+	$(MAKE) patterns-sim patterns-refuses patterns-inject patterns-cases
