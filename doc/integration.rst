@@ -25,7 +25,8 @@ sides and from the west on the south and north sides, and positions are
 given from the lower left corner of the die.
 
 Every input is an sg13g2_IOPadIn. Every output is an sg13g2_IOPadOut16mA,
-which is always driven and takes 4.24 ns into 10 pF at the slow corner.
+which is always driven and takes up to 4.67 ns into 10 pF at the slow corner
+(see Ports and board).
 
 .. table:: Signal pads, bond pad centres from the final DEF of flow-16
 
@@ -198,6 +199,31 @@ Ports and board
 
 Inputs may change at their clock edge, since every minimum input delay but
 that of the sample port is zero.
+
+The output pads' delay tables reach 15 pF, so the 10 pF board load is timed
+inside them, although it is five times the pads' own capacitance limit at
+the slow corner (2.1 pF, 6.5 pF at the fast one). ``make output-pads`` times
+the worst path into every output pad at that load, each mode and corner in a
+session of its own. On the layout of run flow-16 it gave these
+slacks, in ns:
+
+.. table:: Worst path into each output pad at 10 pF
+
+   =========================== ================= ============== ================== ===============
+   pad                         func, mbist setup func, mbist    shift, capture     shift, capture
+                               (slow)            hold (fast)    setup (slow)       hold (fast)
+   =========================== ================= ============== ================== ===============
+   ``busy``                    3.528             not timed      10.539             2.919
+   ``irq``                     4.235             not timed      11.232             2.737
+   ``spi_miso``                4.248             not timed      11.256             2.734
+   ``tdo``                     47.662            2.221          47.662             2.221
+   ``scan_out[7:0]``           held low          held low       9.204 to 10.893    2.839 to 3.379
+   =========================== ================= ============== ================== ===============
+
+At 10 pF a pad takes 4.48 to 4.67 ns with a 3.96 ns edge at the slow corner,
+and 1.42 ns with a 1.71 ns edge at the fast one. Sign-off's worst setup
+(+0.508 ns) lies on a register path inside the core, so it holds for every
+path, and the table above gives the margin of the paths into the pads.
 
 Modes
 -----

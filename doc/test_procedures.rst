@@ -153,12 +153,81 @@ twice the longest chain plus 408 cycles (1,470 for run flow-16). The first
 longest-plus-8 cycles shift zeros through every flop, and random bits follow.
 Every bit must leave its ``scan_out`` as many cycles after it entered as the
 chain has flops. The testbench changes ``scan_in`` and strobes ``scan_out``
-at each falling edge of ``clk_core``. Capture is not simulated.
+at each falling edge of ``clk_core``.
 
 ``make check-scan`` runs the test on the stitched placement netlist and
 ``make check-scan-final`` on the final one. ``make check-scan-refuses`` runs
 it on a copy in which one flop of chain 3 takes the scan input of the flop
 before it, and passes only if chain 3 alone fails.
+
+Scan patterns
+~~~~~~~~~~~~~
+
+The stuck-at patterns are made by the project's own generator (``atpg/``)
+from the final netlist and the chain definitions, and are written in STIL
+(IEEE 1450) into the hand-off views as ``patterns/patterns.stil``. The fault
+list holds stuck-at 0 and 1 on every pin of every logic cell, the pad cells'
+core-side pins included. The generator models the capture as the netlist
+does it: the test-mode clock mux, the root and unit clock gates with their
+latched enables, the asynchronous resets with ``rst_n`` as a pattern input,
+the lockup latches, and every macro output unknown. Faults that disturb
+shifting are simulated through the load, capture and unload vectors
+themselves. Random patterns come first, then SAT-based patterns for the
+faults that they miss, and patterns that detect nothing new are dropped. The
+seed is fixed, so a run repeats exactly.
+
+.. table:: Pattern timing (WaveformTable ``scan``, 40 ns)
+
+   ================================= ===========================================
+   signal                            waveform
+   ================================= ===========================================
+   ``clk_core``                      low, or a pulse that rises at 0 ns and falls
+                                     at 20 ns
+   other inputs                      change at 5 ns
+   outputs                           strobed at 35 ns
+   ================================= ===========================================
+
+The load and unload procedure sets ``scan_en`` high in a vector with the
+clock stopped and then gives 531 clock pulses. Scan-in bit k is shifted in
+by pulse k, and scan-out bit k is strobed before it, so bit 1 of each
+unload is the captured value of the last flop of its chain. A chain of 530
+flops takes a 0 as its first scan-in bit and leaves its last scan-out bit
+unstrobed. The capture procedure has four vectors: ``scan_en`` low with the
+clock stopped, the pattern's primary inputs (``rst_n``, ``smp_i``, ``smp_q``
+and the SPI inputs) with every output strobed, the capture pulse, and
+``scan_en`` high with the clock stopped. Outputs are masked only where the
+fault-free simulation gives an unknown.
+
+.. table:: Pattern set of the release 1.0 netlist (``make patterns``)
+
+   ===================================== ==========================================
+   figure                                value
+   ===================================== ==========================================
+   faults, uncollapsed and collapsed     282,246 and 193,047
+   test coverage, uncollapsed/collapsed  92.03% and 95.68%
+   fault coverage                        89.39% and 92.38%
+   patterns                              1,811
+   vectors                               971,230
+   test time at 25 MHz                   38.8 ms
+   ===================================== ==========================================
+
+Test coverage counts detected faults over all faults but the structurally
+untestable ones (constant in test mode, unused outputs, redundant by a SAT
+proof). Most undetected faults lie behind the SRAM macros, which the wrappers
+hold idle in test mode, so their outputs are unknown and their inputs are
+not observed. The run record ``runs/patterns-1.rst`` lists the faults by
+class and unit.
+
+``make patterns`` also simulates the delivered STIL file on the final netlist
+with the kit's cell and SRAM models and no timing. A reader expands the file
+into vectors and counts its strobes, and the testbench applies every vector
+with the table's timing and compares every strobe. It refuses a copy of the
+file with one expected bit flipped and a netlist with one chain broken. Fault
+injection then checks the coverage figure. 100 faults that the generator
+calls detected and 30 that it calls undetected, drawn with a fixed seed over
+the units and both polarities, are each put into a copy of the netlist,
+which must fail the compare at the named pattern, or pass every pattern for
+an undetected fault.
 
 Test access port
 ----------------

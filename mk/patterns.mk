@@ -23,6 +23,8 @@ $(ATPG_CHAINS):
 patterns-atpg: $(ATPG) $(ATPG_SETTINGS) $(FINAL_NETLIST) $(ATPG_CHAINS)
 	$(ATPG) --settings $(ATPG_SETTINGS) --netlist $(FINAL_NETLIST) $(addprefix --chains ,$(ATPG_CHAINS)) \
 	  --out $(PATTERNS) --seed $(ATPG_SEED) --threads $(ATPG_THREADS)
+	mkdir -p $(HANDOFF)/patterns
+	cp $(PATTERNS)/patterns.stil $(HANDOFF)/patterns/
 
 .PHONY: patterns
 

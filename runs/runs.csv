@@ -20,3 +20,4 @@ clean-1,signoff,0.868,0.000,0.083,0,0,608374,55.2,,make signoff from a clean clo
 drc-extra,drc,,,,,0,,,,drc with the kit's extra rules on the flow-16 DEF: 863 rules and no marker in 79 minutes
 release-1.0,release,0.868,0.000,0.083,0,0,608374,55.2,,make signoff and signoff run --release from a clean clone of 1c9babf: same DEF as flow-16; mutants 27 of 30
 signoff-kitlib,signoff,0.508,0.000,0.075,0,0,608374,55.2,,whole sign-off of the flow-16 DEF on the kit's cell Liberty 0.1.4 in place of the platform's 0.1.3: SIGNOFF PASS; power 70.41 mW; IR 0.725% VDD
+patterns-1,patterns,,,,,,,,,stuck-at patterns of the release 1.0 netlist: 282246 faults; test coverage 92.03% uncollapsed and 95.68% collapsed; 1811 patterns; 38.8 ms at 25 MHz
