@@ -64,12 +64,17 @@ every flop and macro is cut.
 Event simulation
 ----------------
 
-The first complete run of the generator (1,835 patterns, 984,094 vectors)
-was simulated in full on the final netlist with the kit's models: 7,345,673
-strobes compared, no miss, 12.5 minutes on 4 threads. The simulation of
-this run's 1,811 patterns, its refusals and the fault injection are run by
-``make patterns``. The fault-injection estimate is 84 minutes for the 130
-runs at 4 side by side (0.60 ms a vector on one thread).
+``make patterns-sim`` simulated all 1,811 patterns of this run's STIL file
+on the final netlist with the kit's cell and SRAM models and no timing, in
+829 s on 4 threads::
+
+  patterns: 1811 patterns, 971230 vectors, 7252611 strobes, table scan: period 40 ns, inputs at 5 ns, clk_core pulse 0 to 20 ns, strobe at 35 ns
+  patterns: pass, all 1811 patterns, 7252611 strobes compared
+
+The fault injection (100 detected and 30 undetected faults, seed 1, 41
+units, 61 stuck-at 0 and 69 stuck-at 1) was started on the same files; its
+estimate is 84 minutes at 4 runs side by side (0.60 ms a vector on one
+thread), and its counts are not yet recorded.
 
 What failed or is unchecked
 ---------------------------
@@ -83,6 +88,6 @@ What failed or is unchecked
   and the refusals; ``make patterns-cases`` runs all three and fails.
 - The shift model simulates four patterns per fault group, so 669 faults
   that act while shifting are left undetected by it.
-- The figures of this record come from a run in the working tree whose
-  engine source is the one committed; the injection counts are not yet
-  recorded.
+- The figures of this record come from ``make patterns-atpg`` and ``make
+  patterns-sim`` in the working tree with the engine of commit 93ea3ad; the
+  injection counts are not yet recorded.
