@@ -73,8 +73,12 @@ on the final netlist with the kit's cell and SRAM models and no timing, in
 
 The fault injection (100 detected and 30 undetected faults, seed 1, 41
 units, 61 stuck-at 0 and 69 stuck-at 1) was started on the same files; its
-estimate is 84 minutes at 4 runs side by side (0.60 ms a vector on one
-thread), and its counts are not yet recorded.
+estimate was 76 minutes at 6 runs side by side (0.81 ms a vector on one
+thread with the other runs beside it). It did not end within the session.
+When it was last read, 92 of the 130 runs had ended with a failed compare
+and 0 had passed every strobe, but the script had not yet written its table,
+so the agreement of each run with the pattern that the fault list names was
+not judged, and no injection count stands as a result.
 
 What failed or is unchecked
 ---------------------------
