@@ -265,10 +265,22 @@ void Engine::mark_shift_faults() {
     simulator.frontier = &frontier;
     uint64_t detected[MAX_WORDS];
     simulator.run(values, FaultSite{fault / 2, fault % 2}, detected);
+    // an unknown node reached through inputs that its known inputs mask has not changed
+    std::set<int> changed_set(changed.begin(), changed.end());
     bool reaches = false;
-    for (auto *list : {&changed, &frontier})
-      for (int n : *list)
-        if (observed[n] || stem_ok[n]) reaches = true;
+    for (int n : changed)
+      if (observed[n] || stem_ok[n]) reaches = true;
+    for (int n : frontier) {
+      if (reaches || !(observed[n] || stem_ok[n])) continue;
+      std::vector<int> slots;
+      const int *sources = capture.fanin_of(n);
+      for (int k = 0; k < capture.nodes[n].fanin_count; ++k)
+        if (changed_set.count(sources[k])) slots.push_back(k);
+      bool blocked = slot_blocked(capture, values, n, slots);
+      for (int k : slots)
+        if (!slot_blocked(capture, values, n, {k})) blocked = false;
+      if (!blocked) reaches = true;
+    }
     if (reaches) {
       shift_fault[fault] = 1;
       ++marked;

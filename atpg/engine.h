@@ -25,7 +25,7 @@ struct Options {
   int time_limit = 3600;          // seconds for the whole run
   int random_min_gain = 16;       // faults per block of 256 random patterns
   int random_max_blocks = 80;
-  int shift_patterns = 4;         // patterns simulated in the shift model at most
+  int shift_patterns = 8;         // patterns simulated in the shift model at most
   int sat_batch = 256;
   std::string command_line;
 };
@@ -71,6 +71,7 @@ class Engine {
   int shift_simulated = 0;
   int shift_detected = 0;
   int shift_undetected = 0;
+  int shift_power_up = 0;
   int good_machine_checked = 0;
   int good_machine_mismatches = 0;
 
@@ -98,6 +99,7 @@ class Engine {
   int check_fault_simulation(int samples);
   void debug_fault(const std::string &name);
   std::string debug_name;
+  bool debug_shift = false;
   // fault simulation of a pattern block against faults; detected[i] gets the first lane or -1
   void simulate_block(const std::vector<Pattern> &set, int first, int count, const std::vector<int> &faults,
                       std::vector<int> &first_lane);

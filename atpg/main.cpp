@@ -108,7 +108,7 @@ bool Engine::run(std::string &error) {
     }
   }
 
-  if (!debug_name.empty()) {
+  if (!debug_name.empty() && !debug_shift) {
     debug_fault(debug_name);
     return true;
   }
@@ -164,6 +164,10 @@ int main(int argc, char **argv) {
     else if (arg == "--sat-batch") options.sat_batch = std::stoi(value());
     else if (arg == "--show-capture") engine.show_capture = true;
     else if (arg == "--debug-fault") engine.debug_name = value();
+    else if (arg == "--debug-shift") {
+      engine.debug_name = value();
+      engine.debug_shift = true;
+    }
     else if (arg == "--check-fault-sim") engine.check_samples = std::stoi(value());
     else {
       usage();

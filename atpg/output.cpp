@@ -146,6 +146,7 @@ bool Engine::write_coverage(const std::string &path, std::string &error) {
   out << "faults simulated    " << std::setw(10) << shift_simulated << " (collapsed)\n";
   out << "  detected          " << std::setw(10) << shift_detected << "\n";
   out << "  undetected        " << std::setw(10) << shift_undetected << "\n";
+  out << "    of which seen with a known power-up state " << shift_power_up << " (unknown)\n";
   out << "good machine        " << std::setw(10) << good_machine_checked << " patterns compared with the expected data, "
       << good_machine_mismatches << " mismatches\n\n";
 

@@ -214,6 +214,16 @@ void Engine::compact_patterns() {
   std::vector<Pattern> kept;
   for (size_t p = 0; p < patterns.size(); ++p)
     if (keep[p]) kept.push_back(patterns[p]);
+  // a reset in the first capture gives every flop that shifting cannot reach a known state early on
+  int reset_pi = -1;
+  for (size_t k = 0; k < design.pi_ports.size(); ++k)
+    if (design.netlist.ports[design.pi_ports[k]].name == design.settings.reset_input) reset_pi = int(k);
+  if (reset_pi >= 0)
+    for (size_t p = 0; p < kept.size(); ++p)
+      if (kept[p].pi[reset_pi] == 0) {
+        std::rotate(kept.begin(), kept.begin() + p, kept.begin() + p + 1);
+        break;
+      }
   patterns.swap(kept);
   note("reverse-order pass: " + std::to_string(patterns_before_compaction) + " patterns, " + std::to_string(patterns.size()) + " kept");
   phase_done("compaction", begin);

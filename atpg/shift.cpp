@@ -168,6 +168,15 @@ void Engine::shift_simulation() {
   std::vector<int> faults;
   for (int fault = 0; fault < design.fault_count(); ++fault)
     if (design.representative[fault] == fault && shift_fault[fault] && fault_class[fault] == FaultClass::NONE) faults.push_back(fault);
+  bool trace_shift = false;
+  if (!debug_name.empty()) {
+    auto named = std::find_if(faults.begin(), faults.end(), [&](int fault) { return design.fault_name(fault) == debug_name; });
+    if (named != faults.end()) {
+      int fault = *named;
+      faults.assign(1, fault);
+      trace_shift = true;
+    }
+  }
   shift_simulated = int(faults.size());
   if (faults.empty() || patterns.empty()) {
     for (int fault : faults) {
@@ -283,12 +292,24 @@ void Engine::shift_simulation() {
       inputs_shift(true);
       sim.evaluate_all();
       patterns_done = n + 1;
+      if (trace_shift) {
+        int unknown[2] = {0, 0};
+        int differ = 0;
+        for (size_t f = 0; f < capture.state_node.size(); ++f) {
+          const Rail *rail = sim.values_.at(capture.state_node[f]);
+          int good = lane_value(rail, 0);
+          int bad = lane_value(rail, 1);
+          unknown[0] += good == 2;
+          unknown[1] += bad == 2;
+          differ += good != 2 && bad != 2 && good != bad;
+        }
+        note("trace pattern " + std::to_string(n + 1) + ": unknown states good " + std::to_string(unknown[0]) + ", faulty " +
+             std::to_string(unknown[1]) + ", differing " + std::to_string(differ) + ", found " + std::to_string(found[0]));
+      }
     }
   };
 
-  // passes of growing length, each on the faults that the one before left; the last two start the
-  // faulty machines from all zeros and from all ones, and a fault counts if it shows in both, so that a
-  // flop that is never clocked (its power-up value unknown) is seen whatever that value is
+  // passes of growing length, each on the faults that the one before left
   std::vector<int> detected_at(faults.size(), 0);
   std::vector<char> completed(faults.size(), 0);
   std::vector<int> pending(faults.size());
@@ -297,7 +318,10 @@ void Engine::shift_simulation() {
     int limit;
     std::vector<int> inits;
   };
+  // the last pass starts the faulty machines from all zeros and from all ones; a fault that shows only
+  // there is blocked by the unknown power-up value of a flop that the test never sets, and stays undetected
   std::vector<Pass> passes{{1, {2}}, {options.shift_patterns, {2}}, {options.shift_patterns, {0, 1}}};
+  std::vector<char> power_up_only(faults.size(), 0);
   int checked_patterns = 0;
   int mismatch_groups = 0;
   for (size_t pass = 0; pass < passes.size() && !pending.empty(); ++pass) {
@@ -329,9 +353,13 @@ void Engine::shift_simulation() {
     }
     std::vector<int> still;
     for (size_t i = 0; i < pending.size(); ++i) {
+      if (passes[pass].inits.size() > 1) {
+        power_up_only[pending[i]] = result[i] != 0;
+        result[i] = 0;
+      }
       detected_at[pending[i]] = result[i];
       completed[pending[i]] = limit >= total_patterns;
-      if (!result[i]) still.push_back(pending[i]);
+      if (!result[i] && !power_up_only[pending[i]]) still.push_back(pending[i]);
     }
     note("shift model pass " + std::to_string(pass + 1) + ": " + std::to_string(pending.size()) + " faults over up to " +
          std::to_string(limit) + " patterns" + (passes[pass].inits.size() > 1 ? " from zero and one states" : "") + ", " +
@@ -347,8 +375,9 @@ void Engine::shift_simulation() {
       ++shift_detected;
     } else {
       fault_class[fault] = FaultClass::UNDETECTED;
-      fault_cause[fault] = completed[i] ? Cause::UNKNOWN : Cause::ABORTED;
+      fault_cause[fault] = completed[i] || power_up_only[i] ? Cause::UNKNOWN : Cause::ABORTED;
       ++shift_undetected;
+      if (power_up_only[i]) ++shift_power_up;
     }
   }
   good_machine_checked = checked_patterns;
