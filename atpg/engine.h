@@ -11,7 +11,8 @@
 #include "sim.h"
 
 enum class FaultClass : uint8_t { NONE, DETECTED, UNTESTABLE, UNDETECTED };
-enum class Cause : uint8_t { NONE, TIED, UNUSED, REDUNDANT, MACRO, UNKNOWN, ABORTED };
+// POWER_UP is the part of UNKNOWN that the unknown power-up state of a flop that the test never sets blocks
+enum class Cause : uint8_t { NONE, TIED, UNUSED, REDUNDANT, MACRO, UNKNOWN, ABORTED, POWER_UP };
 
 struct Options {
   std::string settings;

@@ -375,7 +375,7 @@ void Engine::shift_simulation() {
       ++shift_detected;
     } else {
       fault_class[fault] = FaultClass::UNDETECTED;
-      fault_cause[fault] = completed[i] || power_up_only[i] ? Cause::UNKNOWN : Cause::ABORTED;
+      fault_cause[fault] = power_up_only[i] ? Cause::POWER_UP : completed[i] ? Cause::UNKNOWN : Cause::ABORTED;
       ++shift_undetected;
       if (power_up_only[i]) ++shift_power_up;
     }

@@ -191,7 +191,7 @@ class LaneTester:
 
 
 CLASSES = {"detected", "untestable", "undetected"}
-CAUSES = {"tied", "unused", "redundant", "macro", "unknown", "aborted", "-"}
+CAUSES = {"tied", "unused", "redundant", "macro", "unknown", "power-up", "aborted", "-"}
 
 
 def read_faults(path):
