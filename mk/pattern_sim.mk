@@ -2,7 +2,7 @@ PATTERN_STIL := $(BUILD)/patterns/patterns.stil
 PATTERN_FAULTS := $(BUILD)/patterns/faults.txt
 PATTERN_CHAINS := $(BUILD)/handoff/chains
 PATTERN_OUT := $(BUILD)/patterns-sim
-INJECT_JOBS ?= 12
+INJECT_JOBS ?= 8
 PATTERN_ARGS := --stil $(PATTERN_STIL) --netlist $(BUILD)/final.v --chains $(PATTERN_CHAINS)
 export SIMULATE_NETLIST SIMULATE_NETLIST_SERIAL
 

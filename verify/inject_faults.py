@@ -13,6 +13,7 @@ import stil_vectors  # noqa: E402
 
 INSTANCE = re.compile(r"^[ \t]*([A-Za-z_]\w*)[ \t]+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.S | re.M)
 CONNECTION = re.compile(r"\.(\w+)\s*\(")
+CALIBRATION_PATTERNS = 20
 
 
 def cell_pins():
@@ -210,9 +211,10 @@ def main():
           f"{len(units)} units, {sum(fault['value'] == '0' for fault in chosen)} stuck-at-0 and "
           f"{sum(fault['value'] == '1' for fault in chosen)} stuck-at-1")
 
-    # the fault-free netlist to a few patterns and to all of them sets the cost of building and of each vector
+    # the fault-free netlist to one pattern and to a few more sets the cost of building and of each vector;
+    # make patterns-sim runs it to the last pattern
     calibration = []
-    for last in sorted({1, patterns}):
+    for last in sorted({1, min(patterns, CALIBRATION_PATTERNS)}):
         outcome = patterns_sim.simulate(command, args.netlist, vectors_path, plusargs,
                                         os.path.join(args.out, f"calibrate_{last}.log"), last=last, stop_on_miss=True)
         vectors, kept = stil_vectors.kept(expansion, compared, last)
@@ -244,12 +246,18 @@ def main():
         path = os.path.join(args.out, f"fault_{index}.v")
         open(path, "w").write(text)
         last = fault["pattern"] or None
+        # a detected fault runs to its named pattern whatever it misses before, so that the named pattern is
+        # compared; an undetected one stops at its first known wrong value. A miss on X or Z stops neither:
+        # only a known wrong value proves that the fault is seen
         outcome = patterns_sim.simulate(command, path, vectors_path, plusargs,
-                                        os.path.join(args.out, f"fault_{index}.log"), last=last, stop_on_miss=True)
+                                        os.path.join(args.out, f"fault_{index}.log"), last=last,
+                                        stop_on_known_miss=not last)
         os.remove(path)
         if outcome["result"] is None or outcome["code"] != 0:
             return index, None, f"the simulation did not finish ({outcome['code']})"
-        if outcome["passed"]:
+        if "split" not in outcome:
+            return index, None, "no line splitting the misses into known and unknown values"
+        if last or not outcome["first_known"]:
             vectors, kept = stil_vectors.kept(expansion, compared, last)
             trouble = patterns_sim.judge(outcome, kept, vectors)
             if trouble:
@@ -271,16 +279,18 @@ def main():
             failing = "-"
             verdict = "not run"
         else:
-            failing = outcome["first_failing"] or 0
+            failing = outcome["first_known"]
             if fault["class"] == "detected":
-                verdict = "agree" if failing == named else "earlier" if 0 < failing < named else "missed"
+                at_named = outcome["per_pattern"].get(named, (0, 0, 0))[2]
+                verdict = ("missed" if not at_named else "agree" if failing == named else "earlier")
             else:
                 verdict = "agree" if failing == 0 else "simulation detects"
-            note = ""
+            unknown = outcome["first_unknown"]
+            note = f"X or Z strobed from pattern {unknown}" if unknown and (not failing or unknown < failing) else ""
         totals[verdict] += 1
         rows.append((describe(fault), fault["class"], fault["unit"], str(named), str(failing), verdict, note))
 
-    headers = ("fault", "class", "unit", "named pattern", "first failing", "agreement", "note")
+    headers = ("fault", "class", "unit", "named pattern", "first known miss", "agreement", "note")
     widths = [max(len(header), *(len(row[column]) for row in rows)) for column, header in enumerate(headers)]
     lines = ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip()
              for row in [headers, tuple("-" * width for width in widths)] + rows]
@@ -305,7 +315,8 @@ def main():
         print(f"inject: disagreement, {row[0]} ({row[1]}): {row[5]} {row[6]}".rstrip())
     if failing:
         sys.exit(1)
-    print("inject: pass, every detected fault fails by its named pattern and no undetected one fails")
+    print("inject: pass, every detected fault gives a known wrong value at its named pattern and no undetected one "
+          "gives a known wrong value in any pattern")
 
 
 if __name__ == "__main__":

@@ -111,13 +111,16 @@ def expand(stil_path, chains_folder):
     return stil, expansion, compared, problems
 
 
-def simulate(command, netlist, vectors, plusargs, log_path, last=None, stop_on_miss=False, seen=None):
+def simulate(command, netlist, vectors, plusargs, log_path, last=None, stop_on_miss=False, seen=None,
+             stop_on_known_miss=False):
     files = kit_files() + [netlist, os.path.join(os.path.dirname(os.path.abspath(__file__)), "patterns_tb.sv")]
     arguments = command + files + ["--top", "patterns_tb", f"+vectors={vectors}"] + plusargs
     if last is not None:
         arguments.append(f"+last_pattern={last}")
     if stop_on_miss:
         arguments.append("+stop_on_miss")
+    if stop_on_known_miss:
+        arguments.append("+stop_on_known_miss")
     if seen:
         arguments.append(f"+seen={seen}")
     begin = time.time()
@@ -131,14 +134,23 @@ def simulate(command, netlist, vectors, plusargs, log_path, last=None, stop_on_m
                "result": None, "log": log_path}
     for line in open(log_path, errors="replace"):
         line = line.rstrip("\n")
-        match = re.fullmatch(r"pattern (\d+): (\d+) compared, (\d+) missed", line)
+        match = re.fullmatch(r"pattern (\d+): (\d+) compared, (\d+) missed, (\d+) with a known value", line)
         if match:
-            outcome["per_pattern"][int(match.group(1))] = (int(match.group(2)), int(match.group(3)))
+            outcome["per_pattern"][int(match.group(1))] = (int(match.group(2)), int(match.group(3)),
+                                                           int(match.group(4)))
         match = re.fullmatch(r"signal (\S+): (\d+) missed", line)
         if match:
             outcome["signals"][match.group(1)] = int(match.group(2))
         if line.startswith("MISS "):
             outcome["misses"].append(line)
+        match = re.fullmatch(r"MISSES: (\d+) with a known value, the first in pattern (-?\d+); (\d+) with X or Z, "
+                             r"the first in pattern (-?\d+)", line)
+        if match:
+            outcome["split"] = line
+            outcome["known_missed"] = int(match.group(1))
+            outcome["first_known"] = max(int(match.group(2)), 0)
+            outcome["unknown_missed"] = int(match.group(3))
+            outcome["first_unknown"] = max(int(match.group(4)), 0)
         match = re.fullmatch(r"PATTERNS (PASS|FAIL): (\d+) vectors, (\d+) strobes compared, (\d+) missed"
                              r"(?:, the first in pattern (\d+))?", line)
         if match:
@@ -159,6 +171,11 @@ def judge(outcome, compared, vectors):
     if outcome["result"] is None:
         problems.append("no result line")
         return problems
+    if "split" not in outcome:
+        problems.append("no line splitting the misses into known and unknown values")
+        return problems
+    if outcome["known_missed"] + outcome["unknown_missed"] != outcome["missed"]:
+        problems.append("known and unknown misses do not add up to the misses")
     if outcome["vectors"] != vectors:
         problems.append(f"{outcome['vectors']} vectors applied, the reader gave {vectors}")
     if outcome["compared"] != sum(compared.values()):

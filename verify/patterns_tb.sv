@@ -54,6 +54,7 @@ module patterns_tb;
   int    fall_ps;
   int    strobe_ps;
   bit    stop_on_miss;
+  bit    stop_on_known_miss;
   int    last_pattern;
   bit    stopped = 1'b0;
 
@@ -68,9 +69,14 @@ module patterns_tb;
   int    vectors = 0;
   int    compared[int];
   int    missed[int];
+  int    known_missed[int];
   int    total_compared = 0;
   int    total_missed = 0;
   int    first_miss = -1;
+  // a miss where the netlist gives X or Z is a miss on the tester as well, but no proof of a difference
+  int    total_unknown = 0;
+  int    first_known_miss = -1;
+  int    first_unknown_miss = -1;
   int    missed_signal[OUTPUTS];
   bit    seen_step[5];
   realtime start;
@@ -131,6 +137,17 @@ module patterns_tb;
         if (first_miss < 0) begin
           first_miss = tag;
         end
+        if ($isunknown(value)) begin
+          total_unknown++;
+          if (first_unknown_miss < 0) begin
+            first_unknown_miss = tag;
+          end
+        end else begin
+          known_missed[tag]++;
+          if (first_known_miss < 0) begin
+            first_known_miss = tag;
+          end
+        end
         if (total_missed <= SHOWN) begin
           $display("MISS pattern %0d vector %0d step S%0d at %0.0f ns: %s expected %s, seen %b", tag, vectors, step,
             $realtime, output_name(index), outputs.substr(index, index), value);
@@ -161,6 +178,7 @@ module patterns_tb;
       $fatal(1, "timing of the waveform table incomplete");
     end
     stop_on_miss = $test$plusargs("stop_on_miss");
+    stop_on_known_miss = $test$plusargs("stop_on_known_miss");
     if (!$value$plusargs("last_pattern=%d", last_pattern)) begin
       last_pattern = -1;
     end
@@ -193,6 +211,7 @@ module patterns_tb;
       if (!compared.exists(tag)) begin
         compared[tag] = 0;
         missed[tag] = 0;
+        known_missed[tag] = 0;
       end
       start = $realtime;
       fork
@@ -210,7 +229,7 @@ module patterns_tb;
         end
       join
       #(start + period_ps / 1000.0 - $realtime);
-      if (stop_on_miss && total_missed > 0) begin
+      if (stop_on_miss && total_missed > 0 || stop_on_known_miss && first_known_miss >= 0) begin
         stopped = 1'b1;
         break;
       end
@@ -220,13 +239,16 @@ module patterns_tb;
     end
 
     foreach (compared[number]) begin
-      $display("pattern %0d: %0d compared, %0d missed", number, compared[number], missed[number]);
+      $display("pattern %0d: %0d compared, %0d missed, %0d with a known value", number, compared[number],
+        missed[number], known_missed[number]);
     end
     for (int index = 0; index < OUTPUTS; index++) begin
       if (missed_signal[index] > 0) begin
         $display("signal %s: %0d missed", output_name(index), missed_signal[index]);
       end
     end
+    $display("MISSES: %0d with a known value, the first in pattern %0d; %0d with X or Z, the first in pattern %0d",
+      total_missed - total_unknown, first_known_miss, total_unknown, first_unknown_miss);
     if (total_missed == 0) begin
       $display("PATTERNS PASS: %0d vectors, %0d strobes compared, 0 missed", vectors, total_compared);
     end else begin
