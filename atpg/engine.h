@@ -11,7 +11,7 @@
 #include "sim.h"
 
 enum class FaultClass : uint8_t { NONE, DETECTED, UNTESTABLE, UNDETECTED };
-// POWER_UP is the part of UNKNOWN that the unknown power-up state of a flop that the test never sets blocks
+// POWER_UP is the part of ABORTED that the shift model sees only from a known power-up state
 enum class Cause : uint8_t { NONE, TIED, UNUSED, REDUNDANT, MACRO, UNKNOWN, ABORTED, POWER_UP };
 
 struct Options {
@@ -26,7 +26,7 @@ struct Options {
   int time_limit = 3600;          // seconds for the whole run
   int random_min_gain = 16;       // faults per block of 256 random patterns
   int random_max_blocks = 80;
-  int shift_patterns = 8;         // patterns simulated in the shift model at most
+  int shift_patterns = 128;       // patterns simulated in the shift model at most
   int sat_batch = 256;
   std::string command_line;
 };

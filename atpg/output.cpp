@@ -85,8 +85,9 @@ bool Engine::write_coverage(const std::string &path, std::string &error) {
     else if (value == FaultClass::UNTESTABLE) ++counts.untestable;
     else ++counts.undetected;
     if (value != FaultClass::DETECTED) ++counts.cause[cause_name(fault_cause[rep])];
-    // a fault blocked by the power-up state is blocked by an unknown, and is counted there as well
-    if (value == FaultClass::UNDETECTED && fault_cause[rep] == Cause::POWER_UP) ++counts.cause["unknown"];
+    // a fault that only a known power-up state shows was left at the shift model's limit, and is
+    // counted with the aborted faults as well
+    if (value == FaultClass::UNDETECTED && fault_cause[rep] == Cause::POWER_UP) ++counts.cause["aborted"];
   };
   for (int fault = 0; fault < design.fault_count(); ++fault) {
     int rep = design.representative[fault];
@@ -114,7 +115,7 @@ bool Engine::write_coverage(const std::string &path, std::string &error) {
   out << "shift model limit  " << options.shift_patterns << " patterns\n";
   out << "run time           " << std::setprecision(1) << elapsed() << " s\n\n" << std::setprecision(2);
 
-  const char *causes[] = {"tied", "unused", "redundant", "macro", "unknown", "power-up", "aborted"};
+  const char *causes[] = {"tied", "unused", "redundant", "macro", "unknown", "aborted", "power-up"};
   out << "Totals\n\n";
   out << "                      uncollapsed    collapsed\n";
   out << "faults              " << std::setw(13) << total_full.all << std::setw(13) << total_collapsed.all << "\n";
@@ -124,7 +125,7 @@ bool Engine::write_coverage(const std::string &path, std::string &error) {
     out << "  " << std::left << std::setw(18) << cause << std::right << std::setw(13) << total_full.cause[cause] << std::setw(13)
         << total_collapsed.cause[cause] << "\n";
   out << "undetected          " << std::setw(13) << total_full.undetected << std::setw(13) << total_collapsed.undetected << "\n";
-  for (const char *cause : {"macro", "unknown", "power-up", "aborted"})
+  for (const char *cause : {"macro", "unknown", "aborted", "power-up"})
     out << (std::string(cause) == "power-up" ? "    of which " : "  ") << std::left << std::setw(std::string(cause) == "power-up" ? 8 : 18)
         << cause << std::right << std::setw(13) << total_full.cause[cause] << std::setw(13) << total_collapsed.cause[cause] << "\n";
   out << "test coverage       " << std::setw(12) << coverage(total_full, true) << "%" << std::setw(12) << coverage(total_collapsed, true)
@@ -149,7 +150,7 @@ bool Engine::write_coverage(const std::string &path, std::string &error) {
   out << "faults simulated    " << std::setw(10) << shift_simulated << " (collapsed)\n";
   out << "  detected          " << std::setw(10) << shift_detected << "\n";
   out << "  undetected        " << std::setw(10) << shift_undetected << "\n";
-  out << "    of which power-up " << std::setw(6) << shift_power_up << " (seen only from a known power-up state)\n";
+  out << "    of which power-up " << std::setw(6) << shift_power_up << " (aborted, seen only from a known power-up state)\n";
   out << "good machine        " << std::setw(10) << good_machine_checked << " patterns compared with the expected data, "
       << good_machine_mismatches << " mismatches\n\n";
 

@@ -309,7 +309,10 @@ void Engine::shift_simulation() {
     }
   };
 
-  // passes of growing length, each on the faults that the one before left
+  // passes of growing length from an unknown start, each on the faults that the one before left. A
+  // stopped flop that later loads a known value can make a fault seen only many patterns on, so the
+  // last pass goes to the shift model's limit; a fault left by a pass that did not reach the last
+  // pattern is aborted, never unknown
   std::vector<int> detected_at(faults.size(), 0);
   std::vector<char> completed(faults.size(), 0);
   std::vector<int> pending(faults.size());
@@ -318,9 +321,14 @@ void Engine::shift_simulation() {
     int limit;
     std::vector<int> inits;
   };
-  // the last pass starts the faulty machines from all zeros and from all ones; a fault that shows only
-  // there is blocked by the unknown power-up value of a flop that the test never sets, and stays undetected
-  std::vector<Pass> passes{{1, {2}}, {options.shift_patterns, {2}}, {options.shift_patterns, {0, 1}}};
+  std::vector<Pass> passes;
+  for (int length : {1, 8, 32, options.shift_patterns}) {
+    int limit = std::min(std::min(length, options.shift_patterns), total_patterns);
+    if (passes.empty() || limit > passes.back().limit) passes.push_back({limit, {2}});
+  }
+  // a last pass, which only labels, starts the faulty machines from all zeros and from all ones: a
+  // fault that shows there is blocked by the unknown power-up value of a flop that the test has not set
+  passes.push_back({std::min(8, options.shift_patterns), {0, 1}});
   std::vector<char> power_up_only(faults.size(), 0);
   int checked_patterns = 0;
   int mismatch_groups = 0;
@@ -355,15 +363,18 @@ void Engine::shift_simulation() {
     for (size_t i = 0; i < pending.size(); ++i) {
       if (passes[pass].inits.size() > 1) {
         power_up_only[pending[i]] = result[i] != 0;
-        result[i] = 0;
+        continue;
       }
       detected_at[pending[i]] = result[i];
       completed[pending[i]] = limit >= total_patterns;
-      if (!result[i] && !power_up_only[pending[i]]) still.push_back(pending[i]);
+      if (!result[i]) still.push_back(pending[i]);
     }
+    bool label = passes[pass].inits.size() > 1;
+    long seen = std::count_if(pending.begin(), pending.end(), [&](int i) { return power_up_only[i] != 0; });
     note("shift model pass " + std::to_string(pass + 1) + ": " + std::to_string(pending.size()) + " faults over up to " +
-         std::to_string(limit) + " patterns" + (passes[pass].inits.size() > 1 ? " from zero and one states" : "") + ", " +
-         std::to_string(still.size()) + " left");
+         std::to_string(limit) + " patterns" +
+         (label ? " from zero and one states, " + std::to_string(seen) + " seen there (power-up)"
+                : ", " + std::to_string(still.size()) + " left"));
     pending.swap(still);
   }
 
@@ -375,9 +386,9 @@ void Engine::shift_simulation() {
       ++shift_detected;
     } else {
       fault_class[fault] = FaultClass::UNDETECTED;
-      fault_cause[fault] = power_up_only[i] ? Cause::POWER_UP : completed[i] ? Cause::UNKNOWN : Cause::ABORTED;
+      fault_cause[fault] = completed[i] ? Cause::UNKNOWN : power_up_only[i] ? Cause::POWER_UP : Cause::ABORTED;
       ++shift_undetected;
-      if (power_up_only[i]) ++shift_power_up;
+      if (fault_cause[fault] == Cause::POWER_UP) ++shift_power_up;
     }
   }
   good_machine_checked = checked_patterns;

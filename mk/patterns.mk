@@ -5,7 +5,7 @@ ATPG := $(ATPG_DIR)/bin/atpg
 ATPG_SOURCES := $(wildcard atpg/*.cpp atpg/*.h)
 ATPG_SETTINGS := atpg/pinafore.cfg
 ATPG_CHAINS := $(foreach chain,0 1 2 3 4 5 6 7,$(HANDOFF)/chains/chain_$(chain).txt)
-ATPG_THREADS ?= 4
+ATPG_THREADS ?= 8
 ATPG_SEED ?= 1
 
 .PHONY: patterns-engine patterns-atpg
@@ -32,4 +32,4 @@ patterns-atpg: $(ATPG) $(ATPG_SETTINGS) $(FINAL_NETLIST) $(ATPG_CHAINS)
 # fault injection and the known-answer cases
 patterns:
 	$(MAKE) patterns-atpg
-	$(MAKE) patterns-sim patterns-refuses patterns-inject patterns-cases
+	$(MAKE) -k patterns-sim patterns-refuses patterns-inject patterns-cases
