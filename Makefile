@@ -19,7 +19,7 @@ export SYNTH_SDC := $(SDC)
 VIEWER = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit
 
 .PHONY: synth floorplan scan power global_place stitch place timing cts modes global_route detail_route route eco fill gds handoff \
-  clock-reports signoff signoff-slack signoff-scripts check-scripts-refuse picture check-floorplan check-floorplan-refuses ci-flow \
+  clock-reports signoff signoff-checks signoff-slack signoff-scripts check-scripts-refuse picture check-floorplan check-floorplan-refuses ci-flow \
   clean-flow
 
 synth: $(NETLIST)
@@ -177,11 +177,21 @@ check-scripts-refuse:
 signoff-slack: $(FINAL_GDS)
 	signoff run signoff/pinafore.toml --only slack,electrical --out build/signoff/slack
 
-# every stage from the checkout to the GDS, the whole sign-off and the own checks
+# every stage from the checkout to the GDS, the whole sign-off and the own checks; the pattern set
+# needs only the final netlist and the chain definitions, so it runs beside sign-off, and a failure
+# in one stops neither
 signoff: $(FINAL_GDS) handoff
+	$(MAKE) -k -j3 signoff-checks patterns SIGNOFF_OUT=$(SIGNOFF_OUT)
+
+# the own checks read the parasitics and reports of the sign-off run, so they follow it, one at a time;
+# sign-off takes SIGNOFF_JOBS cores, and the pattern set beside it ATPG_THREADS, then INJECT_JOBS and 4
+SIGNOFF_JOBS ?= 4
+
+signoff-checks: $(FINAL_GDS) handoff
 	status=0; \
-	signoff run signoff/pinafore.toml --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) clock-reports signoff-scripts checks-final handoff-refuses output-pads output-pads-refuses patterns SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; \
+	signoff run -j $(SIGNOFF_JOBS) signoff/pinafore.toml --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) -j1 -k clock-reports signoff-scripts checks-final handoff-refuses output-pads output-pads-refuses \
+	  SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; \
 	test $$status = 0
 
 picture: doc/layout.png

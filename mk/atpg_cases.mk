@@ -8,9 +8,9 @@ ATPG_CASE_CHECK := python3 tests/atpg/cases.py --engine $(ATPG_ENGINE) --threads
 patterns-cases: $(ATPG_ENGINE)
 	$(ATPG_CASE_CHECK) --out $(ATPG_CASES)
 
-# the cases that CI runs; the chain case still disagrees with the reference and is listed as open
+# the cases that CI runs: all of them
 patterns-cases-ci: $(ATPG_ENGINE)
-	$(ATPG_CASE_CHECK) --out $(ATPG_CASES) reconvergent tied
+	$(ATPG_CASE_CHECK) --out $(ATPG_CASES) reconvergent tied chain
 
 # a detected fault listed as undetected, and a gate changed after the patterns were made, must both be refused
 patterns-cases-refuses: $(ATPG_ENGINE)
