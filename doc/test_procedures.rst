@@ -198,36 +198,43 @@ and the SPI inputs) with every output strobed, the capture pulse, and
 ``scan_en`` high with the clock stopped. Outputs are masked only where the
 fault-free simulation gives an unknown.
 
-.. table:: Pattern set of the release 1.0 netlist (``make patterns``)
+.. table:: Pattern set of the release 1.0 netlist (``make patterns``, run patterns-3)
 
    ===================================== ==========================================
    figure                                value
    ===================================== ==========================================
    faults, uncollapsed and collapsed     282,246 and 193,047
-   test coverage, uncollapsed/collapsed  92.03% and 95.68%
-   fault coverage                        89.39% and 92.38%
-   patterns                              1,811
-   vectors                               971,230
-   test time at 25 MHz                   38.8 ms
+   test coverage, uncollapsed/collapsed  88.26% and 90.99%
+   fault coverage                        85.72% and 87.85%
+   patterns                              1,806
+   vectors                               968,550
+   test time at 25 MHz                   38.7 ms
    ===================================== ==========================================
 
 Test coverage counts detected faults over all faults but the structurally
 untestable ones (constant in test mode, unused outputs, redundant by a SAT
-proof). Most undetected faults lie behind the SRAM macros, which the wrappers
-hold idle in test mode, so their outputs are unknown and their inputs are
-not observed. The run record ``runs/patterns-1.rst`` lists the faults by
-class and unit.
+proof). The production target is 95%, and this set misses it. Most
+undetected faults lie behind the SRAM macros, which the wrappers hold idle in
+test mode, so their outputs are unknown and their inputs are not observed.
+The next class are faults on clock buffers, clock gates and flop clock pins
+that stop a flop from shifting: that flop keeps its unknown power-up value,
+and the generator, like the fault injection below, counts an unknown value
+as no detection. Faults that act while shifting are simulated through the
+first 128 patterns, and those left there count as aborted. The run record
+``runs/patterns-3.rst`` lists the faults by class and unit.
 
 ``make patterns`` also simulates the delivered STIL file on the final netlist
 with the kit's cell and SRAM models and no timing. A reader expands the file
 into vectors and counts its strobes, and the testbench applies every vector
-with the table's timing and compares every strobe. It refuses a copy of the
-file with one expected bit flipped and a netlist with one chain broken. Fault
-injection then checks the coverage figure. 100 faults that the generator
-calls detected and 30 that it calls undetected, drawn with a fixed seed over
-the units and both polarities, are each put into a copy of the netlist,
-which must fail the compare at the named pattern, or pass every pattern for
-an undetected fault.
+with the table's timing and compares every strobe. A strobe that sees X or Z
+is a miss, as on the tester. It refuses a copy of the file with one expected
+bit flipped and a netlist with one chain broken. Fault injection then checks
+the coverage figure. 100 faults that the generator calls detected and 30
+that it calls undetected, drawn with a fixed seed over the units and both
+polarities, are each put into a copy of the netlist. A detected fault must
+give a known wrong value at the pattern that the fault list names; an
+undetected one must give no known wrong value in any pattern (an X or Z
+that it causes is reported but proves no difference).
 
 Test access port
 ----------------

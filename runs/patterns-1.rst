@@ -1,6 +1,11 @@
 Patterns-1: stuck-at patterns of the release 1.0 netlist
 ========================================================
 
+Patterns-2 and patterns-3 replace this run. Its shift model took a fault
+as detected when it showed from an all-zero and from an all-one start, which
+a flop that the test never clocks does not prove; the figures below are
+therefore high.
+
 The generator ran on the final netlist of release 1.0 (``build/flow/final.v``
 of the flow-16 layout, DEF md5 1418f6b0) with the hand-off chain
 definitions, seed 1, 4 threads, 2,000 SAT conflicts a call, in 652 s, of

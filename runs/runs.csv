@@ -21,3 +21,5 @@ drc-extra,drc,,,,,0,,,,drc with the kit's extra rules on the flow-16 DEF: 863 ru
 release-1.0,release,0.868,0.000,0.083,0,0,608374,55.2,,make signoff and signoff run --release from a clean clone of 1c9babf: same DEF as flow-16; mutants 27 of 30
 signoff-kitlib,signoff,0.508,0.000,0.075,0,0,608374,55.2,,whole sign-off of the flow-16 DEF on the kit's cell Liberty 0.1.4 in place of the platform's 0.1.3: SIGNOFF PASS; power 70.41 mW; IR 0.725% VDD
 patterns-1,patterns,,,,,,,,,stuck-at patterns of the release 1.0 netlist: 282246 faults; test coverage 92.03% uncollapsed and 95.68% collapsed; 1811 patterns; 38.8 ms at 25 MHz
+patterns-2,patterns,,,,,,,,,stuck-at patterns of the release 1.0 netlist with an unknown power-up state (generator f8f9276): test coverage 88.21% uncollapsed; 1806 patterns; event simulation of all patterns without a miss; fault injection failed on one undetected fault seen at pattern 9
+patterns-3,patterns,,,,,,,,,shift model to 128 patterns (generator f4b658e): test coverage 88.26% uncollapsed and 90.99% collapsed; same 1806 patterns and 968550 vectors; 38.7 ms at 25 MHz
