@@ -234,7 +234,9 @@ that it calls undetected, drawn with a fixed seed over the units and both
 polarities, are each put into a copy of the netlist. A detected fault must
 give a known wrong value at the pattern that the fault list names; an
 undetected one must give no known wrong value in any pattern (an X or Z
-that it causes is reported but proves no difference).
+that it causes is reported but proves no difference). In the release 1.1
+run all 1,806 patterns passed the simulation, and all 130 injected faults
+agreed with the fault list (``runs/release-1.1.rst``).
 
 Test access port
 ----------------

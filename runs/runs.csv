@@ -23,3 +23,4 @@ signoff-kitlib,signoff,0.508,0.000,0.075,0,0,608374,55.2,,whole sign-off of the 
 patterns-1,patterns,,,,,,,,,stuck-at patterns of the release 1.0 netlist: 282246 faults; test coverage 92.03% uncollapsed and 95.68% collapsed; 1811 patterns; 38.8 ms at 25 MHz
 patterns-2,patterns,,,,,,,,,stuck-at patterns of the release 1.0 netlist with an unknown power-up state (generator f8f9276): test coverage 88.21% uncollapsed; 1806 patterns; event simulation of all patterns without a miss; fault injection failed on one undetected fault seen at pattern 9
 patterns-3,patterns,,,,,,,,,shift model to 128 patterns (generator f4b658e): test coverage 88.26% uncollapsed and 90.99% collapsed; same 1806 patterns and 968550 vectors; 38.7 ms at 25 MHz
+release-1.1,release,0.508,0.000,0.075,0,0,608374,55.2,,make signoff and signoff run --release from a clean clone of 083fa5a: same DEF as flow-16; make patterns passed: 1806 patterns without a miss; injection 130 of 130 agree; test coverage 88.26% (target 95% missed)
