@@ -12,8 +12,8 @@ flow-09,route,-0.939,-4.102,0.039,1,0,,,,sign-off slack: spi_sclk and rst_n over
 flow-10,route,0.927,0.000,0.023,1,0,3261437,55.1,41797,trunk buffers 800 um apart: latency 2.9 ns; sign-off slack and electrical pass in every mode and corner
 flow-11,signoff,0.927,0.000,0.023,1,0,3261437,55.1,41797,full sign-off: Metal1 32.7% and Metal2 28.6% under the 35% density; ports on TopMetal2; LVS and IR pass
 flow-12,signoff,0.888,0.000,0.033,1,0,,,,full sign-off after new RTL: every density rule passes; small fill squares off the 5 nm grid; LVS and IR (0.074%) pass
-flow-13,signoff-slack,0.951,0.000,0.014,6,0,3263214,55.2,,tree for 0.17 ns clock slew and fill snapped: slack, electrical, clocks and antenna pass; worst clk_core skew 0.379 ns in shift
-flow-14,signoff,0.951,0.000,0.014,6,0,3263214,55.2,41968,frozen RTL at c4eb2db: 27 checks pass, DRC clean, LVS and IR pass; routing top_layer open (bond pad pins on TopMetal2)
+flow-13,signoff-slack,0.951,0.000,0.014,6,0,3263214,55.2,,"tree for 0.17 ns clock slew and fill snapped: slack, electrical, clocks and antenna pass; worst clk_core skew 0.379 ns in shift"
+flow-14,signoff,0.951,0.000,0.014,6,0,3263214,55.2,41968,"frozen RTL at c4eb2db: 27 checks pass, DRC clean, LVS and IR pass; routing top_layer open (bond pad pins on TopMetal2)"
 flow-15,signoff,0.854,0.000,-0.006,0,,,,,rail stacks to TopMetal1 cut to four columns: global route from 19407 to 15626 first-route overflow and 0 left; power window on both paths (70 mW); one fast hold miss into u_bank0_l B_ADDR[2]; run stopped before drc and lvs
 flow-16,signoff,0.868,0.000,0.083,0,0,608374,55.2,,ECO rounds on parasitics extracted at sign-off's RC corners: SIGNOFF PASS with 29 checks; IR 0.720% VDD at 69.89 mW; clk_core slew 0.197 ns
 clean-1,signoff,0.868,0.000,0.083,0,0,608374,55.2,,make signoff from a clean clone of e5b206a: same DEF as flow-16; SIGNOFF PASS with 30 checks and every own script passing
