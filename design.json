@@ -8,6 +8,7 @@
     "rtl/clock_mux.sv",
     "rtl/combine.sv",
     "rtl/fe_sideband.sv",
+    "rtl/macro_observe.sv",
     "rtl/mbist_collar.sv",
     "rtl/mbist_ctrl.sv",
     "rtl/pinafore_chip.sv",
@@ -21,6 +22,7 @@
     "rtl/sram_2p_1024x32.sv",
     "rtl/sync_2ff.sv",
     "rtl/tap_ctrl.sv",
+    "rtl/tie_cell.sv",
     "rtl/twiddle_rom.sv",
     "rtl/xform_path.sv"
   ],

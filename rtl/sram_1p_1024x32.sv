@@ -30,6 +30,15 @@ module sram_1p_1024x32 (
   assign bist_men_pin = bist_men & ~test_mode;
   assign bist_en_pin = bist_en & ~test_mode;
 
+  // tied macro pins share one net a value, which the compaction reads too
+  logic tie_high;
+
+  tie_cell #(
+    .VALUE (1'b1)
+  ) u_tie_high (
+    .tie (tie_high)
+  );
+
   logic [31:0] dout;
 
   RM_IHPSG13_1P_1024x32_c2_bm_bist u_macro (
@@ -39,7 +48,7 @@ module sram_1p_1024x32 (
     .A_REN       (ren),
     .A_ADDR      (addr),
     .A_DIN       (wdata),
-    .A_DLY       (1'b1),
+    .A_DLY       (tie_high),
     .A_DOUT      (dout),
     .A_BM        (wmask),
     .A_BIST_CLK  (clk),
@@ -49,7 +58,7 @@ module sram_1p_1024x32 (
     .A_BIST_REN  (bist_ren),
     .A_BIST_ADDR (bist_addr),
     .A_BIST_DIN  ({32{bist_data}}),
-    .A_BIST_BM   ({32{1'b1}})
+    .A_BIST_BM   ({32{tie_high}})
   );
 
   // output register, loaded in the cycle after a read
@@ -59,8 +68,21 @@ module sram_1p_1024x32 (
     read_last <= (men_pin & ren) | (bist_men_pin & bist_ren);
   end
 
+  // in test mode rdata observes the macro's inputs, the enables ahead of their gating
+  logic [31:0] observed;
+
+  macro_observe #(
+    .INPUTS (93),
+    .WIDTH  (32)
+  ) u_observe (
+    .macro_inputs ({tie_high, bist_data, bist_addr, bist_ren, bist_wen, bist_men, bist_en, ren, wen, men, addr, wmask, wdata}),
+    .observed     (observed)
+  );
+
   always_ff @(posedge clk) begin
-    if (read_last) begin
+    if (test_mode) begin
+      rdata <= observed;
+    end else if (read_last) begin
       rdata <= dout;
     end
   end

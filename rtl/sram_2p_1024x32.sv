@@ -33,43 +33,60 @@ module sram_2p_1024x32 (
   assign bist_write_pin = bist_men & bist_wen & ~test_mode;
   assign bist_en_pin = bist_en & ~test_mode;
 
+  // tied macro pins share one net a value, which the compaction reads too
+  logic tie_high;
+
+  tie_cell #(
+    .VALUE (1'b1)
+  ) u_tie_high (
+    .tie (tie_high)
+  );
+
+  logic tie_low;
+
+  tie_cell #(
+    .VALUE (1'b0)
+  ) u_tie_low (
+    .tie (tie_low)
+  );
+
   logic [31:0] dout;
 
   RM_IHPSG13_2P_1024x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (read_pin),
-    .A_WEN       (1'b0),
-    .A_REN       (1'b1),
+    .A_WEN       (tie_low),
+    .A_REN       (tie_high),
     .A_ADDR      (raddr),
-    .A_DIN       (32'd0),
-    .A_DLY       (1'b1),
+    .A_DIN       ({32{tie_low}}),
+    .A_DLY       (tie_high),
     .A_DOUT      (dout),
-    .A_BM        (32'd0),
+    .A_BM        ({32{tie_low}}),
     .A_BIST_CLK  (clk),
     .A_BIST_EN   (bist_en_pin),
     .A_BIST_MEN  (bist_read_pin),
-    .A_BIST_WEN  (1'b0),
-    .A_BIST_REN  (1'b1),
+    .A_BIST_WEN  (tie_low),
+    .A_BIST_REN  (tie_high),
     .A_BIST_ADDR (bist_addr),
-    .A_BIST_DIN  (32'd0),
-    .A_BIST_BM   (32'd0),
+    .A_BIST_DIN  ({32{tie_low}}),
+    .A_BIST_BM   ({32{tie_low}}),
     .B_CLK       (clk),
     .B_MEN       (write_pin),
-    .B_WEN       (1'b1),
-    .B_REN       (1'b0),
+    .B_WEN       (tie_high),
+    .B_REN       (tie_low),
     .B_ADDR      (waddr),
     .B_DIN       (wdata),
-    .B_DLY       (1'b1),
+    .B_DLY       (tie_high),
     .B_DOUT      (),
-    .B_BM        ({32{1'b1}}),
+    .B_BM        ({32{tie_high}}),
     .B_BIST_CLK  (clk),
     .B_BIST_EN   (bist_en_pin),
     .B_BIST_MEN  (bist_write_pin),
-    .B_BIST_WEN  (1'b1),
-    .B_BIST_REN  (1'b0),
+    .B_BIST_WEN  (tie_high),
+    .B_BIST_REN  (tie_low),
     .B_BIST_ADDR (bist_addr),
     .B_BIST_DIN  ({32{bist_data}}),
-    .B_BIST_BM   ({32{1'b1}})
+    .B_BIST_BM   ({32{tie_high}})
   );
 
   // output register, loaded in the cycle after a read
@@ -79,8 +96,21 @@ module sram_2p_1024x32 (
     read_last <= read_pin | bist_read_pin;
   end
 
+  // in test mode rdata observes the macro's inputs, the enables ahead of their gating
+  logic [31:0] observed;
+
+  macro_observe #(
+    .INPUTS (71),
+    .WIDTH  (32)
+  ) u_observe (
+    .macro_inputs ({tie_low, tie_high, bist_data, bist_addr, bist_ren, bist_wen, bist_men, bist_en, wen, ren, wdata, waddr, raddr}),
+    .observed     (observed)
+  );
+
   always_ff @(posedge clk) begin
-    if (read_last) begin
+    if (test_mode) begin
+      rdata <= observed;
+    end else if (read_last) begin
       rdata <= dout;
     end
   end
