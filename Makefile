@@ -18,13 +18,14 @@ export SYNTH_SDC := $(SDC)
 
 VIEWER = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit
 
-.PHONY: synth floorplan scan power global_place stitch place timing cts modes global_route detail_route route eco fill gds handoff \
+.PHONY: synth floorplan scan observe power global_place stitch place timing cts macro_hold modes global_route detail_route route eco fill gds handoff \
   clock-reports signoff signoff-checks signoff-slack signoff-scripts check-scripts-refuse picture check-floorplan check-floorplan-refuses ci-flow \
   clean-flow
 
 synth: $(NETLIST)
 floorplan: $(RESULTS)/1_floorplan.odb
 scan: $(RESULTS)/2_scan.odb
+observe: $(RESULTS)/2_observe.odb
 power: $(RESULTS)/3_power.odb
 global_place: $(RESULTS)/4_global_place.odb
 stitch: $(RESULTS)/5_stitch.odb
@@ -44,7 +45,11 @@ $(RESULTS)/1_floorplan.odb: $(NETLIST) flow/libraries.tcl flow/scan_rules.tcl fl
 $(RESULTS)/2_scan.odb: $(RESULTS)/1_floorplan.odb flow/scan_rules.tcl flow/scan_swap.tcl
 	$(ROUTER) -log $(LOGS)/2_scan.log flow/scan_swap.tcl
 
-$(RESULTS)/3_power.odb: $(RESULTS)/2_scan.odb flow/power.tcl
+# the macro inputs and the compaction taps that observe them, on nets of their own
+$(RESULTS)/2_observe.odb: $(RESULTS)/2_scan.odb flow/macro_inputs.tcl
+	$(ROUTER) -log $(LOGS)/2_observe.log flow/macro_inputs.tcl
+
+$(RESULTS)/3_power.odb: $(RESULTS)/2_observe.odb flow/power.tcl
 	$(ROUTER) -log $(LOGS)/3_power.log flow/power.tcl
 
 $(RESULTS)/4_global_place.odb: $(RESULTS)/3_power.odb flow/global_place.tcl
@@ -65,6 +70,7 @@ FINAL_NETLIST := $(BUILD)/final.v
 export FINAL_DEF FINAL_NETLIST
 
 cts: $(RESULTS)/7_cts.odb
+macro_hold: $(RESULTS)/7_macro_hold.odb
 modes: $(RESULTS)/7_modes.odb
 global_route: $(RESULTS)/8_global_route.odb
 detail_route: $(RESULTS)/9_route.odb
@@ -76,10 +82,19 @@ gds: $(FINAL_GDS)
 $(RESULTS)/7_cts.odb: $(RESULTS)/6_place.odb flow/cts.tcl
 	$(ROUTER) -log $(LOGS)/7_cts.log flow/cts.tcl
 
-# the functional repair of the tree step, then each other mode in turn and func once more
+# each mode in turn, function last
 REPAIR_MODES := shift capture mbist func
 
-$(RESULTS)/7_modes.odb: $(RESULTS)/7_cts.odb flow/repair_mode.tcl $(SDC_FILES)
+# hold into the macros, padded ahead of the taps in every mode before any other hold repair
+$(RESULTS)/7_macro_hold.odb: $(RESULTS)/7_cts.odb flow/macro_hold.tcl $(SDC_FILES)
+	cp $< $@
+	for mode in $(REPAIR_MODES); do \
+	  MODE=$$mode MODE_SDC=constraints/$$mode.sdc MODE_DB_IN=$@ MODE_DB_OUT=$@ \
+	    $(ROUTER) -log $(LOGS)/7_macro_hold_$$mode.log flow/macro_hold.tcl > /dev/null || exit 1; \
+	  grep "^macro hold $$mode:.*added" $(LOGS)/7_macro_hold_$$mode.log; \
+	done
+
+$(RESULTS)/7_modes.odb: $(RESULTS)/7_macro_hold.odb flow/repair_mode.tcl $(SDC_FILES)
 	cp $< $@
 	for mode in $(REPAIR_MODES); do \
 	  MODE=$$mode MODE_SDC=constraints/$$mode.sdc MODE_DB_IN=$@ MODE_DB_OUT=$@ \
@@ -153,11 +168,13 @@ TECH_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 
 signoff-scripts:
 	status=0; \
-	python3 flow/check_clocks.py --reports $(REPORTS) --modes $(CHECK_MODES) --corners $(CHECK_CORNERS) || status=1; \
+	python3 flow/check_clocks.py --reports $(REPORTS) --modes $(CHECK_MODES) --corners $(CHECK_CORNERS) \
+	  --slew-margin 0.02 || status=1; \
 	python3 flow/check_layout.py hold-area --def $(FINAL_DEF) --lef $(LAYOUT_LEFS) || status=1; \
 	python3 flow/check_layout.py utilization --def $(FINAL_DEF) --lef $(LAYOUT_LEFS) || status=1; \
 	python3 flow/check_ir.py --report $(SIGNOFF_OUT)/report.json || status=1; \
 	python3 flow/check_layers.py --def $(FINAL_DEF) --lef $(TECH_LEF) || status=1; \
+	python3 flow/check_observe.py --def $(FINAL_DEF) --lef $(LAYOUT_LEFS) || status=1; \
 	test $$status = 0
 
 # each script must refuse a damaged input
@@ -172,6 +189,8 @@ check-scripts-refuse:
 	! python3 flow/check_ir.py --report $(BUILD)/bad/ir.json
 	! python3 flow/check_ir.py --report $(BUILD)/bad/missing.json
 	! python3 flow/check_layers.py --def $(BUILD)/bad/top_metal.def --lef $(TECH_LEF)
+	python3 tests/flow/cut_tap.py $(FINAL_DEF) $(BUILD)/bad/cut_tap.def
+	! python3 flow/check_observe.py --def $(BUILD)/bad/cut_tap.def --lef $(LAYOUT_LEFS)
 
 # timing and limits alone, between layouts
 signoff-slack: $(FINAL_GDS)

@@ -9,6 +9,7 @@ parser.add_argument("--reports", required=True)
 parser.add_argument("--modes", nargs="+", required=True)
 parser.add_argument("--corners", nargs="+", required=True)
 parser.add_argument("--max-skew", type=float, default=0.6)
+parser.add_argument("--slew-margin", type=float, default=0.0)
 arguments = parser.parse_args()
 
 SINKS = ("register", "macro")
@@ -71,10 +72,12 @@ for mode in arguments.modes:
                      f"over {arguments.max_skew} ns")
             if limit is None:
                 continue
-            over = [row for row in tree if float(row["slew_ns"]) > limit]
+            # the tree is built to keep a margin under the constraints' limit
+            bound = limit - arguments.slew_margin
+            over = [row for row in tree if float(row["slew_ns"]) > bound]
             for row in sorted(over, key=lambda row: -float(row["slew_ns"]))[:20]:
                 fail(f"{mode} {corner} {clock}: slew {float(row['slew_ns']):.3f} ns at {row['pin']} ({row['kind']}) "
-                     f"over {limit} ns")
+                     f"over {bound:.3f} ns ({limit} ns less {arguments.slew_margin} ns)")
             if len(over) > 20:
                 fail(f"{mode} {corner} {clock}: {len(over) - 20} more pins over the slew limit")
 

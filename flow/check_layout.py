@@ -67,7 +67,7 @@ for name, master in components:
         macro_area += area
     elif kind == "CORE" and not FILL.match(master):
         cell_area += area
-        if re.match(r"^hold\d+$", name):
+        if re.search(r"(^|/)(hold|observe_hold_)\d+$", name):
             hold_area += area
             hold_count += 1
 

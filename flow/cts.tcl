@@ -43,9 +43,9 @@ set cts_args [list \
 if {[info exists ::env(CTS_EXTRA_ARGS)]} {
   lappend cts_args {*}$::env(CTS_EXTRA_ARGS)
 }
-# the tree aims at 0.17 ns on the clock path of clk_core, so that routed wires stay under the
-# constraints' 0.2 ns, which a first routed tree passed by 1 ps at four leaf buffers
-set_max_transition -clock_path 0.17 [get_clocks clk_core]
+# The tree aims at 0.14 ns on the clock path of clk_core. Routed wires added up to 27 ps to the
+# estimate at 0.17 ns, which left 3 ps to the constraints' 0.2 ns, and the tree must keep 20 ps.
+set_max_transition -clock_path 0.14 [get_clocks clk_core]
 clock_tree_synthesis {*}$cts_args
 
 # Registers on the falling edge of a clock sit behind one inverter at a leaf, and the tree's fall edge
@@ -111,6 +111,27 @@ foreach inst [$block getInsts] {
   }
 }
 
+# a leaf buffer whose inverter moved to another level drives nothing now, and goes
+set idle 1
+while {$idle > 0} {
+  set idle 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    if {[llength [lsearch -all -exact [lmap iterm [$net getITerms] {$iterm isInputSignal}] 1]] == 0} {
+      puts "idle clock buffer [$inst getName] removed"
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr idle
+    }
+  }
+}
+
 # port budgets count from the tree, so the constraints are read again now that it stands
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -120,11 +141,9 @@ estimate_parasitics -placement
 report_clock_skew -setup -digits 3 > $::env(REPORTS)/7_cts_skew.rpt
 report_clock_skew -hold -digits 3 >> $::env(REPORTS)/7_cts_skew.rpt
 
-# repairs at both corners: setup first, then hold with room for routing, 0.1 ns into the macros
-# whose input hold grows with the clock slew at their pins
+# setup repair at both corners; hold follows in every mode, the macro inputs first
 repair_design
 repair_timing -setup -setup_margin 0.0 -skip_buffer_removal
-repair_timing -hold -hold_margin 0.1 -max_buffer_percent 10
 detailed_placement
 check_placement -verbose
 

@@ -10,10 +10,12 @@ source $platform/setRC.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dl*}
 
-# Metal2 and Metal3 carry most pin access, so the global router leaves half of them to the detailed one.
-# A reserve of 0.65 on Metal2 left 21 tracks of overflow at the macros' pin edges.
+# Metal2 and Metal3 carry most pin access, so the global router leaves about half of them to the
+# detailed one. A reserve of 0.65 on Metal2 left 21 tracks of overflow at the macros' pin edges. The
+# observation chains add about three tracks along each pin row on Metal3, and 0.5 there left one
+# track over at the replica's and bank1_u's pin rows, where the detailed router had free tracks.
 set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4-Metal5 0.05
 
 # the router writes a congestion report only where overflow is left, so a stale one must go first

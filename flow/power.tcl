@@ -1,6 +1,6 @@
 set skip_lef 1
 source $::env(FLOW_DIR)/libraries.tcl
-read_db $::env(RESULTS)/2_scan.odb
+read_db $::env(RESULTS)/2_observe.odb
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
