@@ -15,5 +15,8 @@ SIMULATE_NETLIST_SERIAL = poppy sim -nospecify --threads 1
 # equivalence: reference, libraries and job in OUT, then the proof (tools/prove.sh OUT NETLIST SYNTH_DIR RTL..)
 PROVE = bash tools/prove.sh
 
+# equivalence of a wrapper with a release's RTL, test_mode low (tools/prove_release.sh OUT COMMIT WRAPPER RTL..)
+PROVE_RELEASE = bash tools/prove_release.sh
+
 # clock tree: the builder's own bound on skew, which it otherwise trades for slack
 export CTS_EXTRA_ARGS = -max_skew 0.25
