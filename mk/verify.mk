@@ -6,7 +6,9 @@ CHAINS := $(RESULTS)/scan_chains.txt
 export SIMULATE_NETLIST
 
 .PHONY: ci prove prove-final check-targets checks checks-final check-scan check-scan-refuses check-scan-final check-reset \
-  check-reset-final check-mbist check-mbist-fault check-mbist-final
+  check-reset-final check-mbist check-mbist-fault check-mbist-final check-mbist-test-mode \
+  check-mbist-test-mode-final prove-release prove-release-refuses check-observe \
+  check-observe-refuses
 
 ci:
 	bash verify/ci.sh
@@ -32,10 +34,13 @@ prove-final: $(FINAL_PROVE) $(NETLIST)
 # floorplan and scan targets on the stitched placement
 check-targets: $(RESULTS)/5_stitch.odb
 	python3 flow/check_floorplan.py --def $(RESULTS)/5_stitch.def --chains $(CHAINS) --global-placement
+	python3 flow/check_observe.py --def $(RESULTS)/5_stitch.def --lef $(LAYOUT_LEFS)
+	python3 tests/flow/cut_tap.py $(RESULTS)/5_stitch.def $(BUILD)/cut_tap.def
+	! python3 flow/check_observe.py --def $(BUILD)/cut_tap.def --lef $(LAYOUT_LEFS)
 
 # simulations of the stitched netlist, and of the final one at sign-off
-checks: check-scan check-scan-refuses check-reset check-mbist check-mbist-fault
-checks-final: prove-final check-scan-final check-reset-final check-mbist-final
+checks: check-scan check-scan-refuses check-reset check-mbist check-mbist-fault check-mbist-test-mode
+checks-final: prove-final check-scan-final check-reset-final check-mbist-final check-mbist-test-mode-final
 
 check-scan: $(STITCHED)
 	python3 verify/scan_shift.py --netlist $(STITCHED) --chains $(CHAINS) --out $(VERIFY)/scan
@@ -66,3 +71,68 @@ check-mbist-fault: $(STITCHED)
 check-mbist-final: $(BUILD)/final.v
 	python3 verify/mbist.py --netlist $(BUILD)/final.v --out $(VERIFY)/mbist_final
 	python3 verify/mbist.py --netlist $(BUILD)/final.v --out $(VERIFY)/mbist_final_fault --fault u_spec_l
+
+# a request with test_mode high must end with every fail bit set, from three random chain states,
+# and a run that expects the passing report must be refused
+check-mbist-test-mode: $(STITCHED)
+	for seed in 1 2 3; do \
+	  python3 verify/mbist.py --netlist $(STITCHED) --out $(VERIFY)/mbist_test_mode_$$seed --test-mode --seed $$seed || exit 1; \
+	done
+	python3 verify/mbist.py --netlist $(STITCHED) --out $(VERIFY)/mbist_test_mode_inverted --test-mode --refuse report
+
+check-mbist-test-mode-final: $(BUILD)/final.v
+	for seed in 1 2 3; do \
+	  python3 verify/mbist.py --netlist $(BUILD)/final.v --out $(VERIFY)/mbist_final_test_mode_$$seed --test-mode --seed $$seed || exit 1; \
+	done
+
+# the SRAM wrappers against those of release 1.1, with test_mode low
+RELEASE_RTL := 083fa5a
+RELEASE_WRAPPERS := sram_1p_1024x32 sram_1p_1024x64 sram_2p_1024x32
+RELEASE_PROOFS := $(VERIFY)/release
+
+prove-release:
+	status=0; \
+	for wrapper in $(RELEASE_WRAPPERS); do \
+	  $(PROVE_RELEASE) $(RELEASE_PROOFS)/$$wrapper $(RELEASE_RTL) $$wrapper $(RTL_FILES) || status=1; \
+	done; \
+	test $$status = 0
+
+# a copy of the two-port wrapper whose read data takes one compaction bit must be refused
+LEAKING_WRAPPER := $(RELEASE_PROOFS)/leaking_rtl/sram_2p_1024x32.sv
+
+prove-release-refuses:
+	mkdir -p $(dir $(LEAKING_WRAPPER))
+	sed 's/rdata <= dout;/rdata <= dout ^ observed[0];/' rtl/sram_2p_1024x32.sv > $(LEAKING_WRAPPER)
+	grep -q 'dout ^ observed\[0\]' $(LEAKING_WRAPPER)
+	status=0; \
+	$(PROVE_RELEASE) $(RELEASE_PROOFS)/leaking $(RELEASE_RTL) sram_2p_1024x32 \
+	  $(filter-out rtl/sram_2p_1024x32.sv,$(RTL_FILES)) $(LEAKING_WRAPPER) || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "the leaking wrapper was not refused (exit $$status)"; exit 1; fi; \
+	echo "the leaking wrapper was refused"
+
+# the wrappers in test mode, against a model of the compaction, and in function around it
+OBSERVE_RTL := $(addprefix rtl/,sram_1p_1024x32.sv sram_1p_1024x64.sv sram_2p_1024x32.sv mbist_collar.sv \
+  macro_observe.sv tie_cell.sv)
+OBSERVE_BENCH := $(addprefix tests/observe/,observe_pkg.sv single_port_bench.sv two_port_bench.sv observe_tb.sv)
+
+check-observe:
+	SIMULATE_NETLIST_SERIAL="$(SIMULATE_NETLIST_SERIAL)" \
+	  bash tests/observe/run.sh $(VERIFY)/observe $(OBSERVE_RTL) $(OBSERVE_BENCH)
+
+# a copy of the bench that takes the tie net for low must fail every run
+WRONG_BENCH := $(VERIFY)/observe_wrong_bench/single_port_bench.sv
+
+check-observe-refuses:
+	mkdir -p $(dir $(WRONG_BENCH))
+	sed "s/at(base + 28, WIDTH, 1'b1)/at(base + 28, WIDTH, 1'b0)/" tests/observe/single_port_bench.sv > $(WRONG_BENCH)
+	grep -q "at(base + 28, WIDTH, 1'b0)" $(WRONG_BENCH)
+	status=0; \
+	SIMULATE_NETLIST_SERIAL="$(SIMULATE_NETLIST_SERIAL)" \
+	  bash tests/observe/run.sh $(VERIFY)/observe_wrong $(OBSERVE_RTL) \
+	  $(filter-out tests/observe/single_port_bench.sv,$(OBSERVE_BENCH)) $(WRONG_BENCH) \
+	  > $(VERIFY)/observe_wrong.log || status=$$?; \
+	cat $(VERIFY)/observe_wrong.log; \
+	if [ $$status -ne 1 ] || ! grep -q "^0 passed" $(VERIFY)/observe_wrong.log; then \
+	  echo "the wrong model was not refused in every run (exit $$status)"; exit 1; \
+	fi; \
+	echo "the wrong model was refused"

@@ -51,6 +51,8 @@ report() {
 }
 
 step "model" python3 model/test_model.py || report
+step "release" make prove-release prove-release-refuses || report
+step "observe" make check-observe check-observe-refuses || report
 step "bench" signoff_run signoff/pinafore.toml --only lock,design,bench --out build/signoff/ci || report
 step "mutants" signoff_run signoff/pinafore.toml --only mutants --out build/signoff/ci-mutants || report
 step "coverage" signoff_run signoff/pinafore.toml --only coverage --out build/signoff/ci-coverage || report

@@ -13,11 +13,16 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", required=True, help="flat netlist of pinafore_chip")
 parser.add_argument("--out", required=True)
 parser.add_argument("--fault", choices=MACROS, help="single-port macro that gets a stuck bit, whose fail bit alone must rise")
-parser.add_argument("--refuse", choices=["idcode", "order"],
-                    help="give the testbench a wrong IDCODE or a reversed bit order, which it must refuse")
+parser.add_argument("--test-mode", action="store_true",
+                    help="hold the test_mode pad high, after random bits through the chains, so that every fail bit must rise")
+parser.add_argument("--seed", type=int, default=1, help="seed of the random chain contents in test mode")
+parser.add_argument("--refuse", choices=["idcode", "order", "report"],
+                    help="give the testbench a wrong IDCODE, a reversed bit order or inverted fail bits, which it must refuse")
 args = parser.parse_args()
 if args.refuse == "order" and not args.fault:
     sys.exit("mbist: a wrong bit order shows only with a fault")
+if args.fault and args.test_mode:
+    sys.exit("mbist: a planted fault does not show with test_mode high")
 
 simulator = shlex.split(os.environ.get("SIMULATE_NETLIST", ""))
 if not simulator:
@@ -77,6 +82,8 @@ files = [
 plusargs = []
 if args.fault:
     plusargs.append(f"+fault={args.fault}")
+if args.test_mode:
+    plusargs += ["+test_mode", f"+seed={args.seed}"]
 if args.refuse:
     plusargs.append(f"+wrong_{args.refuse}")
 log_path = os.path.join(args.out, "mbist.log")
@@ -97,15 +104,22 @@ if result.returncode != 0 or not done or not verdict:
 if args.refuse:
     errors = [line for line in lines if line.startswith("ERROR")]
     flipped = r"ERROR M[37] IDCODE" if args.refuse == "idcode" else r"ERROR M6 bit "
-    if verdict[-1] == "MBIST FAIL" and errors and all(re.match(flipped, line) for line in errors):
-        print(f"mbist: the wrong {'IDCODE' if args.refuse == 'idcode' else 'bit order'} is refused")
+    complete = args.refuse != "report" or len(errors) == len(MACROS)
+    if verdict[-1] == "MBIST FAIL" and errors and complete and all(re.match(flipped, line) for line in errors):
+        wrong = {"idcode": "the wrong IDCODE is", "order": "the wrong bit order is", "report": "the inverted fail bits are"}
+        print(f"mbist: {wrong[args.refuse]} refused")
         sys.exit(0)
     print(f"mbist: the wrong {args.refuse} was not refused as expected, see {log_path}")
     sys.exit(1)
 
 fail = done[-1].split()[-1]
-expected = "".join("1" if macro == args.fault else "0" for macro in reversed(MACROS))
+expected = "".join("1" if args.test_mode or macro == args.fault else "0" for macro in reversed(MACROS))
 if verdict[-1] != "MBIST PASS" or fail != expected:
     print(f"mbist: fail bits {fail}, expected {expected}, see {log_path}")
     sys.exit(1)
-print("mbist: every macro passes" if not args.fault else f"mbist: {args.fault} alone fails")
+if args.test_mode:
+    print("mbist: with test_mode high the test ends with every fail bit set")
+elif args.fault:
+    print(f"mbist: {args.fault} alone fails")
+else:
+    print("mbist: every macro passes")

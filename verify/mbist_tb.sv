@@ -8,11 +8,15 @@ module mbist_tb;
   localparam logic [3:0] IR_MBIST = 4'b1000;
   localparam logic [3:0] IR_CAPTURED = 4'b0001;
   localparam int WAIT_CYCLES = 1300;
+  localparam int PRELOAD_CYCLES = 1024;
 
   logic       smp_clk = 1'b0;
   logic       clk_core = 1'b0;
   logic       tck = 1'b0;
   logic       rst_n = 1'b0;
+  logic       test_mode = 1'b0;
+  logic       scan_en = 1'b0;
+  logic [7:0] scan_in = 8'd0;
   logic       spi_miso;
   logic       irq;
   logic       busy;
@@ -38,10 +42,10 @@ module mbist_tb;
     .tdi       (tap.tdi),
     .tdo       (tdo),
     .trst_n    (tap.trst_n),
-    .scan_in   (8'd0),
+    .scan_in   (scan_in),
     .scan_out  (scan_out),
-    .scan_en   (1'b0),
-    .test_mode (1'b0)
+    .scan_en   (scan_en),
+    .test_mode (test_mode)
   );
 
   assign tap.tdo = tdo;
@@ -56,6 +60,7 @@ module mbist_tb;
 
   int errors = 0;
   string fault = "";
+  int seed = 1;
   logic [31:0] expected_idcode = IDCODE_VALUE;
 
   task automatic check(input string what, input logic [31:0] seen, input logic [31:0] expected);
@@ -73,15 +78,20 @@ module mbist_tb;
   logic [3:0] instruction;
   logic [MACROS-1:0] fail;
   logic expected_fail;
+  logic flip_report;
   string listed[MACROS];
 
   initial begin
     void'($value$plusargs("fault=%s", fault));
+    test_mode = $test$plusargs("test_mode");
+    void'($value$plusargs("seed=%d", seed));
+    process::self().srandom(seed);
 
     // refusal runs: one expectation is made wrong on purpose, and the check must then fail
     if ($test$plusargs("wrong_idcode")) begin
       expected_idcode ^= 32'h2;
     end
+    flip_report = $test$plusargs("wrong_report");
     if ($test$plusargs("wrong_order")) begin
       listed = macro_names;
       foreach (listed[index]) begin
@@ -92,7 +102,24 @@ module mbist_tb;
     // M1 mode and clocks
     tap.trst_n = 1'b0;
     tap.tms = 1'b1;
-    $display("M1 at %0.3f us: test_mode 0, scan_en 0, clk_core 102.3 MHz, smp_clk 20.46 MHz, tck 10 MHz", now_us());
+    $display("M1 at %0.3f us: test_mode %b, scan_en 0, clk_core 102.3 MHz, smp_clk 20.46 MHz, tck 10 MHz", now_us(), test_mode);
+
+    // random bits into every chain first, because no reset defines the grid and replica write registers,
+    // which the compaction reads in test mode
+    if (test_mode) begin
+      rst_n = 1'b1;
+      scan_en = 1'b1;
+      repeat (PRELOAD_CYCLES) begin
+        @(negedge clk_core);
+        scan_in = 8'($urandom);
+      end
+      @(negedge clk_core);
+      scan_en = 1'b0;
+      scan_in = 8'd0;
+      rst_n = 1'b0;
+      $display("M1 at %0.3f us: %0d cycles of random scan_in shifted with seed %0d, scan_en 0 again", now_us(),
+        PRELOAD_CYCLES, seed);
+    end
 
     // M2 resets, released with tms high
     #100;
@@ -123,7 +150,9 @@ module mbist_tb;
     $display("M6 at %0.3f us: done %b fail %b", now_us(), captured[MACROS], fail);
     check("M6 done", 32'(captured[MACROS]), 32'd1);
     for (int bit_index = 0; bit_index < MACROS; bit_index++) begin
-      expected_fail = macro_names[bit_index] == fault;
+      // in test mode the collars compare the compacted macro inputs, so every macro fails
+      expected_fail = test_mode | (macro_names[bit_index] == fault);
+      expected_fail ^= flip_report;
       $display("M6 bit %0d %s: %s", bit_index, macro_names[bit_index], fail[bit_index] ? "fail" : "pass");
       if (fail[bit_index] !== expected_fail) begin
         errors++;
