@@ -6,7 +6,8 @@ alone, by working concrete cases through it: ordinary operation, limits and
 mode changes, then budgets. A second round of cases came from a later reading
 of the plan. Every finding that held was fixed in the specification. The table
 gives the failing case, its severity, the fix, and the test or run that covers
-it. Rows S1 to S5 are the second round. Run names are those of the testbench
+it. Rows S1 to S5 are the second round, and rows V1 to V3 the review of the
+revision for production test that release 2.0 carries. Run names are those of the testbench
 (``+test=NAME``).
 
 .. list-table:: Findings
@@ -153,6 +154,40 @@ it. Rows S1 to S5 are the second round. Run names are those of the testbench
      - Output 2,047 is input 2,045 (error under a quarter LSB), written with
        output 2,046.
      - model check of the resampler; ``workload`` run over consecutive blocks
+   * - V1
+     - serious
+     - Compaction inputs taken from the RTL net of a macro pin lie ahead of the
+       hold padding that repair puts on the pin's branch alone, ahead of the
+       BIST nets' buffer trees (``bist_data`` reaches 512 BIST_DIN pins) and
+       beside about 1,400 tie cells on tied pins. Those 7,196 faults stay
+       unobserved, and the best case is then about 96.4%, too close to 95%.
+     - Each signal's pins and its compaction input share one net behind a
+       head buffer, or a buffer chain ending at the compaction input; hold is
+       padded ahead of the head in a stage of its own, and repair keeps off
+       the nets behind it. One tie cell a value in each wrapper, read by the
+       compaction.
+     - ``flow/check_observe.py`` on every layout (flow-17: 2,935 pins behind a
+       compaction input, 45 enable pins gated); coverage report of
+       patterns-4, which counts the faults left in front of macro pins by
+       cell kind
+   * - V2
+     - minor
+     - The enables are ANDed with ``~test_mode``, so compaction inputs taken
+       after the AND are constant in test mode and observe nothing.
+     - The compaction reads the ungated MEN, WEN, REN and BIST enables; the
+       AND outputs on the functional enables stay a scan escape, which the
+       test procedures state (the memory test exercises the BIST ones).
+     - coverage report of patterns-4, which names those faults; Test
+       procedures
+   * - V3
+     - minor
+     - Spare cells, with tied inputs and open outputs, serve no function and
+       add about 1,500 untestable faults.
+     - No spare cells.
+     - ``flow/check_observe.py`` fails on any cell whose outputs drive no
+       load; it found three in the release 1.1 layout (a clock leaf buffer
+       and two inverters), and the tree step now removes leaf buffers left
+       without a load
 
 Open points
 -----------

@@ -247,7 +247,9 @@ In test mode ``clk_core`` also clocks the sample domain through a mux, every
 reset synchronizer is bypassed so that ``rst_n`` resets each register
 directly, and ``scan_out`` shows the last flop of each chain. In function
 ``scan_out`` is held low. ``scan_en`` opens every clock gate. While
-``test_mode`` is high the SRAM wrappers keep the macros idle.
+``test_mode`` is high the SRAM wrappers keep the macros idle, and each
+wrapper's read register captures a compaction of its macro's inputs
+(Pinafore-ACQ specification, Memories).
 
 Each mode's constraints hold ``test_mode`` and ``scan_en`` constant, so
 sign-off does not time them. The clock mux and the reset bypasses are plain
@@ -381,9 +383,10 @@ Known limits
   keeps the windows given under Modes.
 - DRC with the kit's extra rules found no marker on the flow-16 layout. A
   release leaves those rules out, so a changed layout needs that run again.
-- A memory test requested while ``test_mode`` is high is not specified and
-  not tested. The test procedures hold ``trst_n`` and ``tck`` low in test
-  mode.
+- A memory test requested while ``test_mode`` is high reports every macro as
+  failed, since the macros stay idle and the read registers carry the
+  compaction. It is specified in Test procedures (Memory test) and simulated
+  on the netlist, without timing.
 - The resampler's loss meets 1 dB only as peak over correlator noise (Design
   review, Open points).
 - The pads carry no boundary cells, so the TAP offers no EXTEST or SAMPLE.

@@ -64,9 +64,40 @@ Memories
 
 The number of grid macros is ceil(DOPPLER_BINS/2). Every macro input comes
 from a register and every macro output is registered in its wrapper in the
-cycle after a read, with no logic in between. A read issued from a register
-in cycle t is sampled by the macro at the end of cycle t and is available from
-the wrapper's register in cycle t+2.
+cycle after a read, with no logic in between but the test-mode select. A read
+issued from a register in cycle t is sampled by the macro at the end of cycle
+t and is available from the wrapper's register in cycle t+2.
+
+While ``test_mode`` is high, the wrapper's read register ``rdata`` loads on
+every clock from an XOR compaction of the macro's inputs (``u_observe``)
+instead of the macro's output, so that scan observes the logic in front of
+each macro. The inputs are concatenated in the order of the table, first
+input first, and input i folds into ``rdata`` bit i mod the word width, at
+most three inputs a bit. The enables are taken ahead of the AND with
+``~test_mode`` that keeps the array idle in test mode. Tied macro pins are
+driven from one tie cell a value in each wrapper (``tie_cell``), which the
+compaction reads too. With ``test_mode`` low the wrapper behaves exactly as
+without the compaction.
+
+.. table:: Compacted inputs, first input first
+
+   ============================= =====================================================================
+   wrapper                       inputs
+   ============================= =====================================================================
+   single-port 1024x32 and x64   write data, mask, address, MEN, WEN, REN, BIST enable, BIST MEN,
+                                 BIST WEN, BIST REN, BIST address, BIST data, tie high (93 and 157)
+   two-port 1024x32              read address, write address, write data, REN, WEN, BIST enable,
+                                 BIST MEN, BIST WEN, BIST REN, BIST address, BIST data, tie high,
+                                 tie low (71)
+   ============================= =====================================================================
+
+The layout keeps every cell in front of a macro pin ahead of the compaction
+input that observes the pin. Each input signal's pins and its compaction
+input share one net behind a head buffer, or a chain of buffers that ends at
+the compaction input where a signal drives more than seven pins (the BIST data
+and the tie nets). Hold padding into the macros goes ahead of the head buffer,
+and repair leaves the nets behind it alone. The AND gates on the enables are
+not observed in scan; the memory test exercises those on the BIST enables.
 
 Numerics
 --------
@@ -573,20 +604,20 @@ sequence is cut into eight pieces of equal length, which are matched from west
 to east to the scan input pads, and each piece ends on the gate of its scan
 output.
 
-.. table:: Chains of flow-16, from scan input to scan output
+.. table:: Chains of flow-17, from scan input to scan output
 
    ===== ===== ============================================= ==============
    chain flops branches in order (flops)                     lockup latches
    ===== ===== ============================================= ==============
-   0     531   ``ck_grid``                                   0
-   1     530   ``ck_aon``                                    0
-   2     530   ``ck_aon`` (366), ``ck_grid`` (164)           1
-   3     530   ``ck_path_l`` (487), ``ck_path_u`` (43)       1
-   4     530   ``ck_path_u``                                 0
-   5     530   ``ck_path_u`` (506), ``ck_aon`` (24)          1
-   6     530   ``ck_path_l``                                 0
+   0     530   ``ck_aon``                                    0
+   1     531   ``ck_grid``                                   0
+   2     530   ``ck_path_l`` (506), ``ck_aon`` (24)          1
+   3     530   ``ck_path_u``                                 0
+   4     530   ``ck_path_u`` (521), ``ck_path_l`` (9)        1
+   5     530   ``ck_path_l``                                 0
+   6     530   ``ck_aon`` (366), ``ck_grid`` (164)           1
    7     530   sample domain (455), ``ck_bist`` (47),        2
-               ``ck_path_l`` (28)
+               ``ck_path_u`` (28)
    ===== ===== ============================================= ==============
 
 The longest chain is 0.19% over the shortest, against the 2% limit. A lockup
@@ -618,8 +649,8 @@ capture. In test mode ``rst_n`` drives the reset of every register directly
 and is timed against ``clk_core`` as a tester input (recovery and removal),
 so it must stay high while patterns shift. The SRAM wrappers hold MEN and
 BIST_MEN low and BIST_EN steady while ``test_mode`` is high, so no macro is
-accessed in shift or capture, and the wrappers' output registers are on the
-chains.
+accessed in shift or capture. Their output registers are on the chains and
+capture the compaction of the macro's inputs (Memories).
 
 ``scan_en`` drives the 4,241 scan flops and the 14 clock gates. Its tree is
 built by the repair under the fanout limit of eight, and came to 764 cells
@@ -635,6 +666,61 @@ run the netlist simulation of the final layout shifted zeros and then 400
 random bits through all eight chains, and every bit appeared at its
 ``scan_out`` exactly a chain length later.
 
+Chain test
+~~~~~~~~~~
+
+The first pattern of the stuck-at set is a chain test. It shifts 0011,
+repeated, into every chain, first bit first, and is unloaded with no capture
+in between while the second pattern is loaded. Every strobe of that unload
+has a known expected value, and every chain of three flops or more expects
+both values.
+
+A stuck-at fault on a flop's clock pin, a clock buffer or a clock gate can
+stop flops from shifting. A fault stops a shift when, from test set-up to the
+last strobe of the chain test's unload, the clock of every chained flop either
+rises at every shift pulse, as it does without the fault, or holds one known
+value, and the clock of at least one flop holds. A stopped flop keeps its
+power-up value, which is unknown. A fault that clocks a flop in some shift
+cycles and not in others, or leaves its clock unknown, does not stop a shift.
+
+A fault that stops a shift is detected by the chain test when, for every
+value that the stopped flops can hold, some strobe of the chain test whose
+fault-free value is known gives the other known value. The generator takes,
+in each chain that holds stopped flops, the stopped flop nearest the scan
+output, and simulates the chain test twice in three values, with that flop at
+0 and at 1 and every other flop unknown. The fault is detected when both runs
+of one chain give a known wrong strobe. A fault that the simulation from the
+unknown state already shows in the chain test is an ordinary detection of
+pattern 1.
+
+These two runs a chain are enough. While shifting, every chained flop loads
+its scan input and every lockup latch passes its input, so a strobe carries
+the value of one flop. Let m be the stopped flop of a chain nearest its scan
+output. The flops between m and the scan output still shift, and at the end
+of the load they all hold the value v of m, which m keeps, so every strobe of
+that chain's unload shows v, inverted where the chain inverts. Stopped flops
+farther from the scan output are never seen. The unload expects both values,
+so either value of v gives a known wrong strobe. An unknown flop in a run
+stands for both of its values, so a strobe that a run gives as known is known
+for every value of the other flops, and the two runs together cover every
+value of the stopped flops. Conversely, if no stopped flop had both of its
+values shown, giving each stopped flop the value that shows nothing would
+leave every strobe right, because each strobe depends on one flop. The runs
+therefore find every fault of this kind that the chain test detects from
+every power-up state of the flops.
+
+The lockup latches and the latch of each clock gate are taken as unknown at
+power-up, not as stopped. The root clock stuck high closes the latch of
+every clock gate on its power-up value, so the gated flops see an unknown
+clock and that fault gets no credit, although a stopped flop of the root
+branch may show it. A lockup latch that a clock stuck high keeps closed makes
+the strobes behind it unknown.
+
+The coverage report counts these faults as detected by the chain test, in a
+line and a column of their own, and the fault list gives them the cause
+``chain-test`` and pattern 1. How the rule is checked is given in the test
+procedures (Scan patterns).
+
 Sizes and margins
 -----------------
 
@@ -649,7 +735,9 @@ Sizes and margins
    die                           core + 2 x 365 um: 70 um seal ring, 70 um bond pad, 180 um pad cell,
                                  45 um core power ring and spacing
    SRAM read path                9.775 - 0.3 (uncertainty) - 1.05 x 7.48 (macro clock to output, slow)
-                                 - 0.15 (register setup) = 1.47 ns of slack before clock skew
+                                 - 0.15 (register setup) = 1.47 ns of slack before clock skew, less
+                                 about 0.2 ns for the test-mode select, which synthesis folds into the
+                                 read register's load gate (1.02 to 1.21 ns placed in flow-17)
    butterfly                     9 cycles from bank read to bank write at the macros
    output pad                    4.24 ns into 10 pF at the slow corner (sg13g2_IOPadOut16mA)
    TDO                           launched on the falling edge of ``tck``; 100 - 45 = 55 ns for the
@@ -668,28 +756,28 @@ planned size of record, and ``DOPPLER_BINS`` stays at 4.
 
 .. table:: Cells by unit, core only, pads and macros not counted
 
-   ======================= ================ ========= ============== =========
-   unit                    first full                 frozen
-                           synthesis, cells registers netlist, cells registers
-   ======================= ================ ========= ============== =========
-   ``u_path_u``            7,537            945       7,551          945
-   ``u_path_l``            7,453            911       7,455          911
-   ``u_combine``           5,314            433       5,489          433
-   ``u_twiddle``           1,885            64        1,883          64
-   ``u_fe``                1,547            173       1,545          173
-   ``u_capture``           1,537            304       1,543          306
-   ``u_fifo``              1,355            342       1,374          345
-   ``u_regfile``           1,134            235       1,140          235
-   ``u_sequencer``         1,054            201       1,039          201
-   1024x64 wrappers (5)    1,622            330       1,609          330
-   1024x32 2P wrappers (4) 774              136       777            136
-   1024x32 1P wrappers (2) 331              68        331            68
-   ``u_mbist``             266              47        268            47
-   ``u_spi``               236              61        237            59
-   ``u_tap``               222              48        224            48
-   glue and small units    223              6         219            6
-   total                   32,490           4,304     32,684         4,307
-   ======================= ================ ========= ============== =========
+   ======================= ================ ========= ============== ========= =============
+   unit                    first full                 frozen                   release 2.0
+                           synthesis, cells registers netlist, cells registers netlist, cells
+   ======================= ================ ========= ============== ========= =============
+   ``u_path_u``            7,537            945       7,551          945       7,538
+   ``u_path_l``            7,453            911       7,455          911       7,459
+   ``u_combine``           5,314            433       5,489          433       5,492
+   ``u_twiddle``           1,885            64        1,883          64        1,888
+   ``u_fe``                1,547            173       1,545          173       1,538
+   ``u_capture``           1,537            304       1,543          306       1,537
+   ``u_fifo``              1,355            342       1,374          345       1,365
+   ``u_regfile``           1,134            235       1,140          235       1,134
+   ``u_sequencer``         1,054            201       1,039          201       1,040
+   1024x64 wrappers (5)    1,622            330       1,609          330       2,462
+   1024x32 2P wrappers (4) 774              136       777            136       981
+   1024x32 1P wrappers (2) 331              68        331            68        571
+   ``u_mbist``             266              47        268            47        264
+   ``u_spi``               236              61        237            59        237
+   ``u_tap``               222              48        224            48        221
+   glue and small units    223              6         219            6         284
+   total                   32,490           4,304     32,684         4,307     34,011
+   ======================= ================ ========= ============== ========= =============
 
 The first full synthesis is the netlist that run flow-03 placed, counted by
 unit in the record of run flow-01. The frozen netlist is that of run flow-16,
@@ -698,4 +786,7 @@ frozen at commit a07188f, and is counted by ``flow/unit_cells.py``. The small
 units are the reset and memory test request synchronizers, the clock gates and
 mux of ``acq_core`` and, in the frozen netlist, the scan output gates.
 Sign-off counts 32,724 cells for the frozen netlist, since it adds the 40
-signal pads.
+signal pads. The release 2.0 netlist adds the compaction and the tie cells of
+the SRAM wrappers (Memories), 1,327 cells, and has the same 4,307 registers;
+the layout then adds the head and chain buffers of the macro inputs (flow-17:
+853 and 293).
