@@ -11,8 +11,9 @@
 #include "sim.h"
 
 enum class FaultClass : uint8_t { NONE, DETECTED, UNTESTABLE, UNDETECTED };
-// POWER_UP is the part of ABORTED that the shift model sees only from a known power-up state
-enum class Cause : uint8_t { NONE, TIED, UNUSED, REDUNDANT, MACRO, UNKNOWN, ABORTED, POWER_UP };
+// POWER_UP is the part of ABORTED that the shift model sees only from a known power-up state;
+// CHAIN_TEST marks a detection that the chain test gives for every value of the flops that the fault stops
+enum class Cause : uint8_t { NONE, TIED, UNUSED, REDUNDANT, MACRO, UNKNOWN, ABORTED, POWER_UP, CHAIN_TEST };
 
 struct Options {
   std::string settings;
@@ -62,7 +63,10 @@ class Engine {
   std::vector<int> targets;              // representatives to detect in the capture model
   std::vector<int> capture_port_value;   // per port, in capture outside _pi: 0, 1 or 2
 
+  // the capture patterns; with chains, the STIL's pattern 1 is the chain test (flush) and
+  // patterns[n] is pattern n + 2
   std::vector<Pattern> patterns;
+  Pattern flush;
   int random_kept = 0;
   int random_generated = 0;
   int deterministic_generated = 0;
@@ -73,6 +77,8 @@ class Engine {
   int shift_detected = 0;
   int shift_undetected = 0;
   int shift_power_up = 0;
+  int chain_test_stops = 0;
+  int chain_test_credited = 0;
   int good_machine_checked = 0;
   int good_machine_mismatches = 0;
 
@@ -110,9 +116,13 @@ class Engine {
   bool write_stil(const std::string &path, std::string &error);
   bool write_faults(const std::string &path, std::string &error);
   bool write_coverage(const std::string &path, std::string &error);
+  void write_macro_inputs(std::ostream &out) const;
 
   long long shift_cycles() const;
   long long vector_count() const;
+  int first_capture_pattern() const { return design.chains.empty() ? 1 : 2; }
+  int stil_pattern_count() const { return int(patterns.size()) + first_capture_pattern() - 1; }
+  void make_flush();
 
  private:
   std::vector<std::vector<uint8_t>> response_outputs_;

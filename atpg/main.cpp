@@ -69,6 +69,7 @@ bool Engine::run(std::string &error) {
   }
 
   if (!check_chains(error)) return false;
+  if (!design.chains.empty()) make_flush();
 
   if (show_capture) {
     Rng rng(options.seed);

@@ -28,12 +28,58 @@ const char *cause_name(Cause value) {
   case Cause::UNKNOWN: return "unknown";
   case Cause::ABORTED: return "aborted";
   case Cause::POWER_UP: return "power-up";
+  case Cause::CHAIN_TEST: return "chain-test";
   case Cause::NONE: break;
   }
   return "-";
 }
 
 std::string quoted(const std::string &name) { return "\"" + name + "\""; }
+
+std::string cell_kind(const CellType &type) {
+  const std::string &name = type.name;
+  auto has = [&](const char *part) { return name.find(part) != std::string::npos; };
+  switch (type.kind) {
+  case CellKind::FLOP: return "flop";
+  case CellKind::LATCH: return "latch";
+  case CellKind::CLOCK_GATE: return "clock gate";
+  case CellKind::BLACK_BOX: return "macro";
+  default: break;
+  }
+  if (has("IOPad")) return "pad";
+  if (has("tiehi") || has("tielo")) return "tie cell";
+  if (has("dlygate")) return "delay cell";
+  if (has("_buf_")) return "buffer";
+  if (has("_inv_")) return "inverter";
+  return "logic gate";
+}
+
+// an AND of two or more inputs of either polarity (and2, nor2b, nor2 ...), or its complement
+bool and_type(const CellType &type, int output, bool inverted) {
+  std::vector<int> inputs;
+  for (size_t p = 0; p < type.pins.size(); ++p)
+    if (type.pins[p].dir == PinDir::INPUT) inputs.push_back(int(p));
+  int count = int(inputs.size());
+  if (count < 2 || count > 8) return false;
+  unsigned all_ones = (1u << count) - 1;
+  unsigned fixed_one = all_ones;
+  unsigned fixed_zero = all_ones;
+  int on = 0;
+  for (unsigned m = 0; m <= all_ones; ++m) {
+    std::vector<bool> values(type.pins.size() + 2, false);
+    for (int k = 0; k < count; ++k) values[inputs[k]] = m >> k & 1;
+    if (type.pins[output].function.eval(values) == inverted) continue;
+    ++on;
+    fixed_one &= m;
+    fixed_zero &= ~m;
+  }
+  int fixed = __builtin_popcount(fixed_one | fixed_zero);
+  return fixed >= 2 && on == 1 << (count - fixed);
+}
+
+bool ends_with(const std::string &text, const std::string &end) {
+  return text.size() >= end.size() && text.compare(text.size() - end.size(), end.size(), end) == 0;
+}
 
 }  // namespace
 
@@ -50,7 +96,8 @@ bool Engine::write_faults(const std::string &path, std::string &error) {
     FaultClass value = fault_class[rep];
     Cause cause = fault_cause[rep];
     out << design.netlist.instances[pin.cell].name << " " << design.library.cells[design.cell_type[pin.cell]].pins[pin.pin].name << " "
-        << fault % 2 << " " << class_name(value) << " " << (value == FaultClass::DETECTED ? "-" : cause_name(cause)) << " "
+        << fault % 2 << " " << class_name(value) << " "
+        << (value == FaultClass::DETECTED && cause != Cause::CHAIN_TEST ? "-" : cause_name(cause)) << " "
         << (value == FaultClass::DETECTED ? fault_pattern[rep] : 0) << " " << design.unit_of(pin.cell) << " " << design.fault_name(rep)
         << "\n";
   }
@@ -70,6 +117,7 @@ bool Engine::write_coverage(const std::string &path, std::string &error) {
   struct Counts {
     long long all = 0;
     long long detected = 0;
+    long long chain_test = 0;
     long long untestable = 0;
     long long undetected = 0;
     std::map<std::string, long long> cause;
@@ -81,6 +129,7 @@ bool Engine::write_coverage(const std::string &path, std::string &error) {
   auto add = [&](Counts &counts, int rep) {
     ++counts.all;
     FaultClass value = fault_class[rep];
+    if (value == FaultClass::DETECTED && fault_cause[rep] == Cause::CHAIN_TEST) ++counts.chain_test;
     if (value == FaultClass::DETECTED) ++counts.detected;
     else if (value == FaultClass::UNTESTABLE) ++counts.untestable;
     else ++counts.undetected;
@@ -120,6 +169,7 @@ bool Engine::write_coverage(const std::string &path, std::string &error) {
   out << "                      uncollapsed    collapsed\n";
   out << "faults              " << std::setw(13) << total_full.all << std::setw(13) << total_collapsed.all << "\n";
   out << "detected            " << std::setw(13) << total_full.detected << std::setw(13) << total_collapsed.detected << "\n";
+  out << "  by the chain test " << std::setw(13) << total_full.chain_test << std::setw(13) << total_collapsed.chain_test << "\n";
   out << "untestable          " << std::setw(13) << total_full.untestable << std::setw(13) << total_collapsed.untestable << "\n";
   for (const char *cause : {"tied", "unused", "redundant"})
     out << "  " << std::left << std::setw(18) << cause << std::right << std::setw(13) << total_full.cause[cause] << std::setw(13)
@@ -151,19 +201,21 @@ bool Engine::write_coverage(const std::string &path, std::string &error) {
   out << "  detected          " << std::setw(10) << shift_detected << "\n";
   out << "  undetected        " << std::setw(10) << shift_undetected << "\n";
   out << "    of which power-up " << std::setw(6) << shift_power_up << " (aborted, seen only from a known power-up state)\n";
+  out << "chain test          " << std::setw(10) << chain_test_stops << " faults stop flops, " << chain_test_credited
+      << " detected for every value of the stopped flops\n";
   out << "good machine        " << std::setw(10) << good_machine_checked << " patterns compared with the expected data, "
       << good_machine_mismatches << " mismatches\n\n";
 
   auto table = [&](const std::map<std::string, Counts> &units, const char *title) {
     out << title << "\n\n";
-    out << std::left << std::setw(14) << "unit" << std::right << std::setw(9) << "faults" << std::setw(9) << "detected" << std::setw(9)
-        << "untest" << std::setw(9) << "undet";
+    out << std::left << std::setw(14) << "unit" << std::right << std::setw(9) << "faults" << std::setw(9) << "detected" << std::setw(7)
+        << "chain" << std::setw(9) << "untest" << std::setw(9) << "undet";
     for (const char *cause : causes) out << std::setw(10) << cause;
     out << std::setw(9) << "test%" << std::setw(9) << "fault%" << "\n";
     for (auto &entry : units) {
       const Counts &counts = entry.second;
       out << std::left << std::setw(14) << entry.first << std::right << std::setw(9) << counts.all << std::setw(9) << counts.detected
-          << std::setw(9) << counts.untestable << std::setw(9) << counts.undetected;
+          << std::setw(7) << counts.chain_test << std::setw(9) << counts.untestable << std::setw(9) << counts.undetected;
       for (const char *cause : causes) {
         auto it = counts.cause.find(cause);
         out << std::setw(10) << (it == counts.cause.end() ? 0 : it->second);
@@ -174,6 +226,7 @@ bool Engine::write_coverage(const std::string &path, std::string &error) {
   };
   table(unit_full, "Units, uncollapsed");
   table(unit_collapsed, "Units, collapsed");
+  write_macro_inputs(out);
 
   out << "Phases\n\n";
   for (auto &phase : phases) out << std::left << std::setw(26) << phase.first << std::right << std::setw(10) << std::setprecision(1) << phase.second << " s\n";
@@ -182,6 +235,117 @@ bool Engine::write_coverage(const std::string &path, std::string &error) {
     return false;
   }
   return true;
+}
+
+// the macro class by cell kind, split into the cells in front of a macro input, whose output reaches
+// one through logic alone, and the rest; then the AND gates whose output drives a macro enable through
+// buffers and inverters alone, which test mode holds low behind the compaction taps
+void Engine::write_macro_inputs(std::ostream &out) const {
+  const Netlist &netlist = design.netlist;
+  std::vector<char> in_front(netlist.instances.size(), 0);
+  std::vector<int> work;
+  for (size_t c = 0; c < netlist.instances.size(); ++c) {
+    const CellType *type = design.type_of(int(c));
+    if (!type || type->kind != CellKind::BLACK_BOX) continue;
+    for (size_t p = 0; p < type->pins.size(); ++p)
+      if (type->pins[p].dir == PinDir::INPUT && design.cell_pin_net[c][p] >= 0) work.push_back(design.cell_pin_net[c][p]);
+  }
+  std::vector<char> seen_net(netlist.net_names.size(), 0);
+  while (!work.empty()) {
+    int net = work.back();
+    work.pop_back();
+    if (seen_net[net]) continue;
+    seen_net[net] = 1;
+    int driver = design.net_driver_cell[net];
+    if (driver < 0) continue;
+    const CellType *type = design.type_of(driver);
+    if (!type || type->kind == CellKind::BLACK_BOX || type->kind == CellKind::IGNORED) continue;
+    in_front[driver] = 1;
+    if (type->kind != CellKind::COMBINATIONAL) continue;
+    for (size_t p = 0; p < type->pins.size(); ++p)
+      if (type->pins[p].dir == PinDir::INPUT && design.cell_pin_net[driver][p] >= 0) work.push_back(design.cell_pin_net[driver][p]);
+  }
+
+  std::map<std::string, std::pair<long long, long long>> front;
+  long long front_all[2] = {0, 0};
+  long long elsewhere[2] = {0, 0};
+  for (int fault = 0; fault < design.fault_count(); ++fault) {
+    int rep = design.representative[fault];
+    if (fault_class[rep] != FaultClass::UNDETECTED || fault_cause[rep] != Cause::MACRO) continue;
+    int cell = design.fault_pins[fault / 2].cell;
+    bool collapsed = rep == fault;
+    if (!in_front[cell]) {
+      ++elsewhere[0];
+      elsewhere[1] += collapsed;
+      continue;
+    }
+    auto &counts = front[cell_kind(*design.type_of(cell))];
+    ++counts.first;
+    counts.second += collapsed;
+    ++front_all[0];
+    front_all[1] += collapsed;
+  }
+  out << "Macro class by cell kind\n\n";
+  out << "                      uncollapsed    collapsed\n";
+  out << "in front of macros  " << std::setw(13) << front_all[0] << std::setw(13) << front_all[1] << "\n";
+  for (auto &entry : front)
+    out << "  " << std::left << std::setw(18) << entry.first << std::right << std::setw(13) << entry.second.first << std::setw(13)
+        << entry.second.second << "\n";
+  out << "elsewhere           " << std::setw(13) << elsewhere[0] << std::setw(13) << elsewhere[1] << "\n\n";
+
+  // AND outputs on the macro enables
+  std::map<int, std::vector<std::string>> and_pins;
+  for (size_t c = 0; c < netlist.instances.size(); ++c) {
+    const CellType *type = design.type_of(int(c));
+    if (!type || type->kind != CellKind::BLACK_BOX) continue;
+    for (size_t p = 0; p < type->pins.size(); ++p) {
+      const std::string &pin = type->pins[p].name;
+      if (type->pins[p].dir != PinDir::INPUT || !(ends_with(pin, "MEN") || ends_with(pin, "WEN") || ends_with(pin, "REN"))) continue;
+      int net = design.cell_pin_net[c][p];
+      bool inverted = false;
+      for (int step = 0; step < 64 && net >= 0 && design.net_driver_cell[net] >= 0; ++step) {
+        int driver = design.net_driver_cell[net];
+        const CellType *source = design.type_of(driver);
+        if (!source || source->kind != CellKind::COMBINATIONAL) break;
+        std::string kind = cell_kind(*source);
+        if (kind == "buffer" || kind == "delay cell" || kind == "inverter") {
+          inverted ^= kind == "inverter";
+          int next = -1;
+          for (size_t q = 0; q < source->pins.size(); ++q)
+            if (source->pins[q].dir == PinDir::INPUT) next = design.cell_pin_net[driver][q];
+          net = next;
+          continue;
+        }
+        int output = design.net_driver_pin[net];
+        if (output >= 0 && and_type(*source, output, inverted))
+          and_pins[driver].push_back(netlist.instances[c].name + "/" + pin);
+        break;
+      }
+    }
+  }
+  out << "AND outputs on macro enables (and2, nor2b and the like, through buffers and inverters)\n\n";
+  out << std::left << std::setw(60) << "fault" << std::setw(12) << "class" << std::setw(11) << "cause" << "macro pins\n";
+  for (auto &entry : and_pins) {
+    int cell = entry.first;
+    const CellType *type = design.type_of(cell);
+    for (size_t p = 0; p < type->pins.size(); ++p) {
+      if (type->pins[p].dir != PinDir::OUTPUT || design.cell_first_fault_pin[cell] < 0) continue;
+      int pin_index = -1;
+      for (size_t i = design.cell_first_fault_pin[cell]; i < design.fault_pins.size() && design.fault_pins[i].cell == cell; ++i)
+        if (design.fault_pins[i].pin == int(p)) pin_index = int(i);
+      if (pin_index < 0) continue;
+      for (int stuck = 0; stuck < 2; ++stuck) {
+        int rep = design.representative[pin_index * 2 + stuck];
+        std::string pins;
+        for (auto &name : entry.second) pins += (pins.empty() ? "" : ", ") + name;
+        out << std::left << std::setw(60) << netlist.instances[cell].name + "/" + type->pins[p].name + " stuck-at-" + std::to_string(stuck)
+            << std::setw(12) << class_name(fault_class[rep])
+            << std::setw(11) << (fault_class[rep] == FaultClass::DETECTED && fault_cause[rep] != Cause::CHAIN_TEST ? "-" : cause_name(fault_cause[rep]))
+            << pins << "\n";
+      }
+    }
+  }
+  out << std::right << "\n";
 }
 
 bool Engine::write_stil(const std::string &path, std::string &error) {
@@ -218,7 +382,8 @@ bool Engine::write_stil(const std::string &path, std::string &error) {
   out << "Header {\n";
   out << "  Title \"" << netlist.module << " stuck-at scan patterns\";\n";
   out << "  Source \"generated file, written by the project's ATPG engine: " << options.command_line << "\";\n";
-  out << "  Ann {* " << patterns.size() << " patterns, seed " << options.seed << " *}\n";
+  out << "  Ann {* " << stil_pattern_count() << " patterns" << (scan ? ", the first a chain test" : "") << ", seed " << options.seed
+      << " *}\n";
   out << "}\n\n";
 
   out << "Signals {\n";
@@ -371,11 +536,18 @@ bool Engine::write_stil(const std::string &path, std::string &error) {
   };
 
   out << "Pattern \"scan_patterns\" {\n  W \"scan\";\n  \"test_setup\": Macro \"test_setup\";\n";
+  if (scan) {
+    out << "  \"pattern 1\": Call \"load_unload\" {\n";
+    for (auto &chain : design.chains) out << "    " << quoted(chain.scan_in) << " = " << load_string(chain, &flush) << ";\n";
+    for (auto &chain : design.chains) out << "    " << quoted(chain.scan_out) << " = " << unload_string(chain, nullptr) << ";\n";
+    out << "  }\n";
+  }
   for (size_t n = 0; n <= patterns.size(); ++n) {
     const Pattern *pattern = n < patterns.size() ? &patterns[n] : nullptr;
-    const std::vector<uint8_t> *previous = n > 0 ? &captured_of[n - 1] : nullptr;
+    const std::vector<uint8_t> *previous = n > 0 ? &captured_of[n - 1] : scan ? &flush.state : nullptr;
+    int number = int(n) + first_capture_pattern();
     if (scan) {
-      out << "  \"" << (pattern ? "pattern " + std::to_string(n + 1) : std::string("unload")) << "\": Call \"load_unload\" {\n";
+      out << "  \"" << (pattern ? "pattern " + std::to_string(number) : std::string("unload")) << "\": Call \"load_unload\" {\n";
       for (auto &chain : design.chains) out << "    " << quoted(chain.scan_in) << " = " << load_string(chain, pattern) << ";\n";
       for (auto &chain : design.chains) out << "    " << quoted(chain.scan_out) << " = " << unload_string(chain, previous) << ";\n";
       out << "  }\n";
@@ -385,7 +557,7 @@ bool Engine::write_stil(const std::string &path, std::string &error) {
     for (auto bit : pattern->pi) pi += char('0' + bit);
     std::string po;
     for (auto bit : outputs_of[n]) po += "LHX"[bit];
-    out << "  " << (scan ? "" : "\"pattern " + std::to_string(n + 1) + "\": ") << "Call \"capture\" { \"_pi\" = " << pi << "; \"_po\" = " << po
+    out << "  " << (scan ? "" : "\"pattern " + std::to_string(number) + "\": ") << "Call \"capture\" { \"_pi\" = " << pi << "; \"_po\" = " << po
         << "; }\n";
   }
   out << "}\n";

@@ -252,7 +252,7 @@ void Engine::final_simulation() {
       if (first_lane[i] >= 0) {
         fault_class[fault] = FaultClass::DETECTED;
         fault_cause[fault] = Cause::NONE;
-        fault_pattern[fault] = first + first_lane[i] + 1;
+        fault_pattern[fault] = first + first_lane[i] + first_capture_pattern();
       } else {
         still.push_back(fault);
       }
@@ -306,12 +306,26 @@ void Engine::all_responses(std::vector<std::vector<uint8_t>> &outputs, std::vect
 
 long long Engine::shift_cycles() const {
   if (design.chains.empty()) return 0;
-  return (long long)(patterns.size() + 1) * design.max_length;
+  return (long long)(stil_pattern_count() + 1) * design.max_length;
 }
 
 long long Engine::vector_count() const {
-  long long load = design.chains.empty() ? 0 : design.max_length + 1;
-  return 2 + (long long)patterns.size() * (load + 4) + load;
+  if (design.chains.empty()) return 2 + (long long)patterns.size() * 4;
+  long long load = design.max_length + 1;
+  return 2 + (long long)patterns.size() * (load + 4) + 2 * load;
+}
+
+// the chain test shifts 0011 repeated into every chain, first bit first, and unloads it with no
+// capture in between, so its expected unload is the state that it loads
+void Engine::make_flush() {
+  flush.pi.assign(design.pi_ports.size(), 0);
+  flush.state.assign(design.chained_flops.size(), 0);
+  int length = design.max_length;
+  for (auto &chain : design.chains)
+    for (int position = 1; position <= chain.length; ++position) {
+      int bit = length - position;
+      flush.state[chain.flops[position - 1]] = uint8_t(((bit >> 1) & 1) ^ chain.load_parity[position - 1]);
+    }
 }
 
 // serial re-simulation of the whole model with the fault in place, against the event-driven one

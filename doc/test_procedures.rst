@@ -172,9 +172,10 @@ does it: the test-mode clock mux, the root and unit clock gates with their
 latched enables, the asynchronous resets with ``rst_n`` as a pattern input,
 the lockup latches, and every macro output unknown. Faults that disturb
 shifting are simulated through the load, capture and unload vectors
-themselves. Random patterns come first, then SAT-based patterns for the
-faults that they miss, and patterns that detect nothing new are dropped. The
-seed is fixed, so a run repeats exactly.
+themselves. Pattern 1 is a chain test, a flush of 0011 through every chain,
+and the capture patterns follow it. Random patterns come first, then
+SAT-based patterns for the faults that they miss, and patterns that detect
+nothing new are dropped. The seed is fixed, so a run repeats exactly.
 
 .. table:: Pattern timing (WaveformTable ``scan``, 40 ns)
 
@@ -196,7 +197,9 @@ unstrobed. The capture procedure has four vectors: ``scan_en`` low with the
 clock stopped, the pattern's primary inputs (``rst_n``, ``smp_i``, ``smp_q``
 and the SPI inputs) with every output strobed, the capture pulse, and
 ``scan_en`` high with the clock stopped. Outputs are masked only where the
-fault-free simulation gives an unknown.
+fault-free simulation gives an unknown. The chain test has no capture
+procedure. Its load shifts in 0011, repeated, first bit first, and the load
+of pattern 2 unloads it, so it expects the bits that it loaded.
 
 .. table:: Pattern set of the release 1.0 netlist (``make patterns``, run patterns-3)
 
@@ -216,12 +219,40 @@ untestable ones (constant in test mode, unused outputs, redundant by a SAT
 proof). The production target is 95%, and this set misses it. Most
 undetected faults lie behind the SRAM macros, which the wrappers hold idle in
 test mode, so their outputs are unknown and their inputs are not observed.
-The next class are faults on clock buffers, clock gates and flop clock pins
-that stop a flop from shifting: that flop keeps its unknown power-up value,
-and the generator, like the fault injection below, counts an unknown value
-as no detection. Faults that act while shifting are simulated through the
-first 128 patterns, and those left there count as aborted. The run record
+Faults on clock buffers, clock gates and flop clock pins can stop flops from
+shifting, and a stopped flop keeps its unknown power-up value. The chain test
+detects such a fault when every value of the stopped flops gives a known
+wrong strobe, by the rule and argument of the specification (Chain test).
+These faults are counted as detected by the chain test. Other faults that act
+while shifting are simulated from the unknown state through the first 128
+patterns, and those left there count as aborted. The run record
 ``runs/patterns-3.rst`` lists the faults by class and unit.
+
+.. table:: Parts of ``coverage.rpt``
+
+   ============================ ====================================================
+   part                         contents
+   ============================ ====================================================
+   Totals                       faults by class and cause, uncollapsed and
+                                collapsed, with the detections of the chain test
+                                in a line of their own, and test and fault coverage
+   Patterns                     pattern counts, SAT calls, vectors, test time
+   Shift model                  faults that act while shifting, the faults that stop
+                                a shift, and those of them that the chain test
+                                detects
+   Units                        the same classes for each unit
+   Macro class by cell kind     the undetected faults of the macro class on cells in
+                                front of a macro input (whose output reaches one
+                                through logic alone), by cell kind, and the rest
+   AND outputs on macro enables every fault on the output of an AND gate (an and2,
+                                or a nor2b and the like) that drives a macro's MEN,
+                                WEN or REN through buffers and inverters alone, with
+                                its class and the macro pins
+   ============================ ====================================================
+
+The wrappers AND the macro enables with ``~test_mode``, so in test mode
+those AND outputs are constant and escape scan test. The ones on the BIST
+enables are exercised by the memory test.
 
 ``make patterns`` also simulates the delivered STIL file on the final netlist
 with the kit's cell and SRAM models and no timing. A reader expands the file
@@ -234,9 +265,25 @@ that it calls undetected, drawn with a fixed seed over the units and both
 polarities, are each put into a copy of the netlist. A detected fault must
 give a known wrong value at the pattern that the fault list names; an
 undetected one must give no known wrong value in any pattern (an X or Z
-that it causes is reported but proves no difference). In the release 1.1
+that it causes is reported but proves no difference). 30 faults that the
+chain test detects are drawn the same way with a seed of their own. Each is
+simulated through the chain test three times, with the chained flops whose
+clock pin its net reaches started at all zeros, at all ones and at a random
+state from the seed, and every one of those runs must give a known wrong
+value in pattern 1. A fourth run from the unknown state is reported. A
+started flop is a wrapper of its kit cell that loads the start value through
+its scan input with a clock edge of its own at 0.2 ns. It hands the clock
+pin back to its net at 0.4 ns, while its own clock is still high, so that no
+rising edge follows, and the other pins at 10 ns, after set-up has applied
+``rst_n`` and ``scan_en``. In the release 1.1
 run all 1,806 patterns passed the simulation, and all 130 injected faults
 agreed with the fault list (``runs/release-1.1.rst``).
+
+The rule is also checked by the generator's known-answer case
+``clock_stop`` (``tests/cases/atpg``), which holds clock-pin, clock-buffer and
+clock-gate faults in two chains. Its exhaustive reference starts the faulty
+circuit from every power-up state of its flops, and the generator must agree
+with it fault by fault, in CI as well.
 
 Test access port
 ----------------
@@ -371,6 +418,49 @@ restart the test.
 undefined. The TAP keeps MBIST, so the test starts again when the reset is
 released, and the full wait of M5 applies from that release.
 
+Request in test mode
+~~~~~~~~~~~~~~~~~~~~
+
+The memory test can also be requested while ``test_mode`` is high and
+``scan_en`` low, for example by a tester that leaves ``test_mode`` high after
+scan test. The TAP and ``mbist_ctrl`` then run as in the procedure,
+but no macro is tested. Every wrapper holds MEN, BIST_MEN and BIST_EN low, so
+the macros are not accessed, and its output register ``rdata`` loads on every
+clock an XOR compaction of the macro's inputs instead of the word read from
+the macro. The collars compare that word with the expected data.
+
+.. table:: Memory test report by ``test_mode``
+
+   ================================== ========================== ==========================
+   seen by the tester                 ``test_mode`` low          ``test_mode`` high
+   ================================== ========================== ==========================
+   M3, M4 and M7                      as in the procedure        as in the procedure
+   request to done                    10,255 core cycles         10,255 core cycles
+   M6 done (bit 11)                   1                          1
+   M6 fail bits (bits 10:0)           1 for each failed macro    1 for every macro
+   M6 register of a good part         0x800                      0xFFF
+   macro contents afterwards          written by the march       unchanged
+   ================================== ========================== ==========================
+
+The compacted word carries the BIST address in ten of its bits (bits 17 to 26
+in the single-port wrappers, bits 26 to 31 and 0 to 3 in the two-port ones),
+beside the BIST enables, the tie nets and the functional inputs. A fail bit
+could stay 0 only if every one of the 5,120 compares of the march saw a word
+of equal bits, which would need the other inputs to cancel the address in
+those ten bits at every compare. Every fail bit is therefore set. Some
+functional inputs are registers that no reset defines (the grid and replica
+write data, mask and address), and the transform paths keep changing their
+write data while their clocks are open for the test. These values decide
+which compares fail, but the report is the same from any state that
+``rst_n`` leaves.
+
+A report of 0xFFF therefore says nothing about the macros. The test must be
+repeated with ``test_mode`` low, as M1 requires, before a part is rejected.
+Note that the constraints time ``test_mode`` high only in the scan modes at
+40 ns, and that ``rst_n`` then bypasses the reset synchronizers, so this case
+is not timed at the procedure's 102.3 MHz. The report above is shown by
+simulation without timing.
+
 Simulation
 ~~~~~~~~~~
 
@@ -388,3 +478,15 @@ bit 7 alone. ``make check-mbist`` and ``make check-mbist-fault`` run the same
 on the stitched placement netlist. ``check-mbist-fault`` also gives the
 testbench a wrong IDCODE and, with the stuck bit, a reversed bit table, and
 passes only if the testbench refuses each of them.
+
+``make check-mbist-test-mode`` runs the procedure on the stitched placement
+netlist with ``test_mode`` high and must read done and all 11 fail bits as 1.
+From an unknown start, the four-state simulation leaves the fail bits of
+``u_replica``, ``u_grid0`` and ``u_grid1`` unknown, because the registers
+that no reset defines reach every bit of their compaction. The testbench
+therefore first sets ``rst_n`` and ``scan_en`` high and shifts 1,024 cycles of
+random bits into every chain, then sets ``scan_en`` low and ``rst_n`` low
+again and continues with M2. It runs from three seeds of those bits. A fourth
+run expects the report of a good part in the functional mode, and passes only
+if the testbench refuses all 11 fail bits. ``make check-mbist-test-mode-final``
+runs the three seeds on the final netlist.

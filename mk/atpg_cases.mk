@@ -10,8 +10,9 @@ patterns-cases: $(ATPG_ENGINE)
 
 # the cases that CI runs: all of them
 patterns-cases-ci: $(ATPG_ENGINE)
-	$(ATPG_CASE_CHECK) --out $(ATPG_CASES) reconvergent tied chain
+	$(ATPG_CASE_CHECK) --out $(ATPG_CASES) reconvergent tied chain clock_stop
 
-# a detected fault listed as undetected, and a gate changed after the patterns were made, must both be refused
+# a detected fault listed as undetected, and a gate changed after the patterns were made, must both be
+# refused; in clock_stop also a fault of the chain test listed as undetected, and the reverse
 patterns-cases-refuses: $(ATPG_ENGINE)
-	$(ATPG_CASE_CHECK) --out $(ATPG_CASES) --refuse reconvergent
+	$(ATPG_CASE_CHECK) --out $(ATPG_CASES) --refuse reconvergent --refuse clock_stop

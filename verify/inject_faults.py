@@ -13,6 +13,7 @@ import stil_vectors  # noqa: E402
 
 INSTANCE = re.compile(r"^[ \t]*([A-Za-z_]\w*)[ \t]+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.S | re.M)
 CONNECTION = re.compile(r"\.(\w+)\s*\(")
+CONNECTION_NET = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^(){},\s]+)\s*\)")
 CALIBRATION_PATTERNS = 20
 
 
@@ -47,10 +48,12 @@ def read_faults(path):
 
 
 def pick(faults, kind, count, generator):
-    """round-robin over units, with the polarity alternating, from a seeded shuffle of each unit's faults"""
+    """round-robin over units, with the polarity alternating, from a seeded shuffle of each unit's faults;
+    kind is a class, or chain-test for the detections that the chain test gives from a known power-up state"""
     by_unit = {}
     for fault in faults:
-        if fault["class"] == kind:
+        chain_test = fault["cause"] == "chain-test"
+        if (fault["class"] == kind and not chain_test) or (kind == "chain-test" and chain_test):
             by_unit.setdefault(fault["unit"], {"0": [], "1": []})[fault["value"]].append(fault)
     for unit in sorted(by_unit):
         for value in "01":
@@ -98,12 +101,14 @@ class Netlist:
             name = name[1:] if name.startswith("\\") else name
             self.instances[name] = match
         self.directions = cell_pins()
+        self.loads = None
         self.end = self.text.rfind("endmodule")
         if self.text.count("\nmodule ") + self.text.startswith("module ") != 1 or self.end < 0:
             sys.exit(f"inject: {path} is not one flat module")
 
-    def inject(self, fault):
-        """the netlist text with the fault in place, or a reason why it cannot be placed"""
+    def inject(self, fault, starts=None):
+        """the netlist text with the fault in place, or a reason why it cannot be placed; starts maps flops to
+        the value that each is loaded with before the test begins"""
         match = self.instances.get(fault["instance"])
         if match is None:
             return None, "instance not in the netlist"
@@ -156,8 +161,96 @@ class Netlist:
                 return None, f"bus {pin} of {fault['instance']} is unconnected"
             stop = start = match.end(3)
             replacement = ("," if body.strip() else "") + f" .{pin}({replacement})"
-        text = self.text[:start] + replacement + self.text[stop:self.end] + extra + self.text[self.end:]
+        edits = [(start, stop, replacement)]
+        cells = set()
+        for flop, value in sorted((starts or {}).items()):
+            flop_match = self.instances[flop]
+            flop_cell = flop_match.group(1)
+            if set(self.directions[flop_cell]) != {"Q", "CLK", "D", "RESET_B", "SCD", "SCE"}:
+                return None, f"{flop} is a {flop_cell}, for which no start is written"
+            cells.add(flop_cell)
+            edits.append((flop_match.start(1), flop_match.end(1), f"start_{flop_cell} #(.START(1'b{value}))"))
+        text = self.text[:self.end]
+        for first, last, new in sorted(edits, reverse=True):
+            text = text[:first] + new + text[last:]
+        text += extra + self.text[self.end:]
+        text += "".join(start_cell(flop_cell) for flop_cell in sorted(cells))
         return text, direction
+
+
+    def connections(self, name):
+        """pin to net of one instance, for pins that a single net drives"""
+        pins = {}
+        for pin, net in CONNECTION_NET.findall(self.instances[name].group(3)):
+            net = net.strip()
+            pins[pin] = net[1:] if net.startswith("\\") else net
+        return pins
+
+    def clocked_flops(self, fault):
+        """the flops whose clock pin the fault's net reaches through gates, buffers and clock gates"""
+        if self.loads is None:
+            self.loads = {}
+            for name, match in self.instances.items():
+                for pin, net in self.connections(name).items():
+                    if self.directions.get(match.group(1), {}).get(pin, ("",))[0] == "input":
+                        self.loads.setdefault(net, []).append((name, pin))
+        name = fault["instance"]
+        cell = self.instances[name].group(1)
+        pins = self.directions[cell]
+        if pins[fault["pin"]][0] == "output":
+            nets = [self.connections(name)[fault["pin"]]]
+        elif kind_of(pins) == "flop":
+            return {name} if fault["pin"] == "CLK" else set()
+        else:
+            nets = [net for pin, net in self.connections(name).items() if pins[pin][0] == "output"]
+        flops = set()
+        seen = set()
+        while nets:
+            net = nets.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for load, pin in self.loads.get(net, []):
+                load_pins = self.directions[self.instances[load].group(1)]
+                kind = kind_of(load_pins)
+                if kind == "flop" and pin == "CLK":
+                    flops.add(load)
+                elif kind == "logic":
+                    nets += [net for output, net in self.connections(load).items() if load_pins[output][0] == "output"]
+        return flops
+
+
+def kind_of(pins):
+    if "GCLK" in pins:
+        return "logic"
+    if "CLK" in pins and "Q" in pins:
+        return "flop"
+    if "GATE" in pins or "GATE_N" in pins or "A_CLK" in pins:
+        return "latch or macro"
+    return "logic"
+
+
+def start_cell(cell):
+    """a wrapper of a scan flop that loads START through its own scan input before the test begins and then
+    hands every pin back; the clock goes back while the wrapper's own clock is high, so that no rising edge
+    follows"""
+    return f"""`timescale 1ns/1ps
+module start_{cell} (Q, CLK, D, RESET_B, SCD, SCE);
+  parameter START = 1'b0;
+  output Q;
+  input CLK, D, RESET_B, SCD, SCE;
+  reg loading = 1'b1;
+  reg own_clock = 1'b1;
+  reg loading_clock = 1'b0;
+  {cell} flop (.Q(Q), .CLK(own_clock ? loading_clock : CLK), .D(D), .RESET_B(loading ? 1'b1 : RESET_B),
+    .SCD(loading ? START : SCD), .SCE(loading ? 1'b1 : SCE));
+  initial begin
+    #0.2 loading_clock = 1'b1;
+    #0.2 own_clock = 1'b0;
+    #9.6 loading = 1'b0;
+  end
+endmodule
+"""
 
 
 def describe(fault):
@@ -173,6 +266,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--detected", type=int, default=100)
     parser.add_argument("--undetected", type=int, default=30)
+    parser.add_argument("--chain-test", type=int, default=30,
+                        help="faults that the chain test detects from every start of the flops that they stop")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=4, help="simulations side by side, one thread each")
     parser.add_argument("--estimate-only", action="store_true")
@@ -193,7 +288,8 @@ def main():
     faults = read_faults(args.faults)
     classes = {}
     for fault in faults:
-        classes[fault["class"]] = classes.get(fault["class"], 0) + 1
+        kind = "detected by the chain test" if fault["cause"] == "chain-test" else fault["class"]
+        classes[kind] = classes.get(kind, 0) + 1
     print(f"inject: {len(faults)} faults in {args.faults}: " + ", ".join(f"{count} {kind}" for kind, count in
                                                                            sorted(classes.items())))
     generator = random.Random(args.seed)
@@ -201,15 +297,41 @@ def main():
     detected = sum(fault["class"] == "detected" for fault in chosen)
     if detected != args.detected or len(chosen) - detected != args.undetected:
         sys.exit(f"inject: only {detected} detected and {len(chosen) - detected} undetected faults to pick")
-    for fault in chosen:
+    # the chain-test draw has a generator of its own, so that the other two stay as they were
+    stopping = pick(faults, "chain-test", args.chain_test, random.Random(f"chain test {args.seed}"))
+    if len(stopping) != args.chain_test:
+        sys.exit(f"inject: only {len(stopping)} faults of the chain test to pick")
+    for fault in chosen + stopping:
         if fault["class"] == "detected" and not 1 <= fault["pattern"] <= patterns:
             sys.exit(f"inject: {describe(fault)} is detected by pattern {fault['pattern']}, which the STIL lacks")
         if fault["class"] == "undetected" and fault["pattern"] != 0:
             sys.exit(f"inject: undetected {describe(fault)} names pattern {fault['pattern']}")
-    units = sorted({fault["unit"] for fault in chosen})
-    print(f"inject: seed {args.seed}, {detected} detected and {len(chosen) - detected} undetected faults in "
-          f"{len(units)} units, {sum(fault['value'] == '0' for fault in chosen)} stuck-at-0 and "
-          f"{sum(fault['value'] == '1' for fault in chosen)} stuck-at-1")
+        if fault["cause"] == "chain-test" and fault["pattern"] != 1:
+            sys.exit(f"inject: {describe(fault)} of the chain test names pattern {fault['pattern']}")
+    units = sorted({fault["unit"] for fault in chosen + stopping})
+    print(f"inject: seed {args.seed}, {detected} detected, {len(chosen) - detected} undetected and {len(stopping)} "
+          f"chain-test faults in {len(units)} units, {sum(fault['value'] == '0' for fault in chosen + stopping)} "
+          f"stuck-at-0 and {sum(fault['value'] == '1' for fault in chosen + stopping)} stuck-at-1")
+
+    # the chained flops whose clock a chain-test fault reaches start at all zeros, all ones and one seeded
+    # random state; a run from the unknown state is only reported
+    netlist = Netlist(args.netlist)
+    chained = {cell for cells in patterns_sim.read_chains(args.chains).values() for cell in cells}
+    runs = [(index, None) for index in range(len(chosen))]
+    started = []
+    for number, fault in enumerate(stopping):
+        flops = sorted(netlist.clocked_flops(fault) & chained)
+        if not flops:
+            sys.exit(f"inject: {describe(fault)} reaches the clock of no chained flop")
+        bits = random.Random(f"start {args.seed} {describe(fault)}")
+        random_start = {flop: bits.getrandbits(1) for flop in flops}
+        started.append(len(flops))
+        for label, start in (("zeros", dict.fromkeys(flops, 0)), ("ones", dict.fromkeys(flops, 1)),
+                             ("random", random_start), ("unknown", None)):
+            runs.append((len(chosen) + number, (label, start)))
+    everything = chosen + stopping
+    print(f"inject: the chain-test faults reach {min(started)} to {max(started)} chained flops, "
+          f"{sum(started)} in all, each run from zeros, ones, a random start and an unknown one")
 
     # the fault-free netlist to one pattern and to a few more sets the cost of building and of each vector;
     # make patterns-sim runs it to the last pattern
@@ -226,54 +348,55 @@ def main():
     (few, few_seconds), (every, every_seconds) = calibration[0], calibration[-1]
     rate = (every_seconds - few_seconds) / max(every - few, 1)
     build = max(few_seconds - rate * few, 0.0)
-    planned = [stil_vectors.kept(expansion, compared, fault["pattern"] or None)[0] for fault in chosen]
+    planned = [stil_vectors.kept(expansion, compared, everything[index]["pattern"] or None)[0] for index, _ in runs]
     estimate = sum(build + rate * vectors for vectors in planned) / args.jobs
     print(f"inject: fault-free runs of {few} and {every} vectors took {few_seconds:.0f} and {every_seconds:.0f} s, "
           f"so {build:.0f} s to build and {rate * 1e3:.2f} ms a vector")
-    print(f"inject: estimate for {len(chosen)} runs, {args.jobs} side by side: {estimate / 60:.1f} minutes at most")
+    print(f"inject: estimate for {len(runs)} runs, {args.jobs} side by side: {estimate / 60:.1f} minutes at most")
     if args.estimate_only:
         return
 
-    netlist = Netlist(args.netlist)
     for stale in glob.glob(os.path.join(args.out, "fault_*.v")):
         os.remove(stale)
 
-    def run(index):
-        fault = chosen[index]
-        text, note = netlist.inject(fault)
+    def run(number):
+        index, start = runs[number]
+        fault = everything[index]
+        text, note = netlist.inject(fault, start[1] if start else None)
         if text is None:
-            return index, None, note
-        path = os.path.join(args.out, f"fault_{index}.v")
+            return number, None, note
+        name = f"fault_{index}" + (f"_{start[0]}" if start else "")
+        path = os.path.join(args.out, name + ".v")
         open(path, "w").write(text)
         last = fault["pattern"] or None
         # a detected fault runs to its named pattern whatever it misses before, so that the named pattern is
-        # compared; an undetected one stops at its first known wrong value. A miss on X or Z stops neither:
-        # only a known wrong value proves that the fault is seen
-        outcome = patterns_sim.simulate(command, path, vectors_path, plusargs,
-                                        os.path.join(args.out, f"fault_{index}.log"), last=last,
-                                        stop_on_known_miss=not last)
+        # compared, and so does a chain-test fault that starts unknown; the others stop at their first known
+        # wrong value. A miss on X or Z stops none: only a known wrong value proves that the fault is seen
+        stop = not last or (start is not None and start[1] is not None)
+        outcome = patterns_sim.simulate(command, path, vectors_path, plusargs, os.path.join(args.out, name + ".log"),
+                                        last=last, stop_on_known_miss=stop)
         os.remove(path)
         if outcome["result"] is None or outcome["code"] != 0:
-            return index, None, f"the simulation did not finish ({outcome['code']})"
+            return number, None, f"the simulation did not finish ({outcome['code']})"
         if "split" not in outcome:
-            return index, None, "no line splitting the misses into known and unknown values"
-        if last or not outcome["first_known"]:
+            return number, None, "no line splitting the misses into known and unknown values"
+        if not stop or not outcome["first_known"]:
             vectors, kept = stil_vectors.kept(expansion, compared, last)
             trouble = patterns_sim.judge(outcome, kept, vectors)
             if trouble:
-                return index, None, "; ".join(trouble)
-        return index, outcome, note
+                return number, None, "; ".join(trouble)
+        return number, outcome, note
 
     begin = time.time()
-    results = [None] * len(chosen)
+    results = [None] * len(runs)
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        for index, outcome, note in pool.map(run, range(len(chosen))):
-            results[index] = (outcome, note)
+        for number, outcome, note in pool.map(run, range(len(runs))):
+            results[number] = (outcome, note)
     elapsed = time.time() - begin
 
     rows = []
-    totals = {"agree": 0, "earlier": 0, "missed": 0, "simulation detects": 0, "not run": 0}
-    for fault, (outcome, note) in zip(chosen, results):
+    for index, fault in enumerate(chosen):
+        outcome, note = results[index]
         named = fault["pattern"]
         if outcome is None:
             failing = "-"
@@ -287,8 +410,22 @@ def main():
                 verdict = "agree" if failing == 0 else "simulation detects"
             unknown = outcome["first_unknown"]
             note = f"X or Z strobed from pattern {unknown}" if unknown and (not failing or unknown < failing) else ""
-        totals[verdict] += 1
         rows.append((describe(fault), fault["class"], fault["unit"], str(named), str(failing), verdict, note))
+    for number, fault in enumerate(stopping):
+        outcomes = {}
+        problems = []
+        for (index, start), (outcome, note) in zip(runs, results):
+            if index != len(chosen) + number:
+                continue
+            label = start[0]
+            outcomes[label] = "-" if outcome is None else str(outcome["first_known"])
+            if outcome is None:
+                problems.append(f"{label} not run: {note}")
+        shown = all(outcomes[label] == "1" for label in ("zeros", "ones", "random"))
+        verdict = "not run" if problems else "agree" if shown else "missed"
+        note = "; ".join(problems) or f"{started[number]} flops started; unknown start: {outcomes['unknown']}"
+        rows.append((describe(fault), "chain-test", fault["unit"], "1",
+                     "/".join(outcomes[label] for label in ("zeros", "ones", "random")), verdict, note))
 
     headers = ("fault", "class", "unit", "named pattern", "first known miss", "agreement", "note")
     widths = [max(len(header), *(len(row[column]) for row in rows)) for column, header in enumerate(headers)]
@@ -296,16 +433,18 @@ def main():
              for row in [headers, tuple("-" * width for width in widths)] + rows]
     table_path = os.path.join(args.out, "injection.txt")
     by_class = {}
-    for fault, row in zip(chosen, rows):
-        by_class.setdefault(fault["class"], {}).setdefault(row[5], 0)
-        by_class[fault["class"]][row[5]] += 1
+    for row in rows:
+        by_class.setdefault(row[1], {}).setdefault(row[5], 0)
+        by_class[row[1]][row[5]] += 1
     summary = "; ".join(f"{kind} {sum(counts.values())}: " + ", ".join(f"{count} {verdict}" for verdict, count in
                                                                       sorted(counts.items()))
                         for kind, counts in sorted(by_class.items()))
-    open(table_path, "w").write("\n".join(lines) + f"\n\n{summary}\n")
+    legend = ("first known miss: the pattern of the first known wrong value, 0 for none; for the chain test, from "
+              "zeros, ones and a random start of the flops whose clock the fault reaches")
+    open(table_path, "w").write("\n".join(lines) + f"\n\n{legend}\n{summary}\n")
     for line in lines:
         print(line)
-    print(f"inject: {len(chosen)} runs in {elapsed / 60:.1f} minutes, table in {table_path}")
+    print(f"inject: {len(runs)} runs in {elapsed / 60:.1f} minutes, table in {table_path}")
     print(f"inject: {summary}")
     failing = [row for row in rows if row[5] in ("missed", "simulation detects", "not run")]
     earlier = [row for row in rows if row[5] == "earlier"]
@@ -315,8 +454,9 @@ def main():
         print(f"inject: disagreement, {row[0]} ({row[1]}): {row[5]} {row[6]}".rstrip())
     if failing:
         sys.exit(1)
-    print("inject: pass, every detected fault gives a known wrong value at its named pattern and no undetected one "
-          "gives a known wrong value in any pattern")
+    print("inject: pass, every detected fault gives a known wrong value at its named pattern, no undetected one "
+          "gives a known wrong value in any pattern, and every chain-test fault gives one in the chain test from "
+          "each start of its flops")
 
 
 if __name__ == "__main__":

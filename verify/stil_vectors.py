@@ -437,6 +437,7 @@ class Expansion:
         self.captured = 0
         self.calls = []
         self.labels = []
+        self.flushes = []
         self.longest = max((chain["length"] for chain in stil.chains.values()), default=None)
 
     def run(self):
@@ -537,6 +538,10 @@ class Expansion:
                     number = int(match.group(1))
                     if number != self.pattern + 1:
                         raise Refused(f"{where}: label {statement.label!r} follows pattern {self.pattern}")
+                    # a pattern without a capture (the chain test) is unloaded as it was loaded
+                    if self.pattern > self.captured:
+                        self.flushes.append(self.pattern)
+                        self.captured = self.pattern
                     self.pattern = number
                     self.labels.append(number)
             if word in ("W", "WaveformTable"):
@@ -677,9 +682,11 @@ def recount(stil, expansion):
         problems.append("pattern labels are not numbered 1, 2, 3 and so on")
     loads = [call for call in expansion.calls if call["procedure"] == "load_unload"]
     captures = [call for call in expansion.calls if call["procedure"] == "capture"]
-    if len(loads) != len(captures) + 1 or len(captures) != len(expansion.labels):
+    if len(loads) != len(expansion.labels) + 1 or len(captures) + len(expansion.flushes) != len(expansion.labels):
         problems.append(f"{len(loads)} load_unload and {len(captures)} capture calls for {len(expansion.labels)} "
                         f"patterns")
+    if expansion.flushes not in ([], [1]):
+        problems.append(f"patterns {expansion.flushes} have no capture, which only pattern 1, the chain test, may lack")
     return compared, problems
 
 

@@ -19,8 +19,11 @@ def case_files(case):
         "netlist": os.path.join(folder, "netlist.v"),
         "settings": os.path.join(folder, "settings.cfg"),
         "expect": os.path.join(folder, "undetectable.txt"),
+        "stopped": os.path.join(folder, "stopped.txt"),
         "chains": sorted(glob.glob(os.path.join(folder, "chain_*.txt"))),
     }
+    if not os.path.isfile(files["stopped"]):
+        files["stopped"] = None
     for key in ("netlist", "settings", "expect"):
         if not os.path.isfile(files[key]):
             raise SystemExit(f"cases: {case} has no {os.path.basename(files[key])}")
@@ -44,10 +47,11 @@ def generate(engine, files, out, threads):
     return []
 
 
-def compare(files, out, netlist=None, faults=None, echo=print):
+def compare(files, out, netlist=None, faults=None, echo=print, cache=None):
     setup = exhaustive.build_setup(netlist or files["netlist"], exhaustive.read_settings(files["settings"], files["chains"]))
     return exhaustive.check(setup, faults or os.path.join(out, "faults.txt"), os.path.join(out, "patterns.stil"),
-                            files["expect"], os.path.join(out, "reference.txt"), echo=echo)
+                            files["expect"], os.path.join(out, "reference.txt"), echo=echo,
+                            chain_test_path=files["stopped"], cache=cache)
 
 
 def run_cases(engine, root, threads, names):
@@ -67,9 +71,25 @@ def run_cases(engine, root, threads, names):
     return 1 if failed else 0
 
 
+def relisted(out, name, wanted, fields_after):
+    """a copy of the fault list with the first fault that wanted() picks given new class, cause and
+    pattern; returns its path and the fault's name, or None"""
+    lines = open(os.path.join(out, "faults.txt")).read().splitlines(keepends=True)
+    for number, line in enumerate(lines):
+        fields = line.split()
+        if len(fields) == 8 and wanted(fields):
+            fields[3:6] = fields_after
+            lines[number] = " ".join(fields) + "\n"
+            path = os.path.join(out, name)
+            open(path, "w").writelines(lines)
+            return path, f"{fields[0]}/{fields[1]} stuck at {fields[2]}"
+    return None, None
+
+
 def refuse(engine, root, threads, case):
-    """Two damaged inputs that the comparison must turn down: a detected fault listed as undetected, and a
-    netlist with one gate changed after the patterns were made."""
+    """Damaged inputs that the comparison must turn down: a detected fault listed as undetected, and a
+    netlist with one gate changed after the patterns were made. Where the chain test detects faults, also
+    one of them listed as undetected, and an undetected fault listed as detected by the chain test."""
     files = case_files(case)
     out = os.path.join(root, "refuse", case)
     problems = generate(engine, files, out, threads)
@@ -78,23 +98,32 @@ def refuse(engine, root, threads, case):
         print("0 passed, 2 failed")
         return 1
     outcomes = []
+    # the damaged fault lists are of the case's own circuit, so the reference runs once for them
+    verdicts = {}
 
-    lines = open(os.path.join(out, "faults.txt")).read().splitlines(keepends=True)
-    for number, line in enumerate(lines):
-        fields = line.split()
-        if len(fields) == 8 and fields[3] == "detected":
-            fields[3:6] = ["undetected", "unknown", "0"]
-            lines[number] = " ".join(fields) + "\n"
-            target = f"{fields[0]}/{fields[1]} stuck at {fields[2]}"
-            break
-    else:
+    faults, target = relisted(out, "faults_changed.txt", lambda fields: fields[3] == "detected" and fields[4] == "-",
+                              ["undetected", "unknown", "0"])
+    if not faults:
         print("refuse: the fault list has no detected fault")
         return 1
-    faults = os.path.join(out, "faults_changed.txt")
-    open(faults, "w").writelines(lines)
-    problems = compare(files, out, faults=faults, echo=lambda text: None)
+    problems = compare(files, out, faults=faults, echo=lambda text: None, cache=verdicts)
     caught = any(target in problem and "listed undetected" in problem for problem in problems)
     outcomes.append((caught, f"{target} listed undetected: {len(problems)} disagreements"))
+
+    faults, target = relisted(out, "faults_chain_undetected.txt", lambda fields: fields[4] == "chain-test",
+                              ["undetected", "power-up", "0"])
+    if faults:
+        problems = compare(files, out, faults=faults, echo=lambda text: None, cache=verdicts)
+        caught = any(target in problem and "the chain test shows it" in problem for problem in problems)
+        outcomes.append((caught, f"{target} of the chain test listed undetected: {len(problems)} disagreements"))
+        faults, target = relisted(out, "faults_chain_credited.txt", lambda fields: fields[3] == "undetected",
+                                  ["detected", "chain-test", "1"])
+        if not faults:
+            print("refuse: the fault list has no undetected fault")
+            return 1
+        problems = compare(files, out, faults=faults, echo=lambda text: None, cache=verdicts)
+        caught = any(target in problem and "listed for the chain test, but" in problem for problem in problems)
+        outcomes.append((caught, f"undetected {target} listed for the chain test: {len(problems)} disagreements"))
 
     # a nand turned into a nor keeps the pins, so only the function changes
     text = open(files["netlist"]).read()
@@ -109,7 +138,7 @@ def refuse(engine, root, threads, case):
     outcomes.append((caught, f"netlist with one nand2 made a nor2: {len(problems)} disagreements"))
 
     for caught, text in outcomes:
-        print(f"refuse: {'refused' if caught else 'NOT REFUSED'} {text}")
+        print(f"refuse: {case}: {'refused' if caught else 'NOT REFUSED'} {text}")
     passed = sum(1 for caught, _ in outcomes if caught)
     print(f"{passed} passed, {len(outcomes) - passed} failed")
     return 0 if passed == len(outcomes) else 1
@@ -120,13 +149,14 @@ def main():
     parser.add_argument("--engine", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=2)
-    parser.add_argument("--refuse", metavar="CASE", help="check that damaged inputs of this case are turned down")
+    parser.add_argument("--refuse", metavar="CASE", action="append",
+                        help="check that damaged inputs of this case are turned down; may be given more than once")
     parser.add_argument("cases", nargs="*")
     args = parser.parse_args()
     if not os.access(args.engine, os.X_OK):
         raise SystemExit(f"cases: no generator at {args.engine}")
     if args.refuse:
-        return refuse(args.engine, args.out, args.threads, args.refuse)
+        return max(refuse(args.engine, args.out, args.threads, case) for case in args.refuse)
     names = args.cases or sorted(name for name in os.listdir(CASES) if os.path.isdir(os.path.join(CASES, name)))
     if not names:
         raise SystemExit("cases: no case found")

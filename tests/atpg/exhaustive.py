@@ -5,7 +5,7 @@ import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from circuit import Circuit, Simulation, SimulationError  # noqa: E402
+from circuit import Circuit, Simulation, SimulationError, constant  # noqa: E402
 import procedure  # noqa: E402
 import stil  # noqa: E402
 
@@ -107,6 +107,46 @@ class Reference:
             frontier = following
         return (None, []) if explain else None
 
+    def chain_verdict(self, fault):
+        """The chain test's view of a fault, with the faulty circuit started from every power-up state of
+        its flops in its own lane and the latches unknown.
+
+        The fault stops a shift where, in every one of those states, the clock of every chained flop either
+        rises at every shift pulse or holds one value through the whole chain test, and some flop's holds.
+        It is detected from every state where each lane gives a known wrong strobe, and from the unknown
+        state where one lane started unknown does."""
+        setup = self.setup
+        name, pin, value = fault
+        flops = self.power_up_flops()
+        lanes, full, masks = lane_masks(len(flops))
+        stuck = (full, 0) if value == 0 else (0, full)
+        good = Simulation(self.circuit, lanes)
+        faulty = Simulation(self.circuit, lanes, {(name, pin): stuck})
+        power_up(faulty, setup, flops, masks)
+        unknown = Simulation(self.circuit, 1, {(name, pin): (1, 0) if value == 0 else (0, 1)})
+        chained = [cell for chain in setup.chains for cell in chain["cells"]]
+        good_watch = ClockWatch(good, chained)
+        watch = ClockWatch(faulty, chained)
+        vectors = procedure.test_setup(setup) + procedure.chain_test(setup)
+        detected = 0
+        from_unknown = 0
+        for vector in vectors:
+            good_values = watched(good, setup, vector, good_watch)
+            bad_values = watched(faulty, setup, vector, watch)
+            unknown_values = procedure.apply_vector(unknown, setup, vector)
+            detected |= procedure.differences(good_values, bad_values, full)
+            from_unknown |= procedure.differences([(zero & 1, one & 1) for zero, one in good_values], unknown_values, 1)
+        if good_watch.pulsing() != full:
+            raise SystemExit("reference: the good circuit does not clock every chained flop at every shift pulse")
+        return {"stop": watch.stopped() == full, "every_state": detected == full, "unknown": bool(from_unknown)}
+
+    def power_up_flops(self):
+        flops = [(instance.name, position) for instance in self.circuit.instances
+                 for position in range(len(instance.model.flops))]
+        if len(flops) > 12:
+            raise SystemExit(f"reference: {len(flops)} flops give too many power-up states to enumerate")
+        return flops
+
     def describe(self, steps):
         """Text of a detecting sequence: each step's capture inputs and the load that follows it."""
         setup = self.setup
@@ -128,6 +168,78 @@ class Reference:
 
 def lowest(mask):
     return (mask & -mask).bit_length() - 1
+
+
+class ClockWatch:
+    """Lanes in which a flop's clock was low at every look, high at every look, and low before and high
+    after every rise of the clock input."""
+
+    def __init__(self, simulation, names):
+        self.simulation = simulation
+        self.names = names
+        full = simulation.full
+        self.low = {name: full for name in names}
+        self.high = {name: full for name in names}
+        self.rising = {name: full for name in names}
+
+    def look(self, clocks):
+        for name in self.names:
+            zero, one = clocks[name][0][0]
+            self.low[name] &= zero & ~one
+            self.high[name] &= one & ~zero
+
+    def rise(self, before, after):
+        for name in self.names:
+            was_zero, was_one = before[name][0][0]
+            zero, one = after[name][0][0]
+            self.rising[name] &= was_zero & ~was_one & one & ~zero
+
+    def pulsing(self):
+        lanes = self.simulation.full
+        for name in self.names:
+            lanes &= self.rising[name]
+        return lanes
+
+    def stopped(self):
+        lanes = self.simulation.full
+        some = 0
+        for name in self.names:
+            held = self.low[name] | self.high[name]
+            lanes &= held | self.rising[name]
+            some |= held
+        return lanes & some
+
+
+def power_up(simulation, setup, flops, values):
+    """Gives the flops their power-up values as the test begins, with the inputs of set-up applied, so that
+    no clear is unknown at that moment."""
+    for (instance, position), value in zip(flops, values):
+        simulation.state[instance][position] = value
+    for name, value in procedure.test_setup(setup)[0].drives.items():
+        simulation.set_input(name, constant(value, simulation.full))
+    simulation.settle(hold_state=True)
+
+
+def watched(simulation, setup, vector, watch):
+    """procedure.apply_vector, with the clocks looked at after every event"""
+    full = simulation.full
+    if vector.pulse:
+        before = simulation.clocks()
+        watch.look(before)
+        simulation.set_input(setup.clock, constant(1, full))
+        simulation.step(before)
+        after = simulation.clocks()
+        watch.look(after)
+        watch.rise(before, after)
+    for name, value in vector.drives.items():
+        simulation.set_input(name, value if isinstance(value, tuple) else constant(value, full))
+    simulation.step()
+    watch.look(simulation.clocks())
+    if vector.pulse:
+        simulation.set_input(setup.clock, constant(0, full))
+        simulation.step()
+        watch.look(simulation.clocks())
+    return [simulation.read(name) for name in vector.strobes]
 
 
 class LaneTester:
@@ -191,7 +303,7 @@ class LaneTester:
 
 
 CLASSES = {"detected", "untestable", "undetected"}
-CAUSES = {"tied", "unused", "redundant", "macro", "unknown", "power-up", "aborted", "-"}
+CAUSES = {"tied", "unused", "redundant", "macro", "unknown", "power-up", "aborted", "chain-test", "-"}
 
 
 def read_faults(path):
@@ -210,7 +322,7 @@ def read_faults(path):
             problems.append(f"{path}:{number}: cannot read {line!r}")
             continue
         pattern = int(pattern)
-        if (kind == "detected") != (pattern > 0) or (kind == "detected") != (cause == "-"):
+        if (kind == "detected") != (pattern > 0) or (kind == "detected") != (cause in ("-", "chain-test")):
             problems.append(f"{path}:{number}: class {kind} with cause {cause} and pattern {pattern}")
         key = (instance, pin, int(polarity))
         if key in faults:
@@ -226,6 +338,19 @@ def replay(setup, program, faults):
     stil.Runner(program, tester, shift_length=setup.shift_length if setup.chains else None).run()
     first = {fault: tester.first.get(index + 1) for index, fault in enumerate(faults)}
     return first, tester
+
+
+def replay_power_up(setup, program, reference, fault):
+    """The STIL file on the good circuit in lane 0, from the unknown state, and on the faulty one started
+    from every power-up state of its flops in the other lanes. Returns the lanes that show no known wrong
+    strobe in pattern 1."""
+    flops = reference.power_up_flops()
+    states, full, masks = lane_masks(len(flops))
+    simulation = Simulation(setup.circuit, states + 1, {fault[:2]: (full << 1, 0) if fault[2] == 0 else (0, full << 1)})
+    power_up(simulation, setup, flops, [((zero << 1) | 1, (one << 1) | 1) for zero, one in masks])
+    tester = LaneTester(simulation, setup, program)
+    stil.Runner(program, tester, shift_length=setup.shift_length if setup.chains else None).run()
+    return [lane - 1 for lane in range(1, states + 1) if tester.first.get(lane) != 1]
 
 
 def stuck_lanes(faults):
@@ -244,7 +369,15 @@ def name(fault):
     return f"{fault[0]}/{fault[1]} stuck at {fault[2]}"
 
 
-def compare(setup, reference, listed, first, tester):
+def chain_test_reason(chain):
+    if not chain["stop"]:
+        return "it stops no shift"
+    if not chain["every_state"]:
+        return "some power-up state shows no known wrong strobe in the chain test"
+    return "the chain test shows it from the unknown state"
+
+
+def compare(setup, reference, listed, first, tester, chain_tests, power_up):
     problems = []
     expected = set(reference)
     for fault in sorted(expected - set(listed)):
@@ -267,6 +400,22 @@ def compare(setup, reference, listed, first, tester):
         entry = listed[fault]
         captures = reference[fault]
         kind = entry["class"]
+        credited = chain_test_credit(chain_tests[fault])
+        if credited:
+            if kind != "detected" or entry["cause"] != "chain-test" or entry["pattern"] != 1:
+                problems.append(f"{name(fault)} stops a shift and the chain test shows it from every power-up state, "
+                                f"but it is listed {kind} ({entry['cause']}) at pattern {entry['pattern']}")
+            elif first[fault] == 1:
+                problems.append(f"{name(fault)} is listed for the chain test, but pattern 1 shows it from the unknown state "
+                                f"in the replay")
+            elif power_up.get(fault):
+                problems.append(f"{name(fault)} is listed for the chain test, but pattern 1 of the replay shows no known "
+                                f"wrong strobe from {len(power_up[fault])} power-up states, the first "
+                                f"{power_up[fault][0]:b}")
+            continue
+        if entry["cause"] == "chain-test":
+            problems.append(f"{name(fault)} is listed for the chain test, but {chain_test_reason(chain_tests[fault])}")
+            continue
         if captures is not None and kind != "detected":
             how = {0: "in the first load", 1: "by a single pattern"}.get(captures, f"by a sequence of {captures} captures")
             problems.append(f"{name(fault)} is detectable {how} but listed {kind} ({entry['cause']})")
@@ -291,12 +440,17 @@ def compare(setup, reference, listed, first, tester):
         if len(parts) != 3 or (parts[0], parts[1], int(parts[2]) if parts[2] in ("0", "1") else -1) not in listed:
             problems.append(f"representative {representative} is not a listed fault")
             continue
-        outcomes = {(reference.get(fault) is not None, first.get(fault)) for fault in members if fault in reference}
+        outcomes = {(reference.get(fault) is not None, first.get(fault), chain_test_credit(chain_tests[fault]))
+                    for fault in members if fault in reference}
         if len(outcomes) > 1:
             problems.append(f"the faults collapsed into {representative} behave differently: "
                             + ", ".join(f"{name(fault)} {'detectable' if reference.get(fault) is not None else 'undetectable'}"
                                         f" first at {first.get(fault)}" for fault in sorted(members)))
     return problems
+
+
+def chain_test_credit(chain):
+    return chain["stop"] and chain["every_state"] and not chain["unknown"]
 
 
 def read_chains(paths):
@@ -386,30 +540,44 @@ def read_expected(path):
     return expected
 
 
-def check(setup, faults_path=None, stil_path=None, expect_path=None, report_path=None, depth_limit=64, echo=print):
-    """Runs the reference on every fault and compares it with the hand list and the generator's output.
+def check(setup, faults_path=None, stil_path=None, expect_path=None, report_path=None, depth_limit=64, echo=print,
+          chain_test_path=None, cache=None):
+    """Runs the reference on every fault and compares it with the hand lists and the generator's output.
+    A cache (a dict) keeps the reference's verdicts for further lists of the same circuit.
 
     Returns the list of disagreements."""
     started = time.time()
     reference = Reference(setup, depth_limit)
     faults = setup.faults()
-    try:
-        verdicts = {fault: reference.analyse(fault) for fault in faults}
-    except SimulationError as error:
-        return [f"reference: {error}"]
+    no_chain = {"stop": False, "every_state": False, "unknown": False}
+    if cache:
+        verdicts, chains = cache["verdicts"], cache["chains"]
+    else:
+        try:
+            verdicts = {fault: reference.analyse(fault) for fault in faults}
+            chains = {fault: reference.chain_verdict(fault) if setup.chains else no_chain for fault in faults}
+        except SimulationError as error:
+            return [f"reference: {error}"]
+        if cache is not None:
+            cache.update(verdicts=verdicts, chains=chains)
     module = setup.circuit.module
     detectable = [fault for fault in faults if verdicts[fault] is not None]
     sequences = [fault for fault in detectable if verdicts[fault] > 1]
+    credited = [fault for fault in faults if chain_test_credit(chains[fault])]
     echo(f"{module}: {len(setup.circuit.instances)} cells, {len(faults)} faults, {len(detectable)} detectable "
          f"({len(sequences)} only by a sequence of captures), {len(faults) - len(detectable)} undetectable, "
-         f"{time.time() - started:.1f} s")
+         f"{len(credited)} stop a shift and are detected by the chain test from every power-up state "
+         f"({sum(1 for fault in credited if verdicts[fault] is None)} of them by nothing else), {time.time() - started:.1f} s")
     if report_path:
         with open(report_path, "w") as report:
-            report.write("# instance pin polarity verdict captures\n")
+            report.write("# instance pin polarity verdict captures chain-test\n")
             for fault in faults:
                 captures = verdicts[fault]
                 verdict = "undetectable" if captures is None else f"detectable {captures}"
-                report.write(f"{fault[0]} {fault[1]} {fault[2]} {verdict}\n")
+                chain = chains[fault]
+                marks = [mark for mark, key in (("stop", "stop"), ("every-state", "every_state"), ("from-unknown", "unknown"))
+                         if chain[key]]
+                report.write(f"{fault[0]} {fault[1]} {fault[2]} {verdict} {','.join(marks) or '-'}\n")
 
     problems = []
     if expect_path:
@@ -419,6 +587,13 @@ def check(setup, faults_path=None, stil_path=None, expect_path=None, report_path
             problems.append(f"reference: {name(fault)} should be undetectable")
         for fault in sorted(found - expected):
             problems.append(f"reference: {name(fault)} is undetectable, which was not expected")
+    if chain_test_path:
+        expected = read_expected(chain_test_path)
+        for fault in sorted(expected - set(credited)):
+            problems.append(f"reference: {name(fault)} should be detected by the chain test alone, but "
+                            f"{chain_test_reason(chains[fault])}")
+        for fault in sorted(set(credited) - expected):
+            problems.append(f"reference: {name(fault)} is detected by the chain test alone, which was not expected")
 
     if faults_path:
         listed, read_problems = read_faults(faults_path)
@@ -426,15 +601,19 @@ def check(setup, faults_path=None, stil_path=None, expect_path=None, report_path
         try:
             program = stil.Program(stil_path)
             first, tester = replay(setup, program, faults)
+            power_up = {fault: replay_power_up(setup, program, reference, fault) for fault in faults
+                        if fault in credited or listed.get(fault, {}).get("cause") == "chain-test"}
         except stil.StilError as error:
             return problems + [f"replay: {stil_path}: {error}"]
         except SimulationError as error:
             return problems + [f"replay: {error}"]
-        problems += compare(setup, verdicts, listed, first, tester)
+        problems += compare(setup, verdicts, listed, first, tester, chains, power_up)
         counts = {kind: sum(1 for entry in listed.values() if entry["class"] == kind) for kind in sorted(CLASSES)}
+        by_chain = sum(1 for entry in listed.values() if entry["cause"] == "chain-test")
         echo(f"{module}: fault list " + ", ".join(f"{count} {kind}" for kind, count in counts.items())
-             + f"; replay: {tester.strobes_compared} strobes compared, "
-             f"{sum(1 for seen in first.values() if seen)} faults detected")
+             + f" ({by_chain} by the chain test); replay: {tester.strobes_compared} strobes compared, "
+             f"{sum(1 for seen in first.values() if seen)} faults detected from the unknown state, "
+             f"{sum(1 for lanes in power_up.values() if not lanes)} by pattern 1 from every power-up state")
     return problems
 
 
@@ -446,6 +625,7 @@ def main():
     parser.add_argument("--faults", help="fault list to compare")
     parser.add_argument("--stil", help="patterns to replay")
     parser.add_argument("--expect", help="faults that must come out undetectable, found by hand")
+    parser.add_argument("--chain-test", help="faults that must come out detected by the chain test alone, found by hand")
     parser.add_argument("--depth-limit", type=int, default=64)
     parser.add_argument("--report", help="write the reference's verdict on every fault here")
     parser.add_argument("--explain", action="append", default=[], metavar="INSTANCE/PIN/POLARITY",
@@ -470,7 +650,8 @@ def main():
                 print(f"  {line}")
         return 0
 
-    problems = check(setup, args.faults, args.stil, args.expect, args.report, args.depth_limit)
+    problems = check(setup, args.faults, args.stil, args.expect, args.report, args.depth_limit,
+                     chain_test_path=args.chain_test)
     module = setup.circuit.module
     for problem in problems:
         print(f"{module}: DISAGREE {problem}")

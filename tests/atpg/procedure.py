@@ -98,6 +98,14 @@ def load_unload(setup, data):
     return vectors
 
 
+def chain_test(setup):
+    """The chain test: 0011 repeated into every chain, first bit first, then the unload up to its last
+    strobe, with no capture in between."""
+    flush = [[(bit >> 1) & 1 for bit in range(setup.shift_length)] for _ in setup.chains]
+    zeros = [[0] * setup.shift_length for _ in setup.chains]
+    return load_unload(setup, flush) + load_unload(setup, zeros)[:-1]
+
+
 def capture(setup, values):
     drives = dict(setup.constants)
     if setup.scan_enable:

@@ -209,8 +209,8 @@ class Runner:
     """Runs the pattern block on a tester model.
 
     tester.apply(events, strobes) gets one vector as time-ordered drive events (time, signal, 0/1/None) and
-    the strobe times, and returns the values read. A strobe in an unload belongs to the last pattern that
-    was captured, and one in a capture to the pattern of its label."""
+    the strobe times, and returns the values read. A strobe in an unload belongs to the pattern loaded
+    before it, and one in a capture to the pattern of its label."""
 
     def __init__(self, program, tester, load_procedure="load_unload", shift_length=None):
         self.program = program
@@ -233,6 +233,9 @@ class Runner:
             if statement.label:
                 match = re.fullmatch(r"pattern\s+(\d+)", statement.label)
                 if match:
+                    # a pattern without a capture (the chain test) is unloaded as it was loaded
+                    if self.pattern > self.captured:
+                        self.captured = self.pattern
                     self.pattern = int(match.group(1))
             keyword = statement.keyword
             if keyword == "W":
