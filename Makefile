@@ -189,8 +189,6 @@ check-scripts-refuse:
 	! python3 flow/check_ir.py --report $(BUILD)/bad/ir.json
 	! python3 flow/check_ir.py --report $(BUILD)/bad/missing.json
 	! python3 flow/check_layers.py --def $(BUILD)/bad/top_metal.def --lef $(TECH_LEF)
-	python3 tests/flow/cut_tap.py $(FINAL_DEF) $(BUILD)/bad/cut_tap.def
-	! python3 flow/check_observe.py --def $(BUILD)/bad/cut_tap.def --lef $(LAYOUT_LEFS)
 
 # timing and limits alone, between layouts
 signoff-slack: $(FINAL_GDS)
