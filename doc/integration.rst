@@ -9,8 +9,8 @@ tester reaches eight scan chains on the south and north sides and, through
 the TAP, the memory test of the 11 SRAM macros. The processing is specified in
 the Pinafore-ACQ specification and the ports and registers in the
 Pinafore-ACQ interface. The scan and memory test sequences are given in Test
-Procedures. Figures are those of run flow-16, the last full sign-off, unless
-another run is named.
+Procedures. Figures are those of run flow-17, the layout of release 2.0,
+unless another run is named.
 
 Pads
 ----
@@ -28,7 +28,7 @@ Every input is an sg13g2_IOPadIn. Every output is an sg13g2_IOPadOut16mA,
 which is always driven and takes up to 4.67 ns into 10 pF at the slow corner
 (see Ports and board).
 
-.. table:: Signal pads, bond pad centres from the final DEF of flow-16
+.. table:: Signal pads, bond pad centres from the final DEF of flow-17 (the pad ring of flow-16)
 
    =============== ===== === ============ =================== === =====
    port            side  no. centre (um)  pad cell            dir drive
@@ -204,7 +204,7 @@ The output pads' delay tables reach 15 pF, so the 10 pF board load is timed
 inside them, although it is five times the pads' own capacitance limit at
 the slow corner (2.1 pF, 6.5 pF at the fast one). ``make output-pads`` times
 the worst path into every output pad at that load, each mode and corner in a
-session of its own. On the layout of run flow-16 it gave these
+session of its own. On the layout of run flow-17 it gave these
 slacks, in ns:
 
 .. table:: Worst path into each output pad at 10 pF
@@ -213,16 +213,16 @@ slacks, in ns:
    pad                         func, mbist setup func, mbist    shift, capture     shift, capture
                                (slow)            hold (fast)    setup (slow)       hold (fast)
    =========================== ================= ============== ================== ===============
-   ``busy``                    3.528             not timed      10.539             2.919
-   ``irq``                     4.235             not timed      11.232             2.737
-   ``spi_miso``                4.248             not timed      11.256             2.734
-   ``tdo``                     47.662            2.221          47.662             2.221
-   ``scan_out[7:0]``           held low          held low       9.204 to 10.893    2.839 to 3.379
+   ``busy``                    3.311             not timed      9.948              3.199
+   ``irq``                     3.364             not timed      10.057             3.105
+   ``spi_miso``                3.608             not timed      10.296             3.034
+   ``tdo``                     47.776            2.194          47.776             2.194
+   ``scan_out[7:0]``           held low          held low       6.657 to 10.473    3.039 to 4.043
    =========================== ================= ============== ================== ===============
 
 At 10 pF a pad takes 4.48 to 4.67 ns with a 3.96 ns edge at the slow corner,
 and 1.42 ns with a 1.71 ns edge at the fast one. Sign-off's worst setup
-(+0.508 ns) lies on a register path inside the core, so it holds for every
+(+0.900 ns) lies on an SRAM read path inside the core, so it holds for every
 path, and the table above gives the margin of the paths into the pads.
 
 Modes
@@ -257,7 +257,9 @@ mux cells, so ``test_mode`` changes only while ``clk_core`` and ``smp_clk``
 are both low or stopped. At the slow corner ``scan_en`` reaches its 4,255
 loads 0.9 to 7.6 ns after its pad, and ``test_mode`` reaches its loads within
 7.8 ns, while ``clk_core`` reaches its registers 2.7 to 3.0 ns after its own
-pad (timing run on the flow-16 layout with sign-off's slow parasitics).
+pad (timing run on the flow-16 layout with sign-off's slow parasitics; not
+repeated on flow-17, whose clock reaches its registers 2.97 to 3.33 ns after
+the pad).
 ``scan_en`` therefore changes while ``clk_core`` is low and at least 10 ns
 before its next rising edge, which in a 40 ns cycle is 20 to 30 ns after a
 rising edge.
@@ -267,7 +269,7 @@ each request, and takes 10,255 core cycles (100.2 us) from the request to
 done. The MBIST data
 register holds 12 bits, done in bit 11 and one fail bit per macro in bits 10
 to 0, in the order of the Pinafore-ACQ interface. Leaving the instruction
-releases the engine. In flow-16 the netlist simulation of the final layout ran
+releases the engine. In release 2.0 the netlist simulation of the final layout ran
 the test through the TAP, and with a stuck bit planted in ``u_spec_l`` that
 macro's fail bit alone was set.
 
@@ -381,7 +383,7 @@ Known limits
   (Pinafore-ACQ specification, Schedule).
 - ``scan_en`` and ``test_mode`` are not timed by sign-off, and the tester
   keeps the windows given under Modes.
-- DRC with the kit's extra rules found no marker on the flow-16 layout. A
+- DRC with the kit's extra rules found no marker on the flow-17 layout. A
   release leaves those rules out, so a changed layout needs that run again.
 - A memory test requested while ``test_mode`` is high reports every macro as
   failed, since the macros stay idle and the read registers carry the

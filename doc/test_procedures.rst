@@ -93,22 +93,23 @@ The chains are stitched in placement order after global placement. The flops
 of each clock branch are taken in a snake over stripes 60 um high, the
 branches follow each other from west to east, and the sequence is cut into
 eight pieces of equal length. A chain is shifted in as many cycles as it has
-flops, since the lockup latches add no cycle. The chain list of run flow-16
-gives 4,241 flops in eight chains, the longest 0.19% over the shortest.
+flops, since the lockup latches add no cycle. The chain list of run flow-17,
+the layout of release 2.0, gives 4,241 flops in eight chains, the longest
+0.19% over the shortest.
 
-.. table:: Chains of run flow-16
+.. table:: Chains of run flow-17
 
    ===== ================ ================= ===== ======= =================================
    chain scan input       scan output       flops lockup  clock branches, scan input first
    ===== ================ ================= ===== ======= =================================
-   0     ``scan_in[0]``   ``scan_out[0]``   531   0       ``ck_grid``
-   1     ``scan_in[1]``   ``scan_out[1]``   530   0       ``ck_aon``
-   2     ``scan_in[2]``   ``scan_out[2]``   530   1       ``ck_aon``, ``ck_grid``
-   3     ``scan_in[3]``   ``scan_out[3]``   530   1       ``ck_path_l``, ``ck_path_u``
-   4     ``scan_in[4]``   ``scan_out[4]``   530   0       ``ck_path_u``
-   5     ``scan_in[5]``   ``scan_out[5]``   530   1       ``ck_path_u``, ``ck_aon``
-   6     ``scan_in[6]``   ``scan_out[6]``   530   0       ``ck_path_l``
-   7     ``scan_in[7]``   ``scan_out[7]``   530   2       ``ck_smp``, ``ck_bist``, ``ck_path_l``
+   0     ``scan_in[0]``   ``scan_out[0]``   530   0       ``ck_aon``
+   1     ``scan_in[1]``   ``scan_out[1]``   531   0       ``ck_grid``
+   2     ``scan_in[2]``   ``scan_out[2]``   530   1       ``ck_path_l``, ``ck_aon``
+   3     ``scan_in[3]``   ``scan_out[3]``   530   0       ``ck_path_u``
+   4     ``scan_in[4]``   ``scan_out[4]``   530   1       ``ck_path_u``, ``ck_path_l``
+   5     ``scan_in[5]``   ``scan_out[5]``   530   0       ``ck_path_l``
+   6     ``scan_in[6]``   ``scan_out[6]``   530   1       ``ck_aon``, ``ck_grid``
+   7     ``scan_in[7]``   ``scan_out[7]``   530   2       ``ck_smp``, ``ck_bist``, ``ck_path_u``
    ===== ================ ================= ===== ======= =================================
 
 Off the chains are the 48 flops of the TCK domain (``tap_ctrl`` with its
@@ -121,16 +122,16 @@ closed while that clock is high, so a bit launched at a rising edge passes on
 only at the falling edge. The next flop, on a branch whose insertion delay
 behind its clock gate differs, then has half a period of hold margin.
 
-.. table:: Lockup latches of run flow-16
+.. table:: Lockup latches of run flow-17
 
    ========================= ===== ================ ================
    latch                     chain from             to
    ========================= ===== ================ ================
    ``u_core/scan_lockup_0``  7     ``ck_smp``       ``ck_bist``
-   ``u_core/scan_lockup_1``  7     ``ck_bist``      ``ck_path_l``
-   ``u_core/scan_lockup_2``  5     ``ck_path_u``    ``ck_aon``
-   ``u_core/scan_lockup_3``  3     ``ck_path_l``    ``ck_path_u``
-   ``u_core/scan_lockup_4``  2     ``ck_aon``       ``ck_grid``
+   ``u_core/scan_lockup_1``  7     ``ck_bist``      ``ck_path_u``
+   ``u_core/scan_lockup_2``  6     ``ck_aon``       ``ck_grid``
+   ``u_core/scan_lockup_3``  4     ``ck_path_u``    ``ck_path_l``
+   ``u_core/scan_lockup_4``  2     ``ck_path_l``    ``ck_aon``
    ========================= ===== ================ ================
 
 The chain definitions are in the hand-off views, one file a chain
@@ -149,7 +150,7 @@ Shift test
 The shift test simulates steps S1 and S2 on a netlist with the kit's cell
 models and no timing, and prints the step labels as it runs. It takes the
 chain lengths from the chain list, and shifts all eight chains together for
-twice the longest chain plus 408 cycles (1,470 for run flow-16). The first
+twice the longest chain plus 408 cycles (1,470 for run flow-17). The first
 longest-plus-8 cycles shift zeros through every flop, and random bits follow.
 Every bit must leave its ``scan_out`` as many cycles after it entered as the
 chain has flops. The testbench changes ``scan_in`` and strobes ``scan_out``
@@ -201,32 +202,33 @@ fault-free simulation gives an unknown. The chain test has no capture
 procedure. Its load shifts in 0011, repeated, first bit first, and the load
 of pattern 2 unloads it, so it expects the bits that it loaded.
 
-.. table:: Pattern set of the release 1.0 netlist (``make patterns``, run patterns-3)
+.. table:: Pattern set of the release 2.0 netlist (``make patterns``, run patterns-4)
 
    ===================================== ==========================================
    figure                                value
    ===================================== ==========================================
-   faults, uncollapsed and collapsed     282,246 and 193,047
-   test coverage, uncollapsed/collapsed  88.26% and 90.99%
-   fault coverage                        85.72% and 87.85%
-   patterns                              1,806
-   vectors                               968,550
-   test time at 25 MHz                   38.7 ms
+   faults, uncollapsed and collapsed     284,370 and 196,560
+   test coverage, uncollapsed/collapsed  98.56% and 98.75%
+   fault coverage                        94.09% and 94.00%
+   detected by the chain test            13,403 (uncollapsed)
+   patterns, the chain test included     1,625
+   vectors                               871,530
+   test time at 25 MHz                   34.9 ms
    ===================================== ==========================================
 
 Test coverage counts detected faults over all faults but the structurally
 untestable ones (constant in test mode, unused outputs, redundant by a SAT
-proof). The production target is 95%, and this set misses it. Most
-undetected faults lie behind the SRAM macros, which the wrappers hold idle in
-test mode, so their outputs are unknown and their inputs are not observed.
-Faults on clock buffers, clock gates and flop clock pins can stop flops from
+proof). The production target is 95%, which this set meets. The wrappers
+hold the SRAM macros idle in test mode, so their outputs are unknown, and the
+read registers capture a compaction of their inputs instead (Pinafore-ACQ
+specification, Memories). Faults on clock buffers, clock gates and flop clock pins can stop flops from
 shifting, and a stopped flop keeps its unknown power-up value. The chain test
 detects such a fault when every value of the stopped flops gives a known
 wrong strobe, by the rule and argument of the specification (Chain test).
 These faults are counted as detected by the chain test. Other faults that act
 while shifting are simulated from the unknown state through the first 128
 patterns, and those left there count as aborted. The run record
-``runs/patterns-3.rst`` lists the faults by class and unit.
+``runs/patterns-4.rst`` lists the faults left by cause and unit.
 
 .. table:: Parts of ``coverage.rpt``
 
@@ -275,9 +277,10 @@ started flop is a wrapper of its kit cell that loads the start value through
 its scan input with a clock edge of its own at 0.2 ns. It hands the clock
 pin back to its net at 0.4 ns, while its own clock is still high, so that no
 rising edge follows, and the other pins at 10 ns, after set-up has applied
-``rst_n`` and ``scan_en``. In the release 1.1
-run all 1,806 patterns passed the simulation, and all 130 injected faults
-agreed with the fault list (``runs/release-1.1.rst``).
+``rst_n`` and ``scan_en``. In the release 2.0
+run all 1,625 patterns passed the simulation, and all 160 injected faults
+agreed with the fault list, the 30 chain-test faults from each of their three
+starts (``runs/release-2.0.rst``).
 
 The rule is also checked by the generator's known-answer case
 ``clock_stop`` (``tests/cases/atpg``), which holds clock-pin, clock-buffer and

@@ -26,15 +26,15 @@ path kept its slack:
 
 .. table:: SRAM read path, placed, ideal clocks, func slow (macro clock to ``rdata``)
 
-   ============ ============= =========
-   wrapper      release 1.1   flow-17
-   ============ ============= =========
-   ``u_cap_u``  +1.051 ns     +1.210 ns
-   ``u_bank0_u`` +1.029 ns    +1.017 ns
-   ``u_spec_l`` +1.137 ns     +1.172 ns
-   ``u_replica`` +1.134 ns    +1.200 ns
-   ``u_grid0``  +1.148 ns     +1.210 ns
-   ============ ============= =========
+   ============= ============= =========
+   wrapper       release 1.1   flow-17
+   ============= ============= =========
+   ``u_cap_u``   +1.051 ns     +1.210 ns
+   ``u_bank0_u`` +1.029 ns     +1.017 ns
+   ``u_spec_l``  +1.137 ns     +1.172 ns
+   ``u_replica`` +1.134 ns     +1.200 ns
+   ``u_grid0``   +1.148 ns     +1.210 ns
+   ============= ============= =========
 
 Failed runs
 -----------

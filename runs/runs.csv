@@ -24,3 +24,6 @@ patterns-1,patterns,,,,,,,,,stuck-at patterns of the release 1.0 netlist: 282246
 patterns-2,patterns,,,,,,,,,stuck-at patterns of the release 1.0 netlist with an unknown power-up state (generator f8f9276): test coverage 88.21% uncollapsed; 1806 patterns; event simulation of all patterns without a miss; fault injection failed on one undetected fault seen at pattern 9
 patterns-3,patterns,,,,,,,,,shift model to 128 patterns (generator f4b658e): test coverage 88.26% uncollapsed and 90.99% collapsed; same 1806 patterns and 968550 vectors; 38.7 ms at 25 MHz
 release-1.1,release,0.508,0.000,0.075,0,0,608374,55.2,,make signoff and signoff run --release from a clean clone of 083fa5a: same DEF as flow-16; make patterns passed: 1806 patterns without a miss; injection 130 of 130 agree; test coverage 88.26% (target 95% missed)
+flow-17,signoff,0.900,0.000,0.087,0,0,611574,55.25,34051,"RTL a7b6912 (macro inputs observed in scan) in the release 1.1 outline; first global routes failed (heads up to 900 um from their pins, 74 macro pins over slew; then one track over at two pin rows, cleared by Metal3 0.4); sign-off failed only its record check against release 1.1's figures"
+patterns-4,patterns,,,,,,,,,"stuck-at patterns of the flow-17 netlist with chain-test credit (generator f46961f): test coverage 98.56% uncollapsed and 98.75% collapsed; 1625 patterns; 871530 vectors; 34.9 ms at 25 MHz; 13403 faults detected by the chain test"
+release-2.0,release,0.900,0.000,0.087,0,0,611574,55.25,34051,"make signoff from a clean clone of f46961f in 80 min: SIGNOFF PASS; own scripts pass; make patterns passed (0 misses in 6882459 strobes; injection 160 of 160 agree; 4 known-answer cases); same DEF as flow-17"

@@ -1,5 +1,5 @@
 The observing SRAM wrappers against release 1.1, and their bench
-==============================================================
+================================================================
 
 The SRAM wrappers of commit a7b6912 add a compaction of the macro's inputs
 that ``rdata`` captures while ``test_mode`` is high. Three runs check them.
