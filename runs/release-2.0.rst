@@ -65,6 +65,15 @@ The project's own scripts in the same run::
   inject: chain-test 30: 30 agree; detected 100: 100 agree; undetected 30: 30 agree
   4 passed, 0 failed          (known-answer cases chain, clock_stop, reconvergent, tied)
 
+After it, ``signoff run signoff/pinafore.toml --release --out
+build/signoff/release`` ran on the same build with 8 cores, in 31 minutes::
+
+  PASS  mutants      2 of 2 items passed, 1392 s
+  PASS  lvs          25 of 25 items passed, 1679 s
+  PASS  drc          3 of 3 items passed, 1854 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS pinafore: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 The kit's extra DRC rules, which a release leaves out, ran once on the GDS of
 flow-17, whose DEF this run reproduced (``signoff run
 signoff/pinafore-extra-rules.toml -D layout=build/r2 --only drc``, 76
