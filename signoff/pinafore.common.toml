@@ -1,14 +1,3 @@
-design = "design.json"
-
-# a layout copied aside can be judged with -D layout=FOLDER
-[vars]
-layout = "build/flow"
-
-[files]
-synth = "$layout/synth/pinafore_chip.v"
-def = "$layout/final.def"
-gds = "$layout/final.gds"
-
 # the layout's own views: the kit's reference LEFs and the pad ring, which the default list lacks
 [platform]
 lef = [
@@ -132,9 +121,3 @@ reason = "scan chains are stitched after global placement"
 what = "latch"
 names = ["*lockup*"]
 reason = "lockup latches where a chain passes between clock domains or gated root branches"
-
-# the memory test with one stuck cell in three macro models
-[[extra_bench]]
-top = "pinafore_tb"
-files = ["tb/spi_host.sv", "tb/tap_host.sv", "tb/pinafore_tb.sv", "tests/faulty_macros.sv"]
-plusargs = ["+test=mbist_fault"]

@@ -1,0 +1,17 @@
+# revision A: the sources and the layout of release 2.0
+design = "design.json"
+
+# a layout copied aside can be judged with -D layout=FOLDER
+[vars]
+layout = "build/flow"
+
+[files]
+synth = "$layout/synth/pinafore_chip.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
+
+# the memory test with one stuck cell in three macro models
+[[extra_bench]]
+top = "pinafore_tb"
+files = ["tb/spi_host.sv", "tb/tap_host.sv", "tb/pinafore_tb.sv", "tests/faulty_macros.sv"]
+plusargs = ["+test=mbist_fault"]
