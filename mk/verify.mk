@@ -3,6 +3,7 @@ STITCHED := $(VERIFY)/netlist/pinafore_chip.v
 STITCHED_PROVE := $(VERIFY)/netlist/pinafore_chip_prove.v
 FINAL_PROVE := $(VERIFY)/netlist/final_prove.v
 CHAINS := $(RESULTS)/scan_chains.txt
+MBIST_BENCH ?= verify/mbist_tb.sv
 export SIMULATE_NETLIST
 
 .PHONY: ci prove prove-final check-targets checks checks-final check-scan check-scan-refuses check-scan-final check-reset \
@@ -60,29 +61,29 @@ check-reset-final: $(BUILD)/final.v
 	python3 verify/reset_state.py --design $(BUILD)/final.v --out $(VERIFY)/reset_final
 
 check-mbist: $(STITCHED)
-	python3 verify/mbist.py --netlist $(STITCHED) --out $(VERIFY)/mbist
+	python3 verify/mbist.py --bench $(MBIST_BENCH) --netlist $(STITCHED) --out $(VERIFY)/mbist
 
 # a planted fault must fail its own bit alone, and a wrong IDCODE or bit order must be refused
 check-mbist-fault: $(STITCHED)
-	python3 verify/mbist.py --netlist $(STITCHED) --out $(VERIFY)/mbist_fault --fault u_spec_l
-	python3 verify/mbist.py --netlist $(STITCHED) --out $(VERIFY)/mbist_wrong_idcode --refuse idcode
-	python3 verify/mbist.py --netlist $(STITCHED) --out $(VERIFY)/mbist_wrong_order --fault u_spec_l --refuse order
+	python3 verify/mbist.py --bench $(MBIST_BENCH) --netlist $(STITCHED) --out $(VERIFY)/mbist_fault --fault u_spec_l
+	python3 verify/mbist.py --bench $(MBIST_BENCH) --netlist $(STITCHED) --out $(VERIFY)/mbist_wrong_idcode --refuse idcode
+	python3 verify/mbist.py --bench $(MBIST_BENCH) --netlist $(STITCHED) --out $(VERIFY)/mbist_wrong_order --fault u_spec_l --refuse order
 
 check-mbist-final: $(BUILD)/final.v
-	python3 verify/mbist.py --netlist $(BUILD)/final.v --out $(VERIFY)/mbist_final
-	python3 verify/mbist.py --netlist $(BUILD)/final.v --out $(VERIFY)/mbist_final_fault --fault u_spec_l
+	python3 verify/mbist.py --bench $(MBIST_BENCH) --netlist $(BUILD)/final.v --out $(VERIFY)/mbist_final
+	python3 verify/mbist.py --bench $(MBIST_BENCH) --netlist $(BUILD)/final.v --out $(VERIFY)/mbist_final_fault --fault u_spec_l
 
 # a request with test_mode high must end with every fail bit set, from three random chain states,
 # and a run that expects the passing report must be refused
 check-mbist-test-mode: $(STITCHED)
 	for seed in 1 2 3; do \
-	  python3 verify/mbist.py --netlist $(STITCHED) --out $(VERIFY)/mbist_test_mode_$$seed --test-mode --seed $$seed || exit 1; \
+	  python3 verify/mbist.py --bench $(MBIST_BENCH) --netlist $(STITCHED) --out $(VERIFY)/mbist_test_mode_$$seed --test-mode --seed $$seed || exit 1; \
 	done
-	python3 verify/mbist.py --netlist $(STITCHED) --out $(VERIFY)/mbist_test_mode_inverted --test-mode --refuse report
+	python3 verify/mbist.py --bench $(MBIST_BENCH) --netlist $(STITCHED) --out $(VERIFY)/mbist_test_mode_inverted --test-mode --refuse report
 
 check-mbist-test-mode-final: $(BUILD)/final.v
 	for seed in 1 2 3; do \
-	  python3 verify/mbist.py --netlist $(BUILD)/final.v --out $(VERIFY)/mbist_final_test_mode_$$seed --test-mode --seed $$seed || exit 1; \
+	  python3 verify/mbist.py --bench $(MBIST_BENCH) --netlist $(BUILD)/final.v --out $(VERIFY)/mbist_final_test_mode_$$seed --test-mode --seed $$seed || exit 1; \
 	done
 
 # the SRAM wrappers against those of release 1.1, with test_mode low

@@ -12,6 +12,7 @@ MACROS = ["u_cap_u", "u_cap_l", "u_bank0_u", "u_bank1_u", "u_bank0_l", "u_bank1_
 parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", required=True, help="flat netlist of pinafore_chip")
 parser.add_argument("--out", required=True)
+parser.add_argument("--bench", default="verify/mbist_tb.sv", help="the memory test bench, a patched copy for a revision")
 parser.add_argument("--fault", choices=MACROS, help="single-port macro that gets a stuck bit, whose fail bit alone must rise")
 parser.add_argument("--test-mode", action="store_true",
                     help="hold the test_mode pad high, after random bits through the chains, so that every fail bit must rise")
@@ -77,7 +78,7 @@ files = [
     *models,
     "verify/bondpad_70x70.v",
     netlist,
-    "verify/mbist_tb.sv",
+    args.bench,
 ]
 plusargs = []
 if args.fault:
