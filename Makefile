@@ -107,8 +107,10 @@ $(RESULTS)/8_global_route.odb: $(RESULTS)/7_modes.odb flow/global_route.tcl
 $(RESULTS)/9_route.odb: $(RESULTS)/8_global_route.odb flow/detail_route.tcl
 	$(ROUTER) -log $(LOGS)/9_route.log flow/detail_route.tcl
 
-# the last violations of every mode on the routed database, twice round
+# the last violations of every mode on the routed database, twice round; an ECO's folder brings its own
 ECO_MODES := func shift capture mbist func shift capture mbist
+
+ifndef ECO_LAYOUT
 
 $(RESULTS)/10_eco.odb: $(RESULTS)/9_route.odb flow/extract.tcl flow/eco.tcl $(SDC_FILES)
 	cp $< $@
@@ -123,6 +125,7 @@ $(RESULTS)/10_eco.odb: $(RESULTS)/9_route.odb flow/extract.tcl flow/eco.tcl $(SD
 	    $(ROUTER) -log $(LOGS)/10_eco_$${round}_$$mode.log flow/eco.tcl > /dev/null || exit 1; \
 	  grep "^eco $$mode:" $(LOGS)/10_eco_$${round}_$$mode.log; \
 	done
+endif
 
 $(RESULTS)/11_fill.odb: $(RESULTS)/10_eco.odb flow/fill.tcl
 	$(ROUTER) -log $(LOGS)/11_fill.log flow/fill.tcl
@@ -244,3 +247,4 @@ include mk/output_pads.mk
 include mk/patterns.mk
 include mk/pattern_sim.mk
 include mk/atpg_cases.mk
+include mk/eco.mk

@@ -1,0 +1,156 @@
+# revision B: the grid sum register, made as an ECO on release 2.0's routed database
+ECO := grid_sum
+ECO_DIR := build/eco/$(ECO)
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_SUM := $(ECO_DIR)/sources.md5
+ECO_RTL_SUM := $(ECO_DIR)/rtl.md5
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+
+.PHONY: eco-src eco-synth FORCE
+
+eco-src: $(ECO_SUM)
+
+# the release's sources with the patches applied, checked again on every call; a file is rewritten
+# only where its content changed, and a patch that no longer applies exactly stops here
+$(ECO_SUM): FORCE
+	rm -rf $(ECO_DIR)/src.new
+	mkdir -p $(ECO_DIR)/src.new/tests
+	cp -r rtl tb model verify design.json $(ECO_DIR)/src.new/
+	cp -r tests/cases $(ECO_DIR)/src.new/tests/
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 --fuzz=0 --no-backup-if-mismatch -s -d $(ECO_DIR)/src.new < $$patch || exit 1; \
+	done
+	mkdir -p $(ECO_SRC)
+	rsync -rc --delete $(ECO_DIR)/src.new/ $(ECO_SRC)/
+	rm -rf $(ECO_DIR)/src.new
+	cd $(ECO_SRC) && find . -type f | sort | xargs md5sum > ../sources.md5.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	grep ' ./rtl/' $@ > $(ECO_RTL_SUM).new
+	cmp -s $(ECO_RTL_SUM).new $(ECO_RTL_SUM) && rm $(ECO_RTL_SUM).new || mv $(ECO_RTL_SUM).new $(ECO_RTL_SUM)
+
+$(ECO_RTL_SUM): $(ECO_SUM)
+
+# the patched RTL through release 2.0's synthesis script
+ECO_SYNTH := $(ECO_DIR)/synth
+ECO_NETLIST := $(ECO_SYNTH)/pinafore_chip.v
+
+eco-synth: $(ECO_NETLIST)
+
+# the ECO's layout stages, each from the database of the one before, starting at release 2.0's routed
+# database ahead of fill
+ECO_FLOW := build/eco/$(ECO)/flow
+ECO_RESULTS := $(ECO_FLOW)/results
+ECO_REPORTS := $(ECO_FLOW)/reports
+ECO_LOGS := $(ECO_FLOW)/logs
+ECO_DERIVE := $(ECO_DIR)/derive
+ECO_EDIT := $(ECO_DERIVE)/edit.txt
+ECO_START := $(RESULTS)/10_eco.odb
+ECO_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $(foreach macro,1P_1024x32 2P_1024x32 1P_1024x64,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_$(macro)_c2_bm_bist_typ_1p20V_25C.lib)
+
+# the bounds on cells added and removed, stated before the run: the derivation's cells, one clock leaf
+# buffer and a third more for repair; the dead cells and a tenth more for scan buffers freed by the restitch
+ECO_MAX_ADDED := 700
+ECO_MAX_REMOVED := 225
+
+ECO_ENV = FLOW_DIR=$(CURDIR)/flow THREADS=$(THREADS) REPORTS=$(ECO_REPORTS) RESULTS=$(ECO_RESULTS) \
+  ECO_EDIT=$(ECO_EDIT) ECO_START_CELLS=$(ECO_RESULTS)/start_cells.txt ECO_CHAINS=$(ECO_RESULTS)/scan_chains.txt
+
+.PHONY: eco-derive eco-derive-refuses eco-layout
+
+eco-derive: $(ECO_EDIT)
+eco-layout: $(ECO_FLOW)/final.gds
+
+ifndef ECO_LAYOUT
+
+$(ECO_NETLIST): $(ECO_RTL_SUM) tools/synth.tcl $(SDC_FILES)
+	mkdir -p $(ECO_SYNTH) $(ECO_DIR)/logs
+	SYNTH_DIR=$(ECO_SYNTH) RTL_FILES="$(ECO_RTL)" $(SYNTHESIZE) > $(ECO_DIR)/logs/synth.log 2>&1
+	python3 flow/unit_cells.py $@ > $(ECO_SYNTH)/unit_cells.rpt
+
+$(ECO_RESULTS)/0_start.odb $(ECO_RESULTS)/0_start.v $(ECO_RESULTS)/start_cells.txt &: $(ECO_START) flow/eco/start.tcl
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	$(ECO_ENV) ECO_START_DB=$(ECO_START) ECO_DB_OUT=$(ECO_RESULTS)/0_start.odb ECO_START_NETLIST=$(ECO_RESULTS)/0_start.v \
+	  $(ROUTER) -log $(ECO_LOGS)/0_start.log flow/eco/start.tcl > /dev/null
+
+$(ECO_EDIT): $(ECO_RESULTS)/0_start.v $(ECO_NETLIST) flow/eco/derive.py
+	python3 flow/eco/derive.py --start $(ECO_RESULTS)/0_start.v --new $(ECO_NETLIST) --liberty $(ECO_LIBERTY) \
+	  --out $(ECO_DERIVE) --max-added $(ECO_MAX_ADDED) --max-removed $(ECO_MAX_REMOVED)
+
+# the derivation must refuse an edit that leaves one changed pin on its start net
+eco-derive-refuses: $(ECO_RESULTS)/0_start.v $(ECO_NETLIST) flow/eco/derive.py
+	! python3 flow/eco/derive.py --start $(ECO_RESULTS)/0_start.v --new $(ECO_NETLIST) --liberty $(ECO_LIBERTY) \
+	  --out $(ECO_DIR)/derive-refused --max-added $(ECO_MAX_ADDED) --max-removed $(ECO_MAX_REMOVED) --refuse drop
+	grep -q "^mismatch" $(ECO_DIR)/derive-refused/derivation.rpt
+
+$(ECO_RESULTS)/1_functional.odb: $(ECO_RESULTS)/0_start.odb $(ECO_EDIT) flow/eco/functional.tcl flow/eco/common.tcl
+	$(ECO_ENV) ECO_DB_IN=$< ECO_DB_OUT=$@ $(ROUTER) -log $(ECO_LOGS)/1_functional.log flow/eco/functional.tcl > /dev/null
+	grep "^eco " $(ECO_LOGS)/1_functional.log
+
+$(ECO_RESULTS)/2_clock.odb: $(ECO_RESULTS)/1_functional.odb flow/eco/clock.tcl flow/eco/common.tcl
+	$(ECO_ENV) ECO_DB_IN=$< ECO_DB_OUT=$@ $(ROUTER) -log $(ECO_LOGS)/2_clock.log flow/eco/clock.tcl > /dev/null
+	grep "^eco clock: [0-9]\|^eco clock: new" $(ECO_LOGS)/2_clock.log
+
+$(ECO_RESULTS)/scan_chains.txt: $(ECO_RESULTS)/2_clock.odb $(RESULTS)/scan_chains.txt flow/eco/restitch.py
+	python3 flow/eco/restitch.py --chains $(RESULTS)/scan_chains.txt --def $(ECO_RESULTS)/2_clock.def --edit $(ECO_EDIT) --out $@
+
+$(ECO_RESULTS)/3_scan.odb: $(ECO_RESULTS)/2_clock.odb $(ECO_RESULTS)/scan_chains.txt flow/eco/scan.tcl flow/eco/common.tcl
+	$(ECO_ENV) ECO_DB_IN=$< ECO_DB_OUT=$@ $(ROUTER) -log $(ECO_LOGS)/3_scan.log flow/eco/scan.tcl > /dev/null
+	grep "^eco " $(ECO_LOGS)/3_scan.log
+
+$(ECO_RESULTS)/4_repair.odb: $(ECO_RESULTS)/3_scan.odb flow/eco/repair.tcl flow/eco/common.tcl $(SDC_FILES)
+	cp $< $@
+	for mode in func shift capture mbist; do \
+	  $(ECO_ENV) ECO_MODE=$$mode ECO_SDC=constraints/$$mode.sdc ECO_DB_IN=$@ ECO_DB_OUT=$@ \
+	    $(ROUTER) -log $(ECO_LOGS)/4_repair_$$mode.log flow/eco/repair.tcl > /dev/null || exit 1; \
+	  grep "^eco repair $$mode: [0-9]" $(ECO_LOGS)/4_repair_$$mode.log; \
+	done
+
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/4_repair.odb flow/eco/route.tcl flow/eco/common.tcl
+	$(ECO_ENV) ECO_SDC=constraints/func.sdc ECO_DB_IN=$< ECO_DB_OUT=$@ $(ROUTER) -log $(ECO_LOGS)/5_route.log flow/eco/route.tcl > /dev/null
+	grep "^eco " $(ECO_LOGS)/5_route.log
+
+# every mode on extracted parasitics, twice round, repairing only a mode that misses; the result takes
+# the name of the flow's last routed stage, so that fill, views and checks run as for release 2.0
+$(ECO_RESULTS)/10_eco.odb: $(ECO_RESULTS)/5_route.odb flow/eco/timing.tcl flow/extract.tcl flow/eco/common.tcl $(SDC_FILES)
+	cp $< $(ECO_RESULTS)/6_timing.odb
+	round=0; for mode in $(ECO_MODES); do \
+	  round=$$((round + 1)); \
+	  for corner in slow fast; do \
+	    EXTRACT_CORNER=$$corner EXTRACT_DB=$(ECO_RESULTS)/6_timing.odb EXTRACT_SPEF=$(ECO_RESULTS)/6_timing_$$corner.spef \
+	      EXTRACT_WORK=$(ECO_RESULTS) $(ROUTER) -log $(ECO_LOGS)/6_timing_$${round}_extract_$$corner.log flow/extract.tcl > /dev/null || exit 1; \
+	  done; \
+	  $(ECO_ENV) ECO_MODE=$$mode ECO_SDC=constraints/$$mode.sdc ECO_DB_IN=$(ECO_RESULTS)/6_timing.odb ECO_DB_OUT=$(ECO_RESULTS)/6_timing.odb \
+	    ECO_SPEF_SLOW=$(ECO_RESULTS)/6_timing_slow.spef ECO_SPEF_FAST=$(ECO_RESULTS)/6_timing_fast.spef \
+	    $(ROUTER) -log $(ECO_LOGS)/6_timing_$${round}_$$mode.log flow/eco/timing.tcl > /dev/null || exit 1; \
+	  grep "^eco timing $$mode:" $(ECO_LOGS)/6_timing_$${round}_$$mode.log; \
+	done
+	cp $(ECO_RESULTS)/6_timing.odb $@
+	cp $(ECO_RESULTS)/6_timing.def $(ECO_RESULTS)/10_eco.def
+
+# fill, the final views and the GDS by release 2.0's own rules, in the ECO's folder
+$(ECO_FLOW)/final.gds: $(ECO_RESULTS)/10_eco.odb flow/fill.tcl flow/gds.py
+	$(MAKE) $(ECO_MAKE) gds
+
+endif
+
+# the release's make rules on the ECO's folder and sources: what the ECO built is taken as it is
+ECO_MAKE = ECO_LAYOUT=1 BUILD=$(ECO_FLOW) VERIFY=$(ECO_DIR)/verif NETLIST=$(ECO_NETLIST) SYNTH_DIR=$(ECO_SYNTH) \
+  RTL_FILES="$(ECO_RTL)" MBIST_BENCH=$(ECO_SRC)/verify/mbist_tb.sv SIGNOFF_OUT=build/signoff/eco-full \
+  POWER=$(ECO_DIR)/power -o $(ECO_NETLIST) -o $(ECO_RESULTS)/scan_chains.txt
+
+# the frozen table of the ECO's sign-off, with the derivation's dead cells and new flops as exceptions;
+# eco-frozen-table-check fails where the committed table differs from the one that the edit gives
+ECO_FROZEN := signoff/pinafore_grid_sum.frozen.toml
+ECO_FROZEN_ARGS = --edit $(ECO_EDIT) --start build/flow/results/10_eco.def
+
+.PHONY: eco-frozen-table eco-frozen-table-check
+
+eco-frozen-table: $(ECO_EDIT)
+	python3 flow/eco/frozen_table.py $(ECO_FROZEN_ARGS) --out $(ECO_FROZEN)
+
+eco-frozen-table-check: $(ECO_EDIT)
+	python3 flow/eco/frozen_table.py $(ECO_FROZEN_ARGS) --out $(ECO_DIR)/frozen.toml
+	cmp $(ECO_DIR)/frozen.toml $(ECO_FROZEN)
