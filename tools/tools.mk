@@ -20,3 +20,6 @@ PROVE_RELEASE = bash tools/prove_release.sh
 
 # clock tree: the builder's own bound on skew, which it otherwise trades for slack
 export CTS_EXTRA_ARGS = -max_skew 0.25
+
+# synthesis of the logic top at another bin count (tools/synth_bins.tcl reads DOPPLER_BINS too)
+SYNTHESIZE_BINS = TMPDIR=/tmp gatesyn tools/synth_bins.tcl
