@@ -19,7 +19,7 @@ export SYNTH_SDC := $(SDC)
 VIEWER = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit
 
 .PHONY: synth floorplan scan observe power global_place stitch place timing cts macro_hold modes global_route detail_route route eco fill gds handoff \
-  clock-reports signoff signoff-checks signoff-slack signoff-scripts check-scripts-refuse picture check-floorplan check-floorplan-refuses ci-flow \
+  clock-reports signoff signoff-release signoff-checks signoff-slack signoff-scripts check-scripts-refuse picture check-floorplan check-floorplan-refuses ci-flow \
   clean-flow
 
 synth: $(NETLIST)
@@ -193,15 +193,21 @@ check-scripts-refuse:
 	! python3 flow/check_ir.py --report $(BUILD)/bad/missing.json
 	! python3 flow/check_layers.py --def $(BUILD)/bad/top_metal.def --lef $(TECH_LEF)
 
+# the sign-off configuration of the layout in BUILD
+SIGNOFF_CONFIG ?= signoff/pinafore.toml
+
 # timing and limits alone, between layouts
 signoff-slack: $(FINAL_GDS)
-	signoff run signoff/pinafore.toml --only slack,electrical --out build/signoff/slack
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical --out $(SIGNOFF_OUT)-slack
 
-# every stage from the checkout to the GDS, the whole sign-off and the own checks; the pattern set
-# needs only the final netlist and the chain definitions, so it runs beside sign-off, and a failure
-# in one stops neither
+# every stage from the checkout to the GDS of release 2.0 and of the revision B ECO, the whole sign-off
+# and the own checks of each; the pattern set needs only the final netlist and the chain definitions, so
+# it runs beside sign-off, and a failure in one stops none of the others
 signoff: $(FINAL_GDS) handoff
-	$(MAKE) -k -j3 signoff-checks patterns SIGNOFF_OUT=$(SIGNOFF_OUT)
+	$(MAKE) -k -j2 signoff-release eco-signoff
+
+signoff-release: $(FINAL_GDS) handoff
+	$(MAKE) -k -j2 signoff-checks patterns SIGNOFF_OUT=$(SIGNOFF_OUT) ATPG_THREADS=4 INJECT_JOBS=4
 
 # the own checks read the parasitics and reports of the sign-off run, so they follow it, one at a time;
 # sign-off takes SIGNOFF_JOBS cores, and the pattern set beside it ATPG_THREADS, then INJECT_JOBS and 4
@@ -209,7 +215,7 @@ SIGNOFF_JOBS ?= 4
 
 signoff-checks: $(FINAL_GDS) handoff
 	status=0; \
-	signoff run -j $(SIGNOFF_JOBS) signoff/pinafore.toml --out $(SIGNOFF_OUT) || status=1; \
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) -j1 -k clock-reports signoff-scripts checks-final handoff-refuses output-pads output-pads-refuses \
 	  SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; \
 	test $$status = 0

@@ -92,7 +92,7 @@ def footprint(component, master):
     return (component["x"], component["y"], component["x"] + width, component["y"] + height)
 
 
-def check_utilization(design, masters, core, macros):
+def check_utilization(design, masters, core, macros, target):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     cell_area = 0.0
     for name, component in design["components"].items():
@@ -107,7 +107,7 @@ def check_utilization(design, masters, core, macros):
     utilization = (cell_area + macro_area) / core_area
     print(f"utilization {utilization:.4f}: cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, "
           f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um")
-    if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
+    if target and abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
         fail(f"utilization {utilization:.4f} is not within {UTILIZATION_TOLERANCE} of {UTILIZATION}")
 
 
@@ -279,7 +279,7 @@ def check_chains(path, design):
 
 def check_layers(flow_dir, design):
     settings = []
-    for path in sorted(glob.glob(os.path.join(flow_dir, "*.tcl"))):
+    for path in sorted(glob.glob(os.path.join(flow_dir, "**", "*.tcl"), recursive=True)):
         for low, high in re.findall(r"set_routing_layers\s+.*?-signal\s+(\S+)-(\S+)", open(path).read()):
             settings.append((os.path.basename(path), low, high))
     if not settings:
@@ -298,6 +298,8 @@ def main():
     parser.add_argument("--chains")
     parser.add_argument("--global-placement", action="store_true",
                         help="cells are not legalized yet, so the halos are checked on the rows alone")
+    parser.add_argument("--routed", action="store_true",
+                        help="a routed layout, whose utilization the layout check holds to its limit in place of the placement target")
     parser.add_argument("--flow", default=os.path.dirname(os.path.abspath(__file__)))
     arguments = parser.parse_args()
 
@@ -318,7 +320,7 @@ def main():
         if component["master"].startswith("RM_IHPSG13_") and name.endswith("/u_macro"):
             macros[name.split("/")[-2].split(".")[-1]] = component
 
-    check_utilization(design, masters, core, macros)
+    check_utilization(design, masters, core, macros, not arguments.routed)
     check_pad_ring(design, masters, core)
     check_macros(design, masters, core, macros)
     check_keepouts(design, masters, macros, not arguments.global_placement)

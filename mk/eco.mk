@@ -136,9 +136,36 @@ $(ECO_FLOW)/final.gds: $(ECO_RESULTS)/10_eco.odb flow/fill.tcl flow/gds.py
 
 endif
 
+# sign-off of the ECO: its own configuration, release 2.0's own checks on its layout, the chains on the
+# final layout, the derivation's refusal and the frozen table against the edit; the pattern set beside it
+.PHONY: eco-signoff eco-signoff-checks eco-patterns eco-chains eco-chains-refuses
+
+eco-signoff: eco-layout
+	$(MAKE) $(ECO_MAKE) handoff
+	$(MAKE) -k -j2 eco-signoff-checks eco-patterns
+
+eco-signoff-checks: eco-layout
+	status=0; \
+	$(MAKE) $(ECO_MAKE) SIGNOFF_CONFIG=signoff/pinafore_grid_sum.toml signoff-checks || status=1; \
+	$(MAKE) -k eco-chains eco-chains-refuses eco-derive-refuses eco-frozen-table-check || status=1; \
+	test $$status = 0
+
+eco-patterns: eco-layout
+	$(MAKE) $(ECO_MAKE) patterns ATPG_THREADS=4 INJECT_JOBS=4
+
+# chains within 2% and a lockup latch at every change of branch, on the final layout
+eco-chains: eco-layout
+	python3 flow/check_floorplan.py --def $(ECO_FLOW)/final.def --chains $(ECO_RESULTS)/scan_chains.txt --routed
+
+# the same check must refuse the listing with twenty flops moved from one chain to the next
+eco-chains-refuses: eco-layout
+	python3 tests/flow/unbalance_chains.py $(ECO_RESULTS)/scan_chains.txt $(ECO_DIR)/unbalanced_chains.txt
+	! python3 flow/check_floorplan.py --def $(ECO_FLOW)/final.def --chains $(ECO_DIR)/unbalanced_chains.txt --routed
+
 # the release's make rules on the ECO's folder and sources: what the ECO built is taken as it is
 ECO_MAKE = ECO_LAYOUT=1 BUILD=$(ECO_FLOW) VERIFY=$(ECO_DIR)/verif NETLIST=$(ECO_NETLIST) SYNTH_DIR=$(ECO_SYNTH) \
   RTL_FILES="$(ECO_RTL)" MBIST_BENCH=$(ECO_SRC)/verify/mbist_tb.sv SIGNOFF_OUT=build/signoff/eco-full \
+  SIGNOFF_CONFIG=signoff/pinafore_grid_sum.toml \
   POWER=$(ECO_DIR)/power -o $(ECO_NETLIST) -o $(ECO_RESULTS)/scan_chains.txt
 
 # the frozen table of the ECO's sign-off, with the derivation's dead cells and new flops as exceptions;
@@ -154,3 +181,16 @@ eco-frozen-table: $(ECO_EDIT)
 eco-frozen-table-check: $(ECO_EDIT)
 	python3 flow/eco/frozen_table.py $(ECO_FROZEN_ARGS) --out $(ECO_DIR)/frozen.toml
 	cmp $(ECO_DIR)/frozen.toml $(ECO_FROZEN)
+
+# the patched logic top elaborated and synthesized at 2 and 6 bins, with each netlist's units and macros
+.PHONY: eco-bins
+
+eco-bins: $(ECO_RTL_SUM)
+	for bins in 2 6; do \
+	  mkdir -p $(ECO_DIR)/bins-$$bins; \
+	  SYNTH_DIR=$(ECO_DIR)/bins-$$bins DOPPLER_BINS=$$bins RTL_FILES="$(filter-out %/pinafore_chip.sv,$(ECO_RTL))" \
+	    $(SYNTHESIZE_BINS) > $(ECO_DIR)/bins-$$bins/synth.log 2>&1 || { tail -20 $(ECO_DIR)/bins-$$bins/synth.log; exit 1; }; \
+	  python3 flow/unit_cells.py $(ECO_DIR)/bins-$$bins/acq_core.v acq_core > $(ECO_DIR)/bins-$$bins/unit_cells.rpt || exit 1; \
+	  grep -c "grid_sum" $(ECO_DIR)/bins-$$bins/acq_core.v > /dev/null || { echo "no grid sum at $$bins bins"; exit 1; }; \
+	  echo "bins $$bins: $$(tail -1 $(ECO_DIR)/bins-$$bins/unit_cells.rpt)"; \
+	done

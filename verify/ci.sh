@@ -38,6 +38,11 @@ signoff_run() {
   return $status
 }
 
+# revision B: the patches must apply exactly, and its bench must pass on the patched RTL
+eco_bench() {
+  make eco-src && signoff_run signoff/pinafore_grid_sum.toml --only lock,design,bench --out build/signoff/ci-eco
+}
+
 report() {
   echo
   echo "== ci summary"
@@ -54,6 +59,7 @@ step "model" python3 model/test_model.py || report
 step "release" make prove-release prove-release-refuses || report
 step "observe" make check-observe check-observe-refuses || report
 step "bench" signoff_run signoff/pinafore.toml --only lock,design,bench --out build/signoff/ci || report
+step "eco bench" eco_bench || report
 step "mutants" signoff_run signoff/pinafore.toml --only mutants --out build/signoff/ci-mutants || report
 step "coverage" signoff_run signoff/pinafore.toml --only coverage --out build/signoff/ci-coverage || report
 step "flow" make ci-flow || report
