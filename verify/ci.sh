@@ -40,7 +40,8 @@ signoff_run() {
 
 # revision B: the patches must apply exactly, and its bench must pass on the patched RTL
 eco_bench() {
-  make eco-src && signoff_run signoff/pinafore_grid_sum.toml --only lock,design,bench --out build/signoff/ci-eco
+  make eco-src && python3 build/eco/grid_sum/src/model/test_model.py &&
+    signoff_run signoff/pinafore_grid_sum.toml --only lock,design,bench --out build/signoff/ci-eco
 }
 
 report() {

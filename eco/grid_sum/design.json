@@ -65,7 +65,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "build/eco/grid_sum/src/tests/cases"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",

@@ -1,0 +1,541 @@
+--- a/tb/pinafore_tb.sv
++++ b/tb/pinafore_tb.sv
+@@ -13,14 +13,15 @@
+   localparam logic [6:0] START_BLOCK  = 7'h07;
+   localparam logic [6:0] PEAK         = 7'h08;
+   localparam logic [6:0] BLOCK_CYCLES = 7'h09;
++  localparam logic [6:0] GRID_SUM     = 7'h0A;
+   localparam logic [6:0] MEM_ADDR     = 7'h10;
+   localparam logic [6:0] MEM_WDATA_LO = 7'h11;
+   localparam logic [6:0] MEM_WDATA_HI = 7'h12;
+   localparam logic [6:0] MEM_RDATA_LO = 7'h13;
+   localparam logic [6:0] MEM_RDATA_HI = 7'h14;
+ 
+-  localparam logic [31:0] CHIP_ID = 32'h5041_4301;
+-  localparam logic [31:0] IDCODE_VALUE = 32'h1AC0_0001;
++  localparam logic [31:0] CHIP_ID = 32'h5041_4302;
++  localparam logic [31:0] IDCODE_VALUE = 32'h2AC0_0001;
+ 
+   localparam logic [31:0] START = 32'h1;
+   localparam logic [31:0] STOP = 32'h2;
+@@ -50,6 +51,8 @@
+   // memories behind MEM_ADDR
+   localparam int REPLICA = 0;
+   localparam int GRID_MACROS = 2;
++  localparam int BINS = 4;
++  localparam int CELLS = 2 * 1024 * BINS;
+ 
+   localparam realtime BLOCK_TIME = 20460 * 48.9;
+ 
+@@ -196,16 +199,19 @@
+   end
+ 
+   int replica_probe [4] = '{0, 1, 511, 1023};
+-  logic [6:0] reserved [8] = '{7'h0A, 7'h0B, 7'h0F, 7'h15, 7'h1F, 7'h40, 7'h7E, 7'h7F};
++  logic [6:0] reserved [8] = '{7'h0B, 7'h0C, 7'h0F, 7'h15, 7'h1F, 7'h40, 7'h7E, 7'h7F};
++
++  // case files, from the patched copy of the sources, which adds the grid sums
++  localparam string CASES = "build/eco/grid_sum/src/tests/cases/";
+ 
+-  // case files
+   logic [63:0] replica [0:1023];
+   logic [31:0] params [0:63];
+   logic [63:0] grid [0:63];
++  logic [31:0] grid_sums [0:BINS-1];
+ 
+   task automatic load_case(input string name);
+     string folder;
+-    folder = {"tests/cases/", name};
++    folder = {CASES, name};
+     for (int index = 0; index < 65536; index++) begin
+       samples[index] = 9'h100;
+     end
+@@ -213,8 +219,9 @@
+     $readmemh({folder, "/replica.hex"}, replica);
+     $readmemh({folder, "/params.hex"}, params);
+     $readmemh({folder, "/grid.hex"}, grid);
+-    $display("case %s: SEARCH 0x%08h DOPPLER 0x%08h PEAK 0x%08h START_BLOCK %0d, %0d grid words",
+-             name, params[0], params[1], params[2], params[4], params[3]);
++    $readmemh({folder, "/grid_sum.hex"}, grid_sums);
++    $display("case %s: SEARCH 0x%08h DOPPLER 0x%08h PEAK 0x%08h GRID_SUM 0x%08h START_BLOCK %0d, %0d grid words",
++             name, params[0], params[1], params[2], grid_sums[BINS-1], params[4], params[3]);
+   endtask
+ 
+   // register access
+@@ -261,12 +268,16 @@
+     data = {high, low};
+   endtask
+ 
++  // the 2,048 frames go at the shortest SCLK phases that the port allows, which saves a fifth of their
++  // simulation time in every run that loads a case
+   task automatic load_replica();
+     logic [63:0] data;
+     mem_select(REPLICA, 0);
++    spi.half_period = 40.0;
+     for (int word = 0; word < 1024; word++) begin
+       mem_write(replica[word]);
+     end
++    spi.half_period = 50.0;
+     foreach (replica_probe[index]) begin
+       mem_select(REPLICA, replica_probe[index]);
+       mem_read(data);
+@@ -352,10 +363,106 @@
+     check_bit("busy after an accepted START", busy, 1'b1);
+   endtask
+ 
++  // block schedule in core cycles from forward pass 1: 11 forward passes of 1,034, then an inverse
++  // transform of 13,422 for each bin, which ends with its combine pass of 2,058
++  localparam int FORWARD_CYCLES = 11 * 1034;
++  localparam int BIN_CYCLES = 13422;
++  localparam int COMBINE_CYCLES = 2058;
++
++  // the sample edge that completes block n, counted from rst_n
++  function automatic int block_last_edge(input int block);
++    return 20462 + 20460 * block;
++  endfunction
++
++  function automatic realtime block_end_time(input int block);
++    return $realtime + (block_last_edge(block) - edges) * smp_period;
++  endfunction
++
++  // middle of bin b's combine pass, and middle of the gap between it and the next bin's
++  function automatic realtime combine_middle(input int bin);
++    return (FORWARD_CYCLES + BIN_CYCLES * (bin + 1) - COMBINE_CYCLES / 2) * core_period;
++  endfunction
++
++  function automatic realtime after_bin(input int bin);
++    return (FORWARD_CYCLES + BIN_CYCLES * (bin + 1) + (BIN_CYCLES - COMBINE_CYCLES) / 2) * core_period;
++  endfunction
++
++  task automatic wait_until(input realtime moment);
++    if (moment > $realtime) begin
++      #(moment - $realtime);
++    end
++  endtask
++
++  // a read frame takes its register at the eighth rising SCLK edge
++  task automatic read_at(input realtime moment, input logic [6:0] address, output logic [31:0] data);
++    wait_until(moment - 15 * spi.half_period);
++    reg_read(address, data);
++  endtask
++
++  // GRID_SUM read at set times of a search, each between its bounds
++  realtime probe_at [$];
++  logic [31:0] probe_low [$];
++  logic [31:0] probe_high [$];
++  string probe_what [$];
++
++  task automatic add_probe(input realtime moment, input logic [31:0] low, input logic [31:0] high, input string what);
++    probe_at.push_back(moment);
++    probe_low.push_back(low);
++    probe_high.push_back(high);
++    probe_what.push_back(what);
++  endtask
++
++  task automatic take_probe();
++    logic [31:0] data;
++    realtime moment;
++    logic [31:0] low;
++    logic [31:0] high;
++    string what;
++    moment = probe_at.pop_front();
++    low = probe_low.pop_front();
++    high = probe_high.pop_front();
++    what = probe_what.pop_front();
++    read_at(moment, GRID_SUM, data);
++    check_bit({what, ": busy"}, busy, 1'b1);
++    if (low == high) begin
++      check(what, data, low);
++    end else if (data < low || data > high) begin
++      fail($sformatf("%s: 0x%08h, expected 0x%08h to 0x%08h", what, data, low, high));
++    end
++  endtask
++
++  // earlier blocks leave GRID_SUM at zero, and the last block adds each bin in turn
++  task automatic add_case_probes(input string name);
++    int blocks;
++    int stride;
++    int block;
++    realtime forward_start;
++    blocks = (params[0][7:0] == 0) ? 1 : int'(params[0][7:0]);
++    stride = int'(params[0][11:8]) + 1;
++    for (int index = 0; index < blocks; index++) begin
++      block = int'(params[4]) + index * stride;
++      forward_start = block_end_time(block);
++      for (int bin = 0; bin < BINS; bin++) begin
++        if (index < blocks - 1) begin
++          add_probe(forward_start + combine_middle(bin), 32'h0, 32'h0,
++                    $sformatf("%s: GRID_SUM while block %0d writes bin %0d, before the last block", name, block, bin));
++        end else begin
++          add_probe(forward_start + combine_middle(bin), (bin == 0) ? 32'h0 : grid_sums[bin - 1], grid_sums[bin],
++                    $sformatf("%s: GRID_SUM while the last block writes bin %0d", name, bin));
++          if (bin < BINS - 1) begin
++            add_probe(forward_start + after_bin(bin), grid_sums[bin], grid_sums[bin],
++                      $sformatf("%s: GRID_SUM once the last block has written bin %0d", name, bin));
++          end
++        end
++      end
++    end
++  endtask
++
+   realtime first_block_seen = 0.0;
+ 
+   task automatic wait_search_end(input realtime timeout, output logic [31:0] status);
+     realtime limit;
++    realtime step_end;
+     logic [31:0] blocks;
+     limit = $realtime + timeout;
+     while (busy !== 1'b0 && $realtime < limit) begin
+@@ -366,11 +473,22 @@
+           first_block_seen = $realtime;
+         end
+       end
+-      #20000.0;
++      step_end = $realtime + 20000.0;
++      while (probe_at.size() != 0 && probe_at[0] < step_end) begin
++        take_probe();
++      end
++      wait_until(step_end);
+     end
+     if (busy !== 1'b0) begin
+       fail($sformatf("search did not end within %0.0f us", timeout / 1000.0));
+     end
++    if (probe_at.size() != 0) begin
++      fail($sformatf("search ended before the probe \"%s\"", probe_what[0]));
++      probe_at.delete();
++      probe_low.delete();
++      probe_high.delete();
++      probe_what.delete();
++    end
+     read_status(status);
+   endtask
+ 
+@@ -387,6 +505,23 @@
+     check({what, ": STATUS.cause"}, status[5:3], cause);
+   endtask
+ 
++  // a search that ended with an error leaves both results cleared
++  task automatic expect_cleared(input string what);
++    expect_reg(PEAK, 32'h0, {what, ": PEAK"});
++    expect_reg(GRID_SUM, 32'h0, {what, ": GRID_SUM"});
++  endtask
++
++  // where the model has no figure: the peak cell is one of the cells summed, and no cell exceeds it
++  task automatic expect_sum_within_peak(input string what);
++    logic [31:0] peak;
++    logic [31:0] sum;
++    reg_read(PEAK, peak);
++    reg_read(GRID_SUM, sum);
++    if (sum < 32'(peak[15:0]) || sum > CELLS * 32'(peak[15:0])) begin
++      fail($sformatf("%s: GRID_SUM 0x%08h outside PEAK.value 0x%04h to %0d times that", what, sum, peak[15:0], CELLS));
++    end
++  endtask
++
+   function automatic realtime search_time(input logic [31:0] search);
+     int blocks;
+     int stride;
+@@ -450,6 +585,7 @@
+       smp_running = 1'b1;
+     end
+     first_block_seen = 0.0;
++    add_case_probes(name);
+     if (pause_in_capture) begin
+       // clk_core stops for 2.5 us in block 0, so the capture finds five samples waiting when it runs again
+       #300000.0;
+@@ -462,6 +598,7 @@
+     expect_normal_end(status, name);
+     check_bit("irq at done", irq, 1'b1);
+     expect_reg(PEAK, params[2], {name, ": PEAK"});
++    expect_reg(GRID_SUM, grid_sums[BINS-1], {name, ": GRID_SUM"});
+     expect_reg(START_BLOCK, params[4], {name, ": START_BLOCK"});
+     check_grid_words();
+     reg_read(BLOCK_COUNT, data);
+@@ -514,6 +651,7 @@
+     expect_reg(STATUS, 32'h0, "STATUS after reset");
+     expect_reg(START_BLOCK, 32'h0, "START_BLOCK after reset");
+     expect_reg(PEAK, 32'h0, "PEAK after reset");
++    expect_reg(GRID_SUM, 32'h0, "GRID_SUM after reset");
+ 
+     // read-write registers keep exactly their fields
+     // MEM_ADDR goes last, since a write to MEM_WDATA_HI increments it
+@@ -548,10 +686,12 @@
+     reg_write(START_BLOCK, 32'hFFFF_FFFF);
+     reg_write(PEAK, 32'hFFFF_FFFF);
+     reg_write(BLOCK_CYCLES, 32'hFFFF_FFFF);
++    reg_write(GRID_SUM, 32'hFFFF_FFFF);
+     expect_reg(ID, CHIP_ID, "ID after a write");
+     expect_reg(START_BLOCK, 32'h0, "START_BLOCK after a write");
+     expect_reg(PEAK, 32'h0, "PEAK after a write");
+     expect_reg(BLOCK_CYCLES, 32'h0, "BLOCK_CYCLES after a write");
++    expect_reg(GRID_SUM, 32'h0, "GRID_SUM after a write");
+ 
+     // reserved addresses read as zero and ignore writes
+     foreach (reserved[index]) begin
+@@ -650,6 +790,7 @@
+     reg_write(CTRL, STOP);
+     wait_search_end(200_000.0, status);
+     expect_error_end(status, CAUSE_STOP, "search stop");
++    expect_cleared("search stop");
+     check_bit("irq after an error with IRQ_EN.error", irq, 1'b1);
+     reg_write(IRQ_EN, 32'h1);
+     #20.0;
+@@ -856,9 +997,11 @@
+     reg_write(SEARCH, params[0]);
+     reg_write(DOPPLER, params[1]);
+     start_search();
++    add_case_probes("search after the resets");
+     wait_search_end(search_time(params[0]), status);
+     expect_normal_end(status, "search after the resets");
+     expect_reg(PEAK, params[2], "PEAK after the resets");
++    expect_reg(GRID_SUM, grid_sums[BINS-1], "GRID_SUM after the resets");
+     expect_reg(START_BLOCK, params[4], "START_BLOCK after the resets");
+     check_grid_words();
+   endtask
+@@ -909,6 +1052,7 @@
+     if (phase < int'(params[2][26:16]) - 1 || phase > int'(params[2][26:16]) + 1 || 4 * int'(peak[15:0]) < 3 * int'(params[2][15:0])) begin
+       fail($sformatf("PEAK 0x%08h after a front-end reset, expected near 0x%08h", peak, params[2]));
+     end
++    expect_sum_within_peak("search after a front-end reset");
+     clear_status();
+ 
+     // front-end reset during a search
+@@ -917,6 +1061,7 @@
+     reg_write(CTRL, FE_RESET);
+     wait_search_end(200_000.0, status);
+     expect_error_end(status, CAUSE_FE_RESET, "front-end reset during a search");
++    expect_cleared("front-end reset during a search");
+     clear_status();
+ 
+     // FIFO overflow: clk_core stops for long enough to fill the FIFO
+@@ -929,6 +1074,7 @@
+     overflow_allowed = 1'b1;
+     wait_search_end(200_000.0, status);
+     expect_error_end(status, CAUSE_OVERFLOW, "FIFO overflow during a search");
++    expect_cleared("FIFO overflow during a search");
+     check_bit("STATUS.overflow after the FIFO dropped samples", status[OVERFLOW], 1'b1);
+     reg_write(STATUS, 32'h0000_0080);
+     overflow_allowed = 1'b0;
+@@ -949,6 +1095,7 @@
+     check_bit("busy after an overrun", busy, 1'b0);
+     read_status(status);
+     expect_error_end(status, CAUSE_OVERRUN, "block completed during processing");
++    expect_cleared("block completed during processing");
+     clear_status();
+ 
+     // rst_n mid-block, then START in the first frame after it; every cell of grid_scale 0 saturates
+@@ -963,6 +1110,7 @@
+     expect_normal_end(status, "search in the first frame after rst_n");
+     expect_reg(START_BLOCK, 32'h0, "START_BLOCK after rst_n");
+     expect_reg(PEAK, 32'h0000_FFFF, "PEAK with grid_scale 0");
++    expect_sum_within_peak("search with grid_scale 0");
+ 
+     // stride 12 and phase 12: block 0 is the first whose number is 0 mod 12
+     chip_reset();
+@@ -971,6 +1119,7 @@
+     wait_search_end(search_time(32'h0), status);
+     expect_normal_end(status, "search with stride 12");
+     expect_reg(START_BLOCK, 32'h0, "START_BLOCK with stride 12 and phase 12");
++    expect_sum_within_peak("search with stride 12");
+   endtask
+ 
+   // test: bist
+@@ -1017,6 +1166,7 @@
+     #1000.0;
+     wait_search_end(200_000.0, status);
+     expect_error_end(status, CAUSE_MEMORY_TEST, "memory test request during a search");
++    expect_cleared("memory test request during a search");
+     check_bit("irq after the memory test error", irq, 1'b1);
+     clear_status();
+ 
+@@ -1082,6 +1232,7 @@
+     start_search();
+     wait_search_end(search_time(32'h0), status);
+     expect_normal_end(status, "search after trst_n in a memory test");
++    expect_sum_within_peak("search after trst_n in a memory test");
+     reg_read(START_BLOCK, status);
+     if (status < data || status > data + 1) begin
+       fail($sformatf("START_BLOCK %0d, expected %0d", status, data));
+@@ -1187,6 +1338,7 @@
+     wait_search_end(search_time(32'h1), status);
+     expect_normal_end(status, "search after the memory test");
+     expect_reg(PEAK, 32'h0, "PEAK with a cleared replica");
++    expect_reg(GRID_SUM, 32'h0, "GRID_SUM with a cleared replica");
+     mem_select(2, 512);
+     mem_read(word);
+     check("grid word with a cleared replica", word, 64'h0);
+@@ -1198,6 +1350,7 @@
+     wait_search_end(search_time(32'h1), status);
+     expect_normal_end(status, "search with one replica bin");
+     expect_reg(PEAK, 32'h0000_FFFF, "PEAK with one replica bin");
++    expect_reg(GRID_SUM, CELLS * 32'd65535, "GRID_SUM with every cell saturated");
+     mem_select(1, 700);
+     mem_read(word);
+     check("grid word with one replica bin", word, 64'hFFFF_FFFF_FFFF_FFFF);
+@@ -1222,6 +1375,159 @@
+     end
+   endtask
+ 
++  // a running sum with every cell at one value: a whole number of pair writes past the bins written
++  task automatic check_pair_sum(input string what, input logic [31:0] data, input logic [31:0] value, input int bin);
++    logic [31:0] written;
++    written = 32'(2 * 1024 * bin) * value;
++    if (data <= written || data >= written + 32'd2048 * value || (data - written) % (2 * value) != 0) begin
++      fail($sformatf("%s: 0x%08h is not %0d plus a number of writes of two cells of %0d, short of the bin", what, data,
++                     written, value));
++    end
++  endtask
++
++  // test: grid_sum
++  localparam logic [31:0] TONE_SEARCH = 32'h001F_0001;
++  localparam logic [31:0] SATURATED = 32'd65535;
++
++  task automatic test_grid_sum();
++    logic [31:0] status;
++    logic [31:0] data;
++    logic [31:0] value;
++    logic [31:0] peak;
++    logic [31:0] during [BINS];
++    logic [31:0] after [BINS-1];
++    logic [63:0] word;
++    logic [63:0] captured;
++    logic [3:0] instruction;
++    realtime forward_start;
++    realtime fe_reset_sent;
++    case_samples = 1'b0;
++    tone_samples = 1'b1;
++    power_on(1'b1, 1'b0);
++
++    // the memory test leaves zeros in every macro, so that one replica word gives a replica of one bin
++    tap.shift_ir(IR_MBIST, instruction);
++    wait_mbist_done(captured);
++    check("memory test result", captured[MACROS:0], {1'b1, {MACROS{1'b0}}});
++    tap.shift_ir(IR_IDCODE, instruction);
++    mem_select(REPLICA, 0);
++    mem_write(64'h0000_0000_0000_07FF);
++    reg_write(SEARCH, TONE_SEARCH);
++
++    // with the tone at DC and all four bins at offset 0, every cell of the grid holds one value
++    start_search();
++    smp_running = 1'b1;
++    forward_start = block_end_time(0);
++    for (int bin = 0; bin < BINS; bin++) begin
++      read_at(forward_start + combine_middle(bin), GRID_SUM, during[bin]);
++      check_bit($sformatf("busy while bin %0d is written", bin), busy, 1'b1);
++      if (bin < BINS - 1) begin
++        read_at(forward_start + after_bin(bin), GRID_SUM, after[bin]);
++        check_bit($sformatf("busy after bin %0d is written", bin), busy, 1'b1);
++      end
++    end
++    wait_search_end(search_time(TONE_SEARCH), status);
++    expect_normal_end(status, "search of the tone");
++    mem_select(1, 0);
++    mem_read(word);
++    value = 32'(word[15:0]);
++    check("grid macro 0 word 0, all four cells alike", word, {4{word[15:0]}});
++    mem_select(2, 700);
++    mem_read(word);
++    check("grid macro 1 word 700, as macro 0", word, {4{value[15:0]}});
++    $display("search of the tone: every cell %0d", value);
++    if (value == 0 || value == SATURATED) begin
++      fail($sformatf("search of the tone: cells of %0d, where the run needs a value between 0 and 65,535", value));
++    end
++
++    // the running sum in each bin's writes and between bins, then the sum of all cells
++    for (int bin = 0; bin < BINS; bin++) begin
++      check_pair_sum($sformatf("GRID_SUM while bin %0d is written", bin), during[bin], value, bin);
++      if (bin < BINS - 1) begin
++        check($sformatf("GRID_SUM once bin %0d is written", bin), after[bin], 32'(2 * 1024 * (bin + 1)) * value);
++      end
++    end
++    expect_reg(GRID_SUM, CELLS * value, "GRID_SUM after the search of the tone");
++    expect_reg(PEAK, value, "PEAK after the search of the tone");
++
++    // writes to it, STOP and host writes to the grid leave it alone while no search runs
++    reg_write(GRID_SUM, 32'hFFFF_FFFF);
++    reg_write(GRID_SUM, 32'h0);
++    reg_write(CTRL, STOP);
++    mem_select(1, 5);
++    mem_write(pattern(3));
++    expect_reg(GRID_SUM, CELLS * value, "GRID_SUM after writes to it, STOP and a grid write while idle");
++    clear_status();
++
++    // so do a memory test, which clears the grid, and a front-end reset. The front-end reset restarts
++    // the blocks, so the next ones end a whole number of blocks after it
++    tap.shift_ir(IR_MBIST, instruction);
++    wait_mbist_done(captured);
++    check("memory test result while idle", captured[MACROS:0], {1'b1, {MACROS{1'b0}}});
++    tap.shift_ir(IR_IDCODE, instruction);
++    #1000.0;
++    expect_reg(GRID_SUM, CELLS * value, "GRID_SUM after a memory test while idle");
++    expect_reg(PEAK, value, "PEAK after a memory test while idle");
++    reg_write(CTRL, FE_RESET);
++    fe_reset_sent = $realtime;
++    expect_reg(GRID_SUM, CELLS * value, "GRID_SUM after a front-end reset while idle");
++    expect_reg(PEAK, value, "PEAK after a front-end reset while idle");
++    mem_select(REPLICA, 0);
++    mem_write(64'h0000_0000_0000_07FF);
++
++    // the flush that starts a search clears it. The tone now meets the mixers at another phase, so from here
++    // on the cells are known only where they saturate
++    reg_write(SEARCH, 32'h0000_0001);
++    start_search();
++    expect_reg(GRID_SUM, 32'h0, "GRID_SUM once the next search has started");
++    expect_reg(PEAK, 32'h0, "PEAK once the next search has started");
++
++    // STOP in the middle of the last block's writes of bin 2, with grid_scale 0, which saturates every cell
++    forward_start = fe_reset_sent + 20460 * smp_period;
++    read_at(forward_start + after_bin(1), GRID_SUM, data);
++    check("GRID_SUM with saturated cells once bin 1 is written", data, 32'(2 * 1024 * 2) * SATURATED);
++    reg_read(PEAK, peak);
++    check("PEAK with saturated cells once bin 1 is written", peak, SATURATED);
++    read_at(forward_start + combine_middle(2) - 5000.0, GRID_SUM, data);
++    check_pair_sum("GRID_SUM with saturated cells while bin 2 is written", data, SATURATED, 2);
++    reg_write(CTRL, STOP);
++    wait_search_end(200_000.0, status);
++    expect_error_end(status, CAUSE_STOP, "STOP in the last block");
++    expect_cleared("STOP in the last block");
++    clear_status();
++
++    // front-end reset in the middle of the writes of bin 3
++    start_search();
++    forward_start = fe_reset_sent + 2 * 20460 * smp_period;
++    read_at(forward_start + combine_middle(3) - 5000.0, GRID_SUM, data);
++    check_pair_sum("GRID_SUM with saturated cells while bin 3 is written", data, SATURATED, 3);
++    reg_write(CTRL, FE_RESET);
++    fe_reset_sent = $realtime;
++    wait_search_end(200_000.0, status);
++    expect_error_end(status, CAUSE_FE_RESET, "front-end reset in the last block");
++    expect_cleared("front-end reset in the last block");
++    clear_status();
++
++    // memory test in the middle of the writes of bin 0
++    start_search();
++    forward_start = fe_reset_sent + 20460 * smp_period;
++    read_at(forward_start + combine_middle(0) - 5000.0, GRID_SUM, data);
++    check_pair_sum("GRID_SUM with saturated cells while bin 0 is written", data, SATURATED, 0);
++    tap.shift_ir(IR_MBIST, instruction);
++    wait_search_end(200_000.0, status);
++    expect_error_end(status, CAUSE_MEMORY_TEST, "memory test in the last block");
++    check_bit("STATUS.mbist after a memory test request in the last block", status[MBIST_HOLD], 1'b1);
++    expect_cleared("memory test in the last block, during the test");
++    wait_mbist_done(captured);
++    check("memory test result after a search was ended", captured[MACROS:0], {1'b1, {MACROS{1'b0}}});
++    tap.shift_ir(IR_IDCODE, instruction);
++    #1000.0;
++    expect_cleared("memory test in the last block, after the test");
++    clear_status();
++    read_status(status);
++    check("STATUS after the memory test", {status[9:6], status[2:0]}, 7'h00);
++  endtask
++
+   // run
+   realtime watchdog = 40_000_000.0;
+ 
+@@ -1255,6 +1561,7 @@
+       "bist": test_bist();
+       "mbist": test_mbist();
+       "mbist_fault": test_mbist_fault();
++      "grid_sum": test_grid_sum();
+       default: fail($sformatf("unknown test %s", test_name));
+     endcase
+     finish();
