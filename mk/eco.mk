@@ -89,8 +89,8 @@ $(ECO_RESULTS)/1_functional.odb: $(ECO_RESULTS)/0_start.odb $(ECO_EDIT) flow/eco
 	$(ECO_ENV) ECO_DB_IN=$< ECO_DB_OUT=$@ $(ROUTER) -log $(ECO_LOGS)/1_functional.log flow/eco/functional.tcl > /dev/null
 	grep "^eco " $(ECO_LOGS)/1_functional.log
 
-$(ECO_RESULTS)/2_clock.odb: $(ECO_RESULTS)/1_functional.odb flow/eco/clock.tcl flow/eco/common.tcl
-	$(ECO_ENV) ECO_DB_IN=$< ECO_DB_OUT=$@ $(ROUTER) -log $(ECO_LOGS)/2_clock.log flow/eco/clock.tcl > /dev/null
+$(ECO_RESULTS)/2_clock.odb: $(ECO_RESULTS)/1_functional.odb flow/eco/clock.tcl flow/eco/common.tcl $(SDC_FILES)
+	$(ECO_ENV) ECO_SDC=constraints/func.sdc ECO_DB_IN=$< ECO_DB_OUT=$@ $(ROUTER) -log $(ECO_LOGS)/2_clock.log flow/eco/clock.tcl > /dev/null
 	grep "^eco clock: [0-9]\|^eco clock: new" $(ECO_LOGS)/2_clock.log
 
 $(ECO_RESULTS)/scan_chains.txt: $(ECO_RESULTS)/2_clock.odb $(RESULTS)/scan_chains.txt flow/eco/restitch.py
@@ -171,14 +171,14 @@ ECO_MAKE = ECO_LAYOUT=1 BUILD=$(ECO_FLOW) VERIFY=$(ECO_DIR)/verif NETLIST=$(ECO_
 # the frozen table of the ECO's sign-off, with the derivation's dead cells and new flops as exceptions;
 # eco-frozen-table-check fails where the committed table differs from the one that the edit gives
 ECO_FROZEN := signoff/pinafore_grid_sum.frozen.toml
-ECO_FROZEN_ARGS = --edit $(ECO_EDIT) --start build/flow/results/10_eco.def
+ECO_FROZEN_ARGS = --edit $(ECO_EDIT) --start build/flow/results/10_eco.def --layout $(ECO_FLOW)/final.def
 
 .PHONY: eco-frozen-table eco-frozen-table-check
 
-eco-frozen-table: $(ECO_EDIT)
+eco-frozen-table: $(ECO_EDIT) eco-layout
 	python3 flow/eco/frozen_table.py $(ECO_FROZEN_ARGS) --out $(ECO_FROZEN)
 
-eco-frozen-table-check: $(ECO_EDIT)
+eco-frozen-table-check: $(ECO_EDIT) eco-layout
 	python3 flow/eco/frozen_table.py $(ECO_FROZEN_ARGS) --out $(ECO_DIR)/frozen.toml
 	cmp $(ECO_DIR)/frozen.toml $(ECO_FROZEN)
 
@@ -194,3 +194,9 @@ eco-bins: $(ECO_RTL_SUM)
 	  grep -c "grid_sum" $(ECO_DIR)/bins-$$bins/acq_core.v > /dev/null || { echo "no grid sum at $$bins bins"; exit 1; }; \
 	  echo "bins $$bins: $$(tail -1 $(ECO_DIR)/bins-$$bins/unit_cells.rpt)"; \
 	done
+
+# any of release 2.0's targets on the ECO's folder, as in make eco-run TARGETS=check-scan-final
+.PHONY: eco-run
+
+eco-run:
+	$(MAKE) $(ECO_MAKE) $(TARGETS)

@@ -2,6 +2,11 @@ set skip_lef 1
 source $::env(FLOW_DIR)/libraries.tcl
 source $::env(FLOW_DIR)/eco/common.tcl
 read_db $::env(ECO_DB_IN)
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+estimate_parasitics -placement
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -53,40 +58,44 @@ while {[llength $queue]} {
       incr sum_x $x
       incr sum_y $y
     }
-    dict set leaves $net [list [llength $sinks] [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
+    set latency [get_property [get_pins "[[lindex $sinks 0] getName]/[clock_pin [lindex $sinks 0]]"] arrival_max]
+    dict set leaves $net [list [llength $sinks] [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}] $latency]
   }
 }
 
 # A leaf takes new flops up to six sinks, which keeps two of the eight that the fanout limit allows and
-# most of its slew margin; a flop goes to the nearest such leaf within reach.
+# most of its slew margin. A flop goes to the nearest such leaf within 100 um, whose wire adds about 20 fF
+# to a leaf's load; the clock check measures the slew that results. Preferring the leaves whose clock
+# arrives latest gained under 0.1 ns of estimated latency and cost clock wires of up to 77 um.
 set max_sinks 6
-set reach [expr {60 * $units}]
+set reach [expr {100 * $units}]
 set far {}
 set joined [dict create]
 foreach flop $flops {
   lassign [center $flop] x y
   set best ""
   set best_distance 0
+  set best_latency 0
   dict for {net leaf} $leaves {
-    lassign $leaf count leaf_x leaf_y
+    lassign $leaf count leaf_x leaf_y latency
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$count >= $max_sinks} {
       continue
     }
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $net
       set best_distance $distance
+      set best_latency $latency
     }
   }
-  puts [format "eco clock: %s nearest leaf %.1f um" [$flop getName] [expr {$best_distance / double($units)}]]
   if {$best eq "" || $best_distance > $reach} {
     lappend far $flop
     continue
   }
   [$flop findITerm CLK] connect $best
-  lassign [dict get $leaves $best] count leaf_x leaf_y
-  dict set leaves $best [list [expr {$count + 1}] $leaf_x $leaf_y]
-  dict lappend joined $best [list [$flop getName] [expr {$best_distance / double($units)}]]
+  lassign [dict get $leaves $best] count leaf_x leaf_y latency
+  dict set leaves $best [list [expr {$count + 1}] $leaf_x $leaf_y $latency]
+  dict lappend joined $best [list [$flop getName] [expr {$best_distance / double($units)}] $best_latency]
 }
 
 # flops out of reach of every leaf share one new leaf buffer, fed from the nearest leaf's parent
@@ -106,7 +115,7 @@ if {[llength $far]} {
   set y [expr {$sum_y / [llength $far]}]
   set best ""
   dict for {net leaf} $leaves {
-    lassign $leaf count leaf_x leaf_y
+    lassign $leaf count leaf_x leaf_y latency
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $net
@@ -140,11 +149,11 @@ if {[llength $far]} {
 
 # the joined leaves in a table
 set report [open $::env(REPORTS)/eco_clock_leaves.txt w]
-puts $report "leaf sinks_after new_flop distance_um"
+puts $report "leaf sinks_after new_flop distance_um arrival_ns"
 dict for {net entries} $joined {
   touched $net
   foreach entry $entries {
-    puts $report [format "%s %d %s %.1f" [$net getName] [lindex [dict get $leaves $net] 0] {*}$entry]
+    puts $report [format "%s %d %s %.1f %.3f" [$net getName] [lindex [dict get $leaves $net] 0] {*}$entry]
   }
 }
 close $report

@@ -118,14 +118,14 @@ proc legalize_new {cells {spread {}}} {
     dict set targets $inst [$inst getLocation]
   }
 
-  # free sites beside the new gates keep a new cluster open to the wires that reach it; flops go
-  # without, to stay near their clock leaves
+  # free sites beside the new gates of a crowded unit keep them open to the wires that reach them; flops
+  # go without, to stay near their clock leaves
   set padded {}
   foreach inst $cells {
     if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
       continue
     }
-    set sites 1
+    set sites 0
     dict for {unit count} $spread {
       if {[string match $unit* [unit_of $inst]]} {
         set sites $count
@@ -134,11 +134,15 @@ proc legalize_new {cells {spread {}}} {
     dict lappend padded $sites [$inst getName]
   }
   dict for {sites names} $padded {
-    set_placement_padding -instances [get_cells $names] -left $sites -right $sites
+    if {$sites > 0} {
+      set_placement_padding -instances [get_cells $names] -left $sites -right $sites
+    }
   }
   detailed_placement
   dict for {sites names} $padded {
-    set_placement_padding -instances [get_cells $names] -left 0 -right 0
+    if {$sites > 0} {
+      set_placement_padding -instances [get_cells $names] -left 0 -right 0
+    }
   }
   dict for {inst placement} $status {
     $inst setPlacementStatus $placement
@@ -207,4 +211,15 @@ proc release_start {status} {
   dict for {inst placement} $status {
     $inst setPlacementStatus $placement
   }
+}
+
+proc clock_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [lsearch -exact {CLK GATE_N GATE A_CLK B_CLK} [[$iterm getMTerm] getName]] >= 0} {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK" || [lsearch -exact {CLK GATE_N GATE A_CLK B_CLK} [[$iterm getMTerm] getName]] >= 0} {
+        return [[$iterm getMTerm] getName]
+      }
+    }
+  }
+  error "eco: no clock pin on [$inst getName]"
 }

@@ -2,6 +2,7 @@ import argparse
 import json
 import os
 import re
+import subprocess
 import sys
 import zlib
 
@@ -328,6 +329,103 @@ def observed_pins(flat):
     return points
 
 
+def cone_lines(flat, nets, held, inputs):
+    """assignments of the logic that drives the nets, cut at sequential cells, macros, pads and ports"""
+    simulation = Signatures(flat, 0, 1, held)
+    lines = []
+    done = set()
+    stack = list(nets)
+    while stack:
+        net = stack.pop()
+        if net in done:
+            continue
+        done.add(net)
+        if net.startswith("1'b"):
+            continue
+        if net in held:
+            lines.append(f"assign {identifier(net)} = 1'b{held[net]};")
+            continue
+        driver = simulation.drivers.get(net)
+        if driver is None:
+            inputs.add(("net", net))
+            lines.append(f"assign {identifier(net)} = {input_name(('net', net))};")
+            continue
+        name, pin = driver
+        cell, pins = flat.instances[name]
+        details = pin_info(flat.cells, cell, pin)
+        info = flat.cells.get(cell)
+        if info is None or info["sequential"] or details is None or details[1] is None:
+            inputs.add(("cell", name, pin))
+            lines.append(f"assign {identifier(net)} = {input_name(('cell', name, pin))};")
+            continue
+        function = details[1].strip()
+        if function in ("0", "1"):
+            lines.append(f"assign {identifier(net)} = 1'b{function};")
+            continue
+        expression = function.replace("!", "~").replace("*", "&").replace("+", "|")
+
+        def operand(match):
+            other = pins.get(match.group(0), "1'b0")
+            stack.append(other)
+            return other if other.startswith("1'b") else identifier(other)
+        lines.append(f"assign {identifier(net)} = {re.sub(r'[A-Za-z_][A-Za-z_0-9]*', operand, expression)};")
+    return lines
+
+
+def identifier(net):
+    return "n_" + re.sub(r"[^A-Za-z0-9_]", "_", net) + f"_{zlib.crc32(net.encode()):08x}"
+
+
+def input_name(item):
+    return "i_" + re.sub(r"[^A-Za-z0-9_]", "_", "/".join(item)) + f"_{zlib.crc32(repr(item).encode()):08x}"
+
+
+def prove(first, first_nets, second, second_nets, first_held, second_held, folder, negate=None):
+    """indexes of the net pairs that differ in the solver's counterexample, [] when all are equal, None
+    when the solver did not finish"""
+    if not first_nets:
+        return []
+    os.makedirs(folder, exist_ok=True)
+    inputs = set()
+    first_lines = cone_lines(first, first_nets, first_held, inputs)
+    second_lines = cone_lines(second, second_nets, second_held, inputs)
+    order = sorted(inputs, key=repr)
+    count = len(first_nets)
+    for module, lines, nets in (("first", first_lines, first_nets), ("second", second_lines, second_nets)):
+        with open(os.path.join(folder, f"{module}.v"), "w") as handle:
+            handle.write(f"module {module}(input [{max(len(order), 1) - 1}:0] I, output [{count - 1}:0] O);\n")
+            for index, item in enumerate(order):
+                handle.write(f"wire {input_name(item)} = I[{index}];\n")
+            for name in sorted(set(re.findall(r"assign (n_\w+)", "\n".join(lines)))):
+                handle.write(f"wire {name};\n")
+            handle.write("\n".join(lines) + "\n")
+            for index, net in enumerate(nets):
+                value = net if net.startswith("1'b") else identifier(net)
+                if module == "first" and negate and negate[index]:
+                    value = f"~{value}"
+                handle.write(f"assign O[{index}] = {value};\n")
+            handle.write("endmodule\n")
+    script = os.path.join(folder, "miter.ys")
+    with open(script, "w") as handle:
+        handle.write("read_verilog first.v second.v\n")
+        handle.write("miter -equiv -flatten -make_outputs first second miter\n")
+        handle.write("hierarchy -top miter\n")
+        handle.write("sat -prove trigger 0 -show-ports -dump_vcd counterexample.vcd -timeout 600 miter\n")
+    result = subprocess.run(["yosys", "-q", "-l", "miter.log", "miter.ys"], cwd=folder,
+                            stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
+    log = open(os.path.join(folder, "miter.log")).read()
+    if "SAT proof finished - no model found: SUCCESS!" in log:
+        return []
+    if "model found: FAIL!" not in log or result.returncode != 0:
+        return None
+    text = open(os.path.join(folder, "counterexample.vcd")).read()
+    names = dict(re.findall(r"\$var \w+ \d+ (\S+) \\?(\S+)", text))
+    values = {names[code]: bits for bits, code in re.findall(r"^b([01xz]+) (\S+)", text, re.M) if code in names}
+    gate = values["gate_O"].zfill(count)
+    gold = values["gold_O"].zfill(count)
+    return [index for index in range(count) if gate[count - 1 - index] != gold[count - 1 - index]]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--start", required=True, help="flat netlist of the start database")
@@ -354,11 +452,12 @@ def main():
     # scan pins of the start's flops are held in functional mode
     start_points = observed_pins(start)
     new_points = observed_pins(new)
-    start_sim = Signatures(start, args.seed, args.words, held)
-    new_sim = Signatures(new, args.seed, args.words, held)
+    start_held = dict(held)
     for name, (cell, pins) in start.instances.items():
         if cell.startswith("sg13g2_sdf"):
-            start_sim.held[pins["SCE"]] = 0
+            start_held[pins["SCE"]] = 0
+    start_sim = Signatures(start, args.seed, args.words, dict(start_held))
+    new_sim = Signatures(new, args.seed, args.words, dict(held))
 
     # free values are keyed by the driving cell: flops, macros and pads keep their names in both netlists
     changed = []
@@ -382,7 +481,8 @@ def main():
                   and name not in new.instances)
 
     # every start net by its signature, and by its complement
-    # a net straight from its source is preferred to a buffered copy, and either to a macro input's net
+    # a register's own output is preferred to logic of equal value, a net straight from its source to a
+    # buffered copy, and either to a macro input's net
     def rank(net):
         driver = start_sim.drivers.get(net)
         if driver is None:
@@ -390,273 +490,323 @@ def main():
         cell = start.instances[driver[0]][0]
         details = pin_info(cells, cell, driver[1])
         if "observe" in net or "observe" in driver[0]:
-            return 2
-        return 1 if details is not None and details[1] == "A" else 0
+            return 3
+        if cells.get(cell) is None or cells[cell]["sequential"]:
+            return 0
+        return 2 if details is not None and details[1] == "A" else 1
 
     index = {}
-    ranks = {}
     for net in list(start_sim.drivers) + [bit for bit, kind in start.ports if kind == "input"]:
-        signature = key(start_sim.value(net))
-        if signature not in index or rank(net) < ranks[signature]:
-            index[signature] = net
-            ranks[signature] = rank(net)
+        index.setdefault(key(start_sim.value(net)), []).append(net)
+    for signature in index:
+        index[signature].sort(key=rank)
     inverted = {}
     ones = numpy.uint64(0xFFFFFFFFFFFFFFFF)
-    for signature, net in index.items():
-        inverted.setdefault(key(numpy.frombuffer(signature, dtype=numpy.uint64) ^ ones), net)
+    for signature, nets in index.items():
+        inverted.setdefault(key(numpy.frombuffer(signature, dtype=numpy.uint64) ^ ones), nets)
 
-    edits = {"instances": [], "nets": [], "connect": [], "flops": []}
-    mapped = {}
-    counter = [0]
+    # The edit is built, checked on random vectors and then proved: every start net that stands for a net of
+    # the new synthesis, and every changed pin against the new synthesis. A match that the proof refuses is
+    # copied in the next round, and a pin whose term the proof refuses takes its whole cone.
+    forbidden = set()
+    plain = set()
+    rounds = 0
+    while True:
+        rounds += 1
+        edits = {"instances": [], "nets": [], "connect": [], "flops": []}
+        mapped = {}
+        inverted_pairs = []
+        counter = [0]
 
-    # a new cell keeps the unit of the cell that it copies, so that it is placed among that unit's cells
-    def fresh(kind, origin=""):
-        counter[0] += 1
-        unit = origin.rsplit("/", 1)[0] + "/" if "/" in origin else ""
-        return f"{unit}eco_grid_sum_{kind}_{counter[0]}"
+        # a new cell keeps the unit of the cell that it copies, so that it is placed among that unit's cells
+        def fresh(kind, origin=""):
+            counter[0] += 1
+            unit = origin.rsplit("/", 1)[0] + "/" if "/" in origin else ""
+            return f"{unit}eco_grid_sum_{kind}_{counter[0]}"
 
-    # new flops first, so that cones may end on them
-    for name in new_flops:
-        cell, pins = new.instances[name]
-        twin = FLOP_SCAN_TWIN.get(cell)
-        if twin is None:
-            sys.exit(f"eco_derive: no scan twin for the new flop {name} ({cell})")
-        net = pins["Q"]
-        mapped[net] = "eco_" + re.sub(r"[^\w]", "_", name.split("/")[-1]).strip("_")
-        edits["nets"].append(mapped[net])
-        edits["flops"].append({"name": name, "master": twin, "q": mapped[net]})
-
-    def map_net(net):
-        stack = [net]
-        while stack:
-            current = stack[-1]
-            if current in mapped:
-                stack.pop()
-                continue
-            signature = key(new_sim.value(current))
-            if signature in index:
-                mapped[current] = index[signature]
-                stack.pop()
-                continue
-            driver = new_sim.drivers.get(current)
-            if driver is None:
-                sys.exit(f"eco_derive: net {current} has no driver and no counterpart")
-            name, pin = driver
+        # new flops first, so that cones may end on them
+        for name in new_flops:
             cell, pins = new.instances[name]
-            if signature in inverted and not cells[cell]["sequential"] and len(pins) > 2:
-                source = inverted[signature]
-                instance = fresh("inv", name)
+            twin = FLOP_SCAN_TWIN.get(cell)
+            if twin is None:
+                sys.exit(f"eco_derive: no scan twin for the new flop {name} ({cell})")
+            net = pins["Q"]
+            mapped[net] = "eco_" + re.sub(r"[^\w]", "_", name.split("/")[-1]).strip("_")
+            edits["nets"].append(mapped[net])
+            edits["flops"].append({"name": name, "master": twin, "q": mapped[net]})
+
+        def map_net(net):
+            stack = [net]
+            while stack:
+                current = stack[-1]
+                if current in mapped:
+                    stack.pop()
+                    continue
+                signature = key(new_sim.value(current))
+                candidates = [net for net in index.get(signature, []) if (current, net) not in forbidden]
+                if candidates:
+                    mapped[current] = candidates[0]
+                    stack.pop()
+                    continue
+                driver = new_sim.drivers.get(current)
+                if driver is None:
+                    sys.exit(f"eco_derive: net {current} has no driver and no counterpart")
+                name, pin = driver
+                cell, pins = new.instances[name]
+                complements = [net for net in inverted.get(signature, []) if (current, net) not in forbidden]
+                if complements and not cells[cell]["sequential"] and len(pins) > 2:
+                    source = complements[0]
+                    inverted_pairs.append((current, source))
+                    instance = fresh("inv", name)
+                    output = fresh("net")
+                    edits["instances"].append({"name": instance, "master": "sg13g2_inv_1", "from": name,
+                                               "pins": {"A": source, "Y": output}})
+                    edits["nets"].append(output)
+                    mapped[current] = output
+                    stack.pop()
+                    continue
+                if cells[cell]["sequential"]:
+                    sys.exit(f"eco_derive: net {current} is driven by {name}, a flop of the start with another function")
+                inputs = [other for other_pin, other in pins.items() if pin_info(cells, cell, other_pin)[0] != "output"]
+                pending = [other for other in inputs if other not in mapped]
+                if pending:
+                    stack.extend(pending)
+                    continue
+                instance = fresh("cell", name)
                 output = fresh("net")
-                edits["instances"].append({"name": instance, "master": "sg13g2_inv_1", "from": name,
-                                           "pins": {"A": source, "Y": output}})
+                connections = {}
+                for other_pin, other in pins.items():
+                    connections[other_pin] = output if other == current else mapped[other]
+                edits["instances"].append({"name": instance, "master": cell, "from": name, "pins": connections})
                 edits["nets"].append(output)
                 mapped[current] = output
                 stack.pop()
-                continue
-            if cells[cell]["sequential"]:
-                sys.exit(f"eco_derive: net {current} is driven by {name}, a flop of the start with another function")
-            inputs = [other for other_pin, other in pins.items() if pin_info(cells, cell, other_pin)[0] != "output"]
-            pending = [other for other in inputs if other not in mapped]
-            if pending:
-                stack.extend(pending)
-                continue
-            instance = fresh("cell", name)
-            output = fresh("net")
-            connections = {}
-            for other_pin, other in pins.items():
-                connections[other_pin] = output if other == current else mapped[other]
-            edits["instances"].append({"name": instance, "master": cell, "from": name, "pins": connections})
-            edits["nets"].append(output)
-            mapped[current] = output
-            stack.pop()
-        return mapped[net]
+            return mapped[net]
 
-    for flop in edits["flops"]:
-        cell, pins = new.instances[flop["name"]]
-        flop["pins"] = {}
-        # clock, reset and scan enable as on a flop of the start that shares clock and reset
-        sibling = next(other for other, (other_cell, other_pins) in new.instances.items()
-                       if other in start.instances and other_pins.get("CLK") == pins["CLK"]
-                       and other_pins.get("RESET_B") == pins["RESET_B"]
-                       and start.instances[other][0].startswith("sg13g2_sdf"))
-        flop["sibling"] = sibling
-        for pin in ("CLK", "RESET_B", "SCE"):
-            flop["pins"][pin] = start.instances[sibling][1][pin]
-        flop["pins"]["D"] = map_net(pins["D"])
-    # A changed pin keeps its start logic where the change is one term that the new synthesis has as a
-    # net of its own: the pin then takes the start net ORed or XORed with that term. Only where no such
-    # net exists is the pin's whole new cone copied.
-    new_index = {}
-    for net in new_sim.drivers:
-        new_index.setdefault(key(new_sim.value(net)), net)
+        for flop in edits["flops"]:
+            cell, pins = new.instances[flop["name"]]
+            flop["pins"] = {}
+            # clock, reset and scan enable as on a flop of the start that shares clock and reset
+            sibling = next(other for other, (other_cell, other_pins) in new.instances.items()
+                           if other in start.instances and other_pins.get("CLK") == pins["CLK"]
+                           and other_pins.get("RESET_B") == pins["RESET_B"]
+                           and start.instances[other][0].startswith("sg13g2_sdf"))
+            flop["sibling"] = sibling
+            for pin in ("CLK", "RESET_B", "SCE"):
+                flop["pins"][pin] = start.instances[sibling][1][pin]
+            flop["pins"]["D"] = map_net(pins["D"])
+        # A changed pin keeps its start logic where the change is one term that the new synthesis has as a
+        # net of its own: the pin then takes the start net ORed or XORed with that term. Only where no such
+        # net exists is the pin's whole new cone copied.
+        new_index = {}
+        for net in new_sim.drivers:
+            new_index.setdefault(key(new_sim.value(net)), net)
 
-    def patch_term(start_net, new_net):
-        old_value = start_sim.value(start_net)
-        new_value = new_sim.value(new_net)
-        difference = old_value ^ new_value
-        if not (difference & old_value).any():
-            for signature, master in ((key(difference), "sg13g2_or2_1"), (key(difference ^ ones), "sg13g2_nand2b_1")):
+        def patch_term(start_net, new_net):
+            old_value = start_sim.value(start_net)
+            new_value = new_sim.value(new_net)
+            difference = old_value ^ new_value
+            if not (difference & old_value).any():
+                for signature, master in ((key(difference), "sg13g2_or2_1"), (key(difference ^ ones), "sg13g2_nand2b_1")):
+                    if signature in new_index:
+                        term = map_net(new_index[signature])
+                        instance = fresh("cell", name)
+                        output = fresh("net")
+                        pins = {"A": start_net, "B": term, "X": output} if master == "sg13g2_or2_1" \
+                            else {"A_N": start_net, "B": term, "Y": output}
+                        edits["instances"].append({"name": instance, "master": master, "from": "", "pins": pins})
+                        edits["nets"].append(output)
+                        return output, "or"
+            for signature, master in ((key(difference), "sg13g2_xor2_1"), (key(difference ^ ones), "sg13g2_xnor2_1")):
                 if signature in new_index:
                     term = map_net(new_index[signature])
                     instance = fresh("cell", name)
                     output = fresh("net")
-                    pins = {"A": start_net, "B": term, "X": output} if master == "sg13g2_or2_1" \
-                        else {"A_N": start_net, "B": term, "Y": output}
-                    edits["instances"].append({"name": instance, "master": master, "from": "", "pins": pins})
+                    output_pin = "X" if master == "sg13g2_xor2_1" else "Y"
+                    edits["instances"].append({"name": instance, "master": master, "from": "",
+                                               "pins": {"A": start_net, "B": term, output_pin: output}})
                     edits["nets"].append(output)
-                    return output, "or"
-        for signature, master in ((key(difference), "sg13g2_xor2_1"), (key(difference ^ ones), "sg13g2_xnor2_1")):
-            if signature in new_index:
-                term = map_net(new_index[signature])
+                    return output, "xor"
+            # else a new register ANDed with a net that the start's registers alone decide, such as a read select
+            free_nets = [net for net in new_sim.drivers if not depends(net)]
+            for flop in edits["flops"]:
+                q = new.instances[flop["name"]][1]["Q"]
+                q_value = new_sim.value(q)
+                if (difference & ~q_value).any():
+                    continue
+                if flop["name"] not in and_index:
+                    table = {}
+                    for net in free_nets:
+                        table.setdefault(hash(key(new_sim.value(net) & q_value)), net)
+                    and_index[flop["name"]] = table
+                select = and_index[flop["name"]].get(hash(key(difference)))
+                if select is None or key(new_sim.value(select) & q_value) != key(difference):
+                    continue
+                term_instance = fresh("cell", name)
+                term = fresh("net")
+                edits["instances"].append({"name": term_instance, "master": "sg13g2_and2_1", "from": "",
+                                           "pins": {"A": map_net(select), "B": map_net(q), "X": term}})
+                edits["nets"].append(term)
                 instance = fresh("cell", name)
                 output = fresh("net")
-                output_pin = "X" if master == "sg13g2_xor2_1" else "Y"
-                edits["instances"].append({"name": instance, "master": master, "from": "",
-                                           "pins": {"A": start_net, "B": term, output_pin: output}})
+                if not (difference & old_value).any():
+                    edits["instances"].append({"name": instance, "master": "sg13g2_or2_1", "from": "",
+                                               "pins": {"A": start_net, "B": term, "X": output}})
+                else:
+                    edits["instances"].append({"name": instance, "master": "sg13g2_xor2_1", "from": "",
+                                               "pins": {"A": start_net, "B": term, "X": output}})
                 edits["nets"].append(output)
-                return output, "xor"
-        # else a new register ANDed with a net that the start's registers alone decide, such as a read select
-        free_nets = [net for net in new_sim.drivers if not depends(net)]
-        for flop in edits["flops"]:
-            q = new.instances[flop["name"]][1]["Q"]
-            q_value = new_sim.value(q)
-            if (difference & ~q_value).any():
-                continue
-            if flop["name"] not in and_index:
-                table = {}
-                for net in free_nets:
-                    table.setdefault(hash(key(new_sim.value(net) & q_value)), net)
-                and_index[flop["name"]] = table
-            select = and_index[flop["name"]].get(hash(key(difference)))
-            if select is None or key(new_sim.value(select) & q_value) != key(difference):
-                continue
-            term_instance = fresh("cell", name)
-            term = fresh("net")
-            edits["instances"].append({"name": term_instance, "master": "sg13g2_and2_1", "from": "",
-                                       "pins": {"A": map_net(select), "B": map_net(q), "X": term}})
-            edits["nets"].append(term)
-            instance = fresh("cell", name)
-            output = fresh("net")
-            if not (difference & old_value).any():
-                edits["instances"].append({"name": instance, "master": "sg13g2_or2_1", "from": "",
-                                           "pins": {"A": start_net, "B": term, "X": output}})
+                return output, "select"
+            return map_net(new_net), "cone"
+
+        # nets of the new synthesis that a new register reaches
+        reached = {}
+
+        def depends(net):
+            stack = [net]
+            while stack:
+                current = stack[-1]
+                if current in reached:
+                    stack.pop()
+                    continue
+                driver = new_sim.drivers.get(current)
+                if driver is None:
+                    reached[current] = False
+                    stack.pop()
+                    continue
+                name, pin = driver
+                cell, pins = new.instances[name]
+                if name in new_flop_names:
+                    reached[current] = True
+                    stack.pop()
+                    continue
+                if cells.get(cell) is None or cells[cell]["sequential"]:
+                    reached[current] = False
+                    stack.pop()
+                    continue
+                inputs = [other for other_pin, other in pins.items() if pin_info(cells, cell, other_pin)[0] != "output"]
+                pending = [other for other in inputs if other not in reached]
+                if pending:
+                    stack.extend(pending)
+                    continue
+                reached[current] = any(reached[other] for other in inputs)
+                stack.pop()
+            return reached[net]
+
+        new_flop_names = set(new_flops)
+        and_index = {}
+
+        kinds = {}
+        for name, pin in changed:
+            if (name, pin) in plain:
+                target, kind = map_net(new_points[(name, pin)]), "cone"
             else:
-                edits["instances"].append({"name": instance, "master": "sg13g2_xor2_1", "from": "",
-                                           "pins": {"A": start_net, "B": term, "X": output}})
-            edits["nets"].append(output)
-            return output, "select"
-        return map_net(new_net), "cone"
+                target, kind = patch_term(start_points[(name, pin)], new_points[(name, pin)])
+            kinds[kind] = kinds.get(kind, 0) + 1
+            edits["connect"].append({"instance": name, "pin": pin, "net": target,
+                                     "was": start_points[(name, pin)]})
 
-    # nets of the new synthesis that a new register reaches
-    reached = {}
-
-    def depends(net):
-        stack = [net]
-        while stack:
-            current = stack[-1]
-            if current in reached:
-                stack.pop()
-                continue
-            driver = new_sim.drivers.get(current)
-            if driver is None:
-                reached[current] = False
-                stack.pop()
-                continue
-            name, pin = driver
-            cell, pins = new.instances[name]
-            if name in new_flop_names:
-                reached[current] = True
-                stack.pop()
-                continue
-            if cells.get(cell) is None or cells[cell]["sequential"]:
-                reached[current] = False
-                stack.pop()
-                continue
-            inputs = [other for other_pin, other in pins.items() if pin_info(cells, cell, other_pin)[0] != "output"]
-            pending = [other for other in inputs if other not in reached]
-            if pending:
-                stack.extend(pending)
-                continue
-            reached[current] = any(reached[other] for other in inputs)
-            stack.pop()
-        return reached[net]
-
-    new_flop_names = set(new_flops)
-    and_index = {}
-
-    kinds = {}
-    for name, pin in changed:
-        target, kind = patch_term(start_points[(name, pin)], new_points[(name, pin)])
-        kinds[kind] = kinds.get(kind, 0) + 1
-        edits["connect"].append({"instance": name, "pin": pin, "net": target,
-                                 "was": start_points[(name, pin)]})
-
-    # cells of the start whose every load was moved away
-    load_count = {}
-    for net, loads in start_sim.loads.items():
-        load_count[net] = len(loads)
-    output_ports = {bit for bit, kind in start.ports if kind != "input"}
-    for edit in edits["connect"]:
-        load_count[edit["was"]] -= 1
-        load_count[edit["net"]] = load_count.get(edit["net"], 0) + 1
-    for instance in edits["instances"]:
-        for pin, net in instance["pins"].items():
-            if pin_info(cells, instance["master"], pin)[0] != "output":
+        # cells of the start whose every load was moved away
+        load_count = {}
+        for net, loads in start_sim.loads.items():
+            load_count[net] = len(loads)
+        output_ports = {bit for bit, kind in start.ports if kind != "input"}
+        for edit in edits["connect"]:
+            load_count[edit["was"]] -= 1
+            load_count[edit["net"]] = load_count.get(edit["net"], 0) + 1
+        for instance in edits["instances"]:
+            for pin, net in instance["pins"].items():
+                if pin_info(cells, instance["master"], pin)[0] != "output":
+                    load_count[net] = load_count.get(net, 0) + 1
+        for flop in edits["flops"]:
+            for net in flop["pins"].values():
                 load_count[net] = load_count.get(net, 0) + 1
-    for flop in edits["flops"]:
-        for net in flop["pins"].values():
-            load_count[net] = load_count.get(net, 0) + 1
-    dead = []
-    queue = [edit["was"] for edit in edits["connect"]]
-    removed = set()
-    while queue:
-        net = queue.pop()
-        if load_count.get(net, 0) > 0 or net in output_ports or net not in start_sim.drivers:
-            continue
-        name, _ = start_sim.drivers[net]
-        cell, pins = start.instances[name]
-        if name in removed or cells.get(cell) is None or cells[cell]["sequential"]:
-            continue
-        outputs = [other for other_pin, other in pins.items() if pin_info(cells, cell, other_pin)[0] == "output"]
-        if any(load_count.get(other, 0) > 0 or other in output_ports for other in outputs):
-            continue
-        removed.add(name)
-        dead.append({"name": name, "master": cell})
-        for other_pin, other in pins.items():
-            if pin_info(cells, cell, other_pin)[0] != "output":
-                load_count[other] = load_count.get(other, 0) - 1
-                queue.append(other)
+        dead = []
+        queue = [edit["was"] for edit in edits["connect"]]
+        removed = set()
+        while queue:
+            net = queue.pop()
+            if load_count.get(net, 0) > 0 or net in output_ports or net not in start_sim.drivers:
+                continue
+            name, _ = start_sim.drivers[net]
+            cell, pins = start.instances[name]
+            if name in removed or cells.get(cell) is None or cells[cell]["sequential"]:
+                continue
+            outputs = [other for other_pin, other in pins.items() if pin_info(cells, cell, other_pin)[0] == "output"]
+            if any(load_count.get(other, 0) > 0 or other in output_ports for other in outputs):
+                continue
+            removed.add(name)
+            dead.append({"name": name, "master": cell})
+            for other_pin, other in pins.items():
+                if pin_info(cells, cell, other_pin)[0] != "output":
+                    load_count[other] = load_count.get(other, 0) - 1
+                    queue.append(other)
 
-    # the patched start must match the new synthesis at every observed pin, on vectors not used above
-    patched = Flat.__new__(Flat)
-    patched.cells = cells
-    patched.ports = start.ports
-    patched.instances = dict(start.instances)
-    for cell in dead:
-        del patched.instances[cell["name"]]
-    applied = edits["connect"][1:] if args.refuse == "drop" else edits["connect"]
-    for edit in applied:
-        cell, pins = patched.instances[edit["instance"]]
-        patched.instances[edit["instance"]] = (cell, dict(pins, **{edit["pin"]: edit["net"]}))
-    for instance in edits["instances"]:
-        patched.instances[instance["name"]] = (instance["master"], instance["pins"])
-    for flop in edits["flops"]:
-        patched.instances[flop["name"]] = (flop["master"], dict(flop["pins"], Q=flop["q"], SCD="1'b0"))
-    check_seed = args.seed + int(os.environ.get("ECO_CHECK_OFFSET", "1"))
-    check_start = Signatures(patched, check_seed, args.words, dict(held))
-    check_new = Signatures(new, check_seed, args.words, held)
-    for name, (cell, pins) in patched.instances.items():
-        if cell.startswith("sg13g2_sdf"):
-            check_start.held[pins["SCE"]] = 0
-    patched_points = observed_pins(patched)
-    mismatches = [point for point, net in new_points.items()
-                  if key(check_new.value(net)) != key(check_start.value(patched_points[point]))]
+        # the patched start must match the new synthesis at every observed pin, on vectors not used above
+        patched = Flat.__new__(Flat)
+        patched.cells = cells
+        patched.ports = start.ports
+        patched.instances = dict(start.instances)
+        for cell in dead:
+            del patched.instances[cell["name"]]
+        applied = edits["connect"][1:] if args.refuse == "drop" else edits["connect"]
+        for edit in applied:
+            cell, pins = patched.instances[edit["instance"]]
+            patched.instances[edit["instance"]] = (cell, dict(pins, **{edit["pin"]: edit["net"]}))
+        for instance in edits["instances"]:
+            patched.instances[instance["name"]] = (instance["master"], instance["pins"])
+        for flop in edits["flops"]:
+            patched.instances[flop["name"]] = (flop["master"], dict(flop["pins"], Q=flop["q"], SCD="1'b0"))
+        check_seed = args.seed + int(os.environ.get("ECO_CHECK_OFFSET", "1"))
+        check_start = Signatures(patched, check_seed, args.words, dict(start_held))
+        check_new = Signatures(new, check_seed, args.words, dict(held))
+        patched_points = observed_pins(patched)
+        mismatches = [point for point, net in new_points.items()
+                      if key(check_new.value(net)) != key(check_start.value(patched_points[point]))]
+
+        created = set(edits["nets"])
+        leaf_pairs = [(net, target, False) for net, target in sorted(mapped.items()) if target not in created]
+        leaf_pairs += [(net, source, True) for net, source in inverted_pairs]
+        refused = prove(start, [target for _, target, _ in leaf_pairs], new, [net for net, _, _ in leaf_pairs],
+                        start_held, held, os.path.join(args.out, "proof", f"matches_{rounds}"),
+                        [negate for _, _, negate in leaf_pairs])
+        if refused is None:
+            sys.exit("eco_derive: the proof of the matches did not finish")
+        if refused:
+            forbidden.update(leaf_pairs[index][:2] for index in refused)
+            print(f"round {rounds}: the proof refuses {len(refused)} matches, such as {leaf_pairs[refused[0]]}")
+            for index in refused:
+                print(f"  refused {leaf_pairs[index]}")
+            continue
+        changed_set = set(changed)
+        proved_points = sorted(point for point in new_points if point in changed_set or point[0] in new_flop_names)
+        patched_held = dict(start_held)
+        refused = prove(patched, [patched_points[point] for point in proved_points], new,
+                        [new_points[point] for point in proved_points], patched_held, held,
+                        os.path.join(args.out, "proof", f"pins_{rounds}"))
+        if refused is None:
+            sys.exit("eco_derive: the proof of the changed pins did not finish")
+        if refused and all(proved_points[index] in plain for index in refused):
+            mismatches += [proved_points[index] for index in refused]
+            break
+        if refused:
+            plain.update(proved_points[index] for index in refused)
+            print(f"round {rounds}: the proof refuses {len(refused)} changed pins, such as {proved_points[refused[0]]}")
+            continue
+        break
 
     added = len(edits["instances"]) + len(edits["flops"])
     os.makedirs(args.out, exist_ok=True)
     with open(os.path.join(args.out, "edit.json"), "w") as handle:
         json.dump({"flops": edits["flops"], "instances": edits["instances"], "nets": edits["nets"],
                    "connect": edits["connect"], "remove": dead, "gone": gone}, handle, indent=1)
+    # the start nets that stand for nets of the new synthesis, which the edit takes as equal
+    created = set(edits["nets"])
+    with open(os.path.join(args.out, "matches.txt"), "w") as handle:
+        for net, target in sorted(mapped.items()):
+            if target not in created:
+                handle.write(f"{net} {target}\n")
+
     # the same edit, a line a step, for the database script
     with open(os.path.join(args.out, "edit.txt"), "w") as handle:
         for cell in dead:
@@ -681,6 +831,8 @@ def main():
         f"cells removed {len(dead)} (bound {args.max_removed})",
         f"start registers without a counterpart {len(gone)}",
         f"observed pins that differ after the edit {len(mismatches)} of {len(new_points)}",
+        f"proved by the solver in round {rounds}: {len(leaf_pairs)} matched nets and {len(proved_points)} changed or new pins"
+        + (f", after {len(forbidden)} matches and {len(plain)} terms were refused" if forbidden or plain else ""),
     ]
     lines.append("")
     lines.append("changed registers")

@@ -70,8 +70,9 @@ foreach cell $added {
 }
 
 # each new cell goes to the middle of the cells that it connects to, new ones settling over a few rounds
-# The copied read multiplexer lies among the register file's read wires: with one free site each side
-# of its gates two gcell edges there went a track over capacity, so it keeps two.
+# The copied read multiplexer lies among the register file's read wires, where gcell edges went over
+# capacity with no free site beside its gates, so it keeps two each side. The accumulator is kept
+# compact, since its path is about 30 gates deep.
 place_beside $added
 legalize_new $added {u_core/u_regfile/ 2}
 

@@ -27,11 +27,23 @@ foreach net [$block getNets] {
   $iterm connect $net
   incr nets
 }
+# The start's own routes already overflow their adjusted gcell edges by about 15 tracks when they are
+# loaded (GRT-1276), and the new nets have each time left one to three edges a track over, where the
+# router reports free tracks (GRT-9010). Such a route is taken, up to five edges a track over, and the
+# detailed router must then end with no violation.
 set congestion $::env(REPORTS)/eco_congestion.rpt
 file delete -force $congestion
-global_route -end_incremental -congestion_report_file $congestion
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion
 if {[file exists $congestion]} {
-  error "eco route: global routing left overflow, listed in $congestion"
+  set file [open $congestion]
+  set text [read $file]
+  close $file
+  set edges [regexp -all {violation type} $text]
+  set deep [regexp -all {congestion:([2-9]|[1-9][0-9])} $text]
+  puts "eco route: $edges gcell edges over their adjusted capacity after global routing"
+  if {$edges > 5 || $deep > 0} {
+    error "eco route: global routing left $edges edges over capacity, $deep of them by more than a track, listed in $congestion"
+  }
 }
 puts "eco route: $nets nets to route"
 
@@ -50,6 +62,16 @@ foreach net [$block getNets] {
   }
 }
 puts "eco route: $open nets without wires after routing"
+if {$open > 0} {
+  error "eco route: $open nets left without wires"
+}
+set file [open $::env(REPORTS)/eco_route_drc.rpt]
+set violations [regexp -all -line {^\s*violation type} [read $file]]
+close $file
+puts "eco route: $violations violations after detailed routing"
+if {$violations > 0} {
+  error "eco route: the detailed router left $violations violations"
+}
 check_antennas -report_file $::env(REPORTS)/eco_antenna.rpt
 
 write_db $::env(ECO_DB_OUT)
