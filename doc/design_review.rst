@@ -6,9 +6,10 @@ alone, by working concrete cases through it: ordinary operation, limits and
 mode changes, then budgets. A second round of cases came from a later reading
 of the plan. Every finding that held was fixed in the specification. The table
 gives the failing case, its severity, the fix, and the test or run that covers
-it. Rows S1 to S5 are the second round, and rows V1 to V3 the review of the
-revision for production test that release 2.0 carries. Run names are those of the testbench
-(``+test=NAME``).
+it. Rows S1 to S5 are the second round, rows V1 to V3 the review of the
+revision for production test that release 2.0 carries, and rows E1 to E4 the
+review of revision B, the grid sum added by an ECO on release 2.0's routed
+database. Run names are those of the testbench (``+test=NAME``).
 
 .. list-table:: Findings
    :header-rows: 1
@@ -188,6 +189,56 @@ revision for production test that release 2.0 carries. Run names are those of th
        load; it found three in the release 1.1 layout (a clock leaf buffer
        and two inverters), and the tree step now removes leaf buffers left
        without a load
+   * - E1
+     - serious
+     - The 695 ``ck_grid`` flops lie only in chain 1 (531) and at the end of
+       chain 6 (164 of 530). Inserting the 30 new flops among them alone puts
+       1,091 flops in those two chains, so the longer holds at least 546
+       against 530, 3.0% where the limit is 2% (540).
+     - The new flops join the stitch order within the ``ck_grid`` segment,
+       and the seven cut points between the chains move along that order, so
+       every chain holds 533 or 534 flops. Branch changes stay inside their
+       chains, and the five lockup latches serve unchanged.
+     - floorplan and scan check on the ECO's layout (chain lengths,
+       lockups); scan shift simulation through every chain of the ECO's
+       final netlist; patterns generated on that netlist
+   * - E2
+     - minor
+     - Release 2.0's final database is filled to the last site, so about 300
+       new cells fit only where filler cells are removed, and the cells that
+       the patch leaves dead go too. The frozen placement check fails on any
+       removed start cell that it does not except.
+     - The ECO starts from the routed database ahead of filler insertion.
+       The dead cells are named as exceptions with their reason, and the
+       bound on removed cells is set before the run.
+     - the ECO's sign-off: frozen check with its goals on cells moved,
+       removed and added
+   * - E3
+     - minor
+     - The sequencer raises the engine flush on an aborted search too, and
+       the peak search clears ``PEAK`` on every flush. A sum cleared only by
+       the flush that starts a search would keep a partial ``GRID_SUM`` after
+       a STOP in the last block, while one cleared with the peak reads 0, so
+       a bench written from one rule fails the other.
+     - ``GRID_SUM`` is cleared at every engine flush, at the start and on an
+       abort, so both registers read 0 after a search that ends with an
+       error.
+     - ``grid_sum`` run: STOP, front-end reset and memory test in a search's
+       last block, each followed by reads of ``PEAK`` and ``GRID_SUM`` that
+       must give 0
+   * - E4
+     - minor
+     - The ``ck_grid`` leaves were built with eight sinks, the Liberty fanout
+       limit, and the worst clock pin has 17 ps of slew margin. A ninth sink
+       on a full leaf fails the fanout limit, and one more load on a weak
+       leaf can cross the 20 ps margin.
+     - New flops join only leaves with a free slot and slew margin, or one
+       added leaf buffer on the ``ck_grid`` tree, which is the one exception
+       to the frozen clock tree. In the database the leaves hold one to six
+       sinks, so a flop joins the nearest leaf of five or fewer within
+       100 um.
+     - sign-off's electrical check (fanout, slew) and the project's clock
+       check (skew, and slew with 20 ps of margin) on the ECO's layout
 
 Open points
 -----------

@@ -10,7 +10,9 @@ the TAP, the memory test of the 11 SRAM macros. The processing is specified in
 the Pinafore-ACQ specification and the ports and registers in the
 Pinafore-ACQ interface. The scan and memory test sequences are given in Test
 Procedures. Figures are those of run flow-17, the layout of release 2.0,
-unless another run is named.
+unless another run is named. Revision B, release 2.1, adds one register by an
+ECO on that layout, and section Revision B gives what changes for the
+integrator.
 
 Pads
 ----
@@ -352,6 +354,40 @@ is clocked by ``clk_core``.
 ``make handoff-refuses`` shows that the cross-check refuses a Liberty view
 that lacks one pin, and that the chain generator refuses a chain list out of
 order.
+
+Revision B
+----------
+
+Revision B is release 2.0's layout with the grid sum register added by an ECO
+(Pinafore-ACQ specification, Revision B). The ECO keeps the outline, the
+ports, the pin shapes and the pad ring, so the pads, supplies, clocks, resets,
+modes and port timing of this document hold for both revisions. The
+constraint files are release 2.0's, since the ECO adds no port, clock, mode or
+timing exception.
+
+The host tells the revisions apart by ``ID`` (bits 7:0 give the revision), and
+a tester by the IDCODE (bits 31:28). Their values are given in the
+Pinafore-ACQ interface, section Revisions. Revision B adds the read-only
+register ``GRID_SUM`` at address 0x0A, which reads 0 in revision A, and
+changes no other register, so host software written for revision A runs on
+revision B unless it checks ``ID``.
+
+The hand-off views of revision B are the same set, in the same formats and
+under the same file names, and are written by the same steps from the ECO's
+filled layout. The pins of the LEF abstract and of each Liberty are those of
+release 2.0. The GDS, the netlist, the SPEF and the timing models carry the
+added cells and routes. The chain files are written again, because the cut
+points between the chains moved: each chain holds 533 or 534 flops, behind
+the same five lockup latches (Test procedures, Revision B). The scan patterns
+are generated again from the ECO's final netlist, and patterns of release 2.0
+must not be applied to revision B.
+
+The figures of this document (timing, insertion delay, power and IR drop)
+are release 2.0's. Those of revision B are kept in the record of run
+eco-grid-sum. The grid sum toggles only in a search's last block, on a branch
+that is stopped while the chip is idle, so idle power is expected to stay at
+release 2.0's figure. DRC with the kit's extra rules (Known limits) must be
+run again on the ECO's layout.
 
 Estimates
 ---------

@@ -2,8 +2,10 @@ Pinafore-ACQ interface
 ======================
 
 This document specifies what is seen at the pins of ``pinafore_chip`` and in
-its registers. The processing itself is specified in the Pinafore-ACQ
-specification.
+its registers, for revision A (release 2.0) and revision B (release 2.1).
+Both revisions have the same pins and timing, and differ only where the
+section Revisions states. The processing itself is specified in the
+Pinafore-ACQ specification.
 
 Ports
 -----
@@ -76,7 +78,7 @@ address that is not listed reads as 0 and ignores writes.
    ====== ================ ===== ===================================================================
    addr   name             type  contents
    ====== ================ ===== ===================================================================
-   0x00   ``ID``           R     0x5041_4301
+   0x00   ``ID``           R     31:8 0x504143, 7:0 revision (see Revisions)
    0x01   ``CTRL``         W     bit 0 START, bit 1 STOP, bit 2 FE_RESET (each a one-cycle pulse); reads 0
    0x02   ``STATUS``       R/W1C see below
    0x03   ``IRQ_EN``       RW    bit 0 done, bit 1 error
@@ -86,6 +88,7 @@ address that is not listed reads as 0 and ignores writes.
    0x07   ``START_BLOCK``  R     block number of the first block of the last search
    0x08   ``PEAK``         R     15:0 value, 26:16 code phase, 30:28 bin
    0x09   ``BLOCK_CYCLES`` R     16:0 processing cycles of the last block
+   0x0A   ``GRID_SUM``     R     29:0 sum of the final grid cells of the last search (revision B)
    0x10   ``MEM_ADDR``     RW    9:0 word, 14:12 memory (0 replica, 1 to 3 grid macro 0 to 2)
    0x11   ``MEM_WDATA_LO`` RW    write data bits 31:0
    0x12   ``MEM_WDATA_HI`` RW    write data bits 63:32; a write commits {HI, LO} to the word
@@ -117,6 +120,36 @@ drops while a report is in flight give exactly one further report, even across
 a front-end reset.
 
 ``irq`` is (done and IRQ_EN bit 0) or (error and IRQ_EN bit 1).
+
+Grid sum
+~~~~~~~~
+
+Revision B adds ``GRID_SUM``, the sum of both cells of every grid write that
+the peak search takes, which are the writes of the search's last block. After
+a search it is the sum of the 2,048 x ``DOPPLER_BINS`` final cells of the grid
+(8,192 at four bins). Bits 29:0 hold the sum and bits 31:30 read 0. The
+largest sum fits in 30 bits at every accepted bin count (Pinafore-ACQ
+specification, Combine), so the register never wraps.
+
+``GRID_SUM`` is cleared and updated in the same cycles as ``PEAK``:
+
+- It is cleared by ``rst_n`` and by every engine flush. A flush begins every
+  accepted search and ends every search that ends with an error, whatever its
+  cause.
+- Each grid write of the last block adds its two cells at the clock edge that
+  ends the cycle in which the write is presented to the grid macro.
+
+A read during a search returns the running sum, as ``PEAK`` returns its
+running value, so both read 0 until the last block begins. After a search
+that ends normally both keep their values until the next flush or ``rst_n``,
+and after a search that ends with an error both read 0. Host accesses to the
+replica and the grid change neither, nor does a memory test or front-end
+reset while no search runs. Once the host has written grid words,
+``GRID_SUM`` therefore no longer matches the grid's contents.
+
+The host forms the peak-to-mean ratio of the grid as ``PEAK.value`` times the
+number of cells, over ``GRID_SUM``. ``GRID_SUM`` reads 0 after a normal search
+only when every final cell is 0, and the ratio is then not formed.
 
 Replica and grid access
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -164,6 +197,14 @@ Requests that meet
                                             the test runs again after the reset
    ``trst_n`` during a memory test          request drops; ``mbist_ctrl`` clears MEN, then BIST_EN,
                                             and goes idle; the result reads as not done
+   ``GRID_SUM`` read taken in the cycle in  the read returns the sum without that write's two cells,
+   which a last-block write is presented    which a read taken one cycle later includes; ``PEAK``
+   to the grid                              behaves in the same way
+   ``GRID_SUM`` read taken during an engine the sum clears at the end of the flush's first cycle,
+   flush                                    also where a last-block write falls in that cycle; a
+                                            read taken in that first cycle returns the value before
+                                            the flush, and a later one returns 0
+   replica or grid access while idle        served; ``GRID_SUM`` and ``PEAK`` do not change
    ======================================== =========================================================
 
 TAP
@@ -181,7 +222,7 @@ boundary cells, so there is no boundary-scan register, EXTEST or SAMPLE.
    ====== ========== ==================================================================
    code   name       data register
    ====== ========== ==================================================================
-   0001   IDCODE     32 bits, 0x1AC0_0001 (version 1, part 0xAC00, no manufacturer code)
+   0001   IDCODE     32 bits: version (31:28), part 0xAC00 (27:12), no manufacturer code
    1000   MBIST      MACROS+1 bits: bit MACROS done, bits MACROS-1:0 fail per macro
    1111   BYPASS     1 bit
    others BYPASS     1 bit
@@ -206,3 +247,27 @@ is high until the handshake completes, at most eight sample clocks and eight
 core clocks after the write. A write of FE_RESET while ``STATUS.fe_reset`` is
 high has no further effect. The capture count clears and the next block starts
 with the first sample after the reset. The handshake needs ``smp_clk`` running.
+
+Revisions
+---------
+
+Revision B is revision A with the grid sum added. Bits 7:0 of ``ID`` give the
+revision, and bits 31:8 hold the letters PAC in ASCII. Bits 31:28 of the
+IDCODE give its version. Either register tells the revisions apart.
+
+.. table:: Differences between the revisions
+
+   ======================= ============================= =================================
+   item                    revision A (release 2.0)      revision B (release 2.1)
+   ======================= ============================= =================================
+   ``ID`` (0x00)           0x5041_4301                   0x5041_4302
+   IDCODE (TAP 0001)       0x1AC0_0001                   0x2AC0_0001
+   address 0x0A            not listed: reads 0, ignores  ``GRID_SUM``, read-only
+                           writes
+   scan chains             Test procedures, Chains       Test procedures, Revision B
+   ======================= ============================= =================================
+
+The pins, their timing, every other register, ``BLOCK_CYCLES``, ``busy`` and
+``irq`` are the same in both revisions. A host that reads neither ``ID`` nor
+address 0x0A, and a tester that captures no IDCODE and shifts no scan chain,
+see no difference between them.

@@ -15,6 +15,13 @@ The chip is one flat level, ``pinafore``, in IHP SG13G2: the top module
 core runs at 102.3 MHz, five times the 20.46 MHz sample rate. The ports and
 registers are specified in the interface document (Pinafore-ACQ interface).
 
+Revision A is release 2.0. Revision B, release 2.1, adds a register that
+holds the sum of the grid's final cells, so that the host can judge the peak
+against the grid's mean, and is made as an ECO on release 2.0's routed
+database (section Revision B). Everything in this specification holds for
+both revisions except where it names revision B. The figures of runs and
+layouts are those of release 2.0, or of the earlier run that they name.
+
 Data flow
 ---------
 
@@ -28,7 +35,8 @@ Data flow
    ``capture``          core       2,046 to 2,048 resampler, capture RAM writer, complete-block count
    ``xform_path`` (x2)  core       butterfly, block floating point, address generation, bank mapping
    ``twiddle_rom``      core       quarter-wave twiddle table, shared by both paths
-   ``combine``          core       exponent alignment, power sum, grid read-modify-write, peak search
+   ``combine``          core       exponent alignment, power sum, grid read-modify-write, peak search,
+                                   grid sum (revision B)
    ``sequencer``        core       block, bin and pass schedule, stride, busy and errors
    ``spi_slave``        core       SPI mode 0, oversampled by the core clock
    ``regfile``          core       registers, host access to the replica and the grid, interrupt
@@ -243,6 +251,16 @@ a lower bin, or the same bin and a lower phase. The result is therefore
 independent of the order in which phases arrive. The flush that begins or ends
 a search clears the peak, so ``PEAK`` reads zero after a search that ends with
 an error.
+
+In revision B the grid sum runs beside the peak search, on the same writes
+and with the same clear. Each write of the last block adds the 17-bit sum of
+its two cells (phases k and k+1024 of one bin) to a 30-bit sum, which the
+host reads as ``GRID_SUM``. The last block writes every cell of the grid
+exactly once, so after the search the sum covers the 2,048 x ``DOPPLER_BINS``
+final cells. The largest sum, 6 x 2,048 x 65,535 = 805,294,080 at six bins,
+is below 2^30 = 1,073,741,824, so the sum needs neither saturation nor a wrap
+rule at any accepted bin count. The register's clear and update, as the host
+sees them, are specified in the Pinafore-ACQ interface (Grid sum).
 
 Schedule
 --------
@@ -604,7 +622,7 @@ sequence is cut into eight pieces of equal length, which are matched from west
 to east to the scan input pads, and each piece ends on the gate of its scan
 output.
 
-.. table:: Chains of flow-17, from scan input to scan output
+.. table:: Chains of flow-17 (release 2.0), from scan input to scan output
 
    ===== ===== ============================================= ==============
    chain flops branches in order (flops)                     lockup latches
@@ -627,6 +645,8 @@ active low, so it passes that flop's new value only after the falling edge
 and holds it over the next rising edge. The flop after it receives the bit
 half a shift period (20 ns) after the edge that launched it, which covers any
 skew between the branches. Each latch is placed on the flop before it.
+Revision B moves the cut points between the chains (Revision B, Chain
+restitch).
 
 .. table:: Cells that test mode uses
 
@@ -790,3 +810,139 @@ signal pads. The release 2.0 netlist adds the compaction and the tie cells of
 the SRAM wrappers (Memories), 1,327 cells, and has the same 4,307 registers;
 the layout then adds the head and chain buffers of the macro inputs (flow-17:
 853 and 293).
+
+Revision B
+----------
+
+Release 2.0 reports only the grid's peak. Its noise level depends on the
+signal, the block count and ``grid_scale``, and reading the whole grid over
+SPI takes 2,048 word reads of 96 bits, about 20 ms at 10 MHz. Revision B
+therefore adds ``GRID_SUM`` (Combine), from which the host forms the
+peak-to-mean ratio, and shows the revision in ``ID`` and in the IDCODE
+(Pinafore-ACQ interface, Revisions). The change is made as an ECO on release
+2.0's routed database, as on a chip whose layout is frozen.
+
+Sources and build
+~~~~~~~~~~~~~~~~~
+
+Release 2.0's RTL, testbench, reference model, constraints and flow scripts
+stay as they are, and make rebuilds release 2.0's routed database from them
+unchanged. The changes of revision B are patches in ``eco/grid_sum/``.
+``make eco-src`` applies them to a copy of the sources under
+``build/eco/grid_sum/src``, and stops where a patch no longer applies exactly.
+The patched RTL is synthesized by release 2.0's synthesis script
+(``make eco-synth``). The ECO script then adds to release 2.0's routed
+database, taken ahead of filler insertion, only the logic that the patch
+needs:
+
+.. table:: Logic added by the ECO
+
+   ============== ==========================================================================
+   unit           logic
+   ============== ==========================================================================
+   ``u_combine``  ``grid_sum``, 30 scan flops of the peak registers' cell on ``ck_grid``,
+                  with the 17-bit pair adder and the 30-bit accumulator, placed in free
+                  sites beside the peak search
+   ``u_regfile``  the D logic of ``reg_rdata[29:0]`` with the ``grid_sum`` term and the
+                  changed constant bits 1:0 of ``ID``, placed beside those flops
+   ``u_tap``      the changed constant bits 29:28 of the IDCODE capture, one gate each
+   ============== ==========================================================================
+
+The edit is derived from the synthesis of the patched RTL by
+``flow/eco/derive.py``. It simulates both netlists with the same random values
+on every register, macro and pad output, finds the register inputs whose
+function changed, and rebuilds each from start nets of equal function,
+copying only the gates that have no counterpart. Every match and every changed
+input is then proved with a SAT solver. Synthesis built the register file's
+read multiplexer afresh, so its 30 bits are copied whole and the start's
+multiplexer becomes dead. The derivation's result and bounds are in the run
+record eco-1.
+
+The ECO starts ahead of filler insertion, because release 2.0's final
+database is filled to the last site and the new cells need free sites. Cells
+of release 2.0 keep their places. A cell is removed only where the patch
+leaves it without a function, and each removed cell is named, with its
+reason, in the frozen table's exceptions and in the run record. The changed
+nets are routed incrementally on Metal2 to Metal5, and filler cells and fill
+are then inserted again.
+
+Clock sinks
+~~~~~~~~~~~
+
+The plan took the ``ck_grid`` leaves to hold eight sinks, the fanout limit of
+the Liberty. In release 2.0's database its 176 leaves hold one to six sinks,
+most of them four or five, and the worst clock pin is 17 ps under the
+0.18 ns that the clock check allows. A new flop joins the nearest leaf that
+holds five sinks or fewer, within 100 um, so that no leaf takes more than six
+and each keeps most of its slew margin. Flops that no such leaf reaches share
+one new leaf buffer on the ``ck_grid`` tree, up to eight of them. No other clock cell is added, moved or resized,
+and skew and clock slew are measured again on the ECO's layout with the
+20 ps margin.
+
+Chain restitch
+~~~~~~~~~~~~~~
+
+The 30 new flops must be chained. In release 2.0 the 695 ``ck_grid`` flops
+lie in chain 1 (531, all ``ck_grid``) and at the end of chain 6 (164 of 530).
+Inserting the new flops among them alone would put 1,091 flops in those two
+chains, so the longer would hold at least 546 flops against 530 in the
+others, 3.0% over the shortest against the 2% limit (540 flops).
+
+The new flops are therefore inserted into release 2.0's stitch order within
+the ``ck_grid`` segment, and the seven cut points between the chains are moved
+along that order. The 4,271 chained flops then form seven chains of 534 and
+one of 533, 0.19% apart. Every cut point moves later in the order by fewer
+than 30 flops, and no change of clock branch lies that close after a cut
+point, so each branch change stays inside its chain. The five lockup latches
+of release 2.0 serve unchanged, and only the nets at the cut points, at the
+scan inputs and at the scan outputs change beside those of the new flops. The
+chain definitions, the scan patterns and the hand-off views are written again
+from the ECO's database.
+
+Cost
+~~~~
+
+The plan estimated about 300 cells and 4,000 um2, 0.07 points of
+utilization over release 2.0's 55.25%. The derivation adds 517 cells and
+removes 200, and repair adds about 130 more (run record eco-2), because the
+register file's read multiplexer is copied whole. The new register path runs
+from the ``write_data`` register through the 17-bit pair sum and the 30-bit
+sum into ``grid_sum``. The plan took it as two adders deep, about 3 ns at the
+slow corner. Synthesis built both adders as carry chains, so the path is
+about 30 gates and 8.3 ns deep against the 9.475 ns that the period leaves
+after uncertainty, and it is the worst setup path of revision B. The path from ``grid_sum`` to ``reg_rdata`` launches and captures
+on the same branches as the one from ``peak_value``, which meets timing in
+release 2.0. The sum toggles only during the last block of a search, and
+``ck_grid`` is stopped when the chip is idle, so idle power does not change.
+
+Sign-off of the ECO
+~~~~~~~~~~~~~~~~~~~
+
+The ECO has its own sign-off configuration, ``pinafore_grid_sum``, with the
+same locked limits as release 2.0 and a ``[frozen]`` table, whose start is
+release 2.0's routed database ahead of filler insertion. The table keeps:
+
+- the ports, the pin shapes and their order, and the outline;
+- the placement of every start cell, with the removed cells named as
+  exceptions;
+- the clock tree, with the new flops and any new leaf buffer named as
+  exceptions with their reason;
+- the top supply layers, TopMetal1 and TopMetal2, with their vias.
+
+The ECO's own targets are goals on these frozen figures: no start cell
+moved, the cells removed and added within the bounds that the derivation
+states before the layout runs (700 added and 225 removed), and at most one
+clock cell added, which the frozen clock tree enforces. Every target of
+release 2.0 is signed off again on the ECO's layout by the sign-off command
+and the project's own scripts. The testbench, patched with the RTL, adds the
+run ``grid_sum``, and the scan patterns are generated again from the ECO's
+final netlist, with at least 95% stuck-at test coverage. ``make signoff``
+builds and signs off both release 2.0 and revision B.
+
+Measured figures
+~~~~~~~~~~~~~~~~
+
+The figures of revision B that the ECO run measures (cells, area,
+utilization, setup and hold slack, skew, clock slew, hold buffers, power,
+IR drop, idle power, chain lengths, test coverage and pattern count) are kept
+in the run record eco-2, beside release 2.0's.

@@ -77,9 +77,10 @@ Shift and capture
    ==== ==========================================================================================
    S1   Set ``test_mode`` high, ``scan_en`` high and ``rst_n`` high. Hold ``trst_n``, ``tck`` and
         ``smp_clk`` low.
-   S2   Shift 531 cycles of ``clk_core`` at 25 MHz. All eight chains shift together, and each
-        loads the next pattern while its previous response leaves at ``scan_out``. A chain of 530
-        flops takes one padding bit first.
+   S2   Shift as many cycles of ``clk_core`` at 25 MHz as the longest chain has flops (531 in
+        revision A, 534 in revision B). All eight chains shift together, and each loads the next
+        pattern while its previous response leaves at ``scan_out``. A shorter chain takes one
+        padding bit first.
    S3   Capture. Stop ``clk_core`` low, set ``scan_en`` low and wait 40 ns. Apply the primary
         inputs of the pattern, strobe the outputs, and give one ``clk_core`` pulse of the 40 ns
         period. Stop ``clk_core`` low, set ``scan_en`` high and wait 40 ns.
@@ -150,8 +151,9 @@ Shift test
 The shift test simulates steps S1 and S2 on a netlist with the kit's cell
 models and no timing, and prints the step labels as it runs. It takes the
 chain lengths from the chain list, and shifts all eight chains together for
-twice the longest chain plus 408 cycles (1,470 for run flow-17). The first
-longest-plus-8 cycles shift zeros through every flop, and random bits follow.
+twice the longest chain plus 408 cycles (1,470 for run flow-17, 1,476 for
+revision B). The first longest-plus-8 cycles shift zeros through every flop,
+and random bits follow.
 Every bit must leave its ``scan_out`` as many cycles after it entered as the
 chain has flops. The testbench changes ``scan_in`` and strobes ``scan_out``
 at each falling edge of ``clk_core``.
@@ -190,10 +192,11 @@ nothing new are dropped. The seed is fixed, so a run repeats exactly.
    ================================= ===========================================
 
 The load and unload procedure sets ``scan_en`` high in a vector with the
-clock stopped and then gives 531 clock pulses. Scan-in bit k is shifted in
-by pulse k, and scan-out bit k is strobed before it, so bit 1 of each
-unload is the captured value of the last flop of its chain. A chain of 530
-flops takes a 0 as its first scan-in bit and leaves its last scan-out bit
+clock stopped and then gives as many clock pulses as the longest chain has
+flops (531 in revision A, 534 in revision B). Scan-in bit k is shifted in by
+pulse k, and scan-out bit k is strobed before it, so bit 1 of each unload is
+the captured value of the last flop of its chain. A chain one flop shorter
+takes a 0 as its first scan-in bit and leaves its last scan-out bit
 unstrobed. The capture procedure has four vectors: ``scan_en`` low with the
 clock stopped, the pattern's primary inputs (``rst_n``, ``smp_i``, ``smp_q``
 and the SPI inputs) with every output strobed, the capture pulse, and
@@ -301,7 +304,8 @@ Pinafore-ACQ interface, section TAP. The memory test uses these registers:
    register     code   bits   content
    ============ ====== ====== ========================================================
    instruction         4      captures 0001
-   IDCODE       0001   32     0x1AC00001, selected after ``trst_n`` or Test-Logic-Reset
+   IDCODE       0001   32     0x1AC00001 in revision A, 0x2AC00001 in revision B,
+                              selected after ``trst_n`` or Test-Logic-Reset
    MBIST        1000   12     done (bit 11) and the fail bits (bits 10:0)
    BYPASS       others 1      captures 0
    ============ ====== ====== ========================================================
@@ -337,15 +341,15 @@ Procedure
         stopped.
    M2   Release ``trst_n`` after 100 ns and ``rst_n`` after 200 ns,
         with TMS high.
-   M3   TMS 0 to Run-Test/Idle, then a DR scan of 32 bits with TDI       38    TDO gives 0x1AC00001
+   M3   TMS 0 to Run-Test/Idle, then a DR scan of 32 bits with TDI       38    TDO gives the revision's IDCODE
         low.
    M4   IR scan of 1000 (MBIST). The request rises at Update-IR.         10    TDO gives 1, 0, 0, 0 (the captured
                                                                                0001)
    M5   Stay in Run-Test/Idle with TMS low.                              1,300
    M6   DR scan of 12 bits with TDI low.                                 17    done (bit 11) is 1 and every fail
                                                                                bit is 0
-   M7   IR scan of 0001 (IDCODE), which ends the request, then a DR      47    TDO gives 1, 0, 0, 0, then
-        scan of 32 bits.                                                       0x1AC00001
+   M7   IR scan of 0001 (IDCODE), which ends the request, then a DR      47    TDO gives 1, 0, 0, 0, then the
+        scan of 32 bits.                                                       revision's IDCODE
    ==== ================================================================ ===== ====================================
 
 A fail bit of 1 marks its macro as failed. Done of 0 at M6 fails the whole
@@ -493,3 +497,36 @@ again and continues with M2. It runs from three seeds of those bits. A fourth
 run expects the report of a good part in the functional mode, and passes only
 if the testbench refuses all 11 fail bits. ``make check-mbist-test-mode-final``
 runs the three seeds on the final netlist.
+
+Revision B
+----------
+
+Revision B, release 2.1, is tested by the procedures above with its own
+chains, patterns and IDCODE (table TAP registers). The memory test, its register
+and its wait are the same in both revisions.
+
+The ECO inserts the 30 flops of the grid sum into the ``ck_grid`` segment of
+release 2.0's stitch order and moves the seven cut points between the chains
+along that order (Pinafore-ACQ specification, Revision B). The 4,271 chained
+flops then form seven chains of 534 flops and one of 533, 0.19% apart. Each
+chain keeps its scan ports and the clock branches of the table of run
+flow-17 in the same order, and the five lockup latches are those of that
+table, in the same chains. The number of flops of each branch in a chain
+changes, and the chain files of revision B give it. The chain of 533 flops
+takes one padding bit in S2, and the shift test runs through every chain of
+the ECO's final netlist.
+
+The stuck-at patterns are generated again by the same generator from the
+ECO's final netlist and its chain definitions, in the same STIL procedures
+and timing, and are simulated and checked by fault injection as above. The
+patterns of release 2.0 do not fit the chains of revision B and must not be
+applied to it. The production target of 95% test coverage holds. The
+coverage, pattern count and test time of revision B are kept in the record
+of run eco-grid-sum.
+
+Scan test covers the grid-sum logic as it covers the rest of the core. The
+register itself can be checked in the functional mode by register reads over
+SPI: ``ID`` after ``rst_n``, and ``PEAK`` and ``GRID_SUM`` after a search on
+known samples with a known replica, against the reference model's values.
+Such a check is a functional test. It needs the sample port driven for the
+search and is not part of the procedures above.
