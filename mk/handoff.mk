@@ -29,7 +29,11 @@ HANDOFF_SCRIPTS := flow/extract.tcl flow/handoff.tcl flow/chain_definitions.tcl 
 
 # SPEF and Liberty of each corner in sessions of their own, the LEF with the slow one, then the copies,
 # the chain definitions and last the cross-checks of all views
-handoff: $(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_NETLIST) $(HANDOFF_CHAINS) $(SDC_FILES) $(HANDOFF_SCRIPTS)
+# written once for a layout, so that checks and the pattern set that read the views while others run
+# never see them rewritten
+handoff: $(HANDOFF_WORK)/views.done
+
+$(HANDOFF_WORK)/views.done: $(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_NETLIST) $(HANDOFF_CHAINS) $(SDC_FILES) $(HANDOFF_SCRIPTS)
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF)/constraints $(HANDOFF_WORK) $(LOGS)
 	for corner in $(HANDOFF_CORNERS); do \
@@ -46,6 +50,7 @@ handoff: $(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_NETLIST) $(HANDOF
 	grep "^chain " $(LOGS)/handoff_chains.log
 	python3 flow/check_handoff.py --views $(HANDOFF) --work $(HANDOFF_WORK) --def $(HANDOFF_DEF) \
 	  --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) --router "$(ROUTER)"
+	touch $@
 
 # the cross-check must refuse a Liberty view that lacks one pin, and the chain definitions a list out of order
 handoff-refuses: handoff
