@@ -166,7 +166,7 @@ eco-chains-refuses: eco-layout
 ECO_MAKE = ECO_LAYOUT=1 BUILD=$(ECO_FLOW) VERIFY=$(ECO_DIR)/verif NETLIST=$(ECO_NETLIST) SYNTH_DIR=$(ECO_SYNTH) \
   RTL_FILES="$(ECO_RTL)" MBIST_BENCH=$(ECO_SRC)/verify/mbist_tb.sv SIGNOFF_OUT=build/signoff/eco-full \
   SIGNOFF_CONFIG=signoff/pinafore_grid_sum.toml \
-  POWER=$(ECO_DIR)/power -o $(ECO_NETLIST) -o $(ECO_RESULTS)/scan_chains.txt
+  POWER=$(ECO_DIR)/power POWER_BENCH=$(ECO_SRC)/tb -o $(ECO_NETLIST) -o $(ECO_RESULTS)/scan_chains.txt
 
 # the frozen table of the ECO's sign-off, with the derivation's dead cells and new flops as exceptions;
 # eco-frozen-table-check fails where the committed table differs from the one that the edit gives

@@ -1,5 +1,6 @@
 POWER := build/power
-POWER_CHECK := python3 verify/power_idle.py
+POWER_BENCH ?= tb
+POWER_CHECK = python3 verify/power_idle.py --bench $(POWER_BENCH)
 PLACED_DEF := $(RESULTS)/6_place.def
 
 .PHONY: power-idle power-idle-placed power-idle-refuses

@@ -29,6 +29,7 @@ parser.add_argument("--out", required=True)
 parser.add_argument("--netlist", help="netlist to simulate instead of the one written from the DEF")
 parser.add_argument("--load-vcd", help="activity of the full-load window, instead of a simulation")
 parser.add_argument("--idle-vcd", help="activity of the idle window, instead of a simulation")
+parser.add_argument("--bench", default="tb", help="folder of the testbench, a patched copy for a revision")
 parser.add_argument("--threads", type=int, default=int(os.environ.get("THREADS", "8")))
 args = parser.parse_args()
 
@@ -165,9 +166,9 @@ else:
         os.path.join(sram, "RM_IHPSG13_1P_1024x64_c2_bm_bist.v"),
         os.path.join(sram, "RM_IHPSG13_2P_1024x32_c2_bm_bist.v"),
         simulated,
-        os.path.join(ROOT, "tb/spi_host.sv"),
-        os.path.join(ROOT, "tb/tap_host.sv"),
-        os.path.join(ROOT, "tb/pinafore_tb.sv"),
+        os.path.join(ROOT, args.bench, "spi_host.sv"),
+        os.path.join(ROOT, args.bench, "tap_host.sv"),
+        os.path.join(ROOT, args.bench, "pinafore_tb.sv"),
         os.path.join(ROOT, "tests/power/dump_top.sv"),
     ]
 
