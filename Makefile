@@ -32,6 +32,10 @@ stitch: $(RESULTS)/5_stitch.odb
 place: $(RESULTS)/6_place.odb
 timing: $(REPORTS)/place_timing.rpt
 
+# an ECO's folder (ECO_LAYOUT) holds its own netlist, chains and routed database, which nothing here
+# may build again
+ifndef ECO_LAYOUT
+
 $(NETLIST): tools/synth.tcl $(RTL_FILES) $(SDC_FILES)
 	mkdir -p $(SYNTH_DIR) $(LOGS)
 	$(SYNTHESIZE) > $(LOGS)/synth.log 2>&1
@@ -61,6 +65,8 @@ $(RESULTS)/5_stitch.odb: $(RESULTS)/4_global_place.odb flow/scan_rules.tcl flow/
 $(RESULTS)/6_place.odb: $(RESULTS)/5_stitch.odb flow/detail_place.tcl
 	$(ROUTER) -log $(LOGS)/6_place.log flow/detail_place.tcl
 
+endif
+
 $(REPORTS)/place_timing.rpt: $(RESULTS)/6_place.odb flow/report_timing.tcl
 	$(ROUTER) -log $(LOGS)/place_timing.log flow/report_timing.tcl
 
@@ -78,6 +84,8 @@ eco: $(RESULTS)/10_eco.odb
 route: $(RESULTS)/10_eco.odb
 fill: $(RESULTS)/11_fill.odb
 gds: $(FINAL_GDS)
+
+ifndef ECO_LAYOUT
 
 $(RESULTS)/7_cts.odb: $(RESULTS)/6_place.odb flow/cts.tcl
 	$(ROUTER) -log $(LOGS)/7_cts.log flow/cts.tcl
@@ -106,6 +114,8 @@ $(RESULTS)/8_global_route.odb: $(RESULTS)/7_modes.odb flow/global_route.tcl
 
 $(RESULTS)/9_route.odb: $(RESULTS)/8_global_route.odb flow/detail_route.tcl
 	$(ROUTER) -log $(LOGS)/9_route.log flow/detail_route.tcl
+
+endif
 
 # the last violations of every mode on the routed database, twice round; an ECO's folder brings its own
 ECO_MODES := func shift capture mbist func shift capture mbist

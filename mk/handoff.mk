@@ -18,8 +18,10 @@ HANDOFF_GDS := $(FINAL_GDS)
 HANDOFF_NETLIST := $(FINAL_NETLIST)
 HANDOFF_CHAINS := $(RESULTS)/scan_chains.txt
 
+ifndef ECO_LAYOUT
 $(HANDOFF_CHAINS): $(RESULTS)/5_stitch.odb
 	test -s $@
+endif
 endif
 
 HANDOFF_SCRIPTS := flow/extract.tcl flow/handoff.tcl flow/chain_definitions.tcl flow/handoff_netlist.tcl flow/handoff_annotation.tcl \
