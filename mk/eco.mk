@@ -171,7 +171,8 @@ ECO_MAKE = ECO_LAYOUT=1 BUILD=$(ECO_FLOW) VERIFY=$(ECO_DIR)/verif NETLIST=$(ECO_
 # the frozen table of the ECO's sign-off, with the derivation's dead cells and new flops as exceptions;
 # eco-frozen-table-check fails where the committed table differs from the one that the edit gives
 ECO_FROZEN := signoff/pinafore_grid_sum.frozen.toml
-ECO_FROZEN_ARGS = --edit $(ECO_EDIT) --start build/flow/results/10_eco.def --layout $(ECO_FLOW)/final.def
+ECO_FROZEN_ARGS = --edit $(ECO_EDIT) --start build/flow/results/10_eco.def --layout $(ECO_FLOW)/final.def \
+  --scan-removed $(ECO_REPORTS)/eco_scan_removed.txt
 
 .PHONY: eco-frozen-table eco-frozen-table-check
 

@@ -64,25 +64,34 @@ while {[llength $queue]} {
 }
 
 # A leaf takes new flops up to six sinks, which keeps two of the eight that the fanout limit allows and
-# most of its slew margin. A flop goes to the nearest such leaf within 100 um, whose wire adds about 20 fF
-# to a leaf's load; the clock check measures the slew that results. Preferring the leaves whose clock
-# arrives latest gained under 0.1 ns of estimated latency and cost clock wires of up to 77 um.
+# most of its slew margin, within 100 um, whose wire adds about 20 fF to a leaf's load. Of the leaves no
+# more than 20 um further than the nearest, a flop joins the one whose clock arrives latest: the new
+# registers end the accumulator, about 30 gates deep, which a later capture edge gives more time.
 set max_sinks 6
 set reach [expr {100 * $units}]
+set slack_distance [expr {20 * $units}]
 set far {}
 set joined [dict create]
 foreach flop $flops {
   lassign [center $flop] x y
+  set nearest ""
+  dict for {net leaf} $leaves {
+    lassign $leaf count leaf_x leaf_y latency
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$count < $max_sinks && ($nearest eq "" || $distance < $nearest)} {
+      set nearest $distance
+    }
+  }
   set best ""
   set best_distance 0
   set best_latency 0
   dict for {net leaf} $leaves {
     lassign $leaf count leaf_x leaf_y latency
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$count >= $max_sinks} {
+    if {$count >= $max_sinks || $distance > $nearest + $slack_distance} {
       continue
     }
-    if {$best eq "" || $distance < $best_distance} {
+    if {$best eq "" || $latency > $best_latency} {
       set best $net
       set best_distance $distance
       set best_latency $latency

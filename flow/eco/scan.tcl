@@ -19,6 +19,10 @@ proc is_buffer {inst} {
   return [regexp {^sg13g2_(buf|dlygate|clkbuf)} [[$inst getMaster] getName]]
 }
 
+proc is_inverter {inst} {
+  return [regexp {^sg13g2_(inv|clkinv)} [[$inst getMaster] getName]]
+}
+
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -28,15 +32,27 @@ proc driver_of {net} {
   return ""
 }
 
-# the net that reaches a pin through buffers and delay cells alone
+# the net that reaches a pin through buffers, delay cells and pairs of inverters alone
 proc source_of {iterm} {
   set net [$iterm getNet]
   while {$net ne "NULL"} {
     set driver [driver_of $net]
-    if {$driver eq "" || ![is_buffer [$driver getInst]]} {
+    if {$driver eq ""} {
       break
     }
-    set net [[[$driver getInst] findITerm A] getNet]
+    set inst [$driver getInst]
+    if {[is_buffer $inst]} {
+      set net [[$inst findITerm A] getNet]
+      continue
+    }
+    if {![is_inverter $inst]} {
+      break
+    }
+    set before [driver_of [[$inst findITerm A] getNet]]
+    if {$before eq "" || ![is_inverter [$before getInst]]} {
+      break
+    }
+    set net [[[$before getInst] findITerm A] getNet]
   }
   return $net
 }
@@ -52,7 +68,7 @@ proc sweep {net} {
       }
     }
     set driver [driver_of $net]
-    if {$loads > 0 || $driver eq "" || ![is_buffer [$driver getInst]]} {
+    if {$loads > 0 || $driver eq "" || !([is_buffer [$driver getInst]] || [is_inverter [$driver getInst]])} {
       return
     }
     set inst [$driver getInst]
@@ -157,10 +173,12 @@ foreach entry $direct {
   lassign $entry iterm source old
   if {[dict exists $freed $old]} {
     set head [[lindex [dict get $freed $old] 1 0] findITerm A]
-    touched [$head getNet]
+    set left [$head getNet]
+    touched $left
     $head disconnect
     $head connect $source
     touched $source
+    sweep $left
     $iterm connect $old
     dict unset freed $old
     incr reused
