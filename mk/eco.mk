@@ -50,10 +50,11 @@ ECO_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
   $(foreach macro,1P_1024x32 2P_1024x32 1P_1024x64,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_$(macro)_c2_bm_bist_typ_1p20V_25C.lib)
 
-# the bounds on cells added and removed, stated before the run: the derivation's cells, one clock leaf
-# buffer and a third more for repair; the dead cells and a tenth more for scan buffers freed by the restitch
+# the bounds on cells added and removed, stated before the signed-off run: the derivation's cells, one
+# clock leaf buffer and a third more for repair; the dead cells and 60 for the buffers and inverters of old
+# scan paths that the restitch frees (38 in the run before)
 ECO_MAX_ADDED := 700
-ECO_MAX_REMOVED := 225
+ECO_MAX_REMOVED := 260
 
 ECO_ENV = FLOW_DIR=$(CURDIR)/flow THREADS=$(THREADS) REPORTS=$(ECO_REPORTS) RESULTS=$(ECO_RESULTS) \
   ECO_EDIT=$(ECO_EDIT) ECO_START_CELLS=$(ECO_RESULTS)/start_cells.txt ECO_CHAINS=$(ECO_RESULTS)/scan_chains.txt

@@ -134,6 +134,7 @@ dict for {chain items} $chains {
 # chain with it), else its own chain with the head moved to the new source, else a plain wire.
 set freed {}
 set pending {}
+set left_nets {}
 foreach entry $wanted {
   lassign $entry iterm source
   if {[source_of $iterm] eq $source} {
@@ -149,6 +150,9 @@ foreach entry $wanted {
     touched $old
   }
   lappend pending [list $iterm $source $old]
+  if {$old ne "NULL"} {
+    lappend left_nets [$old getName]
+  }
   incr moved
 }
 set direct {}
@@ -189,6 +193,12 @@ foreach entry $direct {
 }
 dict for {end chain} $freed {
   sweep $end
+}
+foreach name $left_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    sweep $net
+  }
 }
 
 set report [open $::env(REPORTS)/eco_scan_removed.txt w]
