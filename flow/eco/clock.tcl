@@ -64,11 +64,13 @@ while {[llength $queue]} {
 }
 
 # A leaf takes new flops up to six sinks, which keeps two of the eight that the fanout limit allows and
-# most of its slew margin, within 100 um, whose wire adds about 20 fF to a leaf's load. Of the leaves no
-# more than 20 um further than the nearest, a flop joins the one whose clock arrives latest: the new
-# registers end the accumulator, about 30 gates deep, which a later capture edge gives more time.
+# most of its slew margin. Of the leaves no more than 20 um further than the nearest, a flop joins the
+# one whose clock arrives latest: the new registers end the accumulator, about 30 gates deep, which a
+# later capture edge gives more time. A leaf up to 200 um away is taken before a new leaf buffer, whose
+# input on a branch net of eight loads took that net's slew from 0.163 to 0.196 ns, over the 0.18 ns
+# that the clock check allows; a leaf's own net drives six sinks at most and has the margin.
 set max_sinks 6
-set reach [expr {100 * $units}]
+set reach [expr {200 * $units}]
 set slack_distance [expr {20 * $units}]
 set far {}
 set joined [dict create]
