@@ -235,8 +235,8 @@ database. Run names are those of the testbench (``+test=NAME``).
      - New flops join only leaves with a free slot and slew margin, or one
        added leaf buffer on the ``ck_grid`` tree, which is the one exception
        to the frozen clock tree. In the database the leaves hold one to six
-       sinks, so a flop joins the nearest leaf of five or fewer within
-       100 um.
+       sinks, so a flop joins a leaf of five or fewer within 200 um, and a
+       leaf buffer, which loads a full branch net, is the last resort.
      - sign-off's electrical check (fanout, slew) and the project's clock
        check (skew, and slew with 20 ps of margin) on the ECO's layout
 

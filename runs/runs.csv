@@ -27,3 +27,6 @@ release-1.1,release,0.508,0.000,0.075,0,0,608374,55.2,,make signoff and signoff 
 flow-17,signoff,0.900,0.000,0.087,0,0,611574,55.25,34051,"RTL a7b6912 (macro inputs observed in scan) in the release 1.1 outline; first global routes failed (heads up to 900 um from their pins, 74 macro pins over slew; then one track over at two pin rows, cleared by Metal3 0.4); sign-off failed only its record check against release 1.1's figures"
 patterns-4,patterns,,,,,,,,,"stuck-at patterns of the flow-17 netlist with chain-test credit (generator f46961f): test coverage 98.56% uncollapsed and 98.75% collapsed; 1625 patterns; 871530 vectors; 34.9 ms at 25 MHz; 13403 faults detected by the chain test"
 release-2.0,release,0.900,0.000,0.087,0,0,611574,55.25,34051,"make signoff from a clean clone of f46961f in 80 min: SIGNOFF PASS; own scripts pass; make patterns passed (0 misses in 6882459 strobes; injection 160 of 160 agree; 4 known-answer cases); same DEF as flow-17"
+eco-1,derive,,,,,,,,34358,"revision B derivation: 32 changed and 30 new registers; 517 cells added, 200 dead removed; random simulation then SAT proof of 365 matches and 122 pins (the first, unproved version matched 13 block_count bits falsely)"
+eco-2a,signoff,0.164,0.000,0.086,0,0,617440,55.35,34358,"first complete ECO layout (flow a3bd6c0 with its fixes): every layout and timing check passed, equivalence failed on 13 reg_rdata bits; own checks then corrupted by a nested make rebuilding the ECO folder"
+eco-2b,signoff,0.058,0.000,0.087,0,0,616856,55.34,34358,"clean-checkout make signoff of fe232af: SIGNOFF PASS for release 2.0 and for the ECO; own clock check failed on the ECO (slew 0.196 ns on the branch that fed the new leaf buffer)"
