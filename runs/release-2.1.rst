@@ -8,7 +8,7 @@ routed database (run records eco-1 and eco-2). A clean clone of commit
 THREADS=4``. It rebuilt release 2.0 from synthesis to the filled GDS, then
 the ECO on its routed database, wrote the hand-off views of both, and ran the
 sign-off command on both configurations (4 cores each), the own checks of
-both and the pattern sets of both beside them. Both sign-off runs passed; the own checks and pattern sets are recorded below once the run ends.
+both and the pattern sets of both beside them. Both sign-off runs passed, and every own script passed on both layouts. The fault injection of both pattern sets, the last step, was still running when this record was written.
 
 Release 2.0's routed DEF is that of release 2.0 bit for bit, md5
 1eaa0b5a204560daa9b47f997a418960; revision B's is md5
@@ -43,17 +43,70 @@ cells_resized 0, cells_moved 0. Setup +0.057 ns, hold +0.081 ns, power
 Own checks and patterns
 -----------------------
 
-OWN_EXCERPT
+Revision B's own scripts in the same run::
+
+  clock checks: pass            (clk_core skew 0.371 ns, slew 0.163 ns against 0.18 ns)
+  hold buffers: 1756 cells, 15871 of 616847 um2 of standard cells, 2.57% (limit 8%)
+  utilization 55.34%: cells 616847 um2, macros 2656765 um2, core 5915858 um2 (floorplan 54%, limit 56%)
+  ir_drop_pct: 0.707% at the workload's power, 0.884% at 1.25 times it (limit 2.0%)
+  core signal layers: pass
+  observation check: pass       (2,935 macro input pins observed, 45 enables behind test_mode)
+  ratio      8.5% (limit 15%)   (idle 2.976 of 35.179 mW)
+  output pads: result pass      (worst setup +3.102 ns at busy, func, slow)
+  Verdict: EQUIVALENT           (final netlist against the patched RTL)
+  scan shift: pass, reset state: pass, memory test with and without the planted fault and with test_mode high: pass
+  scan chains: 8, 533 to 534 cells; floorplan check: pass (and refuses chains unbalanced by 20 flops)
+  hand-off views: pass
+
+Revision B's pattern set::
+
+  test coverage              98.56%       98.76%   (uncollapsed, collapsed)
+  test time               35.164 ms at 25.0 MHz
+  patterns: pass, all 1630 patterns, 6952551 strobes compared
+  4 passed, 0 failed            (known-answer cases)
+
+The refusals of the pattern simulation (flipped bit, broken chain, short
+file, undefined character) each failed as they must. The derivation's refusal
+and the frozen table's comparison with the edit passed.
 
 Before and after
 ----------------
 
 Both columns come from this run.
 
-BEFORE_AFTER
+.. table:: Release 2.0 and revision B, from this run
+
+   ============================== ===================== =====================
+   figure                         release 2.0           revision B
+   ============================== ===================== =====================
+   cells after synthesis          34,051                34,358
+   registers                      4,307                 4,337
+   placed cells (no fill)         41,054                41,460
+   standard-cell area             611,574 um2           616,847 um2
+   utilization                    55.25%                55.34%
+   setup slack (func, slow)       +0.900 ns             +0.057 ns
+   hold slack (func, fast)        +0.087 ns             +0.081 ns
+   clk_core skew, worst slew      0.366 ns, 0.163 ns    0.371 ns, 0.163 ns
+   hold buffers                   1,730 (2.57%)         1,756 (2.57%)
+   power (workload)               71.71 mW              71.91 mW
+   IR drop at 1.25 x              0.882%                0.884%
+   idle power                     8.5%                  8.5%
+   wire length                    2.852 m               2.919 m
+   chains                         530 to 531, 5 lockups 533 to 534, 5 lockups
+   test coverage (uncollapsed)    98.56%                98.56%
+   patterns, test time            1,625, 34.9 ms        1,630, 35.2 ms
+   cells added, removed, moved    -                     642, 238, 0
+   clock cells added              -                     0
+   nets rerouted                  -                     1,521
+   ============================== ===================== =====================
 
 What was not run
 ----------------
 
-DRC with the kit's extra rules, which a release leaves out, EXTRA_DRC.
+DRC with the kit's extra rules, which a release leaves out, was run in the
+working build on revision B's layout (the same DEF, md5 df2575e4) with
+``signoff run signoff/pinafore-extra-rules.toml --only drc -D
+layout=build/eco/grid_sum/flow``::
+
+  PASS  drc          3 of 3 items passed, 7295 s
 ``signoff run --release`` was not run on revision B.

@@ -30,3 +30,4 @@ release-2.0,release,0.900,0.000,0.087,0,0,611574,55.25,34051,"make signoff from 
 eco-1,derive,,,,,,,,34358,"revision B derivation: 32 changed and 30 new registers; 517 cells added, 200 dead removed; random simulation then SAT proof of 365 matches and 122 pins (the first, unproved version matched 13 block_count bits falsely)"
 eco-2a,signoff,0.164,0.000,0.086,0,0,617440,55.35,34358,"first complete ECO layout (flow a3bd6c0 with its fixes): every layout and timing check passed, equivalence failed on 13 reg_rdata bits; own checks then corrupted by a nested make rebuilding the ECO folder"
 eco-2b,signoff,0.058,0.000,0.087,0,0,616856,55.34,34358,"clean-checkout make signoff of fe232af: SIGNOFF PASS for release 2.0 and for the ECO; own clock check failed on the ECO (slew 0.196 ns on the branch that fed the new leaf buffer)"
+release-2.1,release,0.057,0.000,0.081,0,0,616847,55.34,34358,"clean-checkout make -k signoff of 36c770c (revision B layout of 78d06ac): SIGNOFF PASS for release 2.0 (DEF 1eaa0b5a) and revision B (DEF df2575e4, 642 added, 238 removed, 0 moved); own scripts pass on both; revision B patterns 98.56%, 1630 patterns, 0 misses; fault injection still running at the record"
