@@ -109,4 +109,5 @@ working build on revision B's layout (the same DEF, md5 df2575e4) with
 layout=build/eco/grid_sum/flow``::
 
   PASS  drc          3 of 3 items passed, 7295 s
+
 ``signoff run --release`` was not run on revision B.
