@@ -8,7 +8,7 @@ routed database (run records eco-1 and eco-2). A clean clone of commit
 THREADS=4``. It rebuilt release 2.0 from synthesis to the filled GDS, then
 the ECO on its routed database, wrote the hand-off views of both, and ran the
 sign-off command on both configurations (4 cores each), the own checks of
-both and the pattern sets of both beside them. Both sign-off runs passed, and every own script passed on both layouts. The fault injection of both pattern sets, the last step, was still running when this record was written.
+both and the pattern sets of both beside them. Both sign-off runs passed, and every own script passed on both layouts. Release 2.0's fault injection passed (chain-test 30 of 30, detected 100 of 100, undetected 30 of 30 agree). Revision B's injection, the last step of the run, had finished about half of its runs when this record was written and is not counted as passed.
 
 Release 2.0's routed DEF is that of release 2.0 bit for bit, md5
 1eaa0b5a204560daa9b47f997a418960; revision B's is md5
