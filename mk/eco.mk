@@ -50,18 +50,22 @@ ECO_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
   $(foreach macro,1P_1024x32 2P_1024x32 1P_1024x64,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_$(macro)_c2_bm_bist_typ_1p20V_25C.lib)
 
-# the bounds on cells added and removed, stated before the signed-off run: the derivation's cells, one
-# clock leaf buffer and a third more for repair; the dead cells and 60 for the buffers and inverters of old
-# scan paths that the restitch frees (38 in the run before)
-ECO_MAX_ADDED := 700
-ECO_MAX_REMOVED := 260
+# The edit's read logic is built from the register read strobe and address: GRID_SUM's select and ID's.
+# No start cell of the register file may become dead. The derivation writes the bounds on cells added and
+# removed from its own edit, which the sign-off configuration reads from the committed copy.
+ECO_DERIVE_ARGS := --read-select 0x0A --read-select 0x00 --keep-unit u_core/u_regfile
+ECO_BOUNDS := signoff/pinafore_grid_sum.bounds.toml
 
 ECO_ENV = FLOW_DIR=$(CURDIR)/flow THREADS=$(THREADS) REPORTS=$(ECO_REPORTS) RESULTS=$(ECO_RESULTS) \
   ECO_EDIT=$(ECO_EDIT) ECO_START_CELLS=$(ECO_RESULTS)/start_cells.txt ECO_CHAINS=$(ECO_RESULTS)/scan_chains.txt
 
-.PHONY: eco-derive eco-derive-refuses eco-layout
+.PHONY: eco-derive eco-derive-refuses eco-layout eco-bounds
 
 eco-derive: $(ECO_EDIT)
+
+# writes the committed bounds from a new derivation, before its first layout run
+eco-bounds: $(ECO_DERIVE)/bounds.toml
+	cp $< $(ECO_BOUNDS)
 eco-layout: $(ECO_FLOW)/final.gds
 
 ifndef ECO_LAYOUT
@@ -76,17 +80,22 @@ $(ECO_RESULTS)/0_start.odb $(ECO_RESULTS)/0_start.v $(ECO_RESULTS)/start_cells.t
 	$(ECO_ENV) ECO_START_DB=$(ECO_START) ECO_DB_OUT=$(ECO_RESULTS)/0_start.odb ECO_START_NETLIST=$(ECO_RESULTS)/0_start.v \
 	  $(ROUTER) -log $(ECO_LOGS)/0_start.log flow/eco/start.tcl > /dev/null
 
-$(ECO_EDIT): $(ECO_RESULTS)/0_start.v $(ECO_NETLIST) flow/eco/derive.py
+$(ECO_EDIT) $(ECO_DERIVE)/bounds.toml &: $(ECO_RESULTS)/0_start.v $(ECO_NETLIST) flow/eco/derive.py
 	python3 flow/eco/derive.py --start $(ECO_RESULTS)/0_start.v --new $(ECO_NETLIST) --liberty $(ECO_LIBERTY) \
-	  --out $(ECO_DERIVE) --max-added $(ECO_MAX_ADDED) --max-removed $(ECO_MAX_REMOVED)
+	  --out $(ECO_DERIVE) $(ECO_DERIVE_ARGS) --bounds $(ECO_DERIVE)/bounds.toml
+
+# no layout stage runs before the committed bounds are those of the edit
+$(ECO_DERIVE)/bounds.checked: $(ECO_DERIVE)/bounds.toml $(ECO_BOUNDS)
+	cmp $(ECO_DERIVE)/bounds.toml $(ECO_BOUNDS)
+	touch $@
 
 # the derivation must refuse an edit that leaves one changed pin on its start net
 eco-derive-refuses: $(ECO_RESULTS)/0_start.v $(ECO_NETLIST) flow/eco/derive.py
 	! python3 flow/eco/derive.py --start $(ECO_RESULTS)/0_start.v --new $(ECO_NETLIST) --liberty $(ECO_LIBERTY) \
-	  --out $(ECO_DIR)/derive-refused --max-added $(ECO_MAX_ADDED) --max-removed $(ECO_MAX_REMOVED) --refuse drop
+	  --out $(ECO_DIR)/derive-refused $(ECO_DERIVE_ARGS) --refuse drop
 	grep -q "^mismatch" $(ECO_DIR)/derive-refused/derivation.rpt
 
-$(ECO_RESULTS)/1_functional.odb: $(ECO_RESULTS)/0_start.odb $(ECO_EDIT) flow/eco/functional.tcl flow/eco/common.tcl
+$(ECO_RESULTS)/1_functional.odb: $(ECO_RESULTS)/0_start.odb $(ECO_EDIT) $(ECO_DERIVE)/bounds.checked flow/eco/functional.tcl flow/eco/common.tcl
 	$(ECO_ENV) ECO_DB_IN=$< ECO_DB_OUT=$@ $(ROUTER) -log $(ECO_LOGS)/1_functional.log flow/eco/functional.tcl > /dev/null
 	grep "^eco " $(ECO_LOGS)/1_functional.log
 

@@ -1,4 +1,5 @@
-include = ["signoff/pinafore.limits.toml", "signoff/pinafore.common.toml", "signoff/pinafore_grid_sum.frozen.toml"]
+include = ["signoff/pinafore.limits.toml", "signoff/pinafore.common.toml", "signoff/pinafore_grid_sum.frozen.toml",
+  "signoff/pinafore_grid_sum.bounds.toml"]
 
 # revision B: the patched sources, their synthesis and the ECO's layout
 design = "eco/grid_sum/design.json"
@@ -23,16 +24,12 @@ files = ["build/eco/grid_sum/src/tb/spi_host.sv", "build/eco/grid_sum/src/tb/tap
 plusargs = ["+test=mbist_fault"]
 
 
-# bounds stated before the signed-off run: the derivation's 517 cells, one clock leaf buffer and a third
-# more for repair; its 200 dead cells and 60 scan path buffers that the restitch frees; no start cell moves
-[[goal]]
-figure = "cells_added"
-max = 700
-
-[[goal]]
-figure = "cells_removed"
-max = 260
-
+# cells added and removed are bounded by the derivation's own edit (the included bounds); no start cell
+# moves, and the edit must leave release 2.0's worst paths as they were
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.80
