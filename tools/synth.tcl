@@ -44,6 +44,11 @@ set_layout_estimate -no_port_buffers
 
 read_sdc -read_dir [file dirname $::env(SYNTH_SDC)] $::env(SYNTH_SDC)
 
+# a second constraint file for synthesis alone, such as an ECO's budget for its own logic
+if {[info exists ::env(SYNTH_SDC_EXTRA)] && $::env(SYNTH_SDC_EXTRA) ne ""} {
+  read_sdc -read_dir [file dirname $::env(SYNTH_SDC_EXTRA)] $::env(SYNTH_SDC_EXTRA)
+}
+
 synthesize -stages $out/stages
 write_hints $out/hints
 
