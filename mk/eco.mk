@@ -31,7 +31,7 @@ $(ECO_SUM): FORCE
 
 $(ECO_RTL_SUM): $(ECO_SUM)
 
-# the patched RTL through release 2.0's synthesis script
+# the patched RTL through release 2.0's synthesis script, with the ECO's own budget for the grid sum
 ECO_SYNTH := $(ECO_DIR)/synth
 ECO_NETLIST := $(ECO_SYNTH)/pinafore_chip.v
 
@@ -70,9 +70,10 @@ eco-layout: $(ECO_FLOW)/final.gds
 
 ifndef ECO_LAYOUT
 
-$(ECO_NETLIST): $(ECO_RTL_SUM) tools/synth.tcl $(SDC_FILES)
+$(ECO_NETLIST): $(ECO_RTL_SUM) tools/synth.tcl $(SDC_FILES) eco/$(ECO)/synth.sdc
 	mkdir -p $(ECO_SYNTH) $(ECO_DIR)/logs
-	SYNTH_DIR=$(ECO_SYNTH) RTL_FILES="$(ECO_RTL)" $(SYNTHESIZE) > $(ECO_DIR)/logs/synth.log 2>&1
+	SYNTH_DIR=$(ECO_SYNTH) SYNTH_SDC_EXTRA=eco/$(ECO)/synth.sdc RTL_FILES="$(ECO_RTL)" $(SYNTHESIZE) > $(ECO_DIR)/logs/synth.log 2>&1
+	! grep "SDC-002" $(ECO_DIR)/logs/synth.log
 	python3 flow/unit_cells.py $@ > $(ECO_SYNTH)/unit_cells.rpt
 
 $(ECO_RESULTS)/0_start.odb $(ECO_RESULTS)/0_start.v $(ECO_RESULTS)/start_cells.txt &: $(ECO_START) flow/eco/start.tcl
@@ -99,7 +100,17 @@ $(ECO_RESULTS)/1_functional.odb: $(ECO_RESULTS)/0_start.odb $(ECO_EDIT) $(ECO_DE
 	$(ECO_ENV) ECO_DB_IN=$< ECO_DB_OUT=$@ $(ROUTER) -log $(ECO_LOGS)/1_functional.log flow/eco/functional.tcl > /dev/null
 	grep "^eco " $(ECO_LOGS)/1_functional.log
 
-$(ECO_RESULTS)/2_clock.odb: $(ECO_RESULTS)/1_functional.odb flow/eco/clock.tcl flow/eco/common.tcl $(SDC_FILES)
+# setup of the new flops at placement, before repair; the ECO stops here where the structure misses
+ECO_PLACED_MIN := 2.0
+
+$(ECO_REPORTS)/eco_placed.rpt: $(ECO_RESULTS)/1_functional.odb flow/eco/placed.tcl $(SDC_FILES)
+	THREADS=$(THREADS) FLOW_DIR=$(CURDIR)/flow ECO_DB_IN=$< ECO_SDC=constraints/func.sdc ECO_REPORT=$@.new \
+	  ECO_PLACED_MIN=$(ECO_PLACED_MIN) $(ROUTER) -log $(ECO_LOGS)/1_placed.log flow/eco/placed.tcl > /dev/null || \
+	  { grep "^eco placed" $(ECO_LOGS)/1_placed.log; exit 1; }
+	grep "^eco placed" $(ECO_LOGS)/1_placed.log
+	mv $@.new $@
+
+$(ECO_RESULTS)/2_clock.odb: $(ECO_RESULTS)/1_functional.odb $(ECO_REPORTS)/eco_placed.rpt flow/eco/clock.tcl flow/eco/common.tcl $(SDC_FILES)
 	$(ECO_ENV) ECO_SDC=constraints/func.sdc ECO_DB_IN=$< ECO_DB_OUT=$@ $(ROUTER) -log $(ECO_LOGS)/2_clock.log flow/eco/clock.tcl > /dev/null
 	grep "^eco clock: [0-9]\|^eco clock: new" $(ECO_LOGS)/2_clock.log
 

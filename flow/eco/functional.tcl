@@ -5,7 +5,7 @@ read_db $::env(ECO_DB_IN)
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-set edit {}
+set edit [dict create remove {} net {} cell {} connect {}]
 set file [open $::env(ECO_EDIT)]
 while {[gets $file line] >= 0} {
   set words [split $line " "]
@@ -70,9 +70,8 @@ foreach cell $added {
 }
 
 # each new cell goes to the middle of the cells that it connects to, new ones settling over a few rounds
-# The copied read multiplexer lies among the register file's read wires, where gcell edges went over
-# capacity with no free site beside its gates, so it keeps two each side. The accumulator is kept
-# compact, since its path is about 30 gates deep.
+# The register file's new read gates lie among its read wires, where gcell edges went over capacity with
+# no free site beside them, so they keep two each side.
 place_beside $added
 legalize_new $added {u_core/u_regfile/ 2}
 
