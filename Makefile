@@ -212,9 +212,13 @@ signoff-slack: $(FINAL_GDS)
 
 # every stage from the checkout to the GDS of release 2.0 and of the revision B ECO, the whole sign-off
 # and the own checks of each; the pattern set needs only the final netlist and the chain definitions, so
-# it runs beside sign-off, and a failure in one stops none of the others
+# it runs beside sign-off, and a failure in one stops none of the others; the ECO's new paths are then
+# compared with release 2.0's on both sign-off runs' parasitics
 signoff: $(FINAL_GDS) handoff
-	$(MAKE) -k -j2 signoff-release eco-signoff
+	status=0; \
+	$(MAKE) -k -j2 signoff-release eco-signoff || status=1; \
+	$(MAKE) -k eco-new-paths eco-correlation || status=1; \
+	test $$status = 0
 
 signoff-release: $(FINAL_GDS) handoff
 	$(MAKE) -k -j2 signoff-checks patterns SIGNOFF_OUT=$(SIGNOFF_OUT) ATPG_THREADS=4 INJECT_JOBS=4
@@ -223,9 +227,12 @@ signoff-release: $(FINAL_GDS) handoff
 # sign-off takes SIGNOFF_JOBS cores, and the pattern set beside it ATPG_THREADS, then INJECT_JOBS and 4
 SIGNOFF_JOBS ?= 4
 
+# the release bars on top of every check; SIGNOFF_FLAGS= runs without them while work is open
+SIGNOFF_FLAGS ?= --release
+
 signoff-checks: $(FINAL_GDS) handoff
 	status=0; \
-	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) -j1 -k clock-reports signoff-scripts checks-final handoff-refuses output-pads output-pads-refuses \
 	  SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; \
 	test $$status = 0

@@ -222,3 +222,37 @@ eco-bins: $(ECO_RTL_SUM)
 
 eco-run:
 	$(MAKE) $(ECO_MAKE) $(TARGETS)
+
+# setup and hold into and out of the new flops, and every start path that the edit lengthens against
+# release 2.0's, on the parasitics of each layout's sign-off run
+ECO_SIGNOFF_OUT := build/signoff/eco-full
+RELEASE_SIGNOFF_OUT := build/signoff/full
+ECO_PATHS := $(ECO_DIR)/paths
+
+.PHONY: eco-new-paths eco-correlation
+
+# sixteen short sessions, four side by side
+eco-new-paths: THREADS = 1
+
+eco-new-paths: $(ECO_EDIT)
+	rm -rf $(ECO_PATHS)
+	mkdir -p $(ECO_PATHS)/new $(ECO_PATHS)/start
+	python3 -c "import json, sys; [print(c['instance'], c['pin'], c['was'], sep='\t') for c in json.load(open(sys.argv[1]))['connect']]" \
+	  $(ECO_DERIVE)/edit.json > $(ECO_PATHS)/changed.tsv
+	for layout in new start; do \
+	  if [ $$layout = new ]; then db=$(ECO_RESULTS)/11_fill.odb; run=$(ECO_SIGNOFF_OUT); else db=$(RESULTS)/11_fill.odb; run=$(RELEASE_SIGNOFF_OUT); fi; \
+	  for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
+	    echo "$$layout $$mode $$corner $$db $$(ls $$run/parasitics/$${corner}_*.spef | head -1)"; \
+	  done; done; \
+	done | xargs -P 4 -L 1 sh -c 'THREADS=1 FLOW_DIR=$(CURDIR)/flow CHECK_DB=$$3 CHECK_SDC=constraints/$$1.sdc CHECK_CORNER=$$2 \
+	  CHECK_SPEF=$$4 CHECK_CHANGED=$(ECO_PATHS)/changed.tsv CHECK_OUT=$(ECO_PATHS)/$$0/new_paths_$$1_$$2.tsv \
+	  $(ROUTER) -log $(ECO_PATHS)/$$0/new_paths_$$1_$$2.log flow/eco/new_paths.tcl > /dev/null'
+	python3 flow/eco/check_new_paths.py --new $(ECO_PATHS)/new --start $(ECO_PATHS)/start --modes $(CHECK_MODES) \
+	  | tee $(ECO_REPORTS)/new_paths.txt
+	! python3 flow/eco/check_new_paths.py --new $(ECO_PATHS)/start --start $(ECO_PATHS)/start --modes func > /dev/null
+
+# the ten worst setup paths of the ECO's layout as sign-off read them and as the flow's own extraction does
+eco-correlation:
+	python3 flow/eco/correlate.py --signoff $(ECO_SIGNOFF_OUT) --db $(ECO_RESULTS)/10_eco.odb \
+	  --spef $(ECO_RESULTS)/6_timing_slow.spef --router "$(ROUTER)" --work $(ECO_DIR)/correlation \
+	  --out $(ECO_REPORTS)/correlation.txt
