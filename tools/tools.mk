@@ -23,3 +23,8 @@ export CTS_EXTRA_ARGS = -max_skew 0.25
 
 # synthesis of the logic top at another bin count (tools/synth_bins.tcl reads DOPPLER_BINS too)
 SYNTHESIZE_BINS = TMPDIR=/tmp gatesyn tools/synth_bins.tcl
+
+# unit benches: $(call UNIT_BENCH,LIST,TOP,SOURCES,LIBRARIES,PARAMETERS) builds and runs one bench, with the
+# paths of the file list, if one is given, relative to the list; LIBRARIES hold cell models that are only
+# searched, and PARAMETERS are NAME=VALUE of the top
+UNIT_BENCH = poppy sim --threads 4 $(if $(1),-F $(1)) --top $(2) $(3) $(addprefix -v ,$(4)) $(addprefix -G ,$(5))
