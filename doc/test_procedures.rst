@@ -530,3 +530,52 @@ SPI: ``ID`` after ``rst_n``, and ``PEAK`` and ``GRID_SUM`` after a search on
 known samples with a known replica, against the reference model's values.
 Such a check is a functional test. It needs the sample port driven for the
 search and is not part of the procedures above.
+
+Benches of revision B
+~~~~~~~~~~~~~~~~~~~~~
+
+The benches of revision B run on the patched copy of the sources that ``make
+eco-src`` builds. Beside the chip bench, three unit benches check at the ports
+of their unit what revision B changes, and ``make unit`` runs the first two on
+release 2.0's own sources with revision A's values. Each runs in a few seconds
+and is part of CI.
+
+.. table:: Unit benches of revision B
+
+   =============== ================================ ==================================================
+   make target     bench                            checks
+   =============== ================================ ==================================================
+   ``eco-unit``    register file and SPI slave      ``ID`` 0x5041_4302; ``GRID_SUM`` at 0x0A, bits 31:30
+                                                    zero, writes ignored; a read returns the value of
+                                                    the core cycle in which it is taken
+   ``eco-unit``    memory-test controller and TAP   IDCODE 0x2AC0_0001
+   ``eco-combine`` combine at 4 and 6 bins          ``GRID_SUM`` in every cycle; flushes in the cycle of
+                                                    a last-block write; the model's case
+   =============== ================================ ==================================================
+
+The combine bench forms the expected ``GRID_SUM`` from the unit's ports alone.
+``rst_n`` and every flush cycle clear it, and each engine write of the last
+block adds both of its cells at the end of the cycle in which it is presented
+to the grid. The bench compares the sum with this value in every core cycle,
+and with the sum of all cells of its own grid model after every search. It
+begins eight flushes in the cycle of a last-block write, four of them after a
+block whose reads delay the writes, and checks that the sum in that cycle
+leaves out the write's cells and that it is 0 one cycle later (Pinafore-ACQ
+interface, Requests that meet). From the third search on, the bins of each
+block are streamed in a random order.
+
+Each run of the combine bench also streams a case that the patched reference
+model makes: two blocks at the bench's bin count with ``grid_scale`` 20, in
+which about 84% of the final cells saturate. The bench compares every grid
+word, ``PEAK`` and ``GRID_SUM`` with the model. At six bins the case gives
+``GRID_SUM`` 0x29AE_5E2B, so bit 29 is set and checked. No search at four bins
+can set it, since the largest sum is 0x1FFF_E000.
+
+A read through the SPI port can't be placed on a given core cycle, because
+SCLK is oversampled through a synchronizer, so the chip bench checks the sum
+at times of the block schedule instead. It does not assume the order in which
+the bins are written. A read between two inverse transforms of the last block
+must equal the sum of as many whole bins of the case as transforms have ended,
+a read during one may hold part of one more bin, and no read of a search may
+be lower than the one before it. The cycle-exact outcomes of the interface
+are therefore checked by the unit benches only.

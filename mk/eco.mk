@@ -17,7 +17,7 @@ $(ECO_SUM): FORCE
 	rm -rf $(ECO_DIR)/src.new
 	mkdir -p $(ECO_DIR)/src.new/tests
 	cp -r rtl tb model verify design.json $(ECO_DIR)/src.new/
-	cp -r tests/cases $(ECO_DIR)/src.new/tests/
+	cp -r tests/cases tests/unit $(ECO_DIR)/src.new/tests/
 	for patch in $(ECO_PATCHES); do \
 	  patch -p1 --fuzz=0 --no-backup-if-mismatch -s -d $(ECO_DIR)/src.new < $$patch || exit 1; \
 	done
@@ -256,3 +256,28 @@ eco-correlation:
 	python3 flow/eco/correlate.py --signoff $(ECO_SIGNOFF_OUT) --db $(ECO_RESULTS)/10_eco.odb \
 	  --spef $(ECO_RESULTS)/6_timing_slow.spef --router "$(ROUTER)" --work $(ECO_DIR)/correlation \
 	  --out $(ECO_REPORTS)/correlation.txt
+
+# the unit benches of the register file and the memory-test controller on the patched copy
+ECO_UNIT := $(ECO_DIR)/unit
+
+.PHONY: eco-unit eco-combine
+
+eco-unit: $(ECO_SUM)
+	$(call unit-benches,$(ECO_SRC),$(ECO_UNIT))
+
+# the combine bench on the patched copy at four and six bins, each with a case of the patched model in
+# which most cells saturate, so that GRID_SUM bit 29 is set at six bins
+ECO_COMBINE_SOURCES = $(ECO_SRC)/tests/unit/combine/tb_combine.sv \
+  $(addprefix $(ECO_SRC)/rtl/,combine.sv sram_1p_1024x64.sv mbist_collar.sv macro_observe.sv tie_cell.sv) \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+eco-combine: $(ECO_SUM)
+	mkdir -p $(ECO_UNIT)
+	for bins in 4 6; do \
+	  python3 $(ECO_SRC)/tests/unit/combine/grid_sum_case.py $(ECO_UNIT)/case-$$bins --bins $$bins || exit 1; \
+	  $(call UNIT_BENCH,,tb_combine,$(ECO_COMBINE_SOURCES) +grid_case=$(ECO_UNIT)/case-$$bins,$(UNIT_CELLS),DOPPLER_BINS=$$bins) \
+	    > $(ECO_UNIT)/combine-$$bins.log 2>&1 || { tail -20 $(ECO_UNIT)/combine-$$bins.log; exit 1; }; \
+	  grep "^model case\|^grid sum" $(ECO_UNIT)/combine-$$bins.log; \
+	  grep "^PASS tb_combine bins $$bins" $(ECO_UNIT)/combine-$$bins.log || exit 1; \
+	done

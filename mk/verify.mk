@@ -9,7 +9,7 @@ export SIMULATE_NETLIST
 .PHONY: ci prove prove-final check-targets checks checks-final check-scan check-scan-refuses check-scan-final check-reset \
   check-reset-final check-mbist check-mbist-fault check-mbist-final check-mbist-test-mode \
   check-mbist-test-mode-final prove-release prove-release-refuses check-observe \
-  check-observe-refuses
+  check-observe-refuses unit
 
 ci:
 	bash verify/ci.sh
@@ -137,3 +137,19 @@ check-observe-refuses:
 	  echo "the wrong model was not refused in every run (exit $$status)"; exit 1; \
 	fi; \
 	echo "the wrong model was refused"
+
+# unit benches of the register file and the memory-test controller, on the sources below $(1), logs in $(2);
+# the memory-test bench list predates the wrappers' tie cells and compaction, which are added here
+UNIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+define unit-benches
+	mkdir -p $(2)
+	$(call UNIT_BENCH,$(1)/tests/unit/regfile/files.f,tb_regfile) > $(2)/regfile.log 2>&1 || { tail -20 $(2)/regfile.log; exit 1; }
+	grep "^regfile: 1 passed, 0 failed" $(2)/regfile.log
+	$(call UNIT_BENCH,$(1)/tests/unit/mbist_ctrl/files.f,tb_mbist,$(1)/rtl/tie_cell.sv $(1)/rtl/macro_observe.sv,$(UNIT_CELLS)) \
+	  > $(2)/mbist_ctrl.log 2>&1 || { tail -20 $(2)/mbist_ctrl.log; exit 1; }
+	grep "^mbist_ctrl: 1 passed, 0 failed" $(2)/mbist_ctrl.log
+endef
+
+unit:
+	$(call unit-benches,$(CURDIR),$(VERIFY)/unit)

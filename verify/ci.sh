@@ -38,9 +38,11 @@ signoff_run() {
   return $status
 }
 
-# revision B: the patches must apply exactly, and its bench must pass on the patched RTL
+# revision B: the patches must apply exactly, and its bench and unit benches must pass on the patched RTL,
+# beside release 2.0's unit benches of the same units
 eco_bench() {
   make eco-src && python3 build/eco/grid_sum/src/model/test_model.py &&
+    make unit eco-unit eco-combine &&
     signoff_run signoff/pinafore_grid_sum.toml --only lock,design,bench --out build/signoff/ci-eco
 }
 

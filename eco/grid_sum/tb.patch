@@ -27,7 +27,7 @@
  
    localparam realtime BLOCK_TIME = 20460 * 48.9;
  
-@@ -196,16 +199,19 @@
+@@ -196,16 +199,22 @@
    end
  
    int replica_probe [4] = '{0, 1, 511, 1023};
@@ -42,6 +42,9 @@
    logic [31:0] params [0:63];
    logic [63:0] grid [0:63];
 +  logic [31:0] grid_sums [0:BINS-1];
++
++  // the case lists GRID_SUM after each bin in bin order, and each bin's own part is the difference
++  logic [31:0] bin_totals [BINS];
  
    task automatic load_case(input string name);
      string folder;
@@ -50,19 +53,22 @@
      for (int index = 0; index < 65536; index++) begin
        samples[index] = 9'h100;
      end
-@@ -213,8 +219,9 @@
+@@ -213,8 +222,12 @@
      $readmemh({folder, "/replica.hex"}, replica);
      $readmemh({folder, "/params.hex"}, params);
      $readmemh({folder, "/grid.hex"}, grid);
 -    $display("case %s: SEARCH 0x%08h DOPPLER 0x%08h PEAK 0x%08h START_BLOCK %0d, %0d grid words",
 -             name, params[0], params[1], params[2], params[4], params[3]);
 +    $readmemh({folder, "/grid_sum.hex"}, grid_sums);
++    for (int bin = 0; bin < BINS; bin++) begin
++      bin_totals[bin] = grid_sums[bin] - ((bin == 0) ? 32'h0 : grid_sums[bin - 1]);
++    end
 +    $display("case %s: SEARCH 0x%08h DOPPLER 0x%08h PEAK 0x%08h GRID_SUM 0x%08h START_BLOCK %0d, %0d grid words",
 +             name, params[0], params[1], params[2], grid_sums[BINS-1], params[4], params[3]);
    endtask
  
    // register access
-@@ -261,12 +268,16 @@
+@@ -261,12 +274,16 @@
      data = {high, low};
    endtask
  
@@ -79,14 +85,15 @@
      foreach (replica_probe[index]) begin
        mem_select(REPLICA, replica_probe[index]);
        mem_read(data);
-@@ -352,10 +363,106 @@
+@@ -352,10 +369,145 @@
      check_bit("busy after an accepted START", busy, 1'b1);
    endtask
  
 +  // block schedule in core cycles from forward pass 1: 11 forward passes of 1,034, then an inverse
-+  // transform of 13,422 for each bin, which ends with its combine pass of 2,058
++  // transform of 13,422 for each bin, which ends with its combine pass of 2,058. The bins may take the
++  // inverse transforms in any order, so a time in the schedule names a transform and not a bin
 +  localparam int FORWARD_CYCLES = 11 * 1034;
-+  localparam int BIN_CYCLES = 13422;
++  localparam int TRANSFORM_CYCLES = 13422;
 +  localparam int COMBINE_CYCLES = 2058;
 +
 +  // the sample edge that completes block n, counted from rst_n
@@ -98,13 +105,13 @@
 +    return $realtime + (block_last_edge(block) - edges) * smp_period;
 +  endfunction
 +
-+  // middle of bin b's combine pass, and middle of the gap between it and the next bin's
-+  function automatic realtime combine_middle(input int bin);
-+    return (FORWARD_CYCLES + BIN_CYCLES * (bin + 1) - COMBINE_CYCLES / 2) * core_period;
++  // middle of the combine pass of inverse transform t, and middle of the gap between it and the next one
++  function automatic realtime combine_middle(input int transform);
++    return (FORWARD_CYCLES + TRANSFORM_CYCLES * (transform + 1) - COMBINE_CYCLES / 2) * core_period;
 +  endfunction
 +
-+  function automatic realtime after_bin(input int bin);
-+    return (FORWARD_CYCLES + BIN_CYCLES * (bin + 1) + (BIN_CYCLES - COMBINE_CYCLES) / 2) * core_period;
++  function automatic realtime after_transform(input int transform);
++    return (FORWARD_CYCLES + TRANSFORM_CYCLES * (transform + 1) + (TRANSFORM_CYCLES - COMBINE_CYCLES) / 2) * core_period;
 +  endfunction
 +
 +  task automatic wait_until(input realtime moment);
@@ -119,39 +126,75 @@
 +    reg_read(address, data);
 +  endtask
 +
-+  // GRID_SUM read at set times of a search, each between its bounds
-+  realtime probe_at [$];
-+  logic [31:0] probe_low [$];
-+  logic [31:0] probe_high [$];
-+  string probe_what [$];
++  // sum of the final cells of the bins in mask
++  function automatic logic [31:0] bins_total(input int mask);
++    logic [31:0] total;
++    total = 32'h0;
++    for (int bin = 0; bin < BINS; bin++) begin
++      if (mask[bin]) begin
++        total += bin_totals[bin];
++      end
++    end
++    return total;
++  endfunction
 +
-+  task automatic add_probe(input realtime moment, input logic [31:0] low, input logic [31:0] high, input string what);
++  // whether a running sum is that of `done` whole bins, or while `writing`, of those and part of one other bin
++  function automatic bit sum_reachable(input logic [31:0] value, input int done, input bit writing);
++    for (int mask = 0; mask < (1 << BINS); mask++) begin
++      if ($countones(mask) == done) begin
++        if (!writing && value == bins_total(mask)) begin
++          return 1'b1;
++        end
++        for (int bin = 0; bin < BINS; bin++) begin
++          if (writing && !mask[bin] && value >= bins_total(mask) && value <= bins_total(mask) + bin_totals[bin]) begin
++            return 1'b1;
++          end
++        end
++      end
++    end
++    return 1'b0;
++  endfunction
++
++  // GRID_SUM read at set times of a search: zero before the last block, then a sum of whole bins and
++  // part of one more, never below an earlier read of the same search
++  realtime probe_at [$];
++  int probe_done [$];
++  bit probe_writing [$];
++  string probe_what [$];
++  logic [31:0] probe_floor = 32'h0;
++
++  task automatic add_probe(input realtime moment, input int done, input bit writing, input string what);
 +    probe_at.push_back(moment);
-+    probe_low.push_back(low);
-+    probe_high.push_back(high);
++    probe_done.push_back(done);
++    probe_writing.push_back(writing);
 +    probe_what.push_back(what);
 +  endtask
 +
 +  task automatic take_probe();
 +    logic [31:0] data;
 +    realtime moment;
-+    logic [31:0] low;
-+    logic [31:0] high;
++    int done;
++    bit writing;
 +    string what;
 +    moment = probe_at.pop_front();
-+    low = probe_low.pop_front();
-+    high = probe_high.pop_front();
++    done = probe_done.pop_front();
++    writing = probe_writing.pop_front();
 +    what = probe_what.pop_front();
 +    read_at(moment, GRID_SUM, data);
 +    check_bit({what, ": busy"}, busy, 1'b1);
-+    if (low == high) begin
-+      check(what, data, low);
-+    end else if (data < low || data > high) begin
-+      fail($sformatf("%s: 0x%08h, expected 0x%08h to 0x%08h", what, data, low, high));
++    if (done < 0) begin
++      check(what, data, 32'h0);
++    end else if (!sum_reachable(data, done, writing)) begin
++      fail($sformatf("%s: 0x%08h is not the sum of %0d whole bins of the case%s", what, data, done,
++                     writing ? " and part of one more" : ""));
 +    end
++    if (data < probe_floor) begin
++      fail($sformatf("%s: 0x%08h, below the earlier read 0x%08h", what, data, probe_floor));
++    end
++    probe_floor = data;
 +  endtask
 +
-+  // earlier blocks leave GRID_SUM at zero, and the last block adds each bin in turn
++  // earlier blocks leave GRID_SUM at zero, and each inverse transform of the last block adds one whole bin
 +  task automatic add_case_probes(input string name);
 +    int blocks;
 +    int stride;
@@ -159,19 +202,21 @@
 +    realtime forward_start;
 +    blocks = (params[0][7:0] == 0) ? 1 : int'(params[0][7:0]);
 +    stride = int'(params[0][11:8]) + 1;
++    probe_floor = 32'h0;
 +    for (int index = 0; index < blocks; index++) begin
 +      block = int'(params[4]) + index * stride;
 +      forward_start = block_end_time(block);
-+      for (int bin = 0; bin < BINS; bin++) begin
++      for (int transform = 0; transform < BINS; transform++) begin
 +        if (index < blocks - 1) begin
-+          add_probe(forward_start + combine_middle(bin), 32'h0, 32'h0,
-+                    $sformatf("%s: GRID_SUM while block %0d writes bin %0d, before the last block", name, block, bin));
++          add_probe(forward_start + combine_middle(transform), -1, 1'b1,
++                    $sformatf("%s: GRID_SUM during inverse transform %0d of block %0d, before the last block", name,
++                              transform, block));
 +        end else begin
-+          add_probe(forward_start + combine_middle(bin), (bin == 0) ? 32'h0 : grid_sums[bin - 1], grid_sums[bin],
-+                    $sformatf("%s: GRID_SUM while the last block writes bin %0d", name, bin));
-+          if (bin < BINS - 1) begin
-+            add_probe(forward_start + after_bin(bin), grid_sums[bin], grid_sums[bin],
-+                      $sformatf("%s: GRID_SUM once the last block has written bin %0d", name, bin));
++          add_probe(forward_start + combine_middle(transform), transform, 1'b1,
++                    $sformatf("%s: GRID_SUM during inverse transform %0d of the last block", name, transform));
++          if (transform < BINS - 1) begin
++            add_probe(forward_start + after_transform(transform), transform + 1, 1'b0,
++                      $sformatf("%s: GRID_SUM after inverse transform %0d of the last block", name, transform));
 +          end
 +        end
 +      end
@@ -186,7 +231,7 @@
      logic [31:0] blocks;
      limit = $realtime + timeout;
      while (busy !== 1'b0 && $realtime < limit) begin
-@@ -366,11 +473,22 @@
+@@ -366,11 +518,22 @@
            first_block_seen = $realtime;
          end
        end
@@ -203,14 +248,14 @@
 +    if (probe_at.size() != 0) begin
 +      fail($sformatf("search ended before the probe \"%s\"", probe_what[0]));
 +      probe_at.delete();
-+      probe_low.delete();
-+      probe_high.delete();
++      probe_done.delete();
++      probe_writing.delete();
 +      probe_what.delete();
 +    end
      read_status(status);
    endtask
  
-@@ -387,6 +505,23 @@
+@@ -387,6 +550,23 @@
      check({what, ": STATUS.cause"}, status[5:3], cause);
    endtask
  
@@ -234,7 +279,7 @@
    function automatic realtime search_time(input logic [31:0] search);
      int blocks;
      int stride;
-@@ -450,6 +585,7 @@
+@@ -450,6 +630,7 @@
        smp_running = 1'b1;
      end
      first_block_seen = 0.0;
@@ -242,7 +287,7 @@
      if (pause_in_capture) begin
        // clk_core stops for 2.5 us in block 0, so the capture finds five samples waiting when it runs again
        #300000.0;
-@@ -462,6 +598,7 @@
+@@ -462,6 +643,7 @@
      expect_normal_end(status, name);
      check_bit("irq at done", irq, 1'b1);
      expect_reg(PEAK, params[2], {name, ": PEAK"});
@@ -250,7 +295,7 @@
      expect_reg(START_BLOCK, params[4], {name, ": START_BLOCK"});
      check_grid_words();
      reg_read(BLOCK_COUNT, data);
-@@ -514,6 +651,7 @@
+@@ -514,6 +696,7 @@
      expect_reg(STATUS, 32'h0, "STATUS after reset");
      expect_reg(START_BLOCK, 32'h0, "START_BLOCK after reset");
      expect_reg(PEAK, 32'h0, "PEAK after reset");
@@ -258,7 +303,7 @@
  
      // read-write registers keep exactly their fields
      // MEM_ADDR goes last, since a write to MEM_WDATA_HI increments it
-@@ -548,10 +686,12 @@
+@@ -548,10 +731,12 @@
      reg_write(START_BLOCK, 32'hFFFF_FFFF);
      reg_write(PEAK, 32'hFFFF_FFFF);
      reg_write(BLOCK_CYCLES, 32'hFFFF_FFFF);
@@ -271,7 +316,7 @@
  
      // reserved addresses read as zero and ignore writes
      foreach (reserved[index]) begin
-@@ -650,6 +790,7 @@
+@@ -650,6 +835,7 @@
      reg_write(CTRL, STOP);
      wait_search_end(200_000.0, status);
      expect_error_end(status, CAUSE_STOP, "search stop");
@@ -279,7 +324,7 @@
      check_bit("irq after an error with IRQ_EN.error", irq, 1'b1);
      reg_write(IRQ_EN, 32'h1);
      #20.0;
-@@ -856,9 +997,11 @@
+@@ -856,9 +1042,11 @@
      reg_write(SEARCH, params[0]);
      reg_write(DOPPLER, params[1]);
      start_search();
@@ -291,7 +336,7 @@
      expect_reg(START_BLOCK, params[4], "START_BLOCK after the resets");
      check_grid_words();
    endtask
-@@ -909,6 +1052,7 @@
+@@ -909,6 +1097,7 @@
      if (phase < int'(params[2][26:16]) - 1 || phase > int'(params[2][26:16]) + 1 || 4 * int'(peak[15:0]) < 3 * int'(params[2][15:0])) begin
        fail($sformatf("PEAK 0x%08h after a front-end reset, expected near 0x%08h", peak, params[2]));
      end
@@ -299,7 +344,7 @@
      clear_status();
  
      // front-end reset during a search
-@@ -917,6 +1061,7 @@
+@@ -917,6 +1106,7 @@
      reg_write(CTRL, FE_RESET);
      wait_search_end(200_000.0, status);
      expect_error_end(status, CAUSE_FE_RESET, "front-end reset during a search");
@@ -307,7 +352,7 @@
      clear_status();
  
      // FIFO overflow: clk_core stops for long enough to fill the FIFO
-@@ -929,6 +1074,7 @@
+@@ -929,6 +1119,7 @@
      overflow_allowed = 1'b1;
      wait_search_end(200_000.0, status);
      expect_error_end(status, CAUSE_OVERFLOW, "FIFO overflow during a search");
@@ -315,7 +360,7 @@
      check_bit("STATUS.overflow after the FIFO dropped samples", status[OVERFLOW], 1'b1);
      reg_write(STATUS, 32'h0000_0080);
      overflow_allowed = 1'b0;
-@@ -949,6 +1095,7 @@
+@@ -949,6 +1140,7 @@
      check_bit("busy after an overrun", busy, 1'b0);
      read_status(status);
      expect_error_end(status, CAUSE_OVERRUN, "block completed during processing");
@@ -323,7 +368,7 @@
      clear_status();
  
      // rst_n mid-block, then START in the first frame after it; every cell of grid_scale 0 saturates
-@@ -963,6 +1110,7 @@
+@@ -963,6 +1155,7 @@
      expect_normal_end(status, "search in the first frame after rst_n");
      expect_reg(START_BLOCK, 32'h0, "START_BLOCK after rst_n");
      expect_reg(PEAK, 32'h0000_FFFF, "PEAK with grid_scale 0");
@@ -331,7 +376,7 @@
  
      // stride 12 and phase 12: block 0 is the first whose number is 0 mod 12
      chip_reset();
-@@ -971,6 +1119,7 @@
+@@ -971,6 +1164,7 @@
      wait_search_end(search_time(32'h0), status);
      expect_normal_end(status, "search with stride 12");
      expect_reg(START_BLOCK, 32'h0, "START_BLOCK with stride 12 and phase 12");
@@ -339,7 +384,7 @@
    endtask
  
    // test: bist
-@@ -1017,6 +1166,7 @@
+@@ -1017,6 +1211,7 @@
      #1000.0;
      wait_search_end(200_000.0, status);
      expect_error_end(status, CAUSE_MEMORY_TEST, "memory test request during a search");
@@ -347,7 +392,7 @@
      check_bit("irq after the memory test error", irq, 1'b1);
      clear_status();
  
-@@ -1082,6 +1232,7 @@
+@@ -1082,6 +1277,7 @@
      start_search();
      wait_search_end(search_time(32'h0), status);
      expect_normal_end(status, "search after trst_n in a memory test");
@@ -355,7 +400,7 @@
      reg_read(START_BLOCK, status);
      if (status < data || status > data + 1) begin
        fail($sformatf("START_BLOCK %0d, expected %0d", status, data));
-@@ -1187,6 +1338,7 @@
+@@ -1187,6 +1383,7 @@
      wait_search_end(search_time(32'h1), status);
      expect_normal_end(status, "search after the memory test");
      expect_reg(PEAK, 32'h0, "PEAK with a cleared replica");
@@ -363,7 +408,7 @@
      mem_select(2, 512);
      mem_read(word);
      check("grid word with a cleared replica", word, 64'h0);
-@@ -1198,6 +1350,7 @@
+@@ -1198,6 +1395,7 @@
      wait_search_end(search_time(32'h1), status);
      expect_normal_end(status, "search with one replica bin");
      expect_reg(PEAK, 32'h0000_FFFF, "PEAK with one replica bin");
@@ -371,14 +416,14 @@
      mem_select(1, 700);
      mem_read(word);
      check("grid word with one replica bin", word, 64'hFFFF_FFFF_FFFF_FFFF);
-@@ -1222,6 +1375,159 @@
+@@ -1222,6 +1420,163 @@
      end
    endtask
  
 +  // a running sum with every cell at one value: a whole number of pair writes past the bins written
-+  task automatic check_pair_sum(input string what, input logic [31:0] data, input logic [31:0] value, input int bin);
++  task automatic check_pair_sum(input string what, input logic [31:0] data, input logic [31:0] value, input int done);
 +    logic [31:0] written;
-+    written = 32'(2 * 1024 * bin) * value;
++    written = 32'(2 * 1024 * done) * value;
 +    if (data <= written || data >= written + 32'd2048 * value || (data - written) % (2 * value) != 0) begin
 +      fail($sformatf("%s: 0x%08h is not %0d plus a number of writes of two cells of %0d, short of the bin", what, data,
 +                     written, value));
@@ -418,12 +463,12 @@
 +    start_search();
 +    smp_running = 1'b1;
 +    forward_start = block_end_time(0);
-+    for (int bin = 0; bin < BINS; bin++) begin
-+      read_at(forward_start + combine_middle(bin), GRID_SUM, during[bin]);
-+      check_bit($sformatf("busy while bin %0d is written", bin), busy, 1'b1);
-+      if (bin < BINS - 1) begin
-+        read_at(forward_start + after_bin(bin), GRID_SUM, after[bin]);
-+        check_bit($sformatf("busy after bin %0d is written", bin), busy, 1'b1);
++    for (int transform = 0; transform < BINS; transform++) begin
++      read_at(forward_start + combine_middle(transform), GRID_SUM, during[transform]);
++      check_bit($sformatf("busy during inverse transform %0d", transform), busy, 1'b1);
++      if (transform < BINS - 1) begin
++        read_at(forward_start + after_transform(transform), GRID_SUM, after[transform]);
++        check_bit($sformatf("busy after inverse transform %0d", transform), busy, 1'b1);
 +      end
 +    end
 +    wait_search_end(search_time(TONE_SEARCH), status);
@@ -440,11 +485,12 @@
 +      fail($sformatf("search of the tone: cells of %0d, where the run needs a value between 0 and 65,535", value));
 +    end
 +
-+    // the running sum in each bin's writes and between bins, then the sum of all cells
-+    for (int bin = 0; bin < BINS; bin++) begin
-+      check_pair_sum($sformatf("GRID_SUM while bin %0d is written", bin), during[bin], value, bin);
-+      if (bin < BINS - 1) begin
-+        check($sformatf("GRID_SUM once bin %0d is written", bin), after[bin], 32'(2 * 1024 * (bin + 1)) * value);
++    // the running sum during each inverse transform and between them, then the sum of all cells
++    for (int transform = 0; transform < BINS; transform++) begin
++      check_pair_sum($sformatf("GRID_SUM during inverse transform %0d", transform), during[transform], value, transform);
++      if (transform < BINS - 1) begin
++        check($sformatf("GRID_SUM after inverse transform %0d", transform), after[transform],
++              32'(2 * 1024 * (transform + 1)) * value);
 +      end
 +    end
 +    expect_reg(GRID_SUM, CELLS * value, "GRID_SUM after the search of the tone");
@@ -482,25 +528,28 @@
 +    expect_reg(GRID_SUM, 32'h0, "GRID_SUM once the next search has started");
 +    expect_reg(PEAK, 32'h0, "PEAK once the next search has started");
 +
-+    // STOP in the middle of the last block's writes of bin 2, with grid_scale 0, which saturates every cell
++    // STOP in the middle of the writes of the last block's third inverse transform, with grid_scale 0, which
++    // saturates every cell
 +    forward_start = fe_reset_sent + 20460 * smp_period;
-+    read_at(forward_start + after_bin(1), GRID_SUM, data);
-+    check("GRID_SUM with saturated cells once bin 1 is written", data, 32'(2 * 1024 * 2) * SATURATED);
++    read_at(forward_start + after_transform(1), GRID_SUM, data);
++    check("GRID_SUM with saturated cells after inverse transform 1", data, 32'(2 * 1024 * 2) * SATURATED);
++    // the peak is at phase 0 of the lower of the two bins written, whichever they are
 +    reg_read(PEAK, peak);
-+    check("PEAK with saturated cells once bin 1 is written", peak, SATURATED);
++    check("PEAK value and phase with saturated cells after inverse transform 1", {peak[26:16], peak[15:0]},
++          {11'd0, SATURATED[15:0]});
 +    read_at(forward_start + combine_middle(2) - 5000.0, GRID_SUM, data);
-+    check_pair_sum("GRID_SUM with saturated cells while bin 2 is written", data, SATURATED, 2);
++    check_pair_sum("GRID_SUM with saturated cells during inverse transform 2", data, SATURATED, 2);
 +    reg_write(CTRL, STOP);
 +    wait_search_end(200_000.0, status);
 +    expect_error_end(status, CAUSE_STOP, "STOP in the last block");
 +    expect_cleared("STOP in the last block");
 +    clear_status();
 +
-+    // front-end reset in the middle of the writes of bin 3
++    // front-end reset in the middle of the writes of the fourth inverse transform
 +    start_search();
 +    forward_start = fe_reset_sent + 2 * 20460 * smp_period;
 +    read_at(forward_start + combine_middle(3) - 5000.0, GRID_SUM, data);
-+    check_pair_sum("GRID_SUM with saturated cells while bin 3 is written", data, SATURATED, 3);
++    check_pair_sum("GRID_SUM with saturated cells during inverse transform 3", data, SATURATED, 3);
 +    reg_write(CTRL, FE_RESET);
 +    fe_reset_sent = $realtime;
 +    wait_search_end(200_000.0, status);
@@ -508,11 +557,11 @@
 +    expect_cleared("front-end reset in the last block");
 +    clear_status();
 +
-+    // memory test in the middle of the writes of bin 0
++    // memory test in the middle of the writes of the first inverse transform
 +    start_search();
 +    forward_start = fe_reset_sent + 20460 * smp_period;
 +    read_at(forward_start + combine_middle(0) - 5000.0, GRID_SUM, data);
-+    check_pair_sum("GRID_SUM with saturated cells while bin 0 is written", data, SATURATED, 0);
++    check_pair_sum("GRID_SUM with saturated cells during inverse transform 0", data, SATURATED, 0);
 +    tap.shift_ir(IR_MBIST, instruction);
 +    wait_search_end(200_000.0, status);
 +    expect_error_end(status, CAUSE_MEMORY_TEST, "memory test in the last block");
@@ -531,7 +580,7 @@
    // run
    realtime watchdog = 40_000_000.0;
  
-@@ -1255,6 +1561,7 @@
+@@ -1255,6 +1610,7 @@
        "bist": test_bist();
        "mbist": test_mbist();
        "mbist_fault": test_mbist_fault();
