@@ -253,7 +253,7 @@ eco-new-paths: $(ECO_EDIT)
 
 # the ten worst setup paths of the ECO's layout as sign-off read them and as the flow's own extraction does
 eco-correlation:
-	python3 flow/eco/correlate.py --signoff $(ECO_SIGNOFF_OUT) --db $(ECO_RESULTS)/10_eco.odb \
+	python3 flow/eco/correlate.py --signoff $(ECO_SIGNOFF_OUT) --db $(ECO_RESULTS)/10_eco.odb --final-db $(ECO_RESULTS)/11_fill.odb \
 	  --spef $(ECO_RESULTS)/6_timing_slow.spef --router "$(ROUTER)" --work $(ECO_DIR)/correlation \
 	  --out $(ECO_REPORTS)/correlation.txt
 

@@ -22,8 +22,8 @@ def read(folder, mode, corner):
             rows["flops"] = int(words[1])
         elif len(words) == 2 and words[1] == "none":
             rows[words[0]] = None
-        elif len(words) == 5:
-            rows[words[0]] = (float(words[1]), words[2], words[3], float(words[4]))
+        elif len(words) == 6:
+            rows[words[0]] = (float(words[1]), words[2], words[3], float(words[4]), float(words[5]))
         else:
             sys.exit(f"new paths: cannot read {line.strip()!r} in {path}")
     return rows
@@ -58,12 +58,16 @@ for mode in args.modes:
             if row is None or before is None:
                 faults.append(f"{mode}: {name[8:]} has no path in one layout")
                 continue
+            # The new gate costs its delay from its input to the register and any change of the
+            # register's setup time, which follows the gate's edge and slew. The start logic up to the
+            # gate's input must be no later than it was up to the register.
             loss = before[0] - row[0]
-            lengthened.append((row[3] - loss, mode, name[8:], before[0], row[0], row[3]))
-            if row[3] <= 0:
+            gate = (row[3] - row[4]) + ((before[0] + before[3]) - (row[0] + row[3]))
+            lengthened.append((gate - loss, mode, name[8:], before[0], row[0], gate))
+            if row[3] - row[4] <= 0:
                 faults.append(f"{mode}: the start path into {name[8:]} passes no new gate")
-            elif loss > row[3] + args.tolerance:
-                faults.append(f"{mode}: {name[8:]} lost {loss:.3f} ns, more than its new gate's {row[3]:.3f} ns")
+            elif loss > gate + args.tolerance:
+                faults.append(f"{mode}: {name[8:]} lost {loss:.3f} ns, more than its new gate's {gate:.3f} ns")
 
 lengthened.sort()
 print("start paths that the edit lengthens, the closest five (slow corner)")

@@ -21,7 +21,12 @@ while {[gets $file endpoint] >= 0} {
     continue
   }
   set path_end [lindex $path_ends 0]
-  puts $out [format "%s\t%.4f\t%s\t%d" $endpoint [expr {[get_property $path_end slack] * 1e9}] \
+  foreach other $path_ends {
+    if {[get_property $other slack] < [get_property $path_end slack]} {
+      set path_end $other
+    }
+  }
+  puts $out [format "%s\t%.4f\t%s\t%d" $endpoint [get_property $path_end slack] \
     [get_full_name [get_property $path_end startpoint]] [llength [get_property $path_end points]]]
 }
 close $file

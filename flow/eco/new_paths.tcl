@@ -14,24 +14,31 @@ proc escaped {name} {
   return [string map {[ \\[ ] \\]} $name]
 }
 
-# one line a path: its slack, start and end, and the time from the named pin to the end
+# one line a path: its slack, start and end, its arrival at the end and at the named pin
 proc emit {label path_ends {from_pin ""}} {
   global out
   if {[llength $path_ends] == 0} {
     puts $out "$label\tnone"
     return
   }
+  # one path a path group comes back; the worst of them counts
   set path_end [lindex $path_ends 0]
-  set points [get_property $path_end points]
-  set end_arrival [get_property [lindex $points end] arrival]
-  set tail 0.0
-  foreach point $points {
-    if {[get_full_name [get_property $point pin]] eq $from_pin} {
-      set tail [expr {$end_arrival - [get_property $point arrival]}]
+  foreach other $path_ends {
+    if {[get_property $other slack] < [get_property $path_end slack]} {
+      set path_end $other
     }
   }
-  puts $out [format "%s\t%.4f\t%s\t%s\t%.4f" $label [expr {[get_property $path_end slack] * 1e9}] \
-    [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]] [expr {$tail * 1e9}]]
+  set points [get_property $path_end points]
+  set end_arrival [get_property [lindex $points end] arrival]
+  set from_arrival $end_arrival
+  foreach point $points {
+    if {[get_full_name [get_property $point pin]] eq $from_pin} {
+      set from_arrival [get_property $point arrival]
+    }
+  }
+  puts $out [format "%s\t%.4f\t%s\t%s\t%.4f\t%.4f" $label [get_property $path_end slack] \
+    [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]] \
+    $end_arrival $from_arrival]
 }
 
 # paths into and out of the new registers
@@ -53,15 +60,17 @@ while {[gets $file line] >= 0} {
   set end [get_pins [escaped $instance/$pin]]
   set net [get_nets -quiet [escaped $was]]
   if {[llength $flops] && [llength $net]} {
-    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set path_ends [find_timing_paths -path_delay $side -through $net -to $end -group_path_count 1]
+    set loads [lmap load [get_pins -of_objects $net -filter "direction == input"] {get_full_name $load}]
     set gate_input ""
-    foreach load $loads {
-      set cell [get_cells -of_objects $load]
-      if {[string match *eco_grid_sum_cell* [get_full_name $cell]]} {
-        set gate_input [get_full_name $load]
+    foreach path_end $path_ends {
+      foreach point [get_property $path_end points] {
+        if {[get_full_name [get_property $point pin]] in $loads} {
+          set gate_input [get_full_name [get_property $point pin]]
+        }
       }
     }
-    emit "changed $instance/$pin" [find_timing_paths -path_delay $side -through $net -to $end -group_path_count 1] $gate_input
+    emit "changed $instance/$pin" $path_ends $gate_input
   } else {
     emit "changed $instance/$pin" [find_timing_paths -path_delay $side -to $end -group_path_count 1]
   }
