@@ -7,9 +7,10 @@ mode changes, then budgets. A second round of cases came from a later reading
 of the plan. Every finding that held was fixed in the specification. The table
 gives the failing case, its severity, the fix, and the test or run that covers
 it. Rows S1 to S5 are the second round, rows V1 to V3 the review of the
-revision for production test that release 2.0 carries, and rows E1 to E4 the
+revision for production test that release 2.0 carries, rows E1 to E4 the
 review of revision B, the grid sum added by an ECO on release 2.0's routed
-database. Run names are those of the testbench (``+test=NAME``).
+database, and rows E5 to E7 the review of the same ECO redone with margin for
+release 2.2. Run names are those of the testbench (``+test=NAME``).
 
 .. list-table:: Findings
    :header-rows: 1
@@ -239,6 +240,48 @@ database. Run names are those of the testbench (``+test=NAME``).
        leaf buffer, which loads a full branch net, is the last resort.
      - sign-off's electrical check (fanout, slew) and the project's clock
        check (skew, and slew with 20 ps of margin) on the ECO's layout
+
+   * - E5
+     - serious
+     - ``reg_rdata`` loads on ``reg_read``, and synthesis keeps that load
+       condition in its D logic, so the start's D net of bit i is
+       ``reg_read ? read_value : reg_rdata[i]``, not 0, at address 0x0A. With
+       ``reg_addr`` left at 0x0A after a read, ``reg_read`` low,
+       ``reg_rdata[5]`` at 0 and ``grid_sum[5]`` at 1, a term
+       ``(reg_addr == 0x0A) & grid_sum[5]`` ORed onto the start's D net gives
+       1 where the patched RTL holds 0. The proof refuses the pin, and the
+       derivation falls back to copying the whole read multiplexer. The ID
+       bits have the same fault.
+     - The select is ``reg_read & (reg_addr == 0x0A)``, and
+       ``reg_read & (reg_addr == 0x00)`` for the ID bits, built from the start's
+       strobe and address flops. With ``reg_read`` low the D net still holds
+       the register, and with it high it gives the new read value. One AND-OR
+       or OR gate a bit lies on the start's path.
+     - the derivation's proof of every changed pin and its report (no start
+       logic copied, no dead cell in ``u_regfile``); sign-off's equivalence
+       against the patched RTL; bench reads of ``GRID_SUM`` and ``ID``
+   * - E6
+     - minor
+     - The kit has no full-adder cell, the prefix adder has seven gate levels
+       rather than five, and the estimate left out the flop's load and clear
+       logic and its setup. The accumulator takes about 5.3 ns (5.6 ns with
+       the derate), not 4.5 ns, about +3.9 ns of slack before skew.
+     - Estimate corrected; the target of +2.0 ns stands.
+     - sign-off timing of the ECO's layout; the run record's worst paths with
+       the adder's depth
+   * - E7
+     - minor
+     - The edit is about 330 to 370 cells (16 full adders of four cells, and
+       the load and clear logic), not 250, so a bound taken from the plan's
+       figure fails a correct edit.
+     - The bounds on cells added and removed come from the derivation's own
+       edit, with a stated allowance for repair, clock leaves and freed scan
+       buffers, committed before the first layout stage runs.
+     - the ECO's frozen check with its goals on cells added and removed
+
+Noted and left to the ECO's repair: the new path from ``grid_sum`` into
+``reg_rdata`` is one gate deep between two gated branches of ``clk_core``, so
+its hold slack at the fast corner is reported in the run record.
 
 Open points
 -----------

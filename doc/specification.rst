@@ -15,10 +15,11 @@ The chip is one flat level, ``pinafore``, in IHP SG13G2: the top module
 core runs at 102.3 MHz, five times the 20.46 MHz sample rate. The ports and
 registers are specified in the interface document (Pinafore-ACQ interface).
 
-Revision A is release 2.0. Revision B, release 2.1, adds a register that
-holds the sum of the grid's final cells, so that the host can judge the peak
-against the grid's mean, and is made as an ECO on release 2.0's routed
-database (section Revision B). Everything in this specification holds for
+Revision A is release 2.0. Revision B adds a register that holds the sum of
+the grid's final cells, so that the host can judge the peak against the
+grid's mean, and is made as an ECO on release 2.0's routed database (section
+Revision B). Release 2.1 first made it; release 2.2 makes it again with the
+same function and the timing margin of release 2.0. Everything in this specification holds for
 both revisions except where it names revision B. The figures of runs and
 layouts are those of release 2.0, or of the earlier run that they name.
 
@@ -253,9 +254,11 @@ a search clears the peak, so ``PEAK`` reads zero after a search that ends with
 an error.
 
 In revision B the grid sum runs beside the peak search, on the same writes
-and with the same clear. Each write of the last block adds the 17-bit sum of
-its two cells (phases k and k+1024 of one bin) to a 30-bit sum, which the
-host reads as ``GRID_SUM``. The last block writes every cell of the grid
+and with the same clear. Each write of the last block adds its two cells
+(phases k and k+1024 of one bin) to a 30-bit sum, which the host reads as
+``GRID_SUM``. The two cells and the running sum meet in one row of full
+adders, and a 30-bit Sklansky prefix adder resolves the carries, so the
+update takes about a dozen gates rather than a 30-bit carry chain. The last block writes every cell of the grid
 exactly once, so after the search the sum covers the 2,048 x ``DOPPLER_BINS``
 final cells. The largest sum, 6 x 2,048 x 65,535 = 805,294,080 at six bins,
 is below 2^30 = 1,073,741,824, so the sum needs neither saturation nor a wrap
@@ -831,7 +834,11 @@ unchanged. The changes of revision B are patches in ``eco/grid_sum/``.
 ``make eco-src`` applies them to a copy of the sources under
 ``build/eco/grid_sum/src``, and stops where a patch no longer applies exactly.
 The patched RTL is synthesized by release 2.0's synthesis script
-(``make eco-synth``). The ECO script then adds to release 2.0's routed
+(``make eco-synth``), with one constraint of its own
+(``eco/grid_sum/synth.sdc``): the paths into ``grid_sum`` get 4.0 ns in
+synthesis alone. With the period's budget, synthesis folded the prefix adder
+back into a chain of 36 gates, which misses the period once placed among the
+locked start cells. The ECO script then adds to release 2.0's routed
 database, taken ahead of filler insertion, only the logic that the patch
 needs:
 
@@ -841,10 +848,10 @@ needs:
    unit           logic
    ============== ==========================================================================
    ``u_combine``  ``grid_sum``, 30 scan flops of the peak registers' cell on ``ck_grid``,
-                  with the 17-bit pair adder and the 30-bit accumulator, placed in free
-                  sites beside the peak search
-   ``u_regfile``  the D logic of ``reg_rdata[29:0]`` with the ``grid_sum`` term and the
-                  changed constant bits 1:0 of ``ID``, placed beside those flops
+                  with the carry-save row, the prefix adder and the load and clear logic,
+                  placed in free sites beside the peak search
+   ``u_regfile``  the read selects of 0x0A and 0x00, one AND-OR or OR gate on the D net
+                  of each of ``reg_rdata[29:0]``, and the deselect of ``ID`` bit 0
    ``u_tap``      the changed constant bits 29:28 of the IDCODE capture, one gate each
    ============== ==========================================================================
 
@@ -852,11 +859,17 @@ The edit is derived from the synthesis of the patched RTL by
 ``flow/eco/derive.py``. It simulates both netlists with the same random values
 on every register, macro and pad output, finds the register inputs whose
 function changed, and rebuilds each from start nets of equal function,
-copying only the gates that have no counterpart. Every match and every changed
-input is then proved with a SAT solver. Synthesis built the register file's
-read multiplexer afresh, so its 30 bits are copied whole and the start's
-multiplexer becomes dead. The derivation's result and bounds are in the run
-record eco-1.
+copying only the gates that have no counterpart. The D net of each
+``reg_rdata`` bit already holds the register while ``reg_read`` is low, so a
+changed read bit keeps its start net and takes one gate: the net ORed with
+``reg_read & (reg_addr == 0x0A) & grid_sum[i]``, and for the two ``ID`` bits
+cleared or set by ``reg_read & (reg_addr == 0x00)``. The selects are built
+from the SPI's strobe and address flops. Every match and every changed input
+is then proved with a SAT solver, no start logic is copied, and no start cell
+becomes dead. The derivation writes the bounds on cells added and removed
+from its own edit into ``signoff/pinafore_grid_sum.bounds.toml``, and no
+layout stage runs before that committed file equals the edit's. The
+derivation's result is in the run record eco-3.
 
 The ECO starts ahead of filler insertion, because release 2.0's final
 database is filled to the last site and the new cells need free sites. Cells
@@ -906,18 +919,15 @@ from the ECO's database.
 Cost
 ~~~~
 
-The plan estimated about 300 cells and 4,000 um2, 0.07 points of
-utilization over release 2.0's 55.25%. The derivation adds 517 cells and
-removes 200, because the register file's read multiplexer is copied whole;
-repair adds 125 more and the restitch removes 38 buffers and inverters of old
-scan paths (run record eco-2). Utilization rises by 0.09 points, to 55.34%. The new register path runs
-from the ``write_data`` register through the 17-bit pair sum and the 30-bit
-sum into ``grid_sum``. The plan took it as two adders deep, about 3 ns at the
-slow corner. Synthesis built both adders as carry chains, so the path is
-about 30 gates and 8.3 ns deep against the 9.475 ns that the period leaves
-after uncertainty, and it is the worst setup path of revision B. The path from ``grid_sum`` to ``reg_rdata`` launches and captures
-on the same branches as the one from ``peak_value``, which meets timing in
-release 2.0. The sum toggles only during the last block of a search, and
+The plan estimated 330 to 370 cells. The derivation adds 356 (286 in the
+combine unit with the 30 flops, 40 in the register file and 2 in the TAP) and
+removes none; repair and the restitch change the count as the run record
+eco-3 gives. The new register path runs from the ``write_data`` register or
+``grid_sum`` through the full-adder row and the prefix adder into
+``grid_sum``, about a dozen gates deep, with more than 2 ns of setup slack at
+the slow corner. The path from ``grid_sum`` to ``reg_rdata`` is one gate deep
+between two gated branches of ``clk_core`` and is checked for hold at the
+fast corner. The sum toggles only during the last block of a search, and
 ``ck_grid`` is stopped when the chip is idle, so idle power does not change.
 
 Sign-off of the ECO
@@ -936,9 +946,16 @@ release 2.0's routed database ahead of filler insertion. The table keeps:
 
 The ECO's own targets are goals on these frozen figures: no start cell
 moved, the cells removed and added within the bounds that the derivation
-states before the layout runs (700 added and 260 removed, the latter
-restated from 225 once the restitch removed old scan buffers), and at most
-one clock cell added, which the frozen clock tree enforces. Every target of
+states before the layout runs (its edit, one clock leaf buffer and four repair
+cells for each new flop added; 60 scan-path buffers and inverters freed by the
+restitch removed), at most one clock cell added, which the frozen clock tree
+enforces, and setup slack of at least +0.80 ns, release 2.0's worst paths
+being unchanged. The project's own check ``make eco-new-paths`` adds the
+plan's timing targets that the command does not measure: at least +2.0 ns of
+setup slack into and out of the new flops in every mode at the slow corner,
+hold met at the fast corner, and every start path that the edit lengthens
+losing no more than its new gate against release 2.0, each on the parasitics
+of its own sign-off run. Every target of
 release 2.0 is signed off again on the ECO's layout by the sign-off command
 and the project's own scripts. The testbench, patched with the RTL, adds the
 run ``grid_sum``, and the scan patterns are generated again from the ECO's
@@ -951,4 +968,4 @@ Measured figures
 The figures of revision B that the ECO run measures (cells, area,
 utilization, setup and hold slack, skew, clock slew, hold buffers, power,
 IR drop, idle power, chain lengths, test coverage and pattern count) are kept
-in the run record eco-2, beside release 2.0's.
+in the run record eco-3 and in the record of release 2.2, beside release 2.0's and release 2.1's.
