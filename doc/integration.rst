@@ -10,8 +10,8 @@ the TAP, the memory test of the 11 SRAM macros. The processing is specified in
 the Pinafore-ACQ specification and the ports and registers in the
 Pinafore-ACQ interface. The scan and memory test sequences are given in Test
 Procedures. Figures are those of run flow-17, the layout of release 2.0,
-unless another run is named. Revision B, release 2.1, adds one register by an
-ECO on that layout, and section Revision B gives what changes for the
+unless another run is named. Revision B (releases 2.1 and 2.2) adds one
+register by an ECO on that layout, and section Revision B gives what changes for the
 integrator.
 
 Pads
@@ -383,11 +383,12 @@ are generated again from the ECO's final netlist, and patterns of release 2.0
 must not be applied to revision B.
 
 The figures of this document (timing, insertion delay, power and IR drop)
-are release 2.0's. Those of revision B are kept in the record of run
-eco-grid-sum. The grid sum toggles only in a search's last block, on a branch
-that is stopped while the chip is idle, so idle power is expected to stay at
-release 2.0's figure. DRC with the kit's extra rules (Known limits) must be
-run again on the ECO's layout.
+are release 2.0's. Those of revision B are kept in the run record eco-3 and
+the record of release 2.2. Revision B's worst setup path is release 2.0's
+SRAM read path, at the same slack. The grid sum toggles only in a search's
+last block, on a branch that is stopped while the chip is idle, so idle power
+is expected to stay at release 2.0's figure. DRC with the kit's extra rules
+(Known limits) must be run again on the ECO's layout.
 
 Estimates
 ---------

@@ -2,7 +2,8 @@ Pinafore-ACQ interface
 ======================
 
 This document specifies what is seen at the pins of ``pinafore_chip`` and in
-its registers, for revision A (release 2.0) and revision B (release 2.1).
+its registers, for revision A (release 2.0) and revision B (releases 2.1 and
+2.2).
 Both revisions have the same pins and timing, and differ only where the
 section Revisions states. The processing itself is specified in the
 Pinafore-ACQ specification.
