@@ -579,3 +579,30 @@ must equal the sum of as many whole bins of the case as transforms have ended,
 a read during one may hold part of one more bin, and no read of a search may
 be lower than the one before it. The cycle-exact outcomes of the interface
 are therefore checked by the unit benches only.
+
+Some runs of the chip bench of revision B check more than those of release
+2.0. None of them needs a run of its own.
+
+.. table:: Chip bench checks added in revision B
+
+   ============ ==========================================================================
+   run          check
+   ============ ==========================================================================
+   ``regs``     a write frame whose ``spi_csn`` falls after ``rst_n`` rises but before the
+                next rising edge of ``clk_core`` writes nothing
+   ``mbist``    the memory test leaves zero in replica words 0 and 777, written nonzero
+                before it; with ``test_mode`` high it ends with done and all 11 fail bits
+                set, as in Simulation above, and bits 14:13 of a host read of the
+                replica's compaction (BIST MEN and BIST enable, each with one write data
+                and one mask bit) read the same after the test as before it
+   ``grid_sum`` ``SEARCH`` rewritten with ``grid_scale`` 0 once the search of the tone has
+                started leaves that search's cells and sums unchanged; a ``STATUS`` read
+                taken in the flush that a memory test request starts shows busy, mbist
+                and the cause of the previous error (2), since the new error is reported
+                only when the flush ends
+   ============ ==========================================================================
+
+The ``STATUS`` read begins 225 ns after the instruction scan of MBIST
+begins, so that the register is taken near the middle of the 16-cycle flush.
+In the bench, reads begun from 150 to 300 ns after the start of the scan all
+fall inside it, and those begun at 140 and 310 ns do not.

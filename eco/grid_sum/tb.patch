@@ -324,7 +324,27 @@
      check_bit("irq after an error with IRQ_EN.error", irq, 1'b1);
      reg_write(IRQ_EN, 32'h1);
      #20.0;
-@@ -856,9 +1042,11 @@
+@@ -694,6 +880,19 @@
+     reg_write(IRQ_EN, 32'h3);
+     chip_reset();
+     expect_reg(IRQ_EN, 32'h0, "IRQ_EN after rst_n");
++
++    // a frame that begins after rst_n rises but ahead of the next core edge, before the synchronizer has
++    // released, is ignored
++    rst_n = 1'b0;
++    #200.0;
++    @(negedge clk_core);
++    #1.0;
++    rst_n = 1'b1;
++    edges = 0;
++    drive_sample();
++    #0.5;
++    reg_write(IRQ_EN, 32'h3);
++    expect_reg(IRQ_EN, 32'h0, "IRQ_EN by a frame begun before the core reset was released");
+     tap_reset();
+   endtask
+ 
+@@ -856,9 +1055,11 @@
      reg_write(SEARCH, params[0]);
      reg_write(DOPPLER, params[1]);
      start_search();
@@ -336,7 +356,7 @@
      expect_reg(START_BLOCK, params[4], "START_BLOCK after the resets");
      check_grid_words();
    endtask
-@@ -909,6 +1097,7 @@
+@@ -909,6 +1110,7 @@
      if (phase < int'(params[2][26:16]) - 1 || phase > int'(params[2][26:16]) + 1 || 4 * int'(peak[15:0]) < 3 * int'(params[2][15:0])) begin
        fail($sformatf("PEAK 0x%08h after a front-end reset, expected near 0x%08h", peak, params[2]));
      end
@@ -344,7 +364,7 @@
      clear_status();
  
      // front-end reset during a search
-@@ -917,6 +1106,7 @@
+@@ -917,6 +1119,7 @@
      reg_write(CTRL, FE_RESET);
      wait_search_end(200_000.0, status);
      expect_error_end(status, CAUSE_FE_RESET, "front-end reset during a search");
@@ -352,7 +372,7 @@
      clear_status();
  
      // FIFO overflow: clk_core stops for long enough to fill the FIFO
-@@ -929,6 +1119,7 @@
+@@ -929,6 +1132,7 @@
      overflow_allowed = 1'b1;
      wait_search_end(200_000.0, status);
      expect_error_end(status, CAUSE_OVERFLOW, "FIFO overflow during a search");
@@ -360,7 +380,7 @@
      check_bit("STATUS.overflow after the FIFO dropped samples", status[OVERFLOW], 1'b1);
      reg_write(STATUS, 32'h0000_0080);
      overflow_allowed = 1'b0;
-@@ -949,6 +1140,7 @@
+@@ -949,6 +1153,7 @@
      check_bit("busy after an overrun", busy, 1'b0);
      read_status(status);
      expect_error_end(status, CAUSE_OVERRUN, "block completed during processing");
@@ -368,7 +388,7 @@
      clear_status();
  
      // rst_n mid-block, then START in the first frame after it; every cell of grid_scale 0 saturates
-@@ -963,6 +1155,7 @@
+@@ -963,6 +1168,7 @@
      expect_normal_end(status, "search in the first frame after rst_n");
      expect_reg(START_BLOCK, 32'h0, "START_BLOCK after rst_n");
      expect_reg(PEAK, 32'h0000_FFFF, "PEAK with grid_scale 0");
@@ -376,7 +396,7 @@
  
      // stride 12 and phase 12: block 0 is the first whose number is 0 mod 12
      chip_reset();
-@@ -971,6 +1164,7 @@
+@@ -971,6 +1177,7 @@
      wait_search_end(search_time(32'h0), status);
      expect_normal_end(status, "search with stride 12");
      expect_reg(START_BLOCK, 32'h0, "START_BLOCK with stride 12 and phase 12");
@@ -384,7 +404,7 @@
    endtask
  
    // test: bist
-@@ -1017,6 +1211,7 @@
+@@ -1017,6 +1224,7 @@
      #1000.0;
      wait_search_end(200_000.0, status);
      expect_error_end(status, CAUSE_MEMORY_TEST, "memory test request during a search");
@@ -392,7 +412,7 @@
      check_bit("irq after the memory test error", irq, 1'b1);
      clear_status();
  
-@@ -1082,6 +1277,7 @@
+@@ -1082,6 +1290,7 @@
      start_search();
      wait_search_end(search_time(32'h0), status);
      expect_normal_end(status, "search after trst_n in a memory test");
@@ -400,7 +420,28 @@
      reg_read(START_BLOCK, status);
      if (status < data || status > data + 1) begin
        fail($sformatf("START_BLOCK %0d, expected %0d", status, data));
-@@ -1187,6 +1383,7 @@
+@@ -1105,6 +1314,7 @@
+     logic [31:0] status;
+     logic [63:0] captured;
+     logic [63:0] word;
++    logic [63:0] compacted;
+     logic [3:0] instruction;
+     realtime started;
+     case_samples = 1'b0;
+@@ -1145,7 +1355,11 @@
+     tap.shift_dr(32, 64'h0, captured);
+     check("IDCODE after a data scan without Shift-DR", captured[31:0], IDCODE_VALUE);
+ 
+-    // memory test, passing
++    // memory test, passing, over replica words that are not zero
++    mem_select(REPLICA, 0);
++    mem_write(pattern(15));
++    mem_select(REPLICA, 777);
++    mem_write(pattern(16));
+     tap.shift_ir(IR_MBIST, instruction);
+     started = $realtime;
+     #1000.0;
+@@ -1187,6 +1401,7 @@
      wait_search_end(search_time(32'h1), status);
      expect_normal_end(status, "search after the memory test");
      expect_reg(PEAK, 32'h0, "PEAK with a cleared replica");
@@ -408,7 +449,7 @@
      mem_select(2, 512);
      mem_read(word);
      check("grid word with a cleared replica", word, 64'h0);
-@@ -1198,6 +1395,7 @@
+@@ -1198,9 +1413,31 @@
      wait_search_end(search_time(32'h1), status);
      expect_normal_end(status, "search with one replica bin");
      expect_reg(PEAK, 32'h0000_FFFF, "PEAK with one replica bin");
@@ -416,7 +457,31 @@
      mem_select(1, 700);
      mem_read(word);
      check("grid word with one replica bin", word, 64'hFFFF_FFFF_FFFF_FFFF);
-@@ -1222,6 +1420,163 @@
++
++    // with test_mode high every wrapper compares the compaction of its inputs in place of the macro's
++    // word, so the memory test fails every macro
++    test_mode = 1'b1;
++    chip_reset();
++    mem_select(REPLICA, 5);
++    mem_read(word);
++    tap.shift_ir(IR_MBIST, instruction);
++    wait_mbist_done(captured);
++    check("memory test result with test_mode high", captured[MACROS:0], {1'b1, {MACROS{1'b1}}});
++    tap.shift_ir(IR_IDCODE, instruction);
++
++    // bits 13 and 14 of the replica's compaction fold BIST enable and BIST MEN with write data and mask
++    // bits that the test leaves alone, and the test ends with both enables low, as before it
++    #1000.0;
++    mem_select(REPLICA, 5);
++    mem_read(compacted);
++    check("replica compaction bits 14:13 with test_mode high, after the memory test as before it",
++          compacted[14:13], word[14:13]);
++    test_mode = 1'b0;
++    chip_reset();
+   endtask
+ 
+   // test: mbist_fault, with the faulty macro models of the fault bench
+@@ -1222,6 +1459,183 @@
      end
    endtask
  
@@ -428,6 +493,22 @@
 +      fail($sformatf("%s: 0x%08h is not %0d plus a number of writes of two cells of %0d, short of the bin", what, data,
 +                     written, value));
 +    end
++  endtask
++
++  // The request rises at the falling TCK edge that ends Update-IR, 900 ns into the instruction shift, and
++  // ends the search a few core cycles later. A read that begins 225 ns into the shift takes STATUS near the
++  // middle of the 16-cycle flush that follows, before the error is reported. Reads begun 150 to 300 ns in
++  // all fall inside it
++  task automatic request_with_status_read(output logic [31:0] status);
++    logic [3:0] instruction;
++    @(negedge tck);
++    fork
++      tap.shift_ir(IR_MBIST, instruction);
++      begin
++        #225.0;
++        read_status(status);
++      end
++    join
 +  endtask
 +
 +  // test: grid_sum
@@ -459,8 +540,10 @@
 +    mem_write(64'h0000_0000_0000_07FF);
 +    reg_write(SEARCH, TONE_SEARCH);
 +
-+    // with the tone at DC and all four bins at offset 0, every cell of the grid holds one value
++    // with the tone at DC and all four bins at offset 0, every cell of the grid holds one value. SEARCH is
++    // rewritten once the search has started, with a grid_scale that would saturate every cell
 +    start_search();
++    reg_write(SEARCH, 32'h0000_0003);
 +    smp_running = 1'b1;
 +    forward_start = block_end_time(0);
 +    for (int transform = 0; transform < BINS; transform++) begin
@@ -562,7 +645,9 @@
 +    forward_start = fe_reset_sent + 20460 * smp_period;
 +    read_at(forward_start + combine_middle(0) - 5000.0, GRID_SUM, data);
 +    check_pair_sum("GRID_SUM with saturated cells during inverse transform 0", data, SATURATED, 0);
-+    tap.shift_ir(IR_MBIST, instruction);
++    request_with_status_read(status);
++    check("STATUS in the flush of a memory test request, busy, mbist and the cause of the last error",
++          {status[MBIST_HOLD], status[5:3], status[BUSY]}, {1'b1, CAUSE_FE_RESET, 1'b1});
 +    wait_search_end(200_000.0, status);
 +    expect_error_end(status, CAUSE_MEMORY_TEST, "memory test in the last block");
 +    check_bit("STATUS.mbist after a memory test request in the last block", status[MBIST_HOLD], 1'b1);
@@ -580,7 +665,7 @@
    // run
    realtime watchdog = 40_000_000.0;
  
-@@ -1255,6 +1610,7 @@
+@@ -1255,6 +1669,7 @@
        "bist": test_bist();
        "mbist": test_mbist();
        "mbist_fault": test_mbist_fault();
