@@ -248,7 +248,7 @@ eco-new-paths: $(ECO_EDIT)
 	  CHECK_SPEF=$$4 CHECK_CHANGED=$(ECO_PATHS)/changed.tsv CHECK_OUT=$(ECO_PATHS)/$$0/new_paths_$$1_$$2.tsv \
 	  $(ROUTER) -log $(ECO_PATHS)/$$0/new_paths_$$1_$$2.log flow/eco/new_paths.tcl > /dev/null'
 	python3 flow/eco/check_new_paths.py --new $(ECO_PATHS)/new --start $(ECO_PATHS)/start --modes $(CHECK_MODES) \
-	  | tee $(ECO_REPORTS)/new_paths.txt
+	  > $(ECO_REPORTS)/new_paths.txt; status=$$?; cat $(ECO_REPORTS)/new_paths.txt; exit $$status
 	! python3 flow/eco/check_new_paths.py --new $(ECO_PATHS)/start --start $(ECO_PATHS)/start --modes func > /dev/null
 
 # the ten worst setup paths of the ECO's layout as sign-off read them and as the flow's own extraction does

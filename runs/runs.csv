@@ -31,3 +31,6 @@ eco-1,derive,,,,,,,,34358,"revision B derivation: 32 changed and 30 new register
 eco-2a,signoff,0.164,0.000,0.086,0,0,617440,55.35,34358,"first complete ECO layout (flow a3bd6c0 with its fixes): every layout and timing check passed, equivalence failed on 13 reg_rdata bits; own checks then corrupted by a nested make rebuilding the ECO folder"
 eco-2b,signoff,0.058,0.000,0.087,0,0,616856,55.34,34358,"clean-checkout make signoff of fe232af: SIGNOFF PASS for release 2.0 and for the ECO; own clock check failed on the ECO (slew 0.196 ns on the branch that fed the new leaf buffer)"
 release-2.1,release,0.057,0.000,0.081,0,0,616847,55.34,34358,"clean-checkout make -k signoff of 36c770c (revision B layout of 78d06ac): SIGNOFF PASS for release 2.0 (DEF 1eaa0b5a) and revision B (DEF df2575e4, 642 added, 238 removed, 0 moved); own scripts pass on both; revision B patterns 98.56%, 1630 patterns, 0 misses; fault injection still running at the record"
+eco-3a,place,-0.838,,,,,,,,"revision B with margin, first derivation (e557ae6): 327 cells added, none removed, read terms on the start's D nets; synthesis folded the prefix adder into a 36-gate chain, so the placed stage missed into grid_sum[29] and the ECO stopped there"
+eco-3b,signoff,0.900,0.000,0.074,0,0,,,34428,"second derivation (deafa49) with 4.0 ns on the grid sum in the ECO's synthesis: 355 cells added; placed +2.786 ns into the new flops; sign-off slack and electrical passed on its layout"
+eco-3c,signoff,0.900,0.000,0.074,0,0,617047,,34428,"third derivation (1797548), one new gate on every start read path: 356 added; working-build signoff --release passed 30 checks, record failed on release 2.1's recorded slack; 464 added, 38 removed, 0 moved; new flops +2.693 ns; 124 of 128 lengthened start paths lose up to 0.187 ns beyond their gate (coupling); doubled spacing on new nets overflowed global routing in five runs"
