@@ -8,7 +8,9 @@ of commit 1e68895, with ``build/`` a link to an empty folder, ran ``make -k
 signoff THREADS=4``. It rebuilt release 2.0 from synthesis to the filled GDS,
 then the ECO on its routed database, wrote the hand-off views of both, and
 ran the sign-off command with ``--release`` on both configurations (4 cores
-each), the own checks of both, and the pattern sets of both beside them.
+each), the own checks of both, and the pattern sets of both beside them. It
+took 147 minutes and ended with exit 0; that exit rests on a make rule that
+hid one failing own check (below).
 
 Release 2.0's routed DEF is that of release 2.0 bit for bit, md5
 1eaa0b5a204560daa9b47f997a418960; revision B's is md5
@@ -62,12 +64,21 @@ Revision B's pattern set::
 
 The refusals of the pattern simulation (flipped bit, broken chain, short
 file, undefined character) each failed as they must, on both pattern sets.
+The fault injection ran to its end on both::
+
+  inject: 250 runs in 91.6 minutes, table in build/flow/patterns-sim/inject/injection.txt
+  inject: chain-test 30: 30 agree; detected 100: 100 agree; undetected 30: 30 agree
+  inject: 250 runs in 90.8 minutes, table in build/eco/grid_sum/flow/patterns-sim/inject/injection.txt
+  inject: chain-test 30: 30 agree; detected 100: 100 agree; undetected 30: 30 agree
+  inject: pass, every detected fault gives a known wrong value at its named pattern, no undetected one
+          gives a known wrong value in any pattern, and every chain-test fault gives one in the chain test
+          from each start of its flops
 
 New paths and correlation
 -------------------------
 
-The check of the new paths, run in the clean folder once both sign-off runs
-had ended::
+The check of the new paths, at the end of the run (and once before, in the
+clean folder, when both sign-off runs had ended, with the same result)::
 
   mode     corner     into   out of to reg_rdata
   func     slow     +2.693   +3.606       +7.682
@@ -129,5 +140,7 @@ default draw passed (27 of 30, 20 of 20), coverage 99.03% of lines and
 What was not run
 ----------------
 
-The fault injection of both pattern sets was the run's last step; its state
-is given below as it stood when this record was written.
+DRC with the kit's extra rules, which a release leaves out, was started in
+the working build on revision B's layout (the same DEF, md5 c791ee46); its
+result is given here once it ends. CI passed from a fresh clone with an
+empty HOME on commit a89e7ed (828 s).

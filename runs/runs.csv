@@ -34,4 +34,4 @@ release-2.1,release,0.057,0.000,0.081,0,0,616847,55.34,34358,"clean-checkout mak
 eco-3a,place,-0.838,,,,,,,,"revision B with margin, first derivation (e557ae6): 327 cells added, none removed, read terms on the start's D nets; synthesis folded the prefix adder into a 36-gate chain, so the placed stage missed into grid_sum[29] and the ECO stopped there"
 eco-3b,signoff,0.900,0.000,0.074,0,0,,,34428,"second derivation (deafa49) with 4.0 ns on the grid sum in the ECO's synthesis: 355 cells added; placed +2.786 ns into the new flops; sign-off slack and electrical passed on its layout"
 eco-3c,signoff,0.900,0.000,0.074,0,0,617047,,34428,"third derivation (1797548), one new gate on every start read path: 356 added; working-build signoff --release passed 30 checks, record failed on release 2.1's recorded slack; 464 added, 38 removed, 0 moved; new flops +2.693 ns; 124 of 128 lengthened start paths lose up to 0.187 ns beyond their gate (coupling); doubled spacing on new nets overflowed global routing in five runs"
-release-2.2,release,0.900,0.000,0.074,0,0,617047,55.34,34428,"clean-checkout make -k signoff of 1e68895: signoff --release PASS for release 2.0 (DEF 1eaa0b5a) and revision B (DEF c791ee46, 464 added, 38 removed, 0 moved, within 477 and 60); new flops +2.693 ns; own scripts pass on both except the ECO's lengthened-path check (up to 0.187 ns beyond the gate); revision B patterns 98.58%, 1644 patterns, 0 misses"
+release-2.2,release,0.900,0.000,0.074,0,0,617047,55.34,34428,"clean-checkout make -k signoff of 1e68895: signoff --release PASS for release 2.0 (DEF 1eaa0b5a) and revision B (DEF c791ee46, 464 added, 38 removed, 0 moved, within 477 and 60); new flops +2.693 ns; own scripts pass on both except the ECO's lengthened-path check (up to 0.187 ns beyond the gate); revision B patterns 98.58%, 1644 patterns, 0 misses; fault injection 250 of 250 agree on both; 147 minutes"
