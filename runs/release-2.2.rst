@@ -140,7 +140,15 @@ default draw passed (27 of 30, 20 of 20), coverage 99.03% of lines and
 What was not run
 ----------------
 
-DRC with the kit's extra rules, which a release leaves out, was started in
-the working build on revision B's layout (the same DEF, md5 c791ee46); its
-result is given here once it ends. CI passed from a fresh clone with an
+DRC with the kit's extra rules, which a release leaves out, ran in the
+working build on revision B's layout (the same DEF, md5 c791ee46) with
+``signoff run signoff/pinafore-extra-rules.toml --only drc -D
+layout=build/eco/grid_sum/flow``::
+
+  PASS  drc          3 of 3 items passed, 8910 s
+        note: not counted: 848 markers inside black boxes, where a bond pad meets its I/O cell
+
+The markers are those of release 2.0 (``runs/drc-extra-rules.rst``).
+``signoff run --release`` is the sign-off run of this record on both
+configurations. CI passed from a fresh clone with an
 empty HOME on commit a89e7ed (828 s).
