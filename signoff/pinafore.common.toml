@@ -12,23 +12,6 @@ lef = [
 from_ns = "load_from_ns"
 to_ns = "load_to_ns"
 
-# modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/capture.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc = ["constraints/mbist.sdc"]
-
 # macros
 [[macro]]
 name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
@@ -111,12 +94,6 @@ from = ["trst_n"]
 reason = "TAP reset, released asynchronously while tms is high, so the TAP stays in Test-Logic-Reset"
 
 # scan
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched after global placement"
-
 [[allow]]
 what = "latch"
 names = ["*lockup*"]
