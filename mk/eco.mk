@@ -50,10 +50,15 @@ ECO_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
   $(foreach macro,1P_1024x32 2P_1024x32 1P_1024x64,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_$(macro)_c2_bm_bist_typ_1p20V_25C.lib)
 
+# scan_en's delay chain behind its pad, sized on release 2.2's layout for hold in capture mode at both corners
+ECO_SCAN_ENABLE_CELL := sg13g2_dlygate4sd3_1
+ECO_SCAN_ENABLE_CELLS := 6
+
 # The edit's read logic is built from the register read strobe and address: GRID_SUM's select and ID's.
 # No start cell of the register file may become dead. The derivation writes the bounds on cells added and
-# removed from its own edit, which the sign-off configuration reads from the committed copy.
-ECO_DERIVE_ARGS := --read-select 0x0A --read-select 0x00 --keep-unit u_core/u_regfile
+# removed from its own edit and the scan_en chain, which the sign-off configuration reads from the committed copy.
+ECO_DERIVE_ARGS := --read-select 0x0A --read-select 0x00 --keep-unit u_core/u_regfile \
+  --scan-enable-delay $(ECO_SCAN_ENABLE_CELLS)
 ECO_BOUNDS := signoff/pinafore_grid_sum.bounds.toml
 
 ECO_ENV = FLOW_DIR=$(CURDIR)/flow THREADS=$(THREADS) REPORTS=$(ECO_REPORTS) RESULTS=$(ECO_RESULTS) \
