@@ -7,6 +7,9 @@ SYNTHESIZE = TMPDIR=/tmp gatesyn tools/synth.tcl
 # placement and routing: runs one OpenROAD script of flow/
 ROUTER = laypnr -threads $(THREADS) -no_splash -exit
 
+# the router's own per-net layer range, for the ECO's layer separation (flow/eco/route.tcl sources it)
+ECO_LAYERS_HOOK = tools/eco_net_layers.tcl
+
 # simulation, and of netlists with the kit's cell models and no timing
 SIMULATE = poppy sim
 SIMULATE_NETLIST = poppy sim -nospecify --threads 4
