@@ -1,6 +1,8 @@
 # revision B: the grid sum register, made as an ECO on release 2.0's routed database
 ECO := grid_sum
-ECO_DIR := build/eco/$(ECO)
+# a trial of the ECO may take a folder of its own beside the release's (ECO_BUILD=build/trial-NAME)
+ECO_BUILD ?= build/eco
+ECO_DIR := $(ECO_BUILD)/$(ECO)
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
 ECO_SUM := $(ECO_DIR)/sources.md5
@@ -39,7 +41,7 @@ eco-synth: $(ECO_NETLIST)
 
 # the ECO's layout stages, each from the database of the one before, starting at release 2.0's routed
 # database ahead of fill
-ECO_FLOW := build/eco/$(ECO)/flow
+ECO_FLOW := $(ECO_DIR)/flow
 ECO_RESULTS := $(ECO_FLOW)/results
 ECO_REPORTS := $(ECO_FLOW)/reports
 ECO_LOGS := $(ECO_FLOW)/logs
@@ -101,8 +103,8 @@ eco-derive-refuses: $(ECO_RESULTS)/0_start.v $(ECO_NETLIST) flow/eco/derive.py
 	  --out $(ECO_DIR)/derive-refused $(ECO_DERIVE_ARGS) --refuse drop
 	grep -q "^mismatch" $(ECO_DIR)/derive-refused/derivation.rpt
 
-$(ECO_RESULTS)/1_functional.odb: $(ECO_RESULTS)/0_start.odb $(ECO_EDIT) $(ECO_DERIVE)/bounds.checked flow/eco/functional.tcl flow/eco/common.tcl
-	$(ECO_ENV) ECO_DB_IN=$< ECO_DB_OUT=$@ $(ROUTER) -log $(ECO_LOGS)/1_functional.log flow/eco/functional.tcl > /dev/null
+$(ECO_RESULTS)/1_functional.odb: $(ECO_RESULTS)/0_start.odb $(ECO_EDIT) $(ECO_DERIVE)/bounds.checked flow/eco/functional.tcl flow/eco/common.tcl $(ECO_DIR)/coupling.txt
+	$(ECO_ENV) $(if $(ECO_SEPARATING),ECO_GATES_AT_FLOPS=1) ECO_DB_IN=$< ECO_DB_OUT=$@ $(ROUTER) -log $(ECO_LOGS)/1_functional.log flow/eco/functional.tcl > /dev/null
 	grep "^eco " $(ECO_LOGS)/1_functional.log
 
 # setup of the new flops at placement, before repair; the ECO stops here where the structure misses
@@ -126,16 +128,47 @@ $(ECO_RESULTS)/3_scan.odb: $(ECO_RESULTS)/2_clock.odb $(ECO_RESULTS)/scan_chains
 	$(ECO_ENV) ECO_DB_IN=$< ECO_DB_OUT=$@ $(ROUTER) -log $(ECO_LOGS)/3_scan.log flow/eco/scan.tcl > /dev/null
 	grep "^eco " $(ECO_LOGS)/3_scan.log
 
-$(ECO_RESULTS)/4_repair.odb: $(ECO_RESULTS)/3_scan.odb flow/eco/repair.tcl flow/eco/common.tcl $(SDC_FILES)
+# The coupling fix of the lengthened start paths, one of none, reserve, layers or both. reserve: the free
+# neighbour tracks of their wires are held by obstructions through the incremental route, and repair
+# buffers are kept out of the read logic's area. layers: the new nets in that area keep to the two layers
+# that the paths' wires use least there, and the read gates sit at their registers. The paths' nets are
+# taken from release 2.0's own layout, before the edit.
+ECO_COUPLING ?= none
+ECO_VICTIMS := $(ECO_DIR)/victims.txt
+ECO_RESERVING = $(filter reserve both,$(ECO_COUPLING))
+ECO_SEPARATING = $(filter layers both,$(ECO_COUPLING))
+ECO_COUPLING_ENV = $(if $(ECO_RESERVING),ECO_READ_AREA=$(ECO_VICTIMS))
+
+# the choice, rewritten only when it changes, so that the layout is redone from the first stage it acts on
+$(ECO_DIR)/coupling.txt: FORCE
+	mkdir -p $(ECO_DIR)
+	echo "$(ECO_COUPLING)" > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(ECO_VICTIMS): $(ECO_START) $(ECO_EDIT) flow/eco/path_nets.tcl $(SDC_FILES)
+	python3 -c "import json, sys; [print(c['instance'], c['pin'], c['was'], sep='\t') for c in json.load(open(sys.argv[1]))['connect']]" \
+	  $(ECO_DERIVE)/edit.json > $(ECO_DIR)/victims_changed.tsv
+	THREADS=$(THREADS) FLOW_DIR=$(CURDIR)/flow CHECK_DB=$(ECO_START) CHECK_SDC=constraints/func.sdc \
+	  CHECK_SPEF=$(RESULTS)/10_eco_slow.spef CHECK_CHANGED=$(ECO_DIR)/victims_changed.tsv CHECK_OUT=$(ECO_DIR)/victims_paths.tsv \
+	  $(ROUTER) -log $(ECO_LOGS)/victims.log flow/eco/path_nets.tcl > /dev/null
+	! grep -q "	none$$" $(ECO_DIR)/victims_paths.tsv
+	cut -f2 $(ECO_DIR)/victims_paths.tsv | sort -u > $@
+	echo "eco victims: $$(wc -l < $@) nets on $$(cut -f1 $(ECO_DIR)/victims_paths.tsv | sort -u | wc -l) lengthened paths"
+
+$(ECO_RESULTS)/4_repair.odb: $(ECO_RESULTS)/3_scan.odb flow/eco/repair.tcl flow/eco/common.tcl $(SDC_FILES) $(ECO_VICTIMS)
 	cp $< $@
 	for mode in func shift capture mbist; do \
-	  $(ECO_ENV) ECO_MODE=$$mode ECO_SDC=constraints/$$mode.sdc ECO_DB_IN=$@ ECO_DB_OUT=$@ \
+	  $(ECO_ENV) $(ECO_COUPLING_ENV) ECO_MODE=$$mode ECO_SDC=constraints/$$mode.sdc ECO_DB_IN=$@ ECO_DB_OUT=$@ \
 	    $(ROUTER) -log $(ECO_LOGS)/4_repair_$$mode.log flow/eco/repair.tcl > /dev/null || exit 1; \
 	  grep "^eco repair $$mode: [0-9]" $(ECO_LOGS)/4_repair_$$mode.log; \
 	done
 
-$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/4_repair.odb flow/eco/route.tcl flow/eco/common.tcl
-	$(ECO_ENV) ECO_SDC=constraints/func.sdc ECO_DB_IN=$< ECO_DB_OUT=$@ $(ROUTER) -log $(ECO_LOGS)/5_route.log flow/eco/route.tcl > /dev/null
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/4_repair.odb flow/eco/route.tcl flow/eco/common.tcl flow/eco/reserve_tracks.py $(ECO_VICTIMS)
+	rm -f $(ECO_RESULTS)/reserve.tsv
+	$(if $(ECO_RESERVING),python3 flow/eco/reserve_tracks.py --def $(ECO_RESULTS)/4_repair.def \
+	  --victims $(ECO_VICTIMS) --out $(ECO_RESULTS)/reserve.tsv)
+	$(ECO_ENV) $(if $(ECO_RESERVING),ECO_RESERVE=$(ECO_RESULTS)/reserve.tsv) \
+	  $(if $(ECO_SEPARATING),ECO_LAYERS=$(ECO_VICTIMS) ECO_LAYERS_HOOK=$(ECO_LAYERS_HOOK)) ECO_SDC=constraints/func.sdc ECO_DB_IN=$< ECO_DB_OUT=$@ $(ROUTER) -log $(ECO_LOGS)/5_route.log flow/eco/route.tcl > /dev/null
 	grep "^eco " $(ECO_LOGS)/5_route.log
 
 # every mode on extracted parasitics, twice round, repairing only a mode that misses; the result takes
@@ -230,8 +263,8 @@ eco-run:
 
 # setup and hold into and out of the new flops, and every start path that the edit lengthens against
 # release 2.0's, on the parasitics of each layout's sign-off run
-ECO_SIGNOFF_OUT := build/signoff/eco-full
-RELEASE_SIGNOFF_OUT := build/signoff/full
+ECO_SIGNOFF_OUT ?= build/signoff/eco-full
+RELEASE_SIGNOFF_OUT ?= build/signoff/full
 ECO_PATHS := $(ECO_DIR)/paths
 
 .PHONY: eco-new-paths eco-correlation
@@ -255,6 +288,24 @@ eco-new-paths: $(ECO_EDIT)
 	python3 flow/eco/check_new_paths.py --new $(ECO_PATHS)/new --start $(ECO_PATHS)/start --modes $(CHECK_MODES) \
 	  > $(ECO_REPORTS)/new_paths.txt; status=$$?; cat $(ECO_REPORTS)/new_paths.txt; exit $$status
 	! python3 flow/eco/check_new_paths.py --new $(ECO_PATHS)/start --start $(ECO_PATHS)/start --modes func > /dev/null
+
+# for each lengthened path, the start nets whose coupling rose on the ECO's layout, the new nets beside
+# them, their layer and parallel length, from both sign-off runs' parasitics and both DEFs
+.PHONY: eco-coupling
+
+eco-coupling: THREADS = 4
+
+eco-coupling: $(ECO_EDIT)
+	mkdir -p $(ECO_PATHS)
+	python3 -c "import json, sys; [print(c['instance'], c['pin'], c['was'], sep='\t') for c in json.load(open(sys.argv[1]))['connect']]" \
+	  $(ECO_DERIVE)/edit.json > $(ECO_PATHS)/changed.tsv
+	THREADS=$(THREADS) FLOW_DIR=$(CURDIR)/flow CHECK_DB=$(ECO_RESULTS)/11_fill.odb CHECK_SDC=constraints/func.sdc \
+	  CHECK_SPEF=$$(ls $(ECO_SIGNOFF_OUT)/parasitics/slow_*.spef) CHECK_CHANGED=$(ECO_PATHS)/changed.tsv \
+	  CHECK_OUT=$(ECO_PATHS)/coupling_paths.tsv $(ROUTER) -log $(ECO_PATHS)/coupling_paths.log flow/eco/path_nets.tcl > /dev/null
+	python3 flow/eco/coupling_report.py --paths $(ECO_PATHS)/coupling_paths.tsv \
+	  --spef $$(ls $(ECO_SIGNOFF_OUT)/parasitics/slow_*.spef) --start-spef $$(ls $(RELEASE_SIGNOFF_OUT)/parasitics/slow_*.spef) \
+	  --def $(ECO_FLOW)/final.def --start-def $(BUILD)/final.def > $(ECO_REPORTS)/coupling.txt
+	sed -n '/^summary/,$$p' $(ECO_REPORTS)/coupling.txt
 
 # the ten worst setup paths of the ECO's layout as sign-off read them and as the flow's own extraction does
 eco-correlation:

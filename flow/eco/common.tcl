@@ -223,3 +223,39 @@ proc clock_pin {inst} {
   }
   error "eco: no clock pin on [$inst getName]"
 }
+
+# the read logic's area: the box round the register file's cells on the nets that the file names
+proc read_area {victims_file} {
+  set block [ord::get_db_block]
+  set victims [dict create]
+  set file [open $victims_file]
+  while {[gets $file name] >= 0} {
+    dict set victims $name 1
+  }
+  close $file
+  set box {}
+  foreach net [$block getNets] {
+    if {![dict exists $victims [string map {\\ {}} [$net getName]]]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![string match u_core/u_regfile/* [string map {\\ {}} [$inst getName]]]} {
+        continue
+      }
+      set cell [$inst getBBox]
+      if {$box eq ""} {
+        set box [list [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]]
+      } else {
+        lassign $box x1 y1 x2 y2
+        set box [list [expr {min($x1, [$cell xMin])}] [expr {min($y1, [$cell yMin])}] \
+          [expr {max($x2, [$cell xMax])}] [expr {max($y2, [$cell yMax])}]]
+      }
+    }
+  }
+  if {$box eq ""} {
+    error "eco: no register file cell on the nets of $victims_file"
+  }
+  return [list $box $victims]
+}
+

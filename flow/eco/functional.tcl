@@ -73,6 +73,24 @@ foreach cell $added {
 # The register file's new read gates lie among its read wires, where gcell edges went over capacity with
 # no free site beside them, so they keep two each side.
 place_beside $added
+
+# With layer separation each read gate goes to the register that it feeds, so that its stubs on the
+# lengthened paths' layers are short.
+if {[info exists ::env(ECO_GATES_AT_FLOPS)] && $::env(ECO_GATES_AT_FLOPS) eq "1"} {
+  set moved 0
+  foreach change [dict get $edit connect] {
+    lassign $change name pin net
+    set flop [find_inst $name]
+    foreach iterm [[find_net $net] getITerms] {
+      if {[$iterm isOutputSignal] && [lsearch -exact $added [$iterm getInst]] >= 0} {
+        lassign [$flop getLocation] x y
+        [$iterm getInst] setLocation $x $y
+        incr moved
+      }
+    }
+  }
+  puts "eco functional: $moved read gates placed at their registers"
+}
 legalize_new $added {u_core/u_regfile/ 2}
 
 puts [format "eco functional: %d cells added, %d removed" [llength $added] $removed]

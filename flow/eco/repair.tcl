@@ -32,6 +32,11 @@ set held [hold_start $start_cells]
 set placements [lock_start $start_cells]
 puts [format "eco repair %s: %d cells and nets held" $mode [llength $held]]
 
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+
 repair_design
 repair_timing -setup -setup_margin 0.0 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 10
@@ -42,12 +47,31 @@ foreach object $held {
 
 # new buffers and resized cells settle among the locked start cells
 set free_cells {}
+set buffers {}
 foreach inst [$block getInsts] {
   if {![dict exists $start_cells [$inst getName]]} {
     lappend free_cells $inst
+    if {![dict exists $before [$inst getName]]} {
+      lappend buffers $inst
+    }
   }
 }
-legalize_new $free_cells
+
+# With track reservation, this run's buffers are kept out of the read logic's area (the cells of the
+# register file on the lengthened paths), so that their wires do not run beside the paths' own.
+if {[info exists ::env(ECO_READ_AREA)] && $::env(ECO_READ_AREA) ne ""} {
+  lassign [lindex [read_area $::env(ECO_READ_AREA)] 0] x1 y1 x2 y2
+  set units [$block getDbUnitsPerMicron]
+  puts [format "eco repair %s: read logic's area %.1f %.1f %.1f %.1f, %d new buffers kept out" $mode \
+    [expr {$x1 / double($units)}] [expr {$y1 / double($units)}] [expr {$x2 / double($units)}] [expr {$y2 / double($units)}] \
+    [llength $buffers]]
+  set blockage [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+  legalize_new $buffers
+  odb::dbBlockage_destroy $blockage
+  legalize_new [lmap inst $free_cells {expr {$inst in $buffers ? [continue] : $inst}}]
+} else {
+  legalize_new $free_cells
+}
 release_start $placements
 foreach inst $free_cells {
   foreach iterm [$inst getITerms] {
