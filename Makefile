@@ -213,11 +213,12 @@ signoff-slack: $(FINAL_GDS)
 # every stage from the checkout to the GDS of release 2.0 and of the revision B ECO, the whole sign-off
 # and the own checks of each; the pattern set needs only the final netlist and the chain definitions, so
 # it runs beside sign-off, and a failure in one stops none of the others; the ECO's new paths are then
-# compared with release 2.0's on both sign-off runs' parasitics
+# compared with release 2.0's on both sign-off runs' parasitics, and both final netlists are proved in
+# test mode
 signoff: $(FINAL_GDS) handoff
 	status=0; \
 	$(MAKE) -k -j2 signoff-release eco-signoff || status=1; \
-	$(MAKE) -k eco-new-paths eco-correlation || status=1; \
+	$(MAKE) -k eco-new-paths eco-correlation signoff-test-mode || status=1; \
 	test $$status = 0
 
 signoff-release: $(FINAL_GDS) handoff
@@ -236,6 +237,18 @@ signoff-checks: $(FINAL_GDS) handoff
 	$(MAKE) -j1 -k clock-reports signoff-scripts checks-final handoff-refuses output-pads output-pads-refuses \
 	  SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; \
 	test $$status = 0
+
+# equivalence in test mode: each revision's final netlist with test_mode high and scan_en low, against its
+# synthesis and its RTL
+TEST_MODE_JOBS ?= 2
+
+.PHONY: signoff-test-mode signoff-test-mode-release
+
+signoff-test-mode:
+	$(MAKE) -k -j2 signoff-test-mode-release eco-signoff-test-mode
+
+signoff-test-mode-release: $(FINAL_GDS)
+	signoff run -j $(TEST_MODE_JOBS) signoff/pinafore_test.toml --only equiv,rtl --out build/signoff/test-r20
 
 picture: doc/layout.png
 doc/layout.png: $(FINAL_DEF) flow/picture.tcl

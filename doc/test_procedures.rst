@@ -43,6 +43,15 @@ test enable it also opens the four clock gates at the root (``ck_path_u``,
 enable, so in capture a gated branch is clocked only where the loaded state
 enables it.
 
+Sign-off proves each revision's final netlist equal to its synthesized
+netlist and to its RTL twice, once with ``test_mode`` and ``scan_en`` low and
+once with ``test_mode`` high and ``scan_en`` low (``make signoff-test-mode``),
+so the clock mux, the reset bypasses and the read registers' compaction are
+proved in capture as well. Against the RTL, the registers after the
+multipliers, squares and the mixer's adders rest on random runs in both modes
+(``runs/test-mode.rst``). Neither proof compares ``scan_out`` or covers
+shifting, which the scan shift simulation and the pattern set test.
+
 The TAP is not on the chains. ``trst_n`` and ``tck`` are held low during scan
 test, which keeps the TAP in reset and the memory test request low.
 

@@ -197,7 +197,7 @@ endif
 
 # sign-off of the ECO: its own configuration, release 2.0's own checks on its layout, the chains on the
 # final layout, the derivation's refusal and the frozen table against the edit; the pattern set beside it
-.PHONY: eco-signoff eco-signoff-checks eco-patterns eco-chains eco-chains-refuses
+.PHONY: eco-signoff eco-signoff-checks eco-signoff-test-mode eco-patterns eco-chains eco-chains-refuses
 
 eco-signoff: eco-layout
 	$(MAKE) $(ECO_MAKE) handoff
@@ -220,6 +220,10 @@ eco-chains: eco-layout
 eco-chains-refuses: eco-layout
 	python3 tests/flow/unbalance_chains.py $(ECO_RESULTS)/scan_chains.txt $(ECO_DIR)/unbalanced_chains.txt
 	! python3 flow/check_floorplan.py --def $(ECO_FLOW)/final.def --chains $(ECO_DIR)/unbalanced_chains.txt --routed
+
+# revision B's final netlist and patched RTL in test mode, as signoff-test-mode-release does for release 2.0
+eco-signoff-test-mode: eco-layout eco-src
+	signoff run -j $(TEST_MODE_JOBS) signoff/pinafore_grid_sum_test.toml --only equiv,rtl --out build/signoff/test-revb
 
 # the release's make rules on the ECO's folder and sources: what the ECO built is taken as it is
 ECO_MAKE = ECO_LAYOUT=1 BUILD=$(ECO_FLOW) VERIFY=$(ECO_DIR)/verif NETLIST=$(ECO_NETLIST) SYNTH_DIR=$(ECO_SYNTH) \

@@ -43,7 +43,8 @@ signoff_run() {
 eco_bench() {
   make eco-src && python3 build/eco/grid_sum/src/model/test_model.py &&
     make unit eco-unit eco-combine &&
-    signoff_run signoff/pinafore_grid_sum.toml --only lock,design,bench --out build/signoff/ci-eco
+    signoff_run signoff/pinafore_grid_sum.toml --only lock,design,bench --out build/signoff/ci-eco &&
+    signoff_run signoff/pinafore_grid_sum_test.toml --only lock,design --out build/signoff/ci-eco-test-mode
 }
 
 report() {
@@ -62,6 +63,7 @@ step "model" python3 model/test_model.py || report
 step "release" make prove-release prove-release-refuses || report
 step "observe" make check-observe check-observe-refuses || report
 step "bench" signoff_run signoff/pinafore.toml --only lock,design,bench --out build/signoff/ci || report
+step "test mode" signoff_run signoff/pinafore_test.toml --only lock,design --out build/signoff/ci-test-mode || report
 step "eco bench" eco_bench || report
 step "mutants" signoff_run signoff/pinafore.toml --only mutants --out build/signoff/ci-mutants || report
 step "coverage" signoff_run signoff/pinafore.toml --only coverage --out build/signoff/ci-coverage || report
