@@ -9,8 +9,9 @@ gives the failing case, its severity, the fix, and the test or run that covers
 it. Rows S1 to S5 are the second round, rows V1 to V3 the review of the
 revision for production test that release 2.0 carries, rows E1 to E4 the
 review of revision B, the grid sum added by an ECO on release 2.0's routed
-database, and rows E5 to E7 the review of the same ECO redone with margin for
-release 2.2. Run names are those of the testbench (``+test=NAME``).
+database, rows E5 to E7 the review of the same ECO redone with margin for
+release 2.2, and rows E8 to E13 the review of release 2.3, which signs
+revision B off in full. Run names are those of the testbench (``+test=NAME``).
 
 .. list-table:: Findings
    :header-rows: 1
@@ -278,6 +279,70 @@ release 2.2. Run names are those of the testbench (``+test=NAME``).
        edit, with a stated allowance for repair, clock leaves and freed scan
        buffers, committed before the first layout stage runs.
      - the ECO's frozen check with its goals on cells added and removed
+   * - E8
+     - serious
+     - ``reg_rdata[2]`` lost 0.386 ns against its 0.200 ns gate. At about 14 ps
+       per fF the new-paths check's 5 ps tolerance is about 0.35 fF, some 2 um
+       of Metal2 or Metal3. A victim rerouted with double spacing can at best
+       equal its release 2.0 route, which was nearly all ground capacitance,
+       and a detour or a Metal2 neighbour track costs more than that.
+     - The victims' wires stay in place. Routing obstructions of one wire's
+       width on the free neighbour tracks of their segments are set before
+       the incremental route and removed after detailed routing.
+     - the coupling report; ``make eco-new-paths`` on sign-off's parasitics of
+       each attempt's filled layout
+   * - E9
+     - serious
+     - Each read term is an AND-OR gate whose inputs are the select,
+       ``grid_sum[i]`` and the start D net, and whose output drives the flop.
+       About 91 new or changed nets are routed inside the read logic, not 31,
+       and a blockage for new objects would act on exactly the nets that must
+       enter. Part of the 19 fF came from a ``grid_sum`` output, which must
+       enter anyway.
+     - The keep-out is only a placement blockage for repair buffers. The
+       second approach is the track reservation of E8, the third layer
+       separation inside the read logic's area, each run alone first.
+     - the run record's figures for each attempt; the new-paths check
+   * - E10
+     - serious
+     - The shared configuration file held the scan inputs' ``[[inserted]]``
+       table with ``test_mode = 0``, and both configurations included it.
+       Included files cannot override each other, so a test-mode
+       configuration that includes it holds ``test_mode`` twice. ``rtl`` also
+       rests an undecided point on random runs with a note rather than
+       failing it.
+     - ``[[inserted]]`` moves into each configuration, and test-mode
+       configurations hold ``test_mode`` high and ``scan_en`` low. ``equiv``
+       fails an undecided point, and the points that ``rtl`` rests on random
+       runs are listed in the run record as not proved.
+     - the test-mode runs of both revisions in the release run
+   * - E11
+     - serious
+     - A script of the project's own that checks the arrival window of
+       ``scan_en`` would repeat timing that sign-off makes, and leave its
+       4,255 loads outside setup and hold in every mode. The integration
+       notes' window (20 to 30 ns after a rising edge) also disagrees with
+       the pattern file, which drives every input 5 ns after the rising edge.
+     - Revision B's constraints leave ``scan_en`` free in capture mode with the
+       scan inputs' budget (0 to 16 ns), so sign-off times it. The layout then
+       meets hold with a delay chain behind the pad cell, ahead of the tree.
+       The notes and the pattern file state the same window.
+     - sign-off timing of revision B in capture mode at both corners; the
+       pattern simulation
+   * - E12
+     - minor
+     - The flow's own extraction moves these paths by 4 to 18 ps against the
+       check's 5 ps tolerance, so an attempt judged at detailed routing can be
+       kept or dropped on extraction error.
+     - Each attempt is judged on sign-off's parasitics of its filled layout.
+     - the new-paths check on each attempt
+   * - E13
+     - minor
+     - Both approaches in one run count as one attempt, so a miss would rest
+       on two approaches, not three.
+     - Each approach runs alone first, and a combination only after both are
+       judged.
+     - the run record's attempts
 
 Noted and left to the ECO's repair: the new path from ``grid_sum`` into
 ``reg_rdata`` is one gate deep between two gated branches of ``clk_core``, so

@@ -8,6 +8,7 @@ ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
 ECO_SUM := $(ECO_DIR)/sources.md5
 ECO_RTL_SUM := $(ECO_DIR)/rtl.md5
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_VICTIMS := $(ECO_DIR)/victims.txt
 
 .PHONY: eco-src eco-synth FORCE
 
@@ -64,6 +65,7 @@ ECO_DERIVE_ARGS := --read-select 0x0A --read-select 0x00 --keep-unit u_core/u_re
 ECO_BOUNDS := signoff/pinafore_grid_sum.bounds.toml
 
 ECO_ENV = FLOW_DIR=$(CURDIR)/flow THREADS=$(THREADS) REPORTS=$(ECO_REPORTS) RESULTS=$(ECO_RESULTS) \
+  ECO_ISOLATE=$(ECO_ISOLATE) ECO_VICTIMS=$(ECO_VICTIMS) ECO_READ_CONE=$(ECO_RESULTS)/read_cone.txt \
   ECO_EDIT=$(ECO_EDIT) ECO_START_CELLS=$(ECO_RESULTS)/start_cells.txt ECO_CHAINS=$(ECO_RESULTS)/scan_chains.txt
 
 .PHONY: eco-derive eco-derive-refuses eco-layout eco-bounds
@@ -103,7 +105,7 @@ eco-derive-refuses: $(ECO_RESULTS)/0_start.v $(ECO_NETLIST) flow/eco/derive.py
 	  --out $(ECO_DIR)/derive-refused $(ECO_DERIVE_ARGS) --refuse drop
 	grep -q "^mismatch" $(ECO_DIR)/derive-refused/derivation.rpt
 
-$(ECO_RESULTS)/1_functional.odb: $(ECO_RESULTS)/0_start.odb $(ECO_EDIT) $(ECO_DERIVE)/bounds.checked flow/eco/functional.tcl flow/eco/common.tcl $(ECO_DIR)/coupling.txt
+$(ECO_RESULTS)/1_functional.odb: $(ECO_RESULTS)/0_start.odb $(ECO_EDIT) $(ECO_DERIVE)/bounds.checked flow/eco/functional.tcl flow/eco/common.tcl $(ECO_DIR)/coupling.txt $(ECO_VICTIMS)
 	$(ECO_ENV) $(if $(ECO_SEPARATING),ECO_GATES_AT_FLOPS=1) ECO_DB_IN=$< ECO_DB_OUT=$@ $(ROUTER) -log $(ECO_LOGS)/1_functional.log flow/eco/functional.tcl > /dev/null
 	grep "^eco " $(ECO_LOGS)/1_functional.log
 
@@ -132,9 +134,12 @@ $(ECO_RESULTS)/3_scan.odb: $(ECO_RESULTS)/2_clock.odb $(ECO_RESULTS)/scan_chains
 # neighbour tracks of their wires are held by obstructions through the incremental route, and repair
 # buffers are kept out of the read logic's area. layers: the new nets in that area keep to the two layers
 # that the paths' wires use least there, and the read gates sit at their registers. The paths' nets are
-# taken from release 2.0's own layout, before the edit.
-ECO_COUPLING ?= none
-ECO_VICTIMS := $(ECO_DIR)/victims.txt
+# taken from release 2.0's own layout, before the edit. ECO_ISOLATE=1 also gives each net of the changed
+# registers' start cones that gains two or more loads one buffer at its driver for them, and keeps repair
+# off every net of those cones.
+ECO_COUPLING ?= reserve
+ECO_ISOLATE ?= 1
+ECO_RESERVE_LAYERS ?= Metal3 Metal4 Metal5
 ECO_RESERVING = $(filter reserve both,$(ECO_COUPLING))
 ECO_SEPARATING = $(filter layers both,$(ECO_COUPLING))
 ECO_COUPLING_ENV = $(if $(ECO_RESERVING),ECO_READ_AREA=$(ECO_VICTIMS))
@@ -142,7 +147,7 @@ ECO_COUPLING_ENV = $(if $(ECO_RESERVING),ECO_READ_AREA=$(ECO_VICTIMS))
 # the choice, rewritten only when it changes, so that the layout is redone from the first stage it acts on
 $(ECO_DIR)/coupling.txt: FORCE
 	mkdir -p $(ECO_DIR)
-	echo "$(ECO_COUPLING)" > $@.new
+	echo "$(ECO_COUPLING) $(ECO_RESERVE_LAYERS) isolate=$(ECO_ISOLATE)" > $@.new
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(ECO_VICTIMS): $(ECO_START) $(ECO_EDIT) flow/eco/path_nets.tcl $(SDC_FILES)
@@ -166,7 +171,7 @@ $(ECO_RESULTS)/4_repair.odb: $(ECO_RESULTS)/3_scan.odb flow/eco/repair.tcl flow/
 $(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/4_repair.odb flow/eco/route.tcl flow/eco/common.tcl flow/eco/reserve_tracks.py $(ECO_VICTIMS)
 	rm -f $(ECO_RESULTS)/reserve.tsv
 	$(if $(ECO_RESERVING),python3 flow/eco/reserve_tracks.py --def $(ECO_RESULTS)/4_repair.def \
-	  --victims $(ECO_VICTIMS) --out $(ECO_RESULTS)/reserve.tsv)
+	  --victims $(ECO_VICTIMS) --layers $(ECO_RESERVE_LAYERS) --out $(ECO_RESULTS)/reserve.tsv)
 	$(ECO_ENV) $(if $(ECO_RESERVING),ECO_RESERVE=$(ECO_RESULTS)/reserve.tsv) \
 	  $(if $(ECO_SEPARATING),ECO_LAYERS=$(ECO_VICTIMS) ECO_LAYERS_HOOK=$(ECO_LAYERS_HOOK)) ECO_SDC=constraints/func.sdc ECO_DB_IN=$< ECO_DB_OUT=$@ $(ROUTER) -log $(ECO_LOGS)/5_route.log flow/eco/route.tcl > /dev/null
 	grep "^eco " $(ECO_LOGS)/5_route.log

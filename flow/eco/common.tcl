@@ -174,7 +174,9 @@ proc touched {net} {
   }
 }
 
-# every start cell and routed net is held, so that repair works on the ECO's own alone
+# every start cell and routed net is held, so that repair works on the ECO's own alone; with start net
+# isolation the nets of the changed registers' start cones are held too, routed or not, so that repair
+# neither buffers nor rebuilds them
 proc hold_start {start_cells} {
   set held {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -183,8 +185,19 @@ proc hold_start {start_cells} {
       lappend held $inst
     }
   }
+  set victims [dict create]
+  if {[info exists ::env(ECO_ISOLATE)] && $::env(ECO_ISOLATE) eq "1"} {
+    set file [open $::env(ECO_READ_CONE)]
+    while {[gets $file name] >= 0} {
+      dict set victims $name 1
+    }
+    close $file
+  }
   foreach net [[ord::get_db_block] getNets] {
-    if {![$net isDoNotTouch] && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+    if {[$net isDoNotTouch] || [$net isSpecial]} {
+      continue
+    }
+    if {[$net getWire] ne "NULL" || [dict exists $victims [string map {\\ {}} [$net getName]]]} {
       $net setDoNotTouch 1
       lappend held $net
     }

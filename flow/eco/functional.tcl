@@ -50,6 +50,41 @@ foreach cell [dict get $edit cell] {
   lappend added $inst
 }
 
+# With start net isolation, the nets of the changed registers' start cones, from their D nets back to the
+# registers and ports that launch them, are written out for repair to hold
+set cone [dict create]
+if {[info exists ::env(ECO_ISOLATE)] && $::env(ECO_ISOLATE) eq "1"} {
+  set queue {}
+  foreach change [dict get $edit connect] {
+    lassign $change name pin net
+    lappend queue [[[find_inst $name] findITerm $pin] getNet]
+  }
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL" || [dict exists $cone [$net getName]] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    dict set cone [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] || ![catch {clock_pin $inst}] || [[$inst getMaster] isBlock] || [[$inst getMaster] isPad]} {
+        continue
+      }
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          lappend queue [$input getNet]
+        }
+      }
+    }
+  }
+  set file [open $::env(ECO_READ_CONE) w]
+  foreach name [lsort [dict keys $cone]] {
+    puts $file [string map {\\ {}} $name]
+  }
+  close $file
+  puts "eco functional: [dict size $cone] nets in the changed registers' start cones"
+}
+
 # changed registers take their new D logic
 foreach change [dict get $edit connect] {
   lassign $change name pin net
@@ -69,10 +104,69 @@ foreach cell $added {
   }
 }
 
+# With start net isolation, a net of those cones that the edit gives two or more loads keeps just one new
+# pin: a buffer at its driver takes the new loads, so that the paths through the net are barely loaded and
+# its fanout stays within the limit.
+if {[info exists ::env(ECO_ISOLATE)] && $::env(ECO_ISOLATE) eq "1"} {
+  set start_cells [dict create]
+  set file [open $::env(ECO_START_CELLS)]
+  while {[gets $file name] >= 0} {
+    dict set start_cells $name 1
+  }
+  close $file
+  set new_cells [dict create]
+  foreach inst $added {
+    dict set new_cells $inst 1
+  }
+  set isolated {}
+  set nets [dict create]
+  foreach inst $added {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        dict set nets [$iterm getNet] 1
+      }
+    }
+  }
+  set buffer_master [$db findMaster sg13g2_buf_1]
+  foreach net [dict keys $nets] {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[dict exists $new_cells [$iterm getInst]]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || ![dict exists $start_cells [$driver getName]] || [llength $loads] < 2 ||
+        ![dict exists $cone [$net getName]]} {
+      continue
+    }
+    set index [llength $isolated]
+    set branch [odb::dbNet_create $block eco_isolate_net_$index]
+    set buffer [odb::dbInst_create $block $buffer_master eco_isolate_$index]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    lassign [$driver getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    touched $net
+    lappend isolated $buffer
+  }
+  puts "eco functional: [llength $isolated] nets of the start cones isolated from the edit's loads by a buffer at their driver"
+}
+
 # each new cell goes to the middle of the cells that it connects to, new ones settling over a few rounds
 # The register file's new read gates lie among its read wires, where gcell edges went over capacity with
 # no free site beside them, so they keep two each side.
 place_beside $added
+if {[info exists isolated]} {
+  lappend added {*}$isolated
+}
 
 # With layer separation each read gate goes to the register that it feeds, so that its stubs on the
 # lengthened paths' layers are short.

@@ -51,18 +51,20 @@ set buffers {}
 foreach inst [$block getInsts] {
   if {![dict exists $start_cells [$inst getName]]} {
     lappend free_cells $inst
-    if {![dict exists $before [$inst getName]]} {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $before [$inst getName]] && ([string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master])} {
       lappend buffers $inst
     }
   }
 }
 
-# With track reservation, this run's buffers are kept out of the read logic's area (the cells of the
-# register file on the lengthened paths), so that their wires do not run beside the paths' own.
+# With track reservation, this run's buffers and inverters are kept out of the read logic's area (the
+# cells of the register file on the lengthened paths), so that their wires do not run beside the paths'
+# own. Gates that repair rebuilds stay with the read logic that they serve.
 if {[info exists ::env(ECO_READ_AREA)] && $::env(ECO_READ_AREA) ne ""} {
   lassign [lindex [read_area $::env(ECO_READ_AREA)] 0] x1 y1 x2 y2
   set units [$block getDbUnitsPerMicron]
-  puts [format "eco repair %s: read logic's area %.1f %.1f %.1f %.1f, %d new buffers kept out" $mode \
+  puts [format "eco repair %s: read logic's area %.1f %.1f %.1f %.1f, %d new buffers and inverters kept out" $mode \
     [expr {$x1 / double($units)}] [expr {$y1 / double($units)}] [expr {$x2 / double($units)}] [expr {$y2 / double($units)}] \
     [llength $buffers]]
   set blockage [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]

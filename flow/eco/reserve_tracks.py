@@ -11,8 +11,8 @@ import re
 import sys
 
 PITCH = {"Metal2": 480, "Metal3": 420, "Metal4": 480, "Metal5": 420}
-# Metal2 is where the new cells' pins are reached from, so its tracks are left free
-RESERVED = {"Metal3", "Metal4", "Metal5"}
+# Metal2 is where the new cells' pins are reached from, so its tracks are left free by default
+RESERVED = ["Metal3", "Metal4", "Metal5"]
 WIDTH = {"Metal2": 200, "Metal3": 200, "Metal4": 200, "Metal5": 200}
 HORIZONTAL = {"Metal3", "Metal5"}
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
@@ -107,6 +107,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--victims", required=True, help="nets whose neighbour tracks are reserved, one a line")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--layers", nargs="+", default=RESERVED, choices=sorted(PITCH))
     args = parser.parse_args()
 
     victims = {line.strip() for line in open(args.victims) if line.strip()}
@@ -148,7 +149,7 @@ def main():
         if not wires:
             continue
         for layer, direction, position, low, high in wires:
-            if layer not in RESERVED or (direction == "h") != (layer in HORIZONTAL):
+            if layer not in args.layers or (direction == "h") != (layer in HORIZONTAL):
                 continue
             track = round(position / PITCH[layer])
             for side in (track - 1, track + 1):
