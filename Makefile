@@ -213,12 +213,12 @@ signoff-slack: $(FINAL_GDS)
 # every stage from the checkout to the GDS of release 2.0 and of the revision B ECO, the whole sign-off
 # and the own checks of each; the pattern set needs only the final netlist and the chain definitions, so
 # it runs beside sign-off, and a failure in one stops none of the others; the ECO's new paths are then
-# compared with release 2.0's on both sign-off runs' parasitics, and both final netlists are proved in
-# test mode
+# compared with release 2.0's on both sign-off runs' parasitics, with the coupling report of its
+# lengthened paths, and both final netlists are proved in test mode
 signoff: $(FINAL_GDS) handoff
 	status=0; \
 	$(MAKE) -k -j2 signoff-release eco-signoff || status=1; \
-	$(MAKE) -k eco-new-paths eco-correlation signoff-test-mode || status=1; \
+	$(MAKE) -k eco-new-paths eco-coupling eco-correlation signoff-test-mode || status=1; \
 	test $$status = 0
 
 signoff-release: $(FINAL_GDS) handoff

@@ -106,7 +106,7 @@ eco-derive-refuses: $(ECO_RESULTS)/0_start.v $(ECO_NETLIST) flow/eco/derive.py
 	grep -q "^mismatch" $(ECO_DIR)/derive-refused/derivation.rpt
 
 $(ECO_RESULTS)/1_functional.odb: $(ECO_RESULTS)/0_start.odb $(ECO_EDIT) $(ECO_DERIVE)/bounds.checked flow/eco/functional.tcl flow/eco/common.tcl $(ECO_DIR)/coupling.txt $(ECO_VICTIMS)
-	$(ECO_ENV) $(if $(ECO_SEPARATING),ECO_GATES_AT_FLOPS=1) ECO_DB_IN=$< ECO_DB_OUT=$@ $(ROUTER) -log $(ECO_LOGS)/1_functional.log flow/eco/functional.tcl > /dev/null
+	$(ECO_ENV) ECO_GATES_AT_FLOPS=$(ECO_GATES_AT_FLOPS) ECO_DB_IN=$< ECO_DB_OUT=$@ $(ROUTER) -log $(ECO_LOGS)/1_functional.log flow/eco/functional.tcl > /dev/null
 	grep "^eco " $(ECO_LOGS)/1_functional.log
 
 # setup of the new flops at placement, before repair; the ECO stops here where the structure misses
@@ -136,9 +136,11 @@ $(ECO_RESULTS)/3_scan.odb: $(ECO_RESULTS)/2_clock.odb $(ECO_RESULTS)/scan_chains
 # that the paths' wires use least there, and the read gates sit at their registers. The paths' nets are
 # taken from release 2.0's own layout, before the edit. ECO_ISOLATE=1 also gives each net of the changed
 # registers' start cones that gains two or more loads one buffer at its driver for them, and keeps repair
-# off every net of those cones.
+# off every net of those cones. ECO_GATES_AT_FLOPS=1 puts the read gates at their registers, as layer
+# separation does.
 ECO_COUPLING ?= reserve
 ECO_ISOLATE ?= 1
+ECO_GATES_AT_FLOPS ?= $(if $(ECO_SEPARATING),1,0)
 ECO_RESERVE_LAYERS ?= Metal3 Metal4 Metal5
 ECO_RESERVING = $(filter reserve both,$(ECO_COUPLING))
 ECO_SEPARATING = $(filter layers both,$(ECO_COUPLING))
@@ -147,7 +149,7 @@ ECO_COUPLING_ENV = $(if $(ECO_RESERVING),ECO_READ_AREA=$(ECO_VICTIMS))
 # the choice, rewritten only when it changes, so that the layout is redone from the first stage it acts on
 $(ECO_DIR)/coupling.txt: FORCE
 	mkdir -p $(ECO_DIR)
-	echo "$(ECO_COUPLING) $(ECO_RESERVE_LAYERS) isolate=$(ECO_ISOLATE)" > $@.new
+	echo "$(ECO_COUPLING) $(ECO_RESERVE_LAYERS) isolate=$(ECO_ISOLATE) gates=$(ECO_GATES_AT_FLOPS)" > $@.new
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(ECO_VICTIMS): $(ECO_START) $(ECO_EDIT) flow/eco/path_nets.tcl $(SDC_FILES)

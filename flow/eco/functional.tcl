@@ -104,9 +104,14 @@ foreach cell $added {
   }
 }
 
+# each new cell goes to the middle of the cells that it connects to, new ones settling over a few rounds
+# The register file's new read gates lie among its read wires, where gcell edges went over capacity with
+# no free site beside them, so they keep two each side.
+place_beside $added
+
 # With start net isolation, a net of those cones that the edit gives two or more loads keeps just one new
-# pin: a buffer at its driver takes the new loads, so that the paths through the net are barely loaded and
-# its fanout stays within the limit.
+# pin: a buffer takes the new loads, so that the paths through the net are barely loaded and its fanout
+# stays within the limit.
 if {[info exists ::env(ECO_ISOLATE)] && $::env(ECO_ISOLATE) eq "1"} {
   set start_cells [dict create]
   set file [open $::env(ECO_START_CELLS)]
@@ -149,21 +154,36 @@ if {[info exists ::env(ECO_ISOLATE)] && $::env(ECO_ISOLATE) eq "1"} {
       $iterm disconnect
       $iterm connect $branch
     }
+    # the buffer goes beside the net's own pin nearest the new loads, so that the net's new route keeps
+    # close to its old one
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $loads {
+      lassign [center [$iterm getInst]] load_x load_y
+      incr sum_x $load_x
+      incr sum_y $load_y
+    }
+    set target_x [expr {$sum_x / [llength $loads]}]
+    set target_y [expr {$sum_y / [llength $loads]}]
+    set nearest ""
+    foreach iterm [$net getITerms] {
+      lassign [center [$iterm getInst]] pin_x pin_y
+      set distance [expr {abs($pin_x - $target_x) + abs($pin_y - $target_y)}]
+      if {$nearest eq "" || $distance < $best} {
+        set nearest [$iterm getInst]
+        set best $distance
+      }
+    }
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $branch
-    lassign [$driver getLocation] x y
+    lassign [$nearest getLocation] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     touched $net
     lappend isolated $buffer
   }
-  puts "eco functional: [llength $isolated] nets of the start cones isolated from the edit's loads by a buffer at their driver"
+  puts "eco functional: [llength $isolated] nets of the start cones isolated from the edit's loads by a buffer"
 }
-
-# each new cell goes to the middle of the cells that it connects to, new ones settling over a few rounds
-# The register file's new read gates lie among its read wires, where gcell edges went over capacity with
-# no free site beside them, so they keep two each side.
-place_beside $added
 if {[info exists isolated]} {
   lappend added {*}$isolated
 }
