@@ -35,3 +35,11 @@ eco-3a,place,-0.838,,,,,,,,"revision B with margin, first derivation (e557ae6): 
 eco-3b,signoff,0.900,0.000,0.074,0,0,,,34428,"second derivation (deafa49) with 4.0 ns on the grid sum in the ECO's synthesis: 355 cells added; placed +2.786 ns into the new flops; sign-off slack and electrical passed on its layout"
 eco-3c,signoff,0.900,0.000,0.074,0,0,617047,,34428,"third derivation (1797548), one new gate on every start read path: 356 added; working-build signoff --release passed 30 checks, record failed on release 2.1's recorded slack; 464 added, 38 removed, 0 moved; new flops +2.693 ns; 124 of 128 lengthened start paths lose up to 0.187 ns beyond their gate (coupling); doubled spacing on new nets overflowed global routing in five runs"
 release-2.2,release,0.900,0.000,0.074,0,0,617047,55.34,34428,"clean-checkout make -k signoff of 1e68895: signoff --release PASS for release 2.0 (DEF 1eaa0b5a) and revision B (DEF c791ee46, 464 added, 38 removed, 0 moved, within 477 and 60); new flops +2.693 ns; own scripts pass on both except the ECO's lengthened-path check (up to 0.187 ns beyond the gate); revision B patterns 98.58%, 1644 patterns, 0 misses; fault injection 250 of 250 agree on both; 147 minutes"
+eco-4a,route,,,,,74,,,,"track reservation with Metal2 obstructions (1,559): detailed routing left 74 shorts between obstructions and other nets' pins and patches; Metal2 left free since"
+eco-4b,route,,,,,,,,,"layer separation of every new net with a pin in the read area (507 nets): global routing left 8 edges over capacity; then only the read gates' nets"
+eco-4c,fill,0.914,0.0,0.077,,0,,,,"reservation, every new repair cell kept out of the read area: 128 of 128 lengthened paths over their gate, worst 0.151 ns, median 0.127; 4 GR edges over; coupling rise 11.6 fF"
+eco-4d,fill,0.914,0.0,0.072,,0,,,,"layer separation alone (read gates' nets on Metal4-Metal5, gates at their registers): 124 over, worst 0.149 ns, median 0.083; 4 GR edges over; coupling rise 49.4 fF"
+eco-4e,fill,0.914,0.0,0.079,,0,,,,"reservation alone, only buffers and inverters kept out: 128 over, worst 0.133 ns, median 0.081; 2 GR edges over; coupling rise 14.5 fF"
+eco-4f,fill,0.914,0.0,0.084,,0,,,,"reservation and layer separation: 128 over, worst 0.125 ns; 4 GR edges over"
+eco-4g,fill,0.914,0.0,0.088,,0,,,,"reservation and start net isolation on the cones (9 buffers at the driver): 128 over, worst 0.100 ns, median 0.070; no GR edge over; coupling rise 1.2 fF"
+eco-4h,fill,0.914,0.0,0.082,,0,,,,"as eco-4g with each isolation buffer beside the start pin nearest its new loads: 128 over, worst 0.080 ns, median 0.052; no GR edge over; the release's ECO settings"
