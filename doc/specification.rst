@@ -879,6 +879,30 @@ reason, in the frozen table's exceptions and in the run record. The changed
 nets are routed incrementally on Metal2 to Metal5, and filler cells and fill
 are then inserted again.
 
+Start paths that the edit lengthens
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A changed read bit keeps its start path and adds one gate, so the path may
+lose no more than that gate. Two effects of the edit cost the path more. New
+wires beside its wires add coupling, and the select's loads on the ``reg_addr``
+flops, which launch almost every such path, add capacitance at their outputs.
+The ECO meets both in its layout stages:
+
+- The nets of release 2.0's worst path through each changed pin's start net
+  are taken from release 2.0's own layout and extraction. Before the
+  incremental route, each free neighbour track of their segments on Metal3 to
+  Metal5 gets a routing obstruction of one wire's width, which is removed after
+  detailed routing, and repair's new buffers and inverters are kept out of the
+  box round the register file's cells on those nets. Metal2 is left free,
+  because the new cells' pins are reached from it.
+- A net of the changed registers' start cones that the edit loads twice or
+  more gets one buffer for the new loads, beside its own pin nearest them, so
+  the net gains one pin and a short stub. Repair does not touch any net of
+  those cones.
+
+Both are settings of the ECO's make rules (``ECO_COUPLING``, ``ECO_ISOLATE``).
+The run record eco-4 gives the coupling report and the trials behind them.
+
 Clock sinks
 ~~~~~~~~~~~
 
