@@ -88,7 +88,7 @@ address that is not listed reads as 0 and ignores writes.
    0x06   ``BLOCK_COUNT``  R     complete blocks since ``rst_n``
    0x07   ``START_BLOCK``  R     block number of the first block of the last search
    0x08   ``PEAK``         R     15:0 value, 26:16 code phase, 30:28 bin
-   0x09   ``BLOCK_CYCLES`` R     16:0 processing cycles of the last block
+   0x09   ``BLOCK_CYCLES`` R     16:0 processing cycles of the last block ended without an error
    0x0A   ``GRID_SUM``     R     29:0 sum of the final grid cells of the last search (revision B)
    0x10   ``MEM_ADDR``     RW    9:0 word, 14:12 memory (0 replica, 1 to 3 grid macro 0 to 2)
    0x11   ``MEM_WDATA_LO`` RW    write data bits 31:0
@@ -118,7 +118,8 @@ address that is not listed reads as 0 and ignores writes.
 
 Drops reach the core domain through a request and acknowledge, and one or more
 drops while a report is in flight give exactly one further report, even across
-a front-end reset.
+a front-end reset. A report is in flight from its first drop until the sample
+side has seen the acknowledge fall again.
 
 ``irq`` is (done and IRQ_EN bit 0) or (error and IRQ_EN bit 1).
 
@@ -188,6 +189,9 @@ Requests that meet
    START during a memory test               ignored; ``refused`` set
    STOP while idle                          no effect
    STOP and START in one write              STOP wins; nothing starts
+   STOP in the cycle that ends a search's   search ends with error cause 1 after the flush, and
+   processing, the cycle after the last     ``BLOCK_CYCLES`` keeps its value; a STOP one cycle later
+   grid write of its last block             finds the search ended normally and has no effect
    replica or grid access while busy        refused; reads return 0; ``refused`` set
    FE_RESET during a search                 search ends with error cause 2 after the flush
    block completes at the start write       the block is not used; the search waits for the next

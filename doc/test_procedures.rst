@@ -546,8 +546,9 @@ Benches of revision B
 The benches of revision B run on the patched copy of the sources that ``make
 eco-src`` builds. Beside the chip bench, three unit benches check at the ports
 of their unit what revision B changes, and ``make unit`` runs the first two on
-release 2.0's own sources with revision A's values. Each runs in a few seconds
-and is part of CI.
+release 2.0's own sources with revision A's values. The FIFO bench of the
+front end runs on the patched copy too, with one more round. Each runs in a
+few seconds and is part of CI.
 
 .. table:: Unit benches of revision B
 
@@ -558,6 +559,8 @@ and is part of CI.
                                                     zero, writes ignored; a read returns the value of
                                                     the core cycle in which it is taken
    ``eco-unit``    memory-test controller and TAP   IDCODE 0x2AC0_0001
+   ``eco-unit``    clock-crossing FIFO, six seeds   drops while a report's acknowledge is still high at
+                                                    the sample side give exactly one further report
    ``eco-combine`` combine at 4 and 6 bins          ``GRID_SUM`` in every cycle; flushes in the cycle of
                                                     a last-block write; the model's case
    =============== ================================ ==================================================
@@ -586,32 +589,52 @@ at times of the block schedule instead. It does not assume the order in which
 the bins are written. A read between two inverse transforms of the last block
 must equal the sum of as many whole bins of the case as transforms have ended,
 a read during one may hold part of one more bin, and no read of a search may
-be lower than the one before it. The cycle-exact outcomes of the interface
+be lower than the one before it. The cycle-exact outcomes of the grid sum
 are therefore checked by the unit benches only.
 
 Some runs of the chip bench of revision B check more than those of release
-2.0. None of them needs a run of its own.
+2.0, and the run ``stop_at_end`` is new.
 
 .. table:: Chip bench checks added in revision B
 
-   ============ ==========================================================================
-   run          check
-   ============ ==========================================================================
-   ``regs``     a write frame whose ``spi_csn`` falls after ``rst_n`` rises but before the
-                next rising edge of ``clk_core`` writes nothing
-   ``mbist``    the memory test leaves zero in replica words 0 and 777, written nonzero
-                before it; with ``test_mode`` high it ends with done and all 11 fail bits
-                set, as in Simulation above, and bits 14:13 of a host read of the
-                replica's compaction (BIST MEN and BIST enable, each with one write data
-                and one mask bit) read the same after the test as before it
-   ``grid_sum`` ``SEARCH`` rewritten with ``grid_scale`` 0 once the search of the tone has
-                started leaves that search's cells and sums unchanged; a ``STATUS`` read
-                taken in the flush that a memory test request starts shows busy, mbist
-                and the cause of the previous error (2), since the new error is reported
-                only when the flush ends
-   ============ ==========================================================================
+   =============== ==========================================================================
+   run             check
+   =============== ==========================================================================
+   ``regs``        a write frame whose ``spi_csn`` falls after ``rst_n`` rises but before the
+                   next rising edge of ``clk_core`` writes nothing
+   ``mbist``       the memory test leaves zero in replica words 0 and 777, written nonzero
+                   before it; with ``test_mode`` high it ends with done and all 11 fail bits
+                   set, as in Simulation above, and bits 14:13 of a host read of the
+                   replica's compaction (BIST MEN and BIST enable, each with one write data
+                   and one mask bit) read the same after the test as before it; host reads
+                   of word 5 of both grid macros give the same compaction, since both take
+                   write data, mask and address from the combine unit
+   ``grid_sum``    ``SEARCH`` rewritten with ``grid_scale`` 0 once the search of the tone has
+                   started leaves that search's cells and sums unchanged; a ``STATUS`` read
+                   taken in the flush that a memory test request starts shows busy, mbist
+                   and the cause of the previous error (2), since the new error is reported
+                   only when the flush ends
+   ``stop_at_end`` a STOP taken in the cycle that ends the processing of a search's last
+                   block ends the search with error cause 1 and leaves ``BLOCK_CYCLES`` as
+                   it was; a STOP one cycle later finds the search ended normally
+   =============== ==========================================================================
 
 The ``STATUS`` read begins 225 ns after the instruction scan of MBIST
 begins, so that the register is taken near the middle of the 16-cycle flush.
 In the bench, reads begun from 150 to 300 ns after the start of the scan all
 fall inside it, and those begun at 140 and 310 ns do not.
+
+The ``stop_at_end`` run places a STOP frame on a given core cycle, which a
+single frame can't do, by repeating one search exactly. Each attempt waits for
+a time that is a whole number of both clock periods after the first (119.5 us
+at 9.776 ns and 48.9 ns, the periods as simulated), resets the chip with
+``rst_n`` and starts a one-block search, so that block 0, the capture's writes
+and the processing repeat to the picosecond. The first attempt sends no STOP
+and gives the time at which ``busy`` falls and ``BLOCK_CYCLES``, and every
+attempt that ends normally must repeat both exactly. Later attempts place the
+40th SCLK edge of a STOP frame half a core cycle after that time plus a whole
+number of core cycles, and a search over that number finds the last cycle in
+which STOP still ends the search with an error, next to one in which it does
+not. That is the cycle after the last grid write. The search covers offsets
+from -12 to 4 and takes four attempts after the first, 8.4 ms of simulation
+in all.

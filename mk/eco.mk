@@ -324,13 +324,23 @@ eco-correlation:
 	  --spef $(ECO_RESULTS)/6_timing_slow.spef --router "$(ROUTER)" --work $(ECO_DIR)/correlation \
 	  --out $(ECO_REPORTS)/correlation.txt
 
-# the unit benches of the register file and the memory-test controller on the patched copy
+# the unit benches of the register file, the memory-test controller and the FIFO on the patched copy
 ECO_UNIT := $(ECO_DIR)/unit
 
 .PHONY: eco-unit eco-combine
 
 eco-unit: $(ECO_SUM)
 	$(call unit-benches,$(ECO_SRC),$(ECO_UNIT))
+	for seed in 1 2 3 4 5 6; do \
+	  $(call UNIT_BENCH,,tb_fifo,$(ECO_FIFO_SOURCES) +seed=$$seed) > $(ECO_UNIT)/fifo-$$seed.log 2>&1 || \
+	    { tail -20 $(ECO_UNIT)/fifo-$$seed.log; exit 1; }; \
+	  grep "^PASS" $(ECO_UNIT)/fifo-$$seed.log > /dev/null || exit 1; \
+	done
+	grep -h "^written" $(ECO_UNIT)/fifo-*.log
+
+# the front end's FIFO bench, six seeds; its patched copy adds drops during an acknowledge
+ECO_FIFO_SOURCES = $(addprefix $(ECO_SRC)/,tests/unit/front/sg13g2_mux2_1.sv tests/unit/mbist_ctrl/sg13g2_slgcp_1.sv \
+  rtl/clock_gate.sv rtl/sync_2ff.sv rtl/reset_sync.sv rtl/cdc_fifo.sv tests/unit/front/tb_fifo.sv)
 
 # the combine bench on the patched copy at four and six bins, each with a case of the patched model in
 # which most cells saturate, so that GRID_SUM bit 29 is set at six bins

@@ -5,6 +5,20 @@ include = ["signoff/pinafore.limits.toml", "signoff/pinafore.common.toml", "sign
 [decks]
 extra_rules = false
 
+# the grid sum's own checks, each on a fault planted as one more patch of the copy: the workload run's
+# check that no read of a search is lower than the one before, and the combine bench with its bins in
+# a random order against the model's case
+[[fault]]
+name = "grid_sum_falls"
+build = "cp tests/faults/grid_sum_falls.patch eco/grid_sum/zz_grid_sum_falls.patch && make eco-src"
+fails = "bench:run/test=workload"
+
+[[fault]]
+name = "grid_sum_bin_order"
+build = "cp tests/faults/grid_sum_bin_order.patch eco/grid_sum/zz_grid_sum_bin_order.patch"
+command = "make eco-combine"
+says = "FAIL model case: GRID_SUM"
+
 # cells added and removed are bounded by the derivation's own edit (the included bounds); no start cell
 # moves, and the edit must leave release 2.0's worst paths as they were
 [[goal]]

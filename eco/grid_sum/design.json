@@ -79,7 +79,8 @@
       "+test=frontend",
       "+test=bist",
       "+test=mbist",
-      "+test=grid_sum"
+      "+test=grid_sum",
+      "+test=stop_at_end"
     ]
   },
   "spec": "doc/specification.rst",

@@ -420,15 +420,16 @@
      reg_read(START_BLOCK, status);
      if (status < data || status > data + 1) begin
        fail($sformatf("START_BLOCK %0d, expected %0d", status, data));
-@@ -1105,6 +1314,7 @@
+@@ -1105,6 +1314,8 @@
      logic [31:0] status;
      logic [63:0] captured;
      logic [63:0] word;
 +    logic [63:0] compacted;
++    logic [63:0] grid_compacted [2];
      logic [3:0] instruction;
      realtime started;
      case_samples = 1'b0;
-@@ -1145,7 +1355,11 @@
+@@ -1145,7 +1356,11 @@
      tap.shift_dr(32, 64'h0, captured);
      check("IDCODE after a data scan without Shift-DR", captured[31:0], IDCODE_VALUE);
  
@@ -441,7 +442,7 @@
      tap.shift_ir(IR_MBIST, instruction);
      started = $realtime;
      #1000.0;
-@@ -1187,6 +1401,7 @@
+@@ -1187,6 +1402,7 @@
      wait_search_end(search_time(32'h1), status);
      expect_normal_end(status, "search after the memory test");
      expect_reg(PEAK, 32'h0, "PEAK with a cleared replica");
@@ -449,7 +450,7 @@
      mem_select(2, 512);
      mem_read(word);
      check("grid word with a cleared replica", word, 64'h0);
-@@ -1198,9 +1413,31 @@
+@@ -1198,9 +1414,39 @@
      wait_search_end(search_time(32'h1), status);
      expect_normal_end(status, "search with one replica bin");
      expect_reg(PEAK, 32'h0000_FFFF, "PEAK with one replica bin");
@@ -476,12 +477,20 @@
 +    mem_read(compacted);
 +    check("replica compaction bits 14:13 with test_mode high, after the memory test as before it",
 +          compacted[14:13], word[14:13]);
++
++    // both grid macros take write data, mask and address from the combine unit, so a read of one word
++    // from each gives the same compaction
++    mem_select(1, 5);
++    mem_read(grid_compacted[0]);
++    mem_select(2, 5);
++    mem_read(grid_compacted[1]);
++    check("grid macro 1 compaction with test_mode high, against grid macro 0", grid_compacted[1], grid_compacted[0]);
 +    test_mode = 1'b0;
 +    chip_reset();
    endtask
  
    // test: mbist_fault, with the faulty macro models of the fault bench
-@@ -1222,6 +1459,183 @@
+@@ -1222,6 +1468,318 @@
      end
    endtask
  
@@ -662,14 +671,150 @@
 +    check("STATUS after the memory test", {status[9:6], status[2:0]}, 7'h00);
 +  endtask
 +
++  // test: stop_at_end
++  // Every attempt resets the chip at the same phase of clk_core against smp_clk, so its block and the
++  // processing repeat to the picosecond, and a STOP frame then lands in a chosen core cycle near the end
++  longint core_ps;
++  longint repeat_ps;
++  longint attempt_origin;
++  longint end_ps;
++  logic [31:0] calibrated_cycles;
++
++  function automatic longint to_ps(input realtime moment);
++    return longint'(moment * 1000.0);
++  endfunction
++
++  task automatic wait_ps(input longint moment);
++    longint now;
++    now = to_ps($realtime);
++    if (moment > now) begin
++      #(real'(moment - now) / 1000.0);
++    end
++  endtask
++
++  function automatic longint common_period(input longint first, input longint second);
++    longint a;
++    longint b;
++    longint rest;
++    a = first;
++    b = second;
++    while (b != 0) begin
++      rest = a % b;
++      a = b;
++      b = rest;
++    end
++    return first / a * second;
++  endfunction
++
++  // STOP, when sent, has its 40th SCLK edge half a core cycle after the calibrated end plus offset cycles
++  task automatic stop_attempt(input bit send_stop, input int offset, output bit stopped);
++    longint start;
++    logic [31:0] earlier_cycles;
++    logic [31:0] status;
++    logic [31:0] cycles;
++    longint fell;
++    start = to_ps($realtime);
++    start = attempt_origin + (start - attempt_origin + repeat_ps - 1) / repeat_ps * repeat_ps;
++    wait_ps(start);
++    #2.0;
++    pulse_rst_n(300.0);
++    #2000.0;
++    reg_read(BLOCK_CYCLES, earlier_cycles);
++    start_search();
++    fork
++      if (send_stop) begin
++        wait_ps(start + end_ps + longint'(offset) * core_ps + core_ps / 2 - to_ps(79 * spi.half_period));
++        reg_write(CTRL, STOP);
++      end
++      begin
++        wait (busy !== 1'b1);
++        fell = to_ps($realtime) - start;
++      end
++    join
++    read_status(status);
++    reg_read(BLOCK_CYCLES, cycles);
++    stopped = status[ERROR];
++    if (!send_stop) begin
++      end_ps = fell;
++      calibrated_cycles = cycles;
++      expect_normal_end(status, "search without STOP");
++      if (cycles == earlier_cycles) begin
++        fail($sformatf("BLOCK_CYCLES %0d after the search, as before it", cycles));
++      end
++    end else if (stopped) begin
++      expect_error_end(status, CAUSE_STOP, $sformatf("STOP at offset %0d", offset));
++      check($sformatf("BLOCK_CYCLES after STOP at offset %0d ended the search", offset), cycles, earlier_cycles);
++    end else begin
++      expect_normal_end(status, $sformatf("STOP at offset %0d", offset));
++      check($sformatf("BLOCK_CYCLES of a search that ended before STOP at offset %0d", offset), cycles,
++            calibrated_cycles);
++      if (fell != end_ps) begin
++        fail($sformatf("busy fell %0d ps after the attempt began, and %0d ps in the first", fell, end_ps));
++      end
++    end
++  endtask
++
++  // The last core cycle in which STOP still ends the search with an error is the one that ends its
++  // processing, after the last grid write; one cycle later the search has ended normally. A search for
++  // that boundary over single core cycles therefore tries STOP in exactly that cycle
++  task automatic test_stop_at_end();
++    realtime moment;
++    int early;
++    int late;
++    int middle;
++    bit stopped;
++    bit early_tried;
++    bit late_tried;
++    tone_samples = 1'b1;
++    power_on(1'b0, 1'b0);
++    @(posedge clk_core);
++    moment = $realtime;
++    @(posedge clk_core);
++    core_ps = to_ps($realtime - moment);
++    @(posedge smp_clk);
++    moment = $realtime;
++    @(posedge smp_clk);
++    repeat_ps = common_period(core_ps, to_ps($realtime - moment));
++    @(posedge clk_core);
++    attempt_origin = to_ps($realtime);
++
++    stop_attempt(1'b0, 0, stopped);
++    early = -12;
++    late = 4;
++    early_tried = 1'b0;
++    late_tried = 1'b0;
++    while (late - early > 1) begin
++      middle = (early + late) / 2;
++      stop_attempt(1'b1, middle, stopped);
++      if (stopped) begin
++        early = middle;
++        early_tried = 1'b1;
++      end else begin
++        late = middle;
++        late_tried = 1'b1;
++      end
++    end
++    if (!early_tried) begin
++      stop_attempt(1'b1, early, stopped);
++      check_bit($sformatf("STOP at offset %0d ends the search with an error", early), stopped, 1'b1);
++    end
++    if (!late_tried) begin
++      stop_attempt(1'b1, late, stopped);
++      check_bit($sformatf("STOP at offset %0d finds the search ended", late), stopped, 1'b0);
++    end
++    $display("stop at end: STOP at offset %0d is the last to end the search with an error, block cycles %0d",
++             early, calibrated_cycles[16:0]);
++  endtask
++
    // run
    realtime watchdog = 40_000_000.0;
  
-@@ -1255,6 +1669,7 @@
+@@ -1255,6 +1813,8 @@
        "bist": test_bist();
        "mbist": test_mbist();
        "mbist_fault": test_mbist_fault();
 +      "grid_sum": test_grid_sum();
++      "stop_at_end": test_stop_at_end();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      finish();
