@@ -29,6 +29,9 @@ struct Options {
   int random_max_blocks = 80;
   int shift_patterns = 128;       // patterns simulated in the shift model at most
   int sat_batch = 256;
+  // the window in which the constraints time scan enable, in ns after the clock's rising edge, where they do
+  int scan_enable_earliest = -1;
+  int scan_enable_latest = -1;
   std::string command_line;
 };
 

@@ -10,7 +10,8 @@ namespace {
 void usage() {
   std::cerr << "usage: atpg --settings FILE --netlist FILE --out DIR [--liberty FILE]... [--chains FILE]...\n"
                "            [--seed N] [--threads N] [--sat-conflicts N] [--time-limit S] [--random-min-gain N]\n"
-               "            [--random-max-blocks N] [--shift-patterns N] [--sat-batch N] [--show-capture]\n";
+               "            [--random-max-blocks N] [--shift-patterns N] [--sat-batch N] [--show-capture]\n"
+               "            [--scan-enable-window EARLIEST LATEST]\n";
 }
 
 }  // namespace
@@ -163,6 +164,10 @@ int main(int argc, char **argv) {
     else if (arg == "--random-max-blocks") options.random_max_blocks = std::stoi(value());
     else if (arg == "--shift-patterns") options.shift_patterns = std::stoi(value());
     else if (arg == "--sat-batch") options.sat_batch = std::stoi(value());
+    else if (arg == "--scan-enable-window") {
+      options.scan_enable_earliest = std::stoi(value());
+      options.scan_enable_latest = std::stoi(value());
+    }
     else if (arg == "--show-capture") engine.show_capture = true;
     else if (arg == "--debug-fault") engine.debug_name = value();
     else if (arg == "--debug-shift") {

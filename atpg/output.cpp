@@ -361,7 +361,8 @@ bool Engine::write_stil(const std::string &path, std::string &error) {
   for (auto &port : netlist.ports) (port.output ? outputs : inputs).push_back(port.name);
   std::vector<std::string> data_inputs;
   for (size_t p = 0; p < netlist.ports.size(); ++p)
-    if (!netlist.ports[p].output && int(p) != design.clock_port) data_inputs.push_back(netlist.ports[p].name);
+    if (!netlist.ports[p].output && int(p) != design.clock_port && int(p) != design.scan_enable_port)
+      data_inputs.push_back(netlist.ports[p].name);
   auto group = [&](const std::vector<std::string> &names) {
     std::string text = "'";
     for (size_t i = 0; i < names.size(); ++i) text += (i ? " + " : "") + quoted(names[i]);
@@ -415,6 +416,16 @@ bool Engine::write_stil(const std::string &path, std::string &error) {
   if (design.clock_port >= 0)
     out << "      " << quoted(netlist.ports[design.clock_port].name) << " { 0 { '0ns' D; } P { '0ns' U; '" << period / 2 << "ns' D; } }\n";
   out << "      \"data_in\" { 01 { '5ns' D/U; } }\n";
+  if (design.scan_enable_port >= 0) {
+    const std::string &name = netlist.ports[design.scan_enable_port].name;
+    std::string clock = design.clock_port >= 0 ? netlist.ports[design.clock_port].name : "the clock";
+    out << "      Ann {* " << name << " changes 5 ns after the rising edge of " << clock << ", as the other inputs do";
+    if (options.scan_enable_latest >= 0)
+      out << ", inside the window of " << options.scan_enable_earliest << " to " << options.scan_enable_latest
+          << " ns after that edge in which the constraints time it";
+    out << " *}\n";
+    out << "      " << quoted(name) << " { 01 { '5ns' D/U; } }\n";
+  }
   out << "      \"all_out\" { LHX { '" << period - 5 << "ns' L/H/X; } }\n";
   out << "    }\n  }\n}\n\n";
 

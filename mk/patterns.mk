@@ -7,6 +7,7 @@ ATPG_SETTINGS := atpg/pinafore.cfg
 ATPG_CHAINS := $(foreach chain,0 1 2 3 4 5 6 7,$(HANDOFF)/chains/chain_$(chain).txt)
 ATPG_THREADS ?= 8
 ATPG_SEED ?= 1
+ATPG_FLAGS ?=
 
 .PHONY: patterns-engine patterns-atpg
 
@@ -22,7 +23,7 @@ $(ATPG_CHAINS):
 
 patterns-atpg: $(ATPG) $(ATPG_SETTINGS) $(FINAL_NETLIST) $(ATPG_CHAINS)
 	$(ATPG) --settings $(ATPG_SETTINGS) --netlist $(FINAL_NETLIST) $(addprefix --chains ,$(ATPG_CHAINS)) \
-	  --out $(PATTERNS) --seed $(ATPG_SEED) --threads $(ATPG_THREADS)
+	  --out $(PATTERNS) --seed $(ATPG_SEED) --threads $(ATPG_THREADS) $(ATPG_FLAGS)
 	mkdir -p $(HANDOFF)/patterns
 	cp $(PATTERNS)/patterns.stil $(HANDOFF)/patterns/
 
