@@ -7,6 +7,7 @@ ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
 ECO_SUM := $(ECO_DIR)/sources.md5
 ECO_RTL_SUM := $(ECO_DIR)/rtl.md5
+ECO_SDC_SUM := $(ECO_DIR)/constraints.md5
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_VICTIMS := $(ECO_DIR)/victims.txt
 
@@ -19,7 +20,7 @@ eco-src: $(ECO_SUM)
 $(ECO_SUM): FORCE
 	rm -rf $(ECO_DIR)/src.new
 	mkdir -p $(ECO_DIR)/src.new/tests
-	cp -r rtl tb model verify design.json $(ECO_DIR)/src.new/
+	cp -r rtl tb model verify constraints design.json $(ECO_DIR)/src.new/
 	cp -r tests/cases tests/unit $(ECO_DIR)/src.new/tests/
 	for patch in $(ECO_PATCHES); do \
 	  patch -p1 --fuzz=0 --no-backup-if-mismatch -s -d $(ECO_DIR)/src.new < $$patch || exit 1; \
@@ -31,8 +32,18 @@ $(ECO_SUM): FORCE
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 	grep ' ./rtl/' $@ > $(ECO_RTL_SUM).new
 	cmp -s $(ECO_RTL_SUM).new $(ECO_RTL_SUM) && rm $(ECO_RTL_SUM).new || mv $(ECO_RTL_SUM).new $(ECO_RTL_SUM)
+	grep ' ./constraints/' $@ > $(ECO_SDC_SUM).new
+	cmp -s $(ECO_SDC_SUM).new $(ECO_SDC_SUM) && rm $(ECO_SDC_SUM).new || mv $(ECO_SDC_SUM).new $(ECO_SDC_SUM)
 
-$(ECO_RTL_SUM): $(ECO_SUM)
+$(ECO_RTL_SUM) $(ECO_SDC_SUM): $(ECO_SUM)
+
+# Revision B times scan_en in capture mode, by its own copy of that mode's constraints. Every other mode
+# keeps release 2.0's.
+ECO_CAPTURE_SDC := $(ECO_SRC)/constraints/capture.sdc
+eco_sdc = $$(if [ $(1) = capture ]; then echo $(ECO_CAPTURE_SDC); else echo constraints/$(1).sdc; fi)
+
+# the pattern file states the window of scan_en that those constraints time
+ECO_ATPG_FLAGS := --scan-enable-window 0 16
 
 # the patched RTL through release 2.0's synthesis script, with the ECO's own budget for the grid sum
 ECO_SYNTH := $(ECO_DIR)/synth
@@ -162,10 +173,15 @@ $(ECO_VICTIMS): $(ECO_START) $(ECO_EDIT) flow/eco/path_nets.tcl $(SDC_FILES)
 	cut -f2 $(ECO_DIR)/victims_paths.tsv | sort -u > $@
 	echo "eco victims: $$(wc -l < $@) nets on $$(cut -f1 $(ECO_DIR)/victims_paths.tsv | sort -u | wc -l) lengthened paths"
 
-$(ECO_RESULTS)/4_repair.odb: $(ECO_RESULTS)/3_scan.odb flow/eco/repair.tcl flow/eco/common.tcl $(SDC_FILES) $(ECO_VICTIMS)
+$(ECO_RESULTS)/3_scan_enable.odb: $(ECO_RESULTS)/3_scan.odb flow/eco/scan_enable.tcl flow/eco/common.tcl
+	$(ECO_ENV) ECO_SCAN_ENABLE_CELL=$(ECO_SCAN_ENABLE_CELL) ECO_SCAN_ENABLE_CELLS=$(ECO_SCAN_ENABLE_CELLS) \
+	  ECO_DB_IN=$< ECO_DB_OUT=$@ $(ROUTER) -log $(ECO_LOGS)/3_scan_enable.log flow/eco/scan_enable.tcl > /dev/null
+	grep "^eco " $(ECO_LOGS)/3_scan_enable.log
+
+$(ECO_RESULTS)/4_repair.odb: $(ECO_RESULTS)/3_scan_enable.odb flow/eco/repair.tcl flow/eco/common.tcl $(SDC_FILES) $(ECO_SDC_SUM) $(ECO_VICTIMS)
 	cp $< $@
 	for mode in func shift capture mbist; do \
-	  $(ECO_ENV) $(ECO_COUPLING_ENV) ECO_MODE=$$mode ECO_SDC=constraints/$$mode.sdc ECO_DB_IN=$@ ECO_DB_OUT=$@ \
+	  $(ECO_ENV) $(ECO_COUPLING_ENV) ECO_MODE=$$mode ECO_SDC=$(call eco_sdc,$$mode) ECO_DB_IN=$@ ECO_DB_OUT=$@ \
 	    $(ROUTER) -log $(ECO_LOGS)/4_repair_$$mode.log flow/eco/repair.tcl > /dev/null || exit 1; \
 	  grep "^eco repair $$mode: [0-9]" $(ECO_LOGS)/4_repair_$$mode.log; \
 	done
@@ -180,7 +196,7 @@ $(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/4_repair.odb flow/eco/route.tcl flow/
 
 # every mode on extracted parasitics, twice round, repairing only a mode that misses; the result takes
 # the name of the flow's last routed stage, so that fill, views and checks run as for release 2.0
-$(ECO_RESULTS)/10_eco.odb: $(ECO_RESULTS)/5_route.odb flow/eco/timing.tcl flow/extract.tcl flow/eco/common.tcl $(SDC_FILES)
+$(ECO_RESULTS)/10_eco.odb: $(ECO_RESULTS)/5_route.odb flow/eco/timing.tcl flow/extract.tcl flow/eco/common.tcl $(SDC_FILES) $(ECO_SDC_SUM)
 	cp $< $(ECO_RESULTS)/6_timing.odb
 	round=0; for mode in $(ECO_MODES); do \
 	  round=$$((round + 1)); \
@@ -188,7 +204,7 @@ $(ECO_RESULTS)/10_eco.odb: $(ECO_RESULTS)/5_route.odb flow/eco/timing.tcl flow/e
 	    EXTRACT_CORNER=$$corner EXTRACT_DB=$(ECO_RESULTS)/6_timing.odb EXTRACT_SPEF=$(ECO_RESULTS)/6_timing_$$corner.spef \
 	      EXTRACT_WORK=$(ECO_RESULTS) $(ROUTER) -log $(ECO_LOGS)/6_timing_$${round}_extract_$$corner.log flow/extract.tcl > /dev/null || exit 1; \
 	  done; \
-	  $(ECO_ENV) ECO_MODE=$$mode ECO_SDC=constraints/$$mode.sdc ECO_DB_IN=$(ECO_RESULTS)/6_timing.odb ECO_DB_OUT=$(ECO_RESULTS)/6_timing.odb \
+	  $(ECO_ENV) ECO_MODE=$$mode ECO_SDC=$(call eco_sdc,$$mode) ECO_DB_IN=$(ECO_RESULTS)/6_timing.odb ECO_DB_OUT=$(ECO_RESULTS)/6_timing.odb \
 	    ECO_SPEF_SLOW=$(ECO_RESULTS)/6_timing_slow.spef ECO_SPEF_FAST=$(ECO_RESULTS)/6_timing_fast.spef \
 	    $(ROUTER) -log $(ECO_LOGS)/6_timing_$${round}_$$mode.log flow/eco/timing.tcl > /dev/null || exit 1; \
 	  grep "^eco timing $$mode:" $(ECO_LOGS)/6_timing_$${round}_$$mode.log; \
@@ -235,8 +251,9 @@ eco-signoff-test-mode: eco-layout eco-src
 # the release's make rules on the ECO's folder and sources: what the ECO built is taken as it is
 ECO_MAKE = ECO_LAYOUT=1 BUILD=$(ECO_FLOW) VERIFY=$(ECO_DIR)/verif NETLIST=$(ECO_NETLIST) SYNTH_DIR=$(ECO_SYNTH) \
   RTL_FILES="$(ECO_RTL)" MBIST_BENCH=$(ECO_SRC)/verify/mbist_tb.sv SIGNOFF_OUT=build/signoff/eco-full \
-  SIGNOFF_CONFIG=signoff/pinafore_grid_sum.toml \
-  POWER=$(ECO_DIR)/power POWER_BENCH=$(ECO_SRC)/tb -o $(ECO_NETLIST) -o $(ECO_RESULTS)/scan_chains.txt
+  SIGNOFF_CONFIG=signoff/pinafore_grid_sum.toml CAPTURE_SDC=$(ECO_CAPTURE_SDC) \
+  POWER=$(ECO_DIR)/power POWER_BENCH=$(ECO_SRC)/tb ATPG_FLAGS="$(ECO_ATPG_FLAGS)" -o $(ECO_NETLIST) \
+  -o $(ECO_RESULTS)/scan_chains.txt
 
 # the frozen table of the ECO's sign-off, with the derivation's dead cells and new flops as exceptions;
 # eco-frozen-table-check fails where the committed table differs from the one that the edit gives

@@ -24,6 +24,9 @@ $(HANDOFF_CHAINS): $(RESULTS)/5_stitch.odb
 endif
 endif
 
+# revision B hands off its own capture-mode constraints
+CAPTURE_SDC ?= constraints/capture.sdc
+
 HANDOFF_SCRIPTS := flow/extract.tcl flow/handoff.tcl flow/chain_definitions.tcl flow/handoff_netlist.tcl flow/handoff_annotation.tcl \
   flow/check_handoff.py
 
@@ -35,7 +38,7 @@ HANDOFF_SCRIPTS := flow/extract.tcl flow/handoff.tcl flow/chain_definitions.tcl 
 # never see them rewritten
 handoff: $(HANDOFF_WORK)/views.done
 
-$(HANDOFF_WORK)/views.done: $(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_NETLIST) $(HANDOFF_CHAINS) $(SDC_FILES) $(HANDOFF_SCRIPTS)
+$(HANDOFF_WORK)/views.done: $(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_NETLIST) $(HANDOFF_CHAINS) $(SDC_FILES) $(CAPTURE_SDC) $(HANDOFF_SCRIPTS)
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF)/constraints $(HANDOFF_WORK) $(LOGS)
 	for corner in $(HANDOFF_CORNERS); do \
@@ -47,6 +50,7 @@ $(HANDOFF_WORK)/views.done: $(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOF
 	cp $(HANDOFF_GDS) $(HANDOFF)/pinafore_chip.gds
 	cp $(HANDOFF_NETLIST) $(HANDOFF)/pinafore_chip.v
 	cp constraints/*.sdc $(HANDOFF)/constraints/
+	cp $(CAPTURE_SDC) $(HANDOFF)/constraints/capture.sdc
 	CHAIN_DB=$(HANDOFF_DB) CHAIN_LIST=$(HANDOFF_CHAINS) CHAIN_SDC=constraints/func.sdc CHAIN_DIR=$(HANDOFF)/chains \
 	  $(ROUTER) -log $(LOGS)/handoff_chains.log flow/chain_definitions.tcl > /dev/null
 	grep "^chain " $(LOGS)/handoff_chains.log

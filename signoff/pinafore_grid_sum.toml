@@ -38,9 +38,10 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# capture times scan_en, from the patched copy of its constraints that make eco-src writes
 [[mode]]
 name = "capture"
-sdc = ["constraints/capture.sdc"]
+sdc = ["build/eco/grid_sum/src/constraints/capture.sdc"]
 
 [[mode]]
 name = "mbist"
