@@ -253,18 +253,31 @@ directly, and ``scan_out`` shows the last flop of each chain. In function
 wrapper's read register captures a compaction of its macro's inputs
 (Pinafore-ACQ specification, Memories).
 
-Each mode's constraints hold ``test_mode`` and ``scan_en`` constant, so
-sign-off does not time them. The clock mux and the reset bypasses are plain
-mux cells, so ``test_mode`` changes only while ``clk_core`` and ``smp_clk``
-are both low or stopped. At the slow corner ``scan_en`` reaches its 4,255
-loads 0.9 to 7.6 ns after its pad, and ``test_mode`` reaches its loads within
-7.8 ns, while ``clk_core`` reaches its registers 2.7 to 3.0 ns after its own
-pad (timing run on the flow-16 layout with sign-off's slow parasitics; not
-repeated on flow-17, whose clock reaches its registers 2.97 to 3.33 ns after
-the pad).
-``scan_en`` therefore changes while ``clk_core`` is low and at least 10 ns
-before its next rising edge, which in a 40 ns cycle is 20 to 30 ns after a
-rising edge.
+``scan_en`` may change from 0 to 16 ns after a rising edge of ``clk_core``,
+both taken at the pads, the window of the scan inputs. The pattern file drives
+it, as every other input, 5 ns after the rising edge, and revision B's
+waveform table states that window. Revision B's capture-mode constraints give
+``scan_en`` this window, so sign-off times its path to each of its 4,285
+loads, the scan flops and the clock gates' enable pins, for setup and hold at
+both corners. A
+change at 0 ns reaches the earliest loads before the clock does, so revision
+B has a chain of six delay cells (sg13g2_dlygate4sd3_1) directly behind the
+``scan_en`` pad, ahead of its buffer tree (Revision B).
+
+Release 2.0's constraints hold ``scan_en`` constant in every mode, so
+sign-off does not time it there. The same pattern timing applies. A timing
+run of release 2.0's layout with revision B's capture constraints and
+sign-off's parasitics (run record eco-5) gives +17.72 ns of setup for a
+change at 16 ns, and hold met for a change from 2.6 ns on: a change at 5 ns
+leaves +2.46 ns at the slow corner and +3.83 ns at the fast one, and a change
+at 0 ns misses by 2.54 ns. On release 2.0 the tester must therefore not move
+``scan_en`` earlier than the pattern file's 5 ns.
+
+``test_mode`` is a constant in every mode of both revisions. The clock mux
+and the reset bypasses are plain mux cells, so ``test_mode`` changes only
+while ``clk_core`` and ``smp_clk`` are both low or stopped. It reaches its
+loads within 7.8 ns of its pad at the slow corner (timing run on the flow-16
+layout with sign-off's slow parasitics).
 
 The memory test runs March C- on all 11 macros at once at 102.3 MHz, once for
 each request, and takes 10,255 core cycles (100.2 us) from the request to
@@ -362,8 +375,12 @@ Revision B is release 2.0's layout with the grid sum register added by an ECO
 (Pinafore-ACQ specification, Revision B). The ECO keeps the outline, the
 ports, the pin shapes and the pad ring, so the pads, supplies, clocks, resets,
 modes and port timing of this document hold for both revisions. The
-constraint files are release 2.0's, since the ECO adds no port, clock, mode or
-timing exception.
+constraint files are release 2.0's but one: revision B's ``capture.sdc`` gives
+``scan_en`` an input delay of 0 to 16 ns against ``clk_core`` in place of its
+case constant (Modes). The ECO also places six delay cells behind the
+``scan_en`` pad and moves no start cell. The chain adds 3.5 to 4.1 ns at the
+slow corner and 1.5 to 1.7 ns at the fast one between the pad and every
+``scan_en`` load, in every mode.
 
 The host tells the revisions apart by ``ID`` (bits 7:0 give the revision), and
 a tester by the IDCODE (bits 31:28). Their values are given in the
@@ -418,8 +435,8 @@ Known limits
   of more than about 300 ns as a block ends can let the next block's first
   writes reach capture word 0 before forward pass 1 has read it
   (Pinafore-ACQ specification, Schedule).
-- ``scan_en`` and ``test_mode`` are not timed by sign-off, and the tester
-  keeps the windows given under Modes.
+- ``test_mode`` is not timed by sign-off in either revision, nor ``scan_en``
+  in release 2.0, and the tester keeps the windows given under Modes.
 - DRC with the kit's extra rules found no marker on the flow-17 layout. A
   release leaves those rules out, so a changed layout needs that run again.
 - A memory test requested while ``test_mode`` is high reports every macro as

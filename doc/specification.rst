@@ -678,7 +678,8 @@ capture the compaction of the macro's inputs (Memories).
 ``scan_en`` drives the 4,241 scan flops and the 14 clock gates. Its tree is
 built by the repair under the fanout limit of eight, and came to 764 cells
 (475 buffers and 289 inverters) in up to 22 levels in flow-16. Every mode
-holds ``scan_en`` constant, so sign-off does not time the tree. A timing run
+of release 2.0 holds ``scan_en`` constant, so sign-off does not time the tree
+there (revision B times it in capture, Revision B). A timing run
 on the flow-16 layout with sign-off's slow parasitics put its arrival at the
 loads 0.9 to 7.6 ns after the pad. The tester's window that follows from this
 is given in the Pinafore-ACQ integration notes (Modes).
@@ -902,6 +903,27 @@ The ECO meets both in its layout stages:
 
 Both are settings of the ECO's make rules (``ECO_COUPLING``, ``ECO_ISOLATE``).
 The run record eco-4 gives the coupling report and the trials behind them.
+
+Scan enable
+~~~~~~~~~~~
+
+Revision B's capture-mode constraints, patched in ``eco/grid_sum/``, give
+``scan_en`` the window of the scan inputs, 0 to 16 ns after a rising edge of
+``clk_core``, in place of its case constant. Sign-off then times its path to
+all 4,285 loads (4,271 scan flops and the 14 clock gates' enable pins) for
+setup and hold. ``test_mode`` stays a case constant, since it changes only
+with the clocks stopped. A change at 0 ns reaches the ``u_grid0`` read
+registers beside the pad 0.41 ns after the edge at the slow corner, while
+``clk_core`` reaches them 3.18 ns after its own, so on release 2.2's layout
+hold missed by 2.54 ns at the slow corner and 1.17 ns at the fast one. The
+ECO therefore places a chain of six sg13g2_dlygate4sd3_1 directly behind the
+``scan_en`` pad cell, ahead of its buffer tree, in the channel beside the pad
+(``flow/eco/scan_enable.tcl``), and moves no start cell. The chain adds 3.5 to
+4.1 ns at the slow corner and 1.5 to 1.7 ns at the fast one, so hold keeps at
+least 0.3 ns at both corners and setup more than 13 ns of the 40 ns period.
+Its six cells are an allowance in the bounds on cells added, stated before
+the first layout stage. The sizing and the figures are in the run record
+eco-5.
 
 Clock sinks
 ~~~~~~~~~~~

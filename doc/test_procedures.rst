@@ -71,8 +71,9 @@ test, which keeps the TAP in reset and the memory test request low.
    ``trst_n``, ``tck``, ``smp_clk``  low
    ================================= ===========================================================
 
-``scan_en`` is set by case analysis in both scan modes, so its edges are not
-timed and it must settle through its buffer tree with the clock stopped.
+In release 2.0 ``scan_en`` is set by case analysis in both scan modes, so its
+edges are not timed and it must settle through its buffer tree with the clock
+stopped. Revision B times it in capture (Revision B).
 ``rst_n`` is timed against ``clk_core`` in test mode, so a pattern may use it
 as an input in capture.
 
@@ -524,6 +525,14 @@ table, in the same chains. The number of flops of each branch in a chain
 changes, and the chain files of revision B give it. The chain of 533 flops
 takes one padding bit in S2, and the shift test runs through every chain of
 the ECO's final netlist.
+
+In revision B ``scan_en`` is timed in capture mode with the window of the
+scan inputs, a change 0 to 16 ns after a rising edge of ``clk_core``
+(Pinafore-ACQ integration notes, Modes). The waveform table of revision B's
+pattern file states that window beside the 5 ns at which every input changes.
+A pattern file of release 2.0 made by the same generator has the same timing
+and states the 5 ns alone. The procedures above change ``scan_en`` with the
+clock stopped, inside the window.
 
 The stuck-at patterns are generated again by the same generator from the
 ECO's final netlist and its chain definitions, in the same STIL procedures
