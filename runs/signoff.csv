@@ -22,16 +22,16 @@ pinafore_grid_sum,bench_idle_from_ns,9.95316e+06
 pinafore_grid_sum,bench_idle_to_ns,1.01532e+07
 pinafore_grid_sum,bench_load_from_ns,7.95394e+06
 pinafore_grid_sum,bench_load_to_ns,8.50394e+06
-pinafore_grid_sum,cell_area_um2,617047
+pinafore_grid_sum,cell_area_um2,617237
 pinafore_grid_sum,core_area_um2,5.91586e+06
 pinafore_grid_sum,die_area_um2,1.03094e+07
 pinafore_grid_sum,excepted_endpoints,754
-pinafore_grid_sum,exceptions,21
-pinafore_grid_sum,hold_slack_ns,0.074367
+pinafore_grid_sum,exceptions,20
+pinafore_grid_sum,hold_slack_ns,0.086596
 pinafore_grid_sum,max_delays_ns,9.775
 pinafore_grid_sum,period_ns,9.775
 pinafore_grid_sum,power_mw,71.9089
 pinafore_grid_sum,setup_slack_ns,0.900092
 pinafore_grid_sum,synth_cells,34428
-pinafore_grid_sum,timed_endpoints,41566
-pinafore_grid_sum,wire_length_um,2.89571e+06
+pinafore_grid_sum,timed_endpoints,45851
+pinafore_grid_sum,wire_length_um,2.90141e+06
