@@ -241,3 +241,14 @@ Not run
   refusal cases.
 - Gate-level simulation with timing of the chain; its delay rests on the
   kit's Liberty and sign-off's parasitics alone.
+
+Release layout
+--------------
+
+The release's layout adds the coupling fix of run record eco-4 (track
+reservation and start net isolation) to this chain, and its DEF differs
+(md5 79978397). In release 2.3's clean-checkout run sign-off passed with
+``--release``, with 481 cells added, and the same session on that run's
+database and parasitics gave the same worst paths of ``scan_en``: hold
++0.997 ns at the slow corner and +0.309 ns at the fast one at
+``u_grid0/rdata[1]``, setup +13.593 ns and +19.824 ns.

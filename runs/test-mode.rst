@@ -136,12 +136,21 @@ Make targets
 output folder, and fails where the command's verdict is a failure. No pending
 row names either configuration.
 
+Release run
+-----------
+
+In release 2.3's clean-checkout run (commit af358ae) ``make
+signoff-test-mode`` ran both configurations on that run's final netlists,
+revision B's now with the ``scan_en`` chain and the isolation buffers. Both
+checks passed on both revisions, with the same notes. ``rtl`` rested 436 of
+15,893 compare points on random runs for release 2.0, as above, and 433 of
+15,983 for revision B, three fewer than on release 2.2's netlist. Those
+points are not proved (``runs/release-2.3.rst``).
+
 Not run
 -------
 
 Neither configuration compares ``scan_out`` or the shift mode (``scan_en``
 high), which are left to the scan shift simulation and the pattern set. No
-other check of the test-mode configurations was run. ``make signoff`` as a
-whole, with the new targets in it, was not run, so the release run's figures
-for these checks are still to come. The command served this case without
+other check of the test-mode configurations was run. The command served this case without
 error, so no own proof stands in for it.
