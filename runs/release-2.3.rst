@@ -189,4 +189,5 @@ The second mutant draw (seed 2, 27 of 30 and 16 of 20) ran in the working
 build on the same sources (``runs/verif-06-second-draw.rst``); the release
 run draws with the default seed only. CI passed from a fresh clone with an
 empty HOME in 808 s on commit e1a9818, whose sources and scripts equal the
-release commit's but for the recorded figures.
+release commit's but for the recorded figures, and in 711 s on commit
+4b65b27, after the release's records.
