@@ -1,5 +1,8 @@
 include tools/tools.mk
 
+# the level that the flow builds: release 2.0 (pinafore) unless a level's own make file calls this one with
+# LEVEL, BUILD, RTL_FILES and MODE_SDC_DIR of its own (mk/pinafore6.mk)
+LEVEL ?= pinafore
 BUILD := build/flow
 RESULTS := $(BUILD)/results
 REPORTS := $(BUILD)/reports
@@ -7,11 +10,13 @@ LOGS := $(BUILD)/logs
 
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 SDC ?= constraints/func.sdc
-SDC_FILES := $(SDC) $(wildcard constraints/*.sdc)
+# each mode's constraints: MODE_SDC_DIR/MODE.sdc
+MODE_SDC_DIR ?= constraints
+SDC_FILES := $(SDC) $(wildcard constraints/*.sdc) $(wildcard $(MODE_SDC_DIR)/*.sdc)
 NETLIST := $(BUILD)/synth/pinafore_chip.v
 
 export FLOW_DIR := $(CURDIR)/flow
-export RESULTS REPORTS THREADS SDC NETLIST
+export RESULTS REPORTS THREADS SDC NETLIST LEVEL
 export RTL_FILES
 export SYNTH_DIR := $(BUILD)/synth
 export SYNTH_SDC := $(SDC)
@@ -97,7 +102,7 @@ REPAIR_MODES := shift capture mbist func
 $(RESULTS)/7_macro_hold.odb: $(RESULTS)/7_cts.odb flow/macro_hold.tcl $(SDC_FILES)
 	cp $< $@
 	for mode in $(REPAIR_MODES); do \
-	  MODE=$$mode MODE_SDC=constraints/$$mode.sdc MODE_DB_IN=$@ MODE_DB_OUT=$@ \
+	  MODE=$$mode MODE_SDC=$(MODE_SDC_DIR)/$$mode.sdc MODE_DB_IN=$@ MODE_DB_OUT=$@ \
 	    $(ROUTER) -log $(LOGS)/7_macro_hold_$$mode.log flow/macro_hold.tcl > /dev/null || exit 1; \
 	  grep "^macro hold $$mode:.*added" $(LOGS)/7_macro_hold_$$mode.log; \
 	done
@@ -105,7 +110,7 @@ $(RESULTS)/7_macro_hold.odb: $(RESULTS)/7_cts.odb flow/macro_hold.tcl $(SDC_FILE
 $(RESULTS)/7_modes.odb: $(RESULTS)/7_macro_hold.odb flow/repair_mode.tcl $(SDC_FILES)
 	cp $< $@
 	for mode in $(REPAIR_MODES); do \
-	  MODE=$$mode MODE_SDC=constraints/$$mode.sdc MODE_DB_IN=$@ MODE_DB_OUT=$@ \
+	  MODE=$$mode MODE_SDC=$(MODE_SDC_DIR)/$$mode.sdc MODE_DB_IN=$@ MODE_DB_OUT=$@ \
 	    $(ROUTER) -log $(LOGS)/7_mode_$$mode.log flow/repair_mode.tcl > /dev/null || exit 1; \
 	done
 
@@ -131,7 +136,7 @@ $(RESULTS)/10_eco.odb: $(RESULTS)/9_route.odb flow/extract.tcl flow/eco.tcl $(SD
 	      $(ROUTER) -log $(LOGS)/10_eco_$${round}_extract_$$corner.log flow/extract.tcl > /dev/null || exit 1; \
 	  done; \
 	  ECO_SPEF_SLOW=$(RESULTS)/10_eco_slow.spef ECO_SPEF_FAST=$(RESULTS)/10_eco_fast.spef \
-	  ECO_MODE=$$mode ECO_SDC=constraints/$$mode.sdc ECO_DB_IN=$@ ECO_DB_OUT=$@ \
+	  ECO_MODE=$$mode ECO_SDC=$(MODE_SDC_DIR)/$$mode.sdc ECO_DB_IN=$@ ECO_DB_OUT=$@ \
 	    $(ROUTER) -log $(LOGS)/10_eco_$${round}_$$mode.log flow/eco.tcl > /dev/null || exit 1; \
 	  grep "^eco $$mode:" $(LOGS)/10_eco_$${round}_$$mode.log; \
 	done
@@ -167,7 +172,7 @@ SIGNOFF_OUT ?= build/signoff/full
 clock-reports: $(RESULTS)/11_fill.odb flow/clock_report.tcl $(SDC_FILES)
 	for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
 	  spef=$$(ls $(SIGNOFF_OUT)/parasitics/$${corner}_*.spef | head -1); \
-	  CHECK_DB=$(RESULTS)/11_fill.odb CHECK_SDC=constraints/$$mode.sdc CHECK_CORNER=$$corner CHECK_SPEF=$$spef \
+	  CHECK_DB=$(RESULTS)/11_fill.odb CHECK_SDC=$(MODE_SDC_DIR)/$$mode.sdc CHECK_CORNER=$$corner CHECK_SPEF=$$spef \
 	    CHECK_OUT=$(REPORTS)/clocks_$${mode}_$$corner.tsv \
 	    $(ROUTER) -log $(LOGS)/clocks_$${mode}_$$corner.log flow/clock_report.tcl > /dev/null || exit 1; \
 	done; done
@@ -267,7 +272,7 @@ MODES := func shift capture mbist
 
 ci-flow: $(RESULTS)/5_stitch.odb
 	status=0; for mode in $(MODES); do \
-	  CHECK_DB=$(RESULTS)/5_stitch.odb CHECK_SDC=constraints/$$mode.sdc \
+	  CHECK_DB=$(RESULTS)/5_stitch.odb CHECK_SDC=$(MODE_SDC_DIR)/$$mode.sdc \
 	    $(ROUTER) -log $(LOGS)/checks_$$mode.log flow/checks.tcl > /dev/null || status=1; \
 	  python3 flow/check_log.py $(LOGS)/checks_$$mode.log || status=1; \
 	done; \
@@ -284,3 +289,4 @@ include mk/patterns.mk
 include mk/pattern_sim.mk
 include mk/atpg_cases.mk
 include mk/eco.mk
+include mk/pinafore6.mk

@@ -15,6 +15,10 @@ SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 
 NORTH_ROW = ["u_cap_u", "u_bank0_u", "u_bank1_u", "u_spec_u", "u_grid0"]
 SOUTH_ROW = ["u_cap_l", "u_bank0_l", "u_bank1_l", "u_spec_l", "u_grid1"]
+# the middle band's macros of each level from west to east, the last flush with the east core edge and
+# each other a channel west of the next, all centred on the band
+BANDS = {"pinafore": ["u_replica"], "pinafore6": ["u_grid2", "u_replica"]}
+CORRIDOR = 250.0
 
 # signal pads of each side in the order of the plan, west and east from south to north, north and south from west to east
 PAD_SIDES = {
@@ -154,7 +158,7 @@ def check_pad_ring(design, masters, core):
             fail(f"{count} {kind} pads, not 6")
 
 
-def check_macros(design, masters, core, macros):
+def check_macros(design, masters, core, macros, band):
     boxes = {wrapper: footprint(component, masters[component["master"]]) for wrapper, component in macros.items()}
     for row, expected, edge in ((NORTH_ROW, "N", 3), (SOUTH_ROW, "FS", 1)):
         present = [wrapper for wrapper in row if wrapper in macros]
@@ -175,16 +179,28 @@ def check_macros(design, masters, core, macros):
             channel = boxes[second][0] - boxes[first][2]
             if abs(channel - CHANNEL) > 0.01:
                 fail(f"channel between {first} and {second} is {channel:.2f} um, not {CHANNEL} um")
-    if "u_replica" not in macros:
-        fail("no replica macro")
-    else:
-        box = boxes["u_replica"]
-        if macros["u_replica"]["orient"] != "N":
-            fail(f"u_replica is placed {macros['u_replica']['orient']}, not N")
-        if abs(box[2] - core[2]) > 0.01:
-            fail("u_replica is not flush with the east core edge")
+    east = core[2]
+    for wrapper in reversed(band):
+        if wrapper not in macros:
+            fail(f"no {wrapper} macro in the band")
+            continue
+        box = boxes[wrapper]
+        if macros[wrapper]["orient"] != "N":
+            fail(f"{wrapper} is placed {macros[wrapper]['orient']}, not N")
+        if abs(box[2] - east) > 0.01:
+            fail(f"{wrapper} is not {'flush with the east core edge' if east == core[2] else 'a channel west of the next band macro'}")
         if abs((box[1] + box[3]) / 2 - (core[1] + core[3]) / 2) > 5.0:
-            fail("u_replica is not centred on the middle band")
+            fail(f"{wrapper} is not centred on the middle band")
+        corridor = min((max(other[1] - box[3], box[1] - other[3]) for name, other in boxes.items()
+                        if name not in band and max(other[0] - box[2], box[0] - other[2]) < 0), default=None)
+        if corridor is None or corridor < CORRIDOR:
+            fail(f"{wrapper}: corridor of {corridor} um to the macro rows, under {CORRIDOR} um")
+        else:
+            print(f"{wrapper}: corridors of {corridor:.2f} um at least")
+        east = box[0] - CHANNEL
+    extra = sorted(set(macros) - set(NORTH_ROW) - set(SOUTH_ROW) - set(band))
+    if extra:
+        fail(f"macros outside the plan's rows and band: {extra}")
     wrappers = list(boxes)
     for index, first in enumerate(wrappers):
         box = boxes[first]
@@ -209,7 +225,7 @@ def check_macros(design, masters, core, macros):
         height = master["height"]
         placed = component["y"] + (height - local if component["orient"] in ("FS", "S") else local)
         centre = component["y"] + height / 2
-        if wrapper == "u_replica":
+        if wrapper in band:
             continue
         if (placed - centre) * (middle - centre) <= 0:
             fail(f"{wrapper}: signal pins face away from the middle band")
@@ -301,6 +317,8 @@ def main():
     parser.add_argument("--routed", action="store_true",
                         help="a routed layout, whose utilization the layout check holds to its limit in place of the placement target")
     parser.add_argument("--flow", default=os.path.dirname(os.path.abspath(__file__)))
+    parser.add_argument("--level", choices=sorted(BANDS), default=os.environ.get("LEVEL", "pinafore"),
+                        help="the level whose band is checked (default: LEVEL, else pinafore)")
     arguments = parser.parse_args()
 
     kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
@@ -322,7 +340,7 @@ def main():
 
     check_utilization(design, masters, core, macros, not arguments.routed)
     check_pad_ring(design, masters, core)
-    check_macros(design, masters, core, macros)
+    check_macros(design, masters, core, macros, BANDS[arguments.level])
     check_keepouts(design, masters, macros, not arguments.global_placement)
     if arguments.chains:
         check_chains(arguments.chains, design)

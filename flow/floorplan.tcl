@@ -9,9 +9,11 @@ source $platform/setRC.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# the level's rows, band and frozen height
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "pinafore"}]
+source $::env(FLOW_DIR)/levels/$level.tcl
+
 # macros by the wrapper that holds them
-set north_row {u_cap_u u_bank0_u u_bank1_u u_spec_u u_grid0}
-set south_row {u_cap_l u_bank0_l u_bank1_l u_spec_l u_grid1}
 set macro {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "BLOCK"} {
@@ -20,7 +22,7 @@ foreach inst [$block getInsts] {
     dict set macro $wrapper $inst
   }
 }
-foreach wrapper [concat $north_row $south_row u_replica] {
+foreach wrapper [concat $north_row $south_row $band] {
   if {![dict exists $macro $wrapper]} {
     error "no macro found for $wrapper"
   }
@@ -63,10 +65,12 @@ set core_width [expr {ceil($row_width / $site_width) * $site_width}]
 set derived_height [expr {($macro_area + $cell_area) / $utilization / $core_width}]
 set derived_height [expr {round($derived_height / $row_height) * $row_height}]
 
-# the outline is frozen with the RTL at 54% of the design of that freeze; the
-# height derived from this netlist must stay within 2% of it
-set core_height 1617.84
-if {abs($derived_height - $core_height) > 0.02 * $core_height} {
+# the outline is frozen with the RTL at 54% of the design of that freeze (the level's core_height); the
+# height derived from this netlist must stay within 2% of it. Before the freeze the derived height is taken.
+if {$core_height eq ""} {
+  set core_height $derived_height
+  puts [format "floorplan: no frozen outline, core height %.2f um derived at 54%%" $core_height]
+} elseif {abs($derived_height - $core_height) > 0.02 * $core_height} {
   error [format "floorplan: 54%% utilization now needs a core %.2f um high, against the frozen %.2f um" $derived_height $core_height]
 }
 
@@ -125,12 +129,63 @@ foreach wrapper $south_row {
   set x [expr {$x + double([[$inst getMaster] getWidth]) / $dbu + $channel}]
 }
 
-# replica at the east end of the middle band, centred on it
-set inst [dict get $macro u_replica]
-set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
-set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
-set replica_y [expr {round(($core_ly + $core_uy - $height) / 2.0 / 0.42) * 0.42}]
-place_macro -macro_name [$inst getName] -location [list [expr {$core_ux - $width}] $replica_y] -orientation R0 -exact
+# the band's macros at the east end of the middle band, centred on it, the last flush with the east core
+# edge and each other a channel west of the next
+set x $core_ux
+foreach wrapper [lreverse $band] {
+  set inst [dict get $macro $wrapper]
+  set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+  set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
+  set band_y [expr {round(($core_ly + $core_uy - $height) / 2.0 / 0.42) * 0.42}]
+  place_macro -macro_name [$inst getName] -location [list [expr {$x - $width}] $band_y] -orientation R0 -exact
+  set x [expr {$x - $width - $channel}]
+}
+
+# the floorplan stops on a macro overlap, a channel under 60 um, or a corridor under 250 um between a band
+# macro and a row macro above or below it
+set corridor_min 250.0
+set boxes {}
+foreach wrapper [concat $north_row $south_row $band] {
+  set box [[dict get $macro $wrapper] getBBox]
+  lappend boxes [list $wrapper [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+    [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+}
+foreach first $boxes {
+  lassign $first name ax0 ay0 ax1 ay1
+  foreach second $boxes {
+    lassign $second other bx0 by0 bx1 by1
+    if {$name >= $other} {
+      continue
+    }
+    set gap_x [expr {max($bx0 - $ax1, $ax0 - $bx1)}]
+    set gap_y [expr {max($by0 - $ay1, $ay0 - $by1)}]
+    if {$gap_x < 0 && $gap_y < 0} {
+      error "floorplan: $name overlaps $other"
+    }
+    if {$gap_y < 0 && $gap_x < $channel - 0.01} {
+      error [format "floorplan: the channel between %s and %s is %.2f um, under %.0f um" $name $other $gap_x $channel]
+    }
+    set in_band [expr {[lsearch $band $name] >= 0 || [lsearch $band $other] >= 0}]
+    set in_rows [expr {[lsearch $band $name] < 0 || [lsearch $band $other] < 0}]
+    if {$in_band && $in_rows && $gap_x < 0 && $gap_y < $corridor_min} {
+      error [format "floorplan: the corridor between %s and %s is %.2f um, under %.0f um" $name $other $gap_y $corridor_min]
+    }
+  }
+}
+foreach wrapper $band {
+  set corridor 1e9
+  foreach entry $boxes {
+    lassign $entry other bx0 by0 bx1 by1
+    if {[lsearch $band $other] >= 0} {
+      continue
+    }
+    lassign [lindex $boxes [lsearch -index 0 $boxes $wrapper]] name ax0 ay0 ax1 ay1
+    if {max($bx0 - $ax1, $ax0 - $bx1) < 0} {
+      set corridor [expr {min($corridor, max($by0 - $ay1, $ay0 - $by1))}]
+    }
+  }
+  puts [format "floorplan: %s in the band, corridors of %.2f um at least" $wrapper $corridor]
+}
 
 foreach inst [dict values $macro] {
   $inst setPlacementStatus FIRM

@@ -1,4 +1,4 @@
-POWER := build/power
+POWER ?= build/power
 POWER_BENCH ?= tb
 POWER_CHECK = python3 verify/power_idle.py --bench $(POWER_BENCH)
 PLACED_DEF := $(RESULTS)/6_place.def

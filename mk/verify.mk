@@ -1,4 +1,4 @@
-VERIFY := build/verif
+VERIFY ?= build/verif
 STITCHED := $(VERIFY)/netlist/pinafore_chip.v
 STITCHED_PROVE := $(VERIFY)/netlist/pinafore_chip_prove.v
 FINAL_PROVE := $(VERIFY)/netlist/final_prove.v

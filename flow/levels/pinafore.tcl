@@ -1,0 +1,12 @@
+# release 2.0: the floorplan's settings, read by floorplan.tcl
+
+# macro rows from west to east; the north row faces south, the south row is mirrored
+set north_row {u_cap_u u_bank0_u u_bank1_u u_spec_u u_grid0}
+set south_row {u_cap_l u_bank0_l u_bank1_l u_spec_l u_grid1}
+
+# the middle band's macros from west to east, the last flush with the east core edge
+set band {u_replica}
+
+# the outline is frozen with the RTL at 54% of the design of that freeze; the height derived from a
+# later netlist must stay within 2% of it
+set core_height 1617.84
