@@ -10,8 +10,10 @@ it. Rows S1 to S5 are the second round, rows V1 to V3 the review of the
 revision for production test that release 2.0 carries, rows E1 to E4 the
 review of revision B, the grid sum added by an ECO on release 2.0's routed
 database, rows E5 to E7 the review of the same ECO redone with margin for
-release 2.2, and rows E8 to E13 the review of release 2.3, which signs
-revision B off in full. Run names are those of the testbench (``+test=NAME``).
+release 2.2, rows E8 to E13 the review of release 2.3, which signs
+revision B off in full, and rows D1 to D5 the review of the six-bin
+derivative, ``pinafore6``. Where a covering check has not yet run, its cell
+says so. Run names are those of the testbench (``+test=NAME``).
 
 .. list-table:: Findings
    :header-rows: 1
@@ -343,10 +345,78 @@ revision B off in full. Run names are those of the testbench (``+test=NAME``).
      - Each approach runs alone first, and a combination only after both are
        judged.
      - the run record's attempts
+   * - D1
+     - serious
+     - ``pinafore_chip`` instantiates ``acq_core`` with four bins, the design
+       file names the top without parameters, and a bench may not override
+       them, so sign-off's RTL, coverage and equivalence checks would
+       elaborate 11 macros against a netlist of 12. The chip testbench is
+       written for four bins and 11 macros and accepts ``BLOCK_CYCLES`` of
+       65,065 to 65,086 only, where six bins give about 91,930, so the
+       workload run fails. The memory-test bench shifts 12 bits of a 13-bit
+       register.
+     - A patch set of the derivative's own, applied after revision B's, sets
+       six bins on ``pinafore_chip`` and the identity, and makes both benches
+       take the bins, the macros, the cycle window, the fault pattern and the
+       register length from one localparam. The bench cases are made again
+       from the model at six bins.
+     - sign-off's ``design``, ``bench``, ``rtl`` and ``equiv`` checks on
+       ``pinafore6``; the workload run's ``bench_block_cycles`` (at most
+       102,300); the memory-test simulation of the final netlist with planted
+       faults. Open: the derivative's patch set of commit 625a2c9 changes the
+       RTL alone (bins, ``ID`` and IDCODE), and none of these has run on the
+       derivative.
+   * - D2
+     - serious
+     - The derivative's RTL is final before its first synthesis and its
+       outline is fixed at RTL freeze, but its locked limits held no die-area
+       goal, and the rows could still change to two rows of six (a die of
+       about 11.3 mm2 against 11.0 mm2) after a routed pass. The outline
+       could then move after the freeze with nothing to hold it.
+     - The derivative's RTL freeze is declared at the end of its first full
+       pass. Its outline is fixed then by the floorplan script's derivation
+       at 54% and joins the locked limits as a die-area goal. Two rows of six
+       are allowed only before the freeze, for a reason recorded in a run
+       record.
+     - the floorplan check in CI; sign-off's ``die_area_um2`` goal once it is
+       in the locked limits. Open: CI does not yet run the derivative's
+       flow, and the goal joins the limits at the freeze.
+   * - D3
+     - minor
+     - The plan gave 12 pass bits, 12 fail bits and done, 25 bits in all.
+       ``tap_ctrl`` captures one fail bit per macro and done, 13 bits at six
+       bins, so a tester that followed the plan would read 12 bits of its own
+       TDI.
+     - A 13-bit register with done in bit 12, given in the specification and
+       the test procedures.
+     - the memory-test simulation of the final netlist through the TAP.
+       Open: not yet run.
+   * - D4
+     - minor
+     - The cell setting was raised from 62,000 to 64,000 for six bins.
+       Sign-off's size check takes ``cells`` as the planned size and allows
+       a margin above it, so raising it for a derivative whose logic grows by
+       under 1,000 cells loosens a locked figure.
+     - ``cells`` stays at 62,000, as for ``pinafore``.
+     - sign-off's ``size`` check on ``pinafore6``. Open: not yet run (the
+       derivative's first synthesis gave 35,058 cells).
+   * - D5
+     - minor
+     - CI had no ``signoff run --early`` and no equivalence proof of the
+       placed netlist for the new level, as every other level has, so a fault
+       there would show only in ``make signoff``.
+     - CI runs both for ``pinafore6``, and the whole of CI is timed again
+       against its 20 minutes.
+     - CI's log. Open: CI has no step for the derivative yet.
 
 Noted and left to the ECO's repair: the new path from ``grid_sum`` into
 ``reg_rdata`` is one gate deep between two gated branches of ``clk_core``, so
 its hold slack at the fast corner is reported in the run record.
+
+Corrected in the review of the derivative: the plan expected the idle ratio
+to fall at six bins, but the idle check's full-load window lies inside the
+processing of a block, which draws the same power a cycle at four and six
+bins. The ratio is expected to stay near release 2.0's 8.5%.
 
 Open points
 -----------

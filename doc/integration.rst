@@ -12,7 +12,8 @@ Pinafore-ACQ interface. The scan and memory test sequences are given in Test
 Procedures. Figures are those of run flow-17, the layout of release 2.0,
 unless another run is named. Revision B (releases 2.1 and 2.2) adds one
 register by an ECO on that layout, and section Revision B gives what changes for the
-integrator.
+integrator. The six-bin derivative has 12 macros in an outline of its own,
+and section Six-bin derivative gives what changes for it.
 
 Pads
 ----
@@ -406,6 +407,77 @@ SRAM read path, at the same slack. The grid sum toggles only in a search's
 last block, on a branch that is stopped while the chip is idle, so idle power
 is expected to stay at release 2.0's figure. DRC with the kit's extra rules
 (Known limits) must be run again on the ECO's layout.
+
+Six-bin derivative
+------------------
+
+The six-bin derivative, level ``pinafore6``, is revision B with six Doppler
+bins and a third grid macro, ``u_grid2``, in the middle band west of
+``u_replica``. It is laid out from its own netlist in an outline of its own
+(Pinafore-ACQ specification, Six-bin derivative). A host tells it apart by
+``ID`` and a tester by the part number of the IDCODE, whose values are given
+in the Pinafore-ACQ interface, section Revisions.
+
+Outline and pads
+~~~~~~~~~~~~~~~~
+
+The outline is derived by the floorplan script at 54% utilization and fixed
+at the derivative's RTL freeze. The die is as wide as release 2.0's and
+taller, by the derivation of the specification (Six-bin derivative,
+Outline).
+
+.. outline: to be filled at RTL freeze
+
+The pad ring is release 2.0's: the same 64 pads on the same sides in the same
+order, with the same pad cells, numbers, supply pads and bond pads. The pads
+are spread evenly along each side, so on the south and north sides they keep
+the positions of the table of Pads, while the centres of the west and east
+pads and the height of the north row follow the outline. The final DEF of
+the derivative's layout gives them. Every supply pad feeds the same nets as
+in Supplies, and all six pads of each core rail must be bonded.
+
+Registers and memory test
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register map is revision B's. ``PEAK`` reports bins 0 to 5, ``MEM_ADDR``
+selects grid macros 0 to 2 as memories 1 to 3, ``GRID_SUM`` can set bit 29,
+and ``BLOCK_CYCLES`` reads about 90% of a block instead of 64%
+(Pinafore-ACQ interface, Six-bin derivative). Host software that
+reads the whole grid must read three grid macros. Software that checks
+``ID`` must accept the derivative's value.
+
+The memory test runs March C- on all 12 macros at once, in the same 10,255
+core cycles. The MBIST data register holds 13 bits, done in bit 12 and one
+fail bit per macro in bits 11 to 0, with ``u_grid2`` in bit 11. A tester
+takes the register's length from the IDCODE (Test Procedures, Six-bin
+derivative).
+
+Scan enable in capture
+~~~~~~~~~~~~~~~~~~~~~~
+
+``scan_en`` may change from 0 to 16 ns after a rising edge of ``clk_core``,
+both taken at the pads, as in revision B (Modes). The derivative's capture
+constraints are revision B's, so sign-off times ``scan_en`` to every load,
+the scan flops and the clock gates' enable pins, for setup and hold at both
+corners from its first run. For a change at 0 ns to meet hold, a stage of
+the flow must place a delay behind the ``scan_en`` pad, ahead of its buffer
+tree. Its cells and the slack that it gives are recorded with the
+derivative's first layout. The pattern file drives ``scan_en``, as every other input, 5 ns after
+the rising edge and states the window. ``test_mode`` stays a case constant
+and changes only while the clocks are stopped.
+
+Views and figures
+~~~~~~~~~~~~~~~~~
+
+``make pinafore6-handoff`` writes the same set of views, in the same formats
+and under the same file names, from the derivative's filled layout into
+``build/pinafore6/flow/handoff``. Its chain files and scan patterns are its
+own, and patterns of release 2.0 or revision B must not be applied to it.
+
+The timing, insertion delay, power and IR-drop figures of this document are
+release 2.0's. The derivative's are measured on its own layout and kept in
+its run records. Its paths run for 90% of a block instead of 64%, so its
+sustained power and IR drop are expected to be higher than release 2.0's.
 
 Estimates
 ---------

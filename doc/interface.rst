@@ -2,9 +2,9 @@ Pinafore-ACQ interface
 ======================
 
 This document specifies what is seen at the pins of ``pinafore_chip`` and in
-its registers, for revision A (release 2.0) and revision B (releases 2.1 and
-2.2).
-Both revisions have the same pins and timing, and differ only where the
+its registers, for revision A (release 2.0), revision B (releases 2.1 and
+2.2) and the six-bin derivative (level ``pinafore6``).
+All three have the same pins and timing, and differ only where the
 section Revisions states. The processing itself is specified in the
 Pinafore-ACQ specification.
 
@@ -129,8 +129,8 @@ Grid sum
 Revision B adds ``GRID_SUM``, the sum of both cells of every grid write that
 the peak search takes, which are the writes of the search's last block. After
 a search it is the sum of the 2,048 x ``DOPPLER_BINS`` final cells of the grid
-(8,192 at four bins). Bits 29:0 hold the sum and bits 31:30 read 0. The
-largest sum fits in 30 bits at every accepted bin count (Pinafore-ACQ
+(8,192 at four bins, 12,288 at six). Bits 29:0 hold the sum and bits 31:30
+read 0. The largest sum fits in 30 bits at every accepted bin count (Pinafore-ACQ
 specification, Combine), so the register never wraps.
 
 ``GRID_SUM`` is cleared and updated in the same cycles as ``PEAK``:
@@ -227,7 +227,7 @@ boundary cells, so there is no boundary-scan register, EXTEST or SAMPLE.
    ====== ========== ==================================================================
    code   name       data register
    ====== ========== ==================================================================
-   0001   IDCODE     32 bits: version (31:28), part 0xAC00 (27:12), no manufacturer code
+   0001   IDCODE     32 bits: version (31:28), part (27:12), no manufacturer code
    1000   MBIST      MACROS+1 bits: bit MACROS done, bits MACROS-1:0 fail per macro
    1111   BYPASS     1 bit
    others BYPASS     1 bit
@@ -256,23 +256,56 @@ with the first sample after the reset. The handshake needs ``smp_clk`` running.
 Revisions
 ---------
 
-Revision B is revision A with the grid sum added. Bits 7:0 of ``ID`` give the
-revision, and bits 31:8 hold the letters PAC in ASCII. Bits 31:28 of the
-IDCODE give its version. Either register tells the revisions apart.
+Revision B is revision A with the grid sum added. The six-bin derivative is
+revision B with ``DOPPLER_BINS`` at 6 and a third grid macro. Bits 7:0 of
+``ID`` give the revision, and bits 31:8 hold the letters PAC in ASCII. Bits
+31:28 of the IDCODE give its version and bits 27:12 its part number. Either
+register tells the three apart.
 
 .. table:: Differences between the revisions
 
-   ======================= ============================= =================================
-   item                    revision A (release 2.0)      revision B (release 2.1)
-   ======================= ============================= =================================
-   ``ID`` (0x00)           0x5041_4301                   0x5041_4302
-   IDCODE (TAP 0001)       0x1AC0_0001                   0x2AC0_0001
-   address 0x0A            not listed: reads 0, ignores  ``GRID_SUM``, read-only
-                           writes
-   scan chains             Test procedures, Chains       Test procedures, Revision B
-   ======================= ============================= =================================
+   ======================= ============================= ============================= =================================
+   item                    revision A (release 2.0)      revision B (release 2.1)      six-bin derivative
+   ======================= ============================= ============================= =================================
+   ``ID`` (0x00)           0x5041_4301                   0x5041_4302                   0x5041_4306
+   IDCODE (TAP 0001)       0x1AC0_0001                   0x2AC0_0001                   0x1AC0_6001 (version 1,
+                                                                                       part 0xAC06)
+   address 0x0A            not listed: reads 0, ignores  ``GRID_SUM``, read-only       ``GRID_SUM``, read-only,
+                           writes                                                      bit 29 in use
+   Doppler bins            4                             4                             6
+   bin-dependent ranges    four bins                     four bins                     six bins (below)
+   MBIST data register     12 bits                       12 bits                       13 bits
+   scan chains             Test procedures, Chains       Test procedures, Revision B   Test procedures, Six-bin
+                                                                                       derivative
+   ======================= ============================= ============================= =================================
 
-The pins, their timing, every other register, ``BLOCK_CYCLES``, ``busy`` and
-``irq`` are the same in both revisions. A host that reads neither ``ID`` nor
-address 0x0A, and a tester that captures no IDCODE and shifts no scan chain,
-see no difference between them.
+The pins, their timing, every other register, ``busy`` and ``irq`` are the
+same in all three. A host that reads neither ``ID`` nor address 0x0A, and a
+tester that captures no IDCODE and shifts no scan chain, see no difference
+between revisions A and B.
+
+Six-bin derivative
+~~~~~~~~~~~~~~~~~~
+
+The derivative accumulates six Doppler bins, b = 0 to 5, whose offsets
+``DOPPLER`` sets as at four bins. Its registers differ from revision B's only
+in the identity and in the ranges that follow the bin count:
+
+.. table:: Registers of the derivative
+
+   ================ ===========================================================================
+   register         at six bins
+   ================ ===========================================================================
+   ``PEAK``         bin (30:28) 0 to 5
+   ``BLOCK_CYCLES`` 16:0, between 91,909 and 91,930 after a block processed without an error
+                    (Pinafore-ACQ specification, Six-bin derivative)
+   ``GRID_SUM``     29:0, at most 805,294,080 (6 x 2,048 x 65,535), so bit 29 can be set;
+                    bits 31:30 read 0
+   ``MEM_ADDR``     memory (14:12) 0 for the replica and 1 to 3 for grid macros 0 to 2 (bins 0
+                    and 1, 2 and 3, 4 and 5); 4 to 7 read as zero and ignore writes
+   ================ ===========================================================================
+
+At four bins the largest grid sum is 0x1FFF_E000, below 2^29, and memory 3
+reads as zero. The MBIST data register's 13 bits hold done in bit 12 and the
+fail bits in 11:0, in the order of TAP, which puts ``u_grid2`` in bit 11
+(Test Procedures, section Six-bin derivative).

@@ -23,6 +23,11 @@ same function and the timing margin of release 2.0. Everything in this specifica
 both revisions except where it names revision B. The figures of runs and
 layouts are those of release 2.0, or of the earlier run that they name.
 
+The six-bin derivative, level ``pinafore6``, is revision B with six Doppler
+bins and a third grid macro, laid out in an outline of its own (section
+Six-bin derivative). Where that section states nothing else, the derivative
+follows revision B.
+
 Data flow
 ---------
 
@@ -1015,3 +1020,201 @@ The figures of revision B that the ECO run measures (cells, area,
 utilization, setup and hold slack, skew, clock slew, hold buffers, power,
 IR drop, idle power, chain lengths, test coverage and pattern count) are kept
 in the run record eco-3 and in the record of release 2.2, beside release 2.0's and release 2.1's.
+
+Six-bin derivative
+------------------
+
+The derivative searches six Doppler bins per grid set instead of four, so
+that one search covers half as much again of the frequency uncertainty in the
+same time. Its function is revision B's with ``DOPPLER_BINS`` at 6, the top of
+the accepted range. It is a second level, ``pinafore6``, synthesized, placed
+and routed from its own netlist, and it is not an ECO. Release 2.0 and
+revision B stay as released, and ``make signoff`` keeps building and signing
+off both.
+
+Sources and flow
+~~~~~~~~~~~~~~~~
+
+``make pinafore6-src`` copies release 2.0's sources to
+``build/pinafore6/src``, applies revision B's patches (``eco/grid_sum/``) and
+then the derivative's own (``derivative/pinafore6/``), and stops where a patch
+no longer applies exactly. Neither release 2.0's RTL nor revision B's patches
+are edited. The derivative's patch sets ``DOPPLER_BINS`` to 6 on the instance
+of ``acq_core`` in ``pinafore_chip``, because sign-off takes the top without
+parameters, and sets the identity (Identity below). Below ``acq_core`` the
+grid select, the read-modify-write, the register file's memory select, the
+sequencer's bin loop and the TAP's result register already follow the
+parameter. The chip testbench and the memory-test bench must take the bin
+count, the macro count, the window of ``BLOCK_CYCLES``, the expected fault
+pattern and the result register's length from one localparam, and the bench
+cases are made again from the reference model at six bins.
+
+``make pinafore6-TARGET`` runs a target of the flow on the derivative in its
+own folder, ``build/pinafore6/flow`` (for example ``make pinafore6-gds``), and
+``signoff run signoff/pinafore6.toml`` signs it off. Its locked limits
+(``signoff/pinafore6.limits.toml``) are those of ``pinafore``: the same
+corners, clocks, modes, port budgets, IR-drop limit, cell setting of 62,000
+and throughput goal. Only the die-area goal is missing until the RTL freeze.
+
+Grid and floorplan
+~~~~~~~~~~~~~~~~~~
+
+The grid has three macros, so the chip holds 12. Each keeps the word layout
+of Combine.
+
+.. table:: Grid macros of the derivative
+
+   ============ ====== ===================================================
+   instance     bins   place
+   ============ ====== ===================================================
+   ``u_grid0``  0, 1   north row, east end, as in release 2.0
+   ``u_grid1``  2, 3   south row, east end, as in release 2.0
+   ``u_grid2``  4, 5   middle band, 60 um west of ``u_replica``
+   ============ ====== ===================================================
+
+The macro rows of release 2.0 stay as they are (Floorplan and clocking) and
+set the core width. ``u_replica`` stays at the east end of the middle band,
+centred on it and flush with the east core edge. ``u_grid2`` is placed west
+of it with a 60 um channel between them, at the same height, and neither is
+rotated. ``combine`` then has all three grid macros within about 1 mm of the
+band's east end. The floorplan script takes the rows and the band's macros
+from the level's settings (``flow/levels/pinafore6.tcl``). It stops on a
+macro overlap, on a channel under 60 um, and on a corridor under 250 um
+between a band macro and a row macro above or below it.
+
+Schedule and throughput
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A block takes the forward transform and six inverse transforms. By the plan's
+pass lengths that is 11,363 + 21 bubbles + 6 x 13,411 = 91,850 cycles. With
+the pass costs of the schedule (Schedule) it is 11 x 1,034 + 6 x 13,422 cycles
+and three more to the last grid write, plus one cycle a capture bubble, so
+``BLOCK_CYCLES`` reads between 91,909 and 91,930. That is 90% of the
+102,300-cycle block and leaves 10,370 cycles, so a search at stride 1 ends
+without an overrun and takes as long as at four bins. ``BLOCK_CYCLES`` is 17
+bits wide and holds up to 131,071. The chip testbench's workload run
+measures it at six bins (``bench_block_cycles``, at most 102,300).
+
+Identity
+~~~~~~~~
+
+.. table:: Identity of the derivative
+
+   ================== ============= ======================================
+   register           value         fields
+   ================== ============= ======================================
+   ``ID`` (0x00)      0x5041_4306   revision 0x06 in bits 7:0
+   IDCODE (TAP 0001)  0x1AC0_6001   version 1, part 0xAC06, bit 0 set
+   ================== ============= ======================================
+
+A tester tells the derivative from the four-bin revisions by the part
+number, and a host by the revision field (Pinafore-ACQ interface,
+Revisions).
+
+Memory test and result register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+March C- runs on all 12 macros at once, as in Memory test. The test takes the
+same 10,255 core cycles, because the macros are tested together. The TAP's
+result register has 13 bits. Bit i is the fail bit of macro i, driven by
+``bist_fail[i]`` in ``acq_core``, so ``u_grid2`` is bit 11, and done is bit
+12. Test Procedures, section Six-bin derivative, gives the layout and the
+tester's sequence. The test must be shown by simulation of the final netlist
+through the TAP, with a stuck bit planted in ``u_grid2`` and in one macro of
+each other kind.
+
+Outline
+~~~~~~~
+
+The outline is derived by the floorplan script as for release 2.0 (Sizes and
+margins), from the derivative's netlist at 54% utilization.
+
+.. table:: Outline derivation of the derivative
+
+   ================= =======================================================================
+   figure            derivation
+   ================= =======================================================================
+   macro area        2 x 140,186 + 4 x 264,167 + 6 x 263,946 um2 = 2.921 mm2
+   cell area         the synthesized netlist, with every flop that is replaced in the scan
+                     stage counted as its scan twin (sg13g2_sdfrbpq)
+   core width        416.64 + 2 x 685.49 + 2 x 784.48 um of macros and five 60 um
+                     channels, rounded up to the 0.48 um site: 3,656.64 um
+   core height       (2.921 mm2 + cell area) / 0.54 / 3,656.64 um, rounded to a whole
+                     row of 3.78 um
+   die               core + 365 um on each side (Sizes and margins), with the core's
+                     corner at (364.80, 366.66) um on the site and row grids and the die
+                     rounded up to a whole um
+   ================= =======================================================================
+
+The die is as wide as release 2.0's, since the rows are the same. With the
+cells and their scan twins estimated at about 0.57 mm2, the core is about
+1,766 um high, so the middle band grows and each west and east side keeps
+room for its 16 pads. The outline's figures are fixed at the derivative's RTL
+freeze.
+
+.. outline: to be filled at RTL freeze
+
+Cells
+~~~~~
+
+.. table:: Cells after synthesis
+
+   ==================================== ========
+   level                                cells
+   ==================================== ========
+   release 2.0 (``pinafore``)           34,086
+   revision B (``pinafore_grid_sum``)   34,463
+   derivative (``pinafore6``)           35,058
+   ==================================== ========
+
+The derivative's count is that of its first synthesis, from commit 625a2c9,
+and the other two are counted in the same way. Six bins add 595 cells to
+revision B, about 1.7%, far below the cell setting of 62,000.
+
+RTL freeze
+~~~~~~~~~~
+
+The derivative's RTL freeze is declared at the end of its first full pass,
+from synthesis to sign-off. Its outline is fixed then by the script's
+derivation at 54%, written into the level's floorplan settings, and joins the
+derivative's locked limits as a die-area goal, as for ``pinafore``. From then
+on the floorplan stops when the height that a netlist needs moves more than
+2% from the frozen one. Before the freeze the band floorplan is judged at
+placement and global route. Two rows of six macros (``u_grid2`` at the east
+end of the north row, ``u_replica`` at that of the south row, a core of about
+4,501 x 1,435 um) may replace it only before the freeze and for a reason
+recorded in a run record. After the freeze the rows and the outline stay.
+
+Clocks, power and test
+~~~~~~~~~~~~~~~~~~~~~~
+
+The five root branches and their gates stay. ``ck_grid`` now clocks four
+macros at the east end (the three grid macros and ``u_replica``), and its
+tree is built to the same clock slew of 0.2 ns and skew of 0.6 ns. The power
+grid is that of Power grid, with Metal5 straps across both band macros. The
+paths run for 90% of a block instead of 64%, so the sustained power and the
+IR drop rise, by an estimated quarter to a third. Release 2.0's drop of
+0.88% at 1.25 times its power (record of release 2.0) leaves room under the
+2% limit. The idle check's full-load window lies inside the processing of a
+block, which draws the same power a cycle at four and six bins, so the idle
+ratio is expected to stay near release 2.0's 8.5%.
+
+Capture mode times ``scan_en`` from the derivative's first run, with
+revision B's capture constraints (0 to 16 ns after ``clk_core``, Revision B,
+Scan enable). Hold at its loads must be met by a delay behind its pad,
+ahead of its buffer tree, placed by a stage of the flow and not by an ECO.
+``test_mode`` stays a case constant. Eight chains are stitched in placement
+order as in Scan chains, and the stuck-at patterns, their coverage of at
+least 95% and their fault injection are made from the derivative's final
+netlist. A test-mode configuration of the level runs the equivalence and RTL
+checks with ``test_mode`` high.
+
+What stays
+~~~~~~~~~~
+
+The pins and their timing, the numerics, the schedule's rules, search
+control, the resets, ``GRID_SUM`` with its clear and update, the register
+map and the memory test procedure are those of revision B. A register whose
+range follows the bin count (``PEAK``, ``MEM_ADDR``, ``GRID_SUM``,
+``BLOCK_CYCLES``) reads the values of six bins, as the Pinafore-ACQ
+interface gives them (Revisions).

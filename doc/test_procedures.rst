@@ -5,7 +5,8 @@ Production test of ``pinafore_chip`` has two parts. Scan test reaches the
 standard-cell logic through eight chains of scan flip-flops, shifted by
 ``clk_core`` at 25 MHz with ``test_mode`` high. The memory test runs March C-
 on all 11 SRAM macros at once at the 102.3 MHz core clock in the functional
-mode, and is started and read through the TAP at 10 MHz.
+mode, and is started and read through the TAP at 10 MHz. The six-bin
+derivative has 12 macros, and its section gives what differs.
 
 .. table:: Test modes
 
@@ -315,8 +316,10 @@ Pinafore-ACQ interface, section TAP. The memory test uses these registers:
    ============ ====== ====== ========================================================
    instruction         4      captures 0001
    IDCODE       0001   32     0x1AC00001 in revision A, 0x2AC00001 in revision B,
-                              selected after ``trst_n`` or Test-Logic-Reset
-   MBIST        1000   12     done (bit 11) and the fail bits (bits 10:0)
+                              0x1AC06001 in the six-bin derivative, selected after
+                              ``trst_n`` or Test-Logic-Reset
+   MBIST        1000   12     done (bit 11) and the fail bits (bits 10:0); 13 bits in
+                              the six-bin derivative (Six-bin derivative)
    BYPASS       others 1      captures 0
    ============ ====== ====== ========================================================
 
@@ -647,3 +650,88 @@ which STOP still ends the search with an error, next to one in which it does
 not. That is the cycle after the last grid write. The search covers offsets
 from -12 to 4 and takes four attempts after the first, 8.4 ms of simulation
 in all.
+
+Six-bin derivative
+------------------
+
+The six-bin derivative (Pinafore-ACQ specification, Six-bin derivative) is
+tested by the procedures above with its own chains, patterns and IDCODE, and
+with a memory-test register of 13 bits for its 12 macros.
+
+Scan test
+~~~~~~~~~
+
+The derivative is laid out from its own netlist, so its eight chains are
+stitched in placement order from its own layout, the longest within 2% of the
+shortest, with a lockup latch wherever a chain passes between clock domains
+or root branches. Its chain files give the flops and latches of each chain, and steps S2 and
+the load and unload procedure shift as many cycles as its longest chain has
+flops. ``scan_en`` is timed in capture as in revision B, a change 0 to 16 ns
+after a rising edge of ``clk_core``, and the pattern file states that window.
+The stuck-at patterns are generated from the derivative's final netlist and
+chain definitions by the same generator and in the same STIL procedures, at
+95% test coverage at least, and are checked by simulation and fault
+injection as above. Patterns of release 2.0 and revision B do not fit its
+chains and must not be applied to it.
+
+Memory test and result register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The procedure is M1 to M7 with these changes:
+
+- M3 and M7 expect the IDCODE 0x1AC06001.
+- M6 is a DR scan of 13 bits with TDI low, 18 TCK cycles. Done (bit 12) must
+  be 1 and every fail bit (bits 11:0) 0.
+
+The 12 macros are tested at once, so the test still takes 10,255 core cycles
+from the request to done, and the wait of M5 and its margin of 297 TCK cycles
+stay as given in Wait.
+
+.. table:: MBIST register bits of the six-bin derivative
+
+   ===== ================= ==================================
+   bit   instance          macro
+   ===== ================= ==================================
+   0     ``u_cap_u``       RM_IHPSG13_1P_1024x32_c2_bm_bist
+   1     ``u_cap_l``       RM_IHPSG13_1P_1024x32_c2_bm_bist
+   2     ``u_bank0_u``     RM_IHPSG13_2P_1024x32_c2_bm_bist
+   3     ``u_bank1_u``     RM_IHPSG13_2P_1024x32_c2_bm_bist
+   4     ``u_bank0_l``     RM_IHPSG13_2P_1024x32_c2_bm_bist
+   5     ``u_bank1_l``     RM_IHPSG13_2P_1024x32_c2_bm_bist
+   6     ``u_spec_u``      RM_IHPSG13_1P_1024x64_c2_bm_bist
+   7     ``u_spec_l``      RM_IHPSG13_1P_1024x64_c2_bm_bist
+   8     ``u_replica``     RM_IHPSG13_1P_1024x64_c2_bm_bist
+   9     ``u_grid0``       RM_IHPSG13_1P_1024x64_c2_bm_bist
+   10    ``u_grid1``       RM_IHPSG13_1P_1024x64_c2_bm_bist
+   11    ``u_grid2``       RM_IHPSG13_1P_1024x64_c2_bm_bist
+   12    done
+   ===== ================= ==================================
+
+Bit i is ``bist_fail[i]`` of ``acq_core``. Bits 0 to 10 hold the same macros
+as in the four-bin chips, ``u_grid2`` takes bit 11, and done moves to bit 12.
+
+.. table:: Memory test report of the six-bin derivative by ``test_mode``
+
+   ================================== ========================== ==========================
+   seen by the tester                 ``test_mode`` low          ``test_mode`` high
+   ================================== ========================== ==========================
+   M6 done (bit 12)                   1                          1
+   M6 fail bits (bits 11:0)           1 for each failed macro    1 for every macro
+   M6 register of a good part         0x1000                     0x1FFF
+   ================================== ========================== ==========================
+
+Apart from the IDCODE, only the register's length, and with it the cycles
+of M6 and the words of the table above, differ from the four-bin chips. A
+12-bit scan of M6 on the derivative reads the fail bit of
+``u_grid2`` where it expects done, so a good part reads as not done and is
+rejected. A 13-bit scan on a four-bin chip reads the first TDI bit, 0, as bit
+12. The tester therefore takes the register's length from the part number of
+the IDCODE read in M3: 12 bits for 0xAC00 and 13 bits for 0xAC06.
+
+The memory test simulation of the derivative's final netlist follows the
+procedure with these values, from a bench that takes the macro count and the
+register's length from the derivative's bin count. It plants a stuck bit in
+``u_grid2`` and in one macro of each other kind, one at a time, and each run
+must read a 1 in that macro's bit alone. With ``test_mode`` high it must read
+done and all 12 fail bits as 1. These runs have not yet been made on the
+derivative.
