@@ -95,11 +95,35 @@ ifndef ECO_LAYOUT
 $(RESULTS)/7_cts.odb: $(RESULTS)/6_place.odb flow/cts.tcl
 	$(ROUTER) -log $(LOGS)/7_cts.log flow/cts.tcl
 
+# a level that times scan_en in capture mode meets its hold by a chain of delay cells behind the pad,
+# checked at both corners on the built tree before any other hold repair
+SCAN_ENABLE_CELLS ?= 0
+SCAN_ENABLE_CELL := sg13g2_dlygate4sd3_1
+SCAN_ENABLE_HOLD_MIN := 0.1
+ifeq ($(SCAN_ENABLE_CELLS),0)
+CLOCKED_DB := $(RESULTS)/7_cts.odb
+else
+CLOCKED_DB := $(RESULTS)/7_scan_enable.odb
+endif
+
+$(RESULTS)/7_scan_enable.odb: $(RESULTS)/7_cts.odb flow/scan_enable.tcl flow/scan_enable_hold.tcl flow/eco/common.tcl $(SDC_FILES)
+	SCAN_ENABLE_CELL=$(SCAN_ENABLE_CELL) SCAN_ENABLE_CELLS=$(SCAN_ENABLE_CELLS) SCAN_ENABLE_DB_IN=$< SCAN_ENABLE_DB_OUT=$@.new.odb \
+	  $(ROUTER) -log $(LOGS)/7_scan_enable.log flow/scan_enable.tcl > /dev/null
+	grep "^scan enable" $(LOGS)/7_scan_enable.log
+	for corner in fast slow; do \
+	  SCAN_ENABLE_CORNER=$$corner SCAN_ENABLE_DB=$@.new.odb SCAN_ENABLE_SDC=$(MODE_SDC_DIR)/capture.sdc \
+	    SCAN_ENABLE_HOLD_MIN=$(SCAN_ENABLE_HOLD_MIN) $(ROUTER) -log $(LOGS)/7_scan_enable_$$corner.log \
+	    flow/scan_enable_hold.tcl > /dev/null || { grep "scan enable" $(LOGS)/7_scan_enable_$$corner.log; exit 1; }; \
+	  grep "^scan enable $$corner" $(LOGS)/7_scan_enable_$$corner.log; \
+	done
+	mv $@.new.def $(basename $@).def
+	mv $@.new.odb $@
+
 # each mode in turn, function last
 REPAIR_MODES := shift capture mbist func
 
 # hold into the macros, padded ahead of the taps in every mode before any other hold repair
-$(RESULTS)/7_macro_hold.odb: $(RESULTS)/7_cts.odb flow/macro_hold.tcl $(SDC_FILES)
+$(RESULTS)/7_macro_hold.odb: $(CLOCKED_DB) flow/macro_hold.tcl $(SDC_FILES)
 	cp $< $@
 	for mode in $(REPAIR_MODES); do \
 	  MODE=$$mode MODE_SDC=$(MODE_SDC_DIR)/$$mode.sdc MODE_DB_IN=$@ MODE_DB_OUT=$@ \
@@ -215,14 +239,14 @@ SIGNOFF_CONFIG ?= signoff/pinafore.toml
 signoff-slack: $(FINAL_GDS)
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical --out $(SIGNOFF_OUT)-slack
 
-# every stage from the checkout to the GDS of release 2.0 and of the revision B ECO, the whole sign-off
-# and the own checks of each; the pattern set needs only the final netlist and the chain definitions, so
+# every stage from the checkout to the GDS of release 2.0, of the revision B ECO and of the six-bin
+# derivative, the whole sign-off and the own checks of each, the three levels side by side; the pattern set needs only the final netlist and the chain definitions, so
 # it runs beside sign-off, and a failure in one stops none of the others; the ECO's new paths are then
 # compared with release 2.0's on both sign-off runs' parasitics, with the coupling report of its
-# lengthened paths, and both final netlists are proved in test mode
+# lengthened paths, and the three final netlists are proved in test mode
 signoff: $(FINAL_GDS) handoff
 	status=0; \
-	$(MAKE) -k -j2 signoff-release eco-signoff || status=1; \
+	$(MAKE) -k -j3 signoff-release eco-signoff $(P6)-signoff || status=1; \
 	$(MAKE) -k eco-new-paths eco-coupling eco-correlation signoff-test-mode || status=1; \
 	test $$status = 0
 
@@ -250,7 +274,7 @@ TEST_MODE_JOBS ?= 2
 .PHONY: signoff-test-mode signoff-test-mode-release
 
 signoff-test-mode:
-	$(MAKE) -k -j2 signoff-test-mode-release eco-signoff-test-mode
+	$(MAKE) -k -j3 signoff-test-mode-release eco-signoff-test-mode $(P6)-signoff-test-mode
 
 signoff-test-mode-release: $(FINAL_GDS)
 	signoff run -j $(TEST_MODE_JOBS) signoff/pinafore_test.toml --only equiv,rtl --out build/signoff/test-r20

@@ -231,7 +231,7 @@ def check_macros(design, masters, core, macros, band):
             fail(f"{wrapper}: signal pins face away from the middle band")
 
 
-def check_keepouts(design, masters, macros, legal):
+def check_keepouts(design, masters, macros, legal, band):
     boxes = [footprint(component, masters[component["master"]]) for component in macros.values()]
     for name, component in design["components"].items():
         master = masters.get(component["master"])
@@ -246,9 +246,9 @@ def check_keepouts(design, masters, macros, legal):
     soft = [values for is_soft, values in design["blockages"] if is_soft]
     rows = {}
     for wrapper, component in macros.items():
-        if wrapper in NORTH_ROW or wrapper in SOUTH_ROW:
-            rows.setdefault("north" if wrapper in NORTH_ROW else "south", []).append(
-                footprint(component, masters[component["master"]]))
+        for side, row in (("north", NORTH_ROW), ("south", SOUTH_ROW), ("band", band)):
+            if wrapper in row:
+                rows.setdefault(side, []).append(footprint(component, masters[component["master"]]))
     for side, row in rows.items():
         row.sort()
         for first, second in zip(row, row[1:]):
@@ -341,7 +341,7 @@ def main():
     check_utilization(design, masters, core, macros, not arguments.routed)
     check_pad_ring(design, masters, core)
     check_macros(design, masters, core, macros, BANDS[arguments.level])
-    check_keepouts(design, masters, macros, not arguments.global_placement)
+    check_keepouts(design, masters, macros, not arguments.global_placement, BANDS[arguments.level])
     if arguments.chains:
         check_chains(arguments.chains, design)
     check_layers(arguments.flow, design)

@@ -191,8 +191,8 @@ foreach inst [dict values $macro] {
   $inst setPlacementStatus FIRM
 }
 
-# channels between the macros of a row take buffers only
-foreach row [list $north_row $south_row] {
+# channels between the macros of a row or of the band take buffers only
+foreach row [list $north_row $south_row $band] {
   set previous ""
   foreach wrapper $row {
     set box [[dict get $macro $wrapper] getBBox]

@@ -28,11 +28,42 @@ $(P6_SUM): FORCE
 	cd $(P6_SRC) && find . -type f | sort | xargs md5sum > ../sources.md5.new
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
+# scan_en is timed in capture mode from the first layout: its six delay cells take the hold at the
+# slow corner from -2.384 to about +1 ns and at the fast one from -1.203 to about +0.3 ns on the built tree
+P6_SCAN_ENABLE_CELLS := 6
+
 # the derivative's stages and checks: make pinafore6-TARGET runs TARGET of this Makefile on the derivative
 # (pinafore6-synth, -floorplan, -place, -gds, -handoff, -signoff-checks, -patterns and the rest)
 P6_VARS := LEVEL=$(P6) BUILD=$(P6_DIR)/flow VERIFY=$(P6_DIR)/verif POWER=$(P6_DIR)/power \
   RTL_FILES="$(P6_RTL)" MODE_SDC_DIR=$(P6_SRC)/constraints CAPTURE_SDC=$(P6_SRC)/constraints/capture.sdc \
-  SIGNOFF_CONFIG=signoff/$(P6).toml SIGNOFF_OUT=build/signoff/$(P6)
+  SIGNOFF_CONFIG=signoff/$(P6).toml SIGNOFF_OUT=build/signoff/$(P6) SCAN_ENABLE_CELLS=$(P6_SCAN_ENABLE_CELLS) \
+  MBIST_BENCH=$(P6_SRC)/verify/mbist_tb.sv MBIST_SCRIPT=$(P6_SRC)/verify/mbist.py MBIST_FAULTS="$(P6_MBIST_FAULTS)" \
+  POWER_BENCH=$(P6_SRC)/tb ATPG_FLAGS="--scan-enable-window 0 16"
+
+# the memory test's planted faults: the third grid macro, and one macro of each other kind
+P6_MBIST_FAULTS := u_grid2 u_cap_l u_bank0_u u_spec_l
+
 
 $(P6)-%: $(P6_SUM)
 	$(MAKE) $(P6_VARS) $*
+
+# chains within 2% and a lockup latch at every change of branch, and the band, on the final layout
+.PHONY: $(P6)-chains $(P6)-signoff $(P6)-signoff-test-mode
+
+$(P6)-chains: $(P6_SUM)
+	$(MAKE) $(P6_VARS) $(P6_DIR)/flow/final.def
+	python3 flow/check_floorplan.py --level $(P6) --def $(P6_DIR)/flow/final.def \
+	  --chains $(P6_DIR)/flow/results/scan_chains.txt --routed
+
+# the derivative's whole sign-off: every stage to the GDS and its views, the command with the release bars,
+# the project's own checks and the pattern set
+$(P6)-signoff: $(P6_SUM)
+	status=0; \
+	$(MAKE) $(P6_VARS) signoff-release || status=1; \
+	$(MAKE) $(P6)-chains || status=1; \
+	test $$status = 0
+
+# the final netlist in test mode
+$(P6)-signoff-test-mode: $(P6_SUM)
+	$(MAKE) $(P6_VARS) $(P6_DIR)/flow/final.gds
+	signoff run -j $(TEST_MODE_JOBS) signoff/$(P6)_test.toml --only equiv,rtl --out build/signoff/test-$(P6)

@@ -4,6 +4,9 @@ STITCHED_PROVE := $(VERIFY)/netlist/pinafore_chip_prove.v
 FINAL_PROVE := $(VERIFY)/netlist/final_prove.v
 CHAINS := $(RESULTS)/scan_chains.txt
 MBIST_BENCH ?= verify/mbist_tb.sv
+MBIST_SCRIPT ?= verify/mbist.py
+# macros that get a planted fault, one run each
+MBIST_FAULTS ?= u_spec_l
 export SIMULATE_NETLIST
 
 .PHONY: ci prove prove-final check-targets checks checks-final check-scan check-scan-refuses check-scan-final check-reset \
@@ -61,29 +64,33 @@ check-reset-final: $(BUILD)/final.v
 	python3 verify/reset_state.py --design $(BUILD)/final.v --out $(VERIFY)/reset_final
 
 check-mbist: $(STITCHED)
-	python3 verify/mbist.py --bench $(MBIST_BENCH) --netlist $(STITCHED) --out $(VERIFY)/mbist
+	python3 $(MBIST_SCRIPT) --bench $(MBIST_BENCH) --netlist $(STITCHED) --out $(VERIFY)/mbist
 
 # a planted fault must fail its own bit alone, and a wrong IDCODE or bit order must be refused
 check-mbist-fault: $(STITCHED)
-	python3 verify/mbist.py --bench $(MBIST_BENCH) --netlist $(STITCHED) --out $(VERIFY)/mbist_fault --fault u_spec_l
-	python3 verify/mbist.py --bench $(MBIST_BENCH) --netlist $(STITCHED) --out $(VERIFY)/mbist_wrong_idcode --refuse idcode
-	python3 verify/mbist.py --bench $(MBIST_BENCH) --netlist $(STITCHED) --out $(VERIFY)/mbist_wrong_order --fault u_spec_l --refuse order
+	for fault in $(MBIST_FAULTS); do \
+	  python3 $(MBIST_SCRIPT) --bench $(MBIST_BENCH) --netlist $(STITCHED) --out $(VERIFY)/mbist_fault_$$fault --fault $$fault || exit 1; \
+	done
+	python3 $(MBIST_SCRIPT) --bench $(MBIST_BENCH) --netlist $(STITCHED) --out $(VERIFY)/mbist_wrong_idcode --refuse idcode
+	python3 $(MBIST_SCRIPT) --bench $(MBIST_BENCH) --netlist $(STITCHED) --out $(VERIFY)/mbist_wrong_order --fault u_spec_l --refuse order
 
 check-mbist-final: $(BUILD)/final.v
-	python3 verify/mbist.py --bench $(MBIST_BENCH) --netlist $(BUILD)/final.v --out $(VERIFY)/mbist_final
-	python3 verify/mbist.py --bench $(MBIST_BENCH) --netlist $(BUILD)/final.v --out $(VERIFY)/mbist_final_fault --fault u_spec_l
+	python3 $(MBIST_SCRIPT) --bench $(MBIST_BENCH) --netlist $(BUILD)/final.v --out $(VERIFY)/mbist_final
+	for fault in $(MBIST_FAULTS); do \
+	  python3 $(MBIST_SCRIPT) --bench $(MBIST_BENCH) --netlist $(BUILD)/final.v --out $(VERIFY)/mbist_final_fault_$$fault --fault $$fault || exit 1; \
+	done
 
 # a request with test_mode high must end with every fail bit set, from three random chain states,
 # and a run that expects the passing report must be refused
 check-mbist-test-mode: $(STITCHED)
 	for seed in 1 2 3; do \
-	  python3 verify/mbist.py --bench $(MBIST_BENCH) --netlist $(STITCHED) --out $(VERIFY)/mbist_test_mode_$$seed --test-mode --seed $$seed || exit 1; \
+	  python3 $(MBIST_SCRIPT) --bench $(MBIST_BENCH) --netlist $(STITCHED) --out $(VERIFY)/mbist_test_mode_$$seed --test-mode --seed $$seed || exit 1; \
 	done
-	python3 verify/mbist.py --bench $(MBIST_BENCH) --netlist $(STITCHED) --out $(VERIFY)/mbist_test_mode_inverted --test-mode --refuse report
+	python3 $(MBIST_SCRIPT) --bench $(MBIST_BENCH) --netlist $(STITCHED) --out $(VERIFY)/mbist_test_mode_inverted --test-mode --refuse report
 
 check-mbist-test-mode-final: $(BUILD)/final.v
 	for seed in 1 2 3; do \
-	  python3 verify/mbist.py --bench $(MBIST_BENCH) --netlist $(BUILD)/final.v --out $(VERIFY)/mbist_final_test_mode_$$seed --test-mode --seed $$seed || exit 1; \
+	  python3 $(MBIST_SCRIPT) --bench $(MBIST_BENCH) --netlist $(BUILD)/final.v --out $(VERIFY)/mbist_final_test_mode_$$seed --test-mode --seed $$seed || exit 1; \
 	done
 
 # the SRAM wrappers against those of release 1.1, with test_mode low

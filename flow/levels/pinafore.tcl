@@ -10,3 +10,10 @@ set band {u_replica}
 # the outline is frozen with the RTL at 54% of the design of that freeze; the height derived from a
 # later netlist must stay within 2% of it
 set core_height 1617.84
+
+# global routing's reserves on Metal2 and Metal3
+set metal2_reserve 0.5
+set metal3_reserve 0.4
+
+# gcell edges that global routing may leave over capacity
+set overflow_edges 0

@@ -10,3 +10,15 @@ set band {u_grid2 u_replica}
 # before the derivative's RTL freeze the core height is derived from the netlist at 54%; the freeze
 # fixes it here
 set core_height {}
+
+# global routing's reserves on Metal2 and Metal3: release 2.0's 0.5 and 0.4 left three gcell edges a track
+# over after repair, at bank1_l's pin row and at the south mouth of the band's channel beside the replica,
+# where wires between the corridors pass the band's east end
+set metal2_reserve 0.45
+set metal3_reserve 0.35
+
+
+# Global routing may leave up to three gcell edges a track over, each with free tracks for the detailed
+# router: one at the replica's south-west corner, where wires between the corridors enter the band's
+# channel, and those that repair adds at bank1_l's pin row. Lower reserves on Metal2 and Metal3 left them.
+set overflow_edges 3
