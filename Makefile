@@ -47,7 +47,7 @@ $(NETLIST): tools/synth.tcl $(RTL_FILES) $(SDC_FILES)
 	python3 flow/unit_cells.py $@ > $(SYNTH_DIR)/unit_cells.rpt
 
 # each stage starts from the database of the one before
-$(RESULTS)/1_floorplan.odb: $(NETLIST) flow/libraries.tcl flow/scan_rules.tcl flow/floorplan.tcl flow/pad_ring.tcl
+$(RESULTS)/1_floorplan.odb: $(NETLIST) flow/libraries.tcl flow/scan_rules.tcl flow/floorplan.tcl flow/pad_ring.tcl flow/levels/$(LEVEL).tcl
 	mkdir -p $(RESULTS) $(REPORTS) $(LOGS)
 	$(ROUTER) -log $(LOGS)/1_floorplan.log flow/floorplan.tcl
 
@@ -138,7 +138,7 @@ $(RESULTS)/7_modes.odb: $(RESULTS)/7_macro_hold.odb flow/repair_mode.tcl $(SDC_F
 	    $(ROUTER) -log $(LOGS)/7_mode_$$mode.log flow/repair_mode.tcl > /dev/null || exit 1; \
 	done
 
-$(RESULTS)/8_global_route.odb: $(RESULTS)/7_modes.odb flow/global_route.tcl
+$(RESULTS)/8_global_route.odb: $(RESULTS)/7_modes.odb flow/global_route.tcl flow/levels/$(LEVEL).tcl
 	$(ROUTER) -log $(LOGS)/8_global_route.log flow/global_route.tcl
 
 $(RESULTS)/9_route.odb: $(RESULTS)/8_global_route.odb flow/detail_route.tcl
@@ -314,3 +314,4 @@ include mk/pattern_sim.mk
 include mk/atpg_cases.mk
 include mk/eco.mk
 include mk/pinafore6.mk
+include mk/pinafore6_bench.mk

@@ -9,3 +9,10 @@ layout = "build/pinafore6/flow"
 synth = "$layout/synth/pinafore_chip.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
+
+# the memory test with one stuck cell in three macro models
+[[extra_bench]]
+top = "pinafore_tb"
+files = ["build/pinafore6/src/tb/spi_host.sv", "build/pinafore6/src/tb/tap_host.sv",
+  "build/pinafore6/src/tb/pinafore_tb.sv", "tests/faulty_macros.sv"]
+plusargs = ["+test=mbist_fault"]
