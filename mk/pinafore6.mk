@@ -32,6 +32,9 @@ $(P6_SUM): FORCE
 # slow corner from -2.384 to about +1 ns and at the fast one from -1.203 to about +0.3 ns on the built tree
 P6_SCAN_ENABLE_CELLS := 6
 
+# the memory test's planted faults: the third grid macro, and one macro of each other kind
+P6_MBIST_FAULTS := u_grid2 u_cap_l u_bank0_u u_spec_l
+
 # the derivative's stages and checks: make pinafore6-TARGET runs TARGET of this Makefile on the derivative
 # (pinafore6-synth, -floorplan, -place, -gds, -handoff, -signoff-checks, -patterns and the rest)
 P6_VARS := LEVEL=$(P6) BUILD=$(P6_DIR)/flow VERIFY=$(P6_DIR)/verif POWER=$(P6_DIR)/power \
@@ -40,15 +43,11 @@ P6_VARS := LEVEL=$(P6) BUILD=$(P6_DIR)/flow VERIFY=$(P6_DIR)/verif POWER=$(P6_DI
   MBIST_BENCH=$(P6_SRC)/verify/mbist_tb.sv MBIST_SCRIPT=$(P6_SRC)/verify/mbist.py MBIST_FAULTS="$(P6_MBIST_FAULTS)" \
   POWER_BENCH=$(P6_SRC)/tb ATPG_FLAGS="--scan-enable-window 0 16"
 
-# the memory test's planted faults: the third grid macro, and one macro of each other kind
-P6_MBIST_FAULTS := u_grid2 u_cap_l u_bank0_u u_spec_l
-
-
 $(P6)-%: $(P6_SUM)
 	$(MAKE) $(P6_VARS) $*
 
 # chains within 2% and a lockup latch at every change of branch, and the band, on the final layout
-.PHONY: $(P6)-chains $(P6)-signoff $(P6)-signoff-test-mode
+.PHONY: $(P6)-chains $(P6)-signoff $(P6)-signoff-test-mode $(P6)-picture
 
 $(P6)-chains: $(P6_SUM)
 	$(MAKE) $(P6_VARS) $(P6_DIR)/flow/final.def
@@ -67,3 +66,8 @@ $(P6)-signoff: $(P6_SUM)
 $(P6)-signoff-test-mode: $(P6_SUM)
 	$(MAKE) $(P6_VARS) $(P6_DIR)/flow/final.gds
 	signoff run -j $(TEST_MODE_JOBS) signoff/$(P6)_test.toml --only equiv,rtl --out build/signoff/test-$(P6)
+
+# the derivative's layout picture
+$(P6)-picture: doc/layout_pinafore6.png
+doc/layout_pinafore6.png: $(P6_DIR)/flow/final.def flow/picture.tcl
+	PICTURE_DEF=$(P6_DIR)/flow/final.def PICTURE=$@ $(VIEWER) flow/picture.tcl

@@ -47,6 +47,21 @@ eco_bench() {
     signoff_run signoff/pinafore_grid_sum_test.toml --only lock,design --out build/signoff/ci-eco-test-mode
 }
 
+# the six-bin derivative: its patches must apply exactly, its model must read the six-bin cases back, and
+# its bench must pass on its RTL
+six_bin_bench() {
+  make pinafore6-src && make pinafore6-model &&
+    signoff_run signoff/pinafore6.toml --only lock,design,bench --out build/signoff/ci-pinafore6 &&
+    signoff_run signoff/pinafore6_test.toml --only lock,design --out build/signoff/ci-pinafore6-test-mode
+}
+
+# its flow through global placement and the floorplan check, the early check of that placement and the
+# proof of its netlist
+six_bin_flow() {
+  make pinafore6-ci-flow && make pinafore6-prove && make pinafore6-check-targets &&
+    signoff_run signoff/pinafore6.toml --early build/pinafore6/flow/results/5_stitch.def --out build/signoff/early-pinafore6
+}
+
 report() {
   echo
   echo "== ci summary"
@@ -73,5 +88,7 @@ step "early" signoff_run signoff/pinafore.toml --early build/flow/results/5_stit
 step "floorplan" make check-targets || report
 step "simulation" make checks || report
 step "refusals" make check-scripts-refuse || report
+step "six-bin bench" six_bin_bench || report
+step "six-bin flow" six_bin_flow || report
 step "patterns" make patterns-cases-ci patterns-cases-refuses || report
 report
