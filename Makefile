@@ -251,11 +251,17 @@ signoff: $(FINAL_GDS) handoff
 	test $$status = 0
 
 signoff-release: $(FINAL_GDS) handoff
-	$(MAKE) -k -j2 signoff-checks patterns SIGNOFF_OUT=$(SIGNOFF_OUT) ATPG_THREADS=4 INJECT_JOBS=4
+	$(MAKE) -k -j2 signoff-checks patterns SIGNOFF_OUT=$(SIGNOFF_OUT) ATPG_THREADS=$(SIGNOFF_ATPG_THREADS) \
+	  INJECT_JOBS=$(SIGNOFF_INJECT_JOBS)
 
 # the own checks read the parasitics and reports of the sign-off run, so they follow it, one at a time;
-# sign-off takes SIGNOFF_JOBS cores, and the pattern set beside it ATPG_THREADS, then INJECT_JOBS and 4
-SIGNOFF_JOBS ?= 4
+# sign-off takes SIGNOFF_JOBS cores, and the pattern set beside it SIGNOFF_ATPG_THREADS, then
+# SIGNOFF_INJECT_JOBS. With three levels side by side the generator's 12 minutes or so on four threads are the
+# only time above the 15 cores, and the fault injection, the longest step, keeps four a level. The
+# generator's thread count stays that of the released pattern sets.
+SIGNOFF_JOBS ?= 3
+SIGNOFF_ATPG_THREADS ?= 4
+SIGNOFF_INJECT_JOBS ?= 4
 
 # the release bars on top of every check; SIGNOFF_FLAGS= runs without them while work is open
 SIGNOFF_FLAGS ?= --release

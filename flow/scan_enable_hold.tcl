@@ -5,7 +5,13 @@ read_db $::env(SCAN_ENABLE_DB)
 read_sdc $::env(SCAN_ENABLE_SDC)
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# wires estimated from placement, or a routed layout's extraction
+if {[info exists ::env(SCAN_ENABLE_SPEF)]} {
+  read_spef $::env(SCAN_ENABLE_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # worst hold and setup from scan_en in capture mode, with the tree built and wires estimated
 set paths [find_timing_paths -from [get_ports scan_en] -path_delay min -group_path_count 1]

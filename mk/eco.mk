@@ -233,7 +233,7 @@ eco-signoff-checks: eco-layout
 	test $$status = 0
 
 eco-patterns: eco-layout
-	$(MAKE) $(ECO_MAKE) patterns ATPG_THREADS=4 INJECT_JOBS=4
+	$(MAKE) $(ECO_MAKE) patterns ATPG_THREADS=$(SIGNOFF_ATPG_THREADS) INJECT_JOBS=$(SIGNOFF_INJECT_JOBS)
 
 # chains within 2% and a lockup latch at every change of branch, on the final layout
 eco-chains: eco-layout
