@@ -421,12 +421,13 @@ in the Pinafore-ACQ interface, section Revisions.
 Outline and pads
 ~~~~~~~~~~~~~~~~
 
-The outline is derived by the floorplan script at 54% utilization and fixed
-at the derivative's RTL freeze. The die is as wide as release 2.0's and
+The outline was derived by the floorplan script at 54% utilization and is
+fixed with the derivative's RTL. The die is as wide as release 2.0's and
 taller, by the derivation of the specification (Six-bin derivative,
 Outline).
 
-.. outline: to be filled at RTL freeze
+The die is 4,387 x 2,497 um (10,954,339 um2), with the core at (364.80,
+366.66) to (4,021.44, 2,131.92) um, 3,656.64 x 1,765.26 um.
 
 The pad ring is release 2.0's: the same 64 pads on the same sides in the same
 order, with the same pad cells, numbers, supply pads and bond pads. The pads

@@ -1146,44 +1146,56 @@ margins), from the derivative's netlist at 54% utilization.
                      rounded up to a whole um
    ================= =======================================================================
 
-The die is as wide as release 2.0's, since the rows are the same. With the
-cells and their scan twins estimated at about 0.57 mm2, the core is about
-1,766 um high, so the middle band grows and each west and east side keeps
-room for its 16 pads. The outline's figures are fixed at the derivative's RTL
-freeze.
+The die is as wide as release 2.0's, since the rows are the same. The first
+synthesis gives 567,405 um2 of cells with their scan twins, so the core is
+1,765.26 um high (467 rows) and the die 4,387 x 2,497 um. The middle band grows
+from 847 to 995 um, the corridors beside the band's macros are 377.92 um high,
+and each west and east side keeps room for its 16 pads.
 
-.. outline: to be filled at RTL freeze
+.. table:: Outline of the derivative, fixed at its RTL freeze
+
+   ================ ====================================================
+   figure           value
+   ================ ====================================================
+   die              4,387 x 2,497 um, 10,954,339 um2
+   core             (364.80, 366.66) to (4,021.44, 2,131.92) um,
+                    3,656.64 x 1,765.26 um
+   utilization      54.40% at global placement, 55.07% routed
+   ================ ====================================================
 
 Cells
 ~~~~~
 
-.. table:: Cells after synthesis
+.. table:: Cells after synthesis, as sign-off counts them
 
    ==================================== ========
    level                                cells
    ==================================== ========
-   release 2.0 (``pinafore``)           34,086
-   revision B (``pinafore_grid_sum``)   34,463
-   derivative (``pinafore6``)           35,058
+   release 2.0 (``pinafore``)           34,051
+   revision B (``pinafore_grid_sum``)   34,428
+   derivative (``pinafore6``)           35,022
    ==================================== ========
 
-The derivative's count is that of its first synthesis, from commit 625a2c9,
-and the other two are counted in the same way. Six bins add 595 cells to
-revision B, about 1.7%, far below the cell setting of 62,000.
+The first two are those of the release 2.3 run, the derivative's that of its
+first full pass (synthesis of commit 625a2c9). Six bins add 594 cells to
+revision B's synthesis, 504 of them in ``u_grid2``'s wrapper, far below the
+cell setting of 62,000.
 
 RTL freeze
 ~~~~~~~~~~
 
-The derivative's RTL freeze is declared at the end of its first full pass,
-from synthesis to sign-off. Its outline is fixed then by the script's
-derivation at 54%, written into the level's floorplan settings, and joins the
-derivative's locked limits as a die-area goal, as for ``pinafore``. From then
-on the floorplan stops when the height that a netlist needs moves more than
-2% from the frozen one. Before the freeze the band floorplan is judged at
-placement and global route. Two rows of six macros (``u_grid2`` at the east
-end of the north row, ``u_replica`` at that of the south row, a core of about
-4,501 x 1,435 um) may replace it only before the freeze and for a reason
-recorded in a run record. After the freeze the rows and the outline stay.
+The derivative's RTL is frozen at the end of its first full pass, from
+synthesis to sign-off: its sources are release 2.0's RTL with revision B's
+patches and the derivative's RTL patch of commit 625a2c9. The first pass
+needed no change to them, and its bench passed at six bins unchanged. The
+outline of Outline is fixed with the freeze, in the level's layout settings
+(``flow/levels/pinafore6.tcl``), and joins the derivative's locked limits as
+a die-area goal of 10,954,339 um2, as for ``pinafore``. From then on the
+floorplan stops when the height that a netlist needs moves more than 2% from
+the frozen one. The band floorplan of the plan was judged at placement and
+global route and kept, so the two rows of six macros were not taken. A later
+change to the derivative's RTL needs a reason from a report, a review or a
+failing test.
 
 Clocks, power and test
 ~~~~~~~~~~~~~~~~~~~~~~

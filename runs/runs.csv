@@ -45,3 +45,7 @@ eco-4g,fill,0.914,0.0,0.088,,0,,,,"reservation and start net isolation on the co
 eco-4h,fill,0.914,0.0,0.082,,0,,,,"as eco-4g with each isolation buffer beside the start pin nearest its new loads: 128 over, worst 0.080 ns, median 0.052; no GR edge over; the release's ECO settings"
 eco-5,signoff,0.900,0.000,0.072,0,0,617148,55.34,,"revision B with scan_en timed in capture (0 to 16 ns) and six sg13g2_dlygate4sd3_1 behind its pad, working build: signoff --only slack,electrical PASS, frozen and placement PASS; 471 added (at most 483), 38 removed, 0 moved; scan_en hold +0.997 ns slow, +0.309 ns fast (-2.540 and -1.173 ns on release 2.2's layout), setup +13.592 ns; first runs failed on a do-not-touch chain in the route stage and on a cell and net of one name"
 release-2.3,release,0.900,0.000,0.087,0,0,617237,55.34,34428,"clean-checkout make -k signoff of af358ae: signoff --release PASS for release 2.0 (DEF 1eaa0b5a) and revision B (DEF 79978397, 481 added, 38 removed, 0 moved, within 483 and 60; scan_en timed in capture, hold +0.997/+0.309 ns); test-mode equiv and rtl pass on both; new flops +2.686 ns; own scripts pass on both except the lengthened-path check (128 of 128 up to 0.079 ns beyond the gate, coupling 1.1 fF); no GR edge over; revision B patterns 98.58%, 1652 patterns, 0 misses; fault injection 250 of 250 agree on both; 133 minutes, exit 2 from the new-paths check alone"
+six-01,synth,,,,,,,,35058,"six-bin derivative, first synthesis of revision B's sources at six bins (commit 625a2c9): 594 cells over revision B's synthesis, 504 of them u_grid2's wrapper; cell setting 62,000"
+six-02,place,0.867,0.000,-0.359,,,3515152,54.0,,"six-bin derivative, band floorplan of the plan: core 3656.64 x 1765.26 um derived at 54%, die 4387 x 2497 um, corridors 377.92 um; placed clk_core setup +0.867 ns (release 2.0 +1.017 ns), ideal clocks, hold before the tree"
+six-03a,global_route,,,,214,,,,,"six-bin derivative, release 2.0's stages: 214 tracks over on 101 gcell edges in the band's channel beside the replica, which held logic; stopped"
+six-03,global_route,,,,2,0,,,,"six-bin derivative with a soft blockage in the band's channel and reserves 0.45 on Metal2, 0.35 on Metal3: one edge over at the first route, two after repair (each one track, with free tracks), within the level's allowance of three; detailed route 0 violations"
