@@ -17,6 +17,24 @@ pinafore,setup_slack_ns,0.900189
 pinafore,synth_cells,34051
 pinafore,timed_endpoints,41206
 pinafore,wire_length_um,2.8524e+06
+pinafore6,bench_block_cycles,91929
+pinafore6,bench_idle_from_ns,1.02063e+07
+pinafore6,bench_idle_to_ns,1.04063e+07
+pinafore6,bench_load_from_ns,7.95394e+06
+pinafore6,bench_load_to_ns,8.50394e+06
+pinafore6,cell_area_um2,634303
+pinafore6,core_area_um2,6.45492e+06
+pinafore6,die_area_um2,1.09543e+07
+pinafore6,excepted_endpoints,758
+pinafore6,exceptions,20
+pinafore6,hold_slack_ns,0.088818
+pinafore6,max_delays_ns,9.775
+pinafore6,period_ns,9.775
+pinafore6,power_mw,72.3664
+pinafore6,setup_slack_ns,0.791258
+pinafore6,synth_cells,35022
+pinafore6,timed_endpoints,46929
+pinafore6,wire_length_um,2.96635e+06
 pinafore_grid_sum,bench_block_cycles,65085
 pinafore_grid_sum,bench_idle_from_ns,9.95316e+06
 pinafore_grid_sum,bench_idle_to_ns,1.01532e+07
