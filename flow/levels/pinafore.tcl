@@ -1,4 +1,4 @@
-# release 2.0: the floorplan's settings, read by floorplan.tcl
+# release 2.0: layout settings, read by the floorplan and global routing stages
 
 # macro rows from west to east; the north row faces south, the south row is mirrored
 set north_row {u_cap_u u_bank0_u u_bank1_u u_spec_u u_grid0}
