@@ -363,9 +363,10 @@ says so. Run names are those of the testbench (``+test=NAME``).
      - sign-off's ``design``, ``bench``, ``rtl`` and ``equiv`` checks on
        ``pinafore6``; the workload run's ``bench_block_cycles`` (at most
        102,300); the memory-test simulation of the final netlist with planted
-       faults. Open: the derivative's patch set of commit 625a2c9 changes the
-       RTL alone (bins, ``ID`` and IDCODE), and none of these has run on the
-       derivative.
+       faults. Run: run records verif-07 and six-03 (bench 16 of 16,
+       ``bench_block_cycles`` 91,929, planted faults in ``u_grid2``,
+       ``u_cap_l``, ``u_bank0_u`` and ``u_spec_l`` each failing its own bit
+       alone), and the derivative's clean-checkout run (six-04).
    * - D2
      - serious
      - The derivative's RTL is final before its first synthesis and its
@@ -379,8 +380,10 @@ says so. Run names are those of the testbench (``+test=NAME``).
        are allowed only before the freeze, for a reason recorded in a run
        record.
      - the floorplan check in CI; sign-off's ``die_area_um2`` goal once it is
-       in the locked limits. Open: CI does not yet run the derivative's
-       flow, and the goal joins the limits at the freeze.
+       in the locked limits. Run: the freeze is declared at the end of the
+       first pass (run record six-03), the outline of 10,954,339 um2 is held
+       by the floorplan settings, and CI runs the floorplan check. Open: the
+       goal is not yet in the locked limits.
    * - D3
      - minor
      - The plan gave 12 pass bits, 12 fail bits and done, 25 bits in all.
@@ -389,8 +392,8 @@ says so. Run names are those of the testbench (``+test=NAME``).
        TDI.
      - A 13-bit register with done in bit 12, given in the specification and
        the test procedures.
-     - the memory-test simulation of the final netlist through the TAP.
-       Open: not yet run.
+     - the memory-test simulation of the final netlist through the TAP. Run:
+       run record six-03 (13 bits read, done in bit 12).
    * - D4
      - minor
      - The cell setting was raised from 62,000 to 64,000 for six bins.
@@ -398,8 +401,8 @@ says so. Run names are those of the testbench (``+test=NAME``).
        a margin above it, so raising it for a derivative whose logic grows by
        under 1,000 cells loosens a locked figure.
      - ``cells`` stays at 62,000, as for ``pinafore``.
-     - sign-off's ``size`` check on ``pinafore6``. Open: not yet run (the
-       derivative's first synthesis gave 35,058 cells).
+     - sign-off's ``size`` check on ``pinafore6``. Run: passes with 35,022
+       cells against the setting of 62,000 (run record six-03).
    * - D5
      - minor
      - CI had no ``signoff run --early`` and no equivalence proof of the
@@ -407,7 +410,8 @@ says so. Run names are those of the testbench (``+test=NAME``).
        there would show only in ``make signoff``.
      - CI runs both for ``pinafore6``, and the whole of CI is timed again
        against its 20 minutes.
-     - CI's log. Open: CI has no step for the derivative yet.
+     - CI's log: the steps ``six-bin bench`` and ``six-bin flow`` (run
+       record six-04 gives CI's time).
 
 Noted and left to the ECO's repair: the new path from ``grid_sum`` into
 ``reg_rdata`` is one gate deep between two gated branches of ``clk_core``, so

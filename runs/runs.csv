@@ -49,3 +49,5 @@ six-01,synth,,,,,,,,35058,"six-bin derivative, first synthesis of revision B's s
 six-02,place,0.867,0.000,-0.359,,,3515152,54.0,,"six-bin derivative, band floorplan of the plan: core 3656.64 x 1765.26 um derived at 54%, die 4387 x 2497 um, corridors 377.92 um; placed clk_core setup +0.867 ns (release 2.0 +1.017 ns), ideal clocks, hold before the tree"
 six-03a,global_route,,,,214,,,,,"six-bin derivative, release 2.0's stages: 214 tracks over on 101 gcell edges in the band's channel beside the replica, which held logic; stopped"
 six-03,global_route,,,,2,0,,,,"six-bin derivative with a soft blockage in the band's channel and reserves 0.45 on Metal2, 0.35 on Metal3: one edge over at the first route, two after repair (each one track, with free tracks), within the level's allowance of three; detailed route 0 violations"
+six-04,signoff,0.791,0.000,0.089,2,0,634303,55.07,35022,"six-bin derivative, working build of 0fc6020 on DEF 021cdb11: signoff 29 of 30 (record rows missing, then written at 9568c47), bench_block_cycles 91,929, IR 0.52% at the workload's 72.37 mW, idle 8.8%, patterns 98.58% (1831), fault injection not finished"
+six-05a,signoff,,,,,,,,,"clean-checkout make -k signoff of 9568c47, three levels: DEFs 1eaa0b5a, 79978397 and 021cdb11 as in the working builds, SIGNOFF PASS on release 2.0; stopped after two hours when the disk filled in the mutants and fault-injection runs"

@@ -87,4 +87,6 @@ the kit's extra DRC rules.
 
 A rebuild of the stages after the clock tree at two threads, started by an edit of the hold report's
 script, gave a different DEF (md5 1c990283). The whole flow at four and at eight threads gives md5
-021cdb11, which the sign-off runs above read, and CI and the release runs use four.
+021cdb11, which the sign-off runs above read, and CI and the release runs use four. The memory test's planted-fault runs on the
+final netlist overlapped that rebuild, so some of them may have read its netlist; the clean-checkout run
+repeats them.

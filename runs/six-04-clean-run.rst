@@ -1,0 +1,34 @@
+Six-bin derivative: clean-checkout runs
+=======================================
+
+First run: the disk filled
+--------------------------
+
+A clean clone of commit 9568c47 ran ``make -k signoff THREADS=4``, the three levels side by side,
+from 21:33. It rebuilt release 2.0's DEF bit for bit (md5 1eaa0b5a), revision B's (79978397) and the
+derivative's (021cdb11, that of the working build's first pass). Sign-off passed on release 2.0
+(``SIGNOFF PASS pinafore: 30 passed``), and the 85 check results printed up to then were all passes.
+
+After about two hours the machine's disk filled, with earlier runs' folders and the three levels'
+mutant and fault-injection copies:
+
+::
+
+  File "/opt/signoff/signoff/mutate.py", line 424, in equivalent
+  OSError: [Errno 28] No space left on device
+  File "/work/clean-14/verify/inject_faults.py", line 370, in run
+  OSError: [Errno 28] No space left on device
+  inject: disagreement, u_core/u_bank0_u/rebuffer1535/A stuck-at-0 (undetected): not run the simulation did not finish (0)
+
+The sign-off runs of revision B and of the derivative stopped inside their mutants checks, and revision
+B's fault injection stopped; release 2.0's injection ended with two runs that its simulations could
+not write. The run was stopped, no figure of it is taken for a verdict, and about 90 GB of old trial, run and
+clean-checkout folders were removed. The crashes came from the full disk, not from the design: a
+whole run of the three levels had written 14 GB when it was stopped, so it needs 20 GB or more of free disk.
+
+Second run
+----------
+
+A clean clone of commit 0918b33 (the same sources and flow, with the derivative's layout picture and
+a comment in release 2.0's layout settings) started ``make -k signoff THREADS=4`` at 23:41, at a
+lower priority than CI, which ran beside it for its first minutes.
