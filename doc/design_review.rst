@@ -410,8 +410,9 @@ says so. Run names are those of the testbench (``+test=NAME``).
        there would show only in ``make signoff``.
      - CI runs both for ``pinafore6``, and the whole of CI is timed again
        against its 20 minutes.
-     - CI's log: the steps ``six-bin bench`` and ``six-bin flow`` (run
-       record six-04 gives CI's time).
+     - CI's log: the steps ``six-bin bench`` (51 s) and ``six-bin flow``
+       (74 s); CI passed in 847 s from a fresh clone of commit 0918b33 (run
+       record six-04).
 
 Noted and left to the ECO's repair: the new path from ``grid_sum`` into
 ``reg_rdata`` is one gate deep between two gated branches of ``clk_core``, so

@@ -51,3 +51,4 @@ six-03a,global_route,,,,214,,,,,"six-bin derivative, release 2.0's stages: 214 t
 six-03,global_route,,,,2,0,,,,"six-bin derivative with a soft blockage in the band's channel and reserves 0.45 on Metal2, 0.35 on Metal3: one edge over at the first route, two after repair (each one track, with free tracks), within the level's allowance of three; detailed route 0 violations"
 six-04,signoff,0.791,0.000,0.089,2,0,634303,55.07,35022,"six-bin derivative, working build of 0fc6020 on DEF 021cdb11: signoff 29 of 30 (record rows missing, then written at 9568c47), bench_block_cycles 91,929, IR 0.52% at the workload's 72.37 mW, idle 8.8%, patterns 98.58% (1831), fault injection not finished"
 six-05a,signoff,,,,,,,,,"clean-checkout make -k signoff of 9568c47, three levels: DEFs 1eaa0b5a, 79978397 and 021cdb11 as in the working builds, SIGNOFF PASS on release 2.0; stopped after two hours when the disk filled in the mutants and fault-injection runs"
+six-ci,ci,,,,,,,,,"CI from a fresh clone of 0918b33, empty HOME, THREADS=4, beside a clean-checkout run at lower priority: pass in 847 s; the derivative's steps 51 s and 74 s"

@@ -32,3 +32,20 @@ Second run
 A clean clone of commit 0918b33 (the same sources and flow, with the derivative's layout picture and
 a comment in release 2.0's layout settings) started ``make -k signoff THREADS=4`` at 23:41, at a
 lower priority than CI, which ran beside it for its first minutes.
+
+CI
+--
+
+CI ran from a fresh clone of commit 0918b33 with an empty HOME (``.ci/run`` with ``THREADS=4``) beside
+the second clean-checkout run, which ran at a lower priority, and passed in 847 s, within its 20
+minutes. The derivative's two steps took 51 s (its patches, model checks at six bins and the lock,
+design and bench checks of both its configurations) and 74 s (its flow through global placement with
+the floorplan, scan and observation checks, the proof of that netlist and ``signoff run --early`` on
+its placement):
+
+::
+
+  PASS  six-bin bench     51 s  build/verif/ci/six-bin_bench.log
+  PASS  six-bin flow      74 s  build/verif/ci/six-bin_flow.log
+  PASS  patterns         155 s  build/verif/ci/patterns.log
+  CI PASS after 844 s
