@@ -31,7 +31,25 @@ Second run
 
 A clean clone of commit 0918b33 (the same sources and flow, with the derivative's layout picture and
 a comment in release 2.0's layout settings) started ``make -k signoff THREADS=4`` at 23:41, at a
-lower priority than CI, which ran beside it for its first minutes.
+lower priority than CI, which ran beside it for its first minutes. It rebuilt the same three DEFs,
+and after about 65 minutes the command with the release bars passed on every level:
+
+::
+
+  SIGNOFF PASS pinafore: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS pinafore_grid_sum: 32 passed; not applicable: rebuilt, levels
+  SIGNOFF PASS pinafore6: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+=========================  ============  ============  ============
+figure                     release 2.0   revision B    derivative
+=========================  ============  ============  ============
+setup slack                +0.900 ns     +0.900 ns     +0.791 ns
+hold slack                 +0.087 ns     +0.087 ns     +0.089 ns
+bench_block_cycles         65,085        65,085        91,929
+power on the workload      71.71 mW      71.90 mW      72.37 mW
+IR drop at that power      0.71%         0.71%         0.52%
+mutants caught (all)       90.0%         90.0%         93.3%
+=========================  ============  ============  ============
 
 CI
 --
