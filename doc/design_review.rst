@@ -366,7 +366,9 @@ says so. Run names are those of the testbench (``+test=NAME``).
        faults. Run: run records verif-07 and six-03 (bench 16 of 16,
        ``bench_block_cycles`` 91,929, planted faults in ``u_grid2``,
        ``u_cap_l``, ``u_bank0_u`` and ``u_spec_l`` each failing its own bit
-       alone), and the derivative's clean-checkout run (six-04).
+       alone), and the derivative's clean-checkout run of commit 0918b33
+       (six-04: SIGNOFF PASS with the release bars; open: the fault
+       injection disagrees on 3 of 160 faults).
    * - D2
      - serious
      - The derivative's RTL is final before its first synthesis and its

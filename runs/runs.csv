@@ -52,3 +52,4 @@ six-03,global_route,,,,2,0,,,,"six-bin derivative with a soft blockage in the ba
 six-04,signoff,0.791,0.000,0.089,2,0,634303,55.07,35022,"six-bin derivative, working build of 0fc6020 on DEF 021cdb11: signoff 29 of 30 (record rows missing, then written at 9568c47), bench_block_cycles 91,929, IR 0.52% at the workload's 72.37 mW, idle 8.8%, patterns 98.58% (1831), fault injection not finished"
 six-05a,signoff,,,,,,,,,"clean-checkout make -k signoff of 9568c47, three levels: DEFs 1eaa0b5a, 79978397 and 021cdb11 as in the working builds, SIGNOFF PASS on release 2.0; stopped after two hours when the disk filled in the mutants and fault-injection runs"
 six-ci,ci,,,,,,,,,"CI from a fresh clone of 0918b33, empty HOME, THREADS=4, beside a clean-checkout run at lower priority: pass in 847 s; the derivative's steps 51 s and 74 s"
+six-05,release,0.791,0.000,0.089,2,0,634303,55.07,35022,"clean-checkout make -k signoff of 0918b33, three levels side by side, 152 minutes, exit 2: signoff --release PASS on release 2.0 (1eaa0b5a), revision B (79978397) and the derivative (021cdb11, 30 checks); derivative own scripts, memory test, test-mode proofs and pattern simulation pass (98.58%, 1831 patterns); its fault injection disagrees on 3 of 160 (clock gate SCE, sample clock mux and reset synchronizer); revision B lengthened-path check fails as listed"

@@ -51,6 +51,39 @@ IR drop at that power      0.71%         0.71%         0.52%
 mutants caught (all)       90.0%         90.0%         93.3%
 =========================  ============  ============  ============
 
+The whole run took 152 minutes and ended with exit 2. Beside the sign-off passes above:
+
+- Every own script passed on the derivative's final layout: skew (at most 0.362 ns), clock slew, hold
+  buffers, utilization, IR drop at 1.25 times the workload's power, idle power (8.8%), routing layers,
+  macro input observation, the chains and band (``make pinafore6-chains``), the output pads at 10 pF,
+  the scan shift through all eight chains, the four-state reset simulation, the memory test on the
+  final netlist (a planted fault in ``u_grid2``, ``u_cap_l``, ``u_bank0_u`` or ``u_spec_l`` fails its
+  own bit alone, and ``test_mode`` high sets every fail bit from three random chain states), the
+  hand-off views and their refusals, and ``scan_en`` in capture (hold +1.124 ns slow, +0.339 ns fast,
+  setup +13.053 ns). Release 2.0's and revision B's own scripts passed as in release 2.3, but for
+  revision B's lengthened start paths, which fail as listed.
+- The equivalence and RTL checks of the three final netlists in test mode passed (the derivative's
+  ``rtl`` rests 441 of 16,476 compare points on random cycles).
+- The derivative's pattern set: 1,831 patterns, 98.58% test coverage (98.75% collapsed), 40.2 ms at
+  25 MHz, and the event simulation of every pattern missed nothing. Its fault injection failed:
+
+  ::
+
+    inject: 250 runs in 104.2 minutes, table in build/pinafore6/flow/patterns-sim/inject/injection.txt
+    inject: chain-test 30: 30 agree; detected 100: 99 agree, 1 missed; undetected 30: 28 agree, 2 simulation detects
+    inject: disagreement, u_core/u_cg_path_l/u_cell/SCE stuck-at-0 (detected): missed X or Z strobed from pattern 1
+    inject: disagreement, u_core/u_rst_smp/rebuffer3265/X stuck-at-1 (undetected): simulation detects
+    inject: disagreement, u_core/u_smp_mux/u_cell/A1 stuck-at-1 (undetected): simulation detects X or Z strobed from pattern 1
+
+  The draw of the derivative's fault list reached the scan enable of a root clock gate and the sample
+  clock's mux and reset synchronizer, which the other levels' draws did not. The pattern generator
+  counts one of them detected that the simulation does not see, so its coverage can err high by such
+  faults, and two the other way. It stands in ``signoff/pending``; no fix was tried in this run.
+  Release 2.0's and revision B's injections agreed on all 160 faults.
+
+The derivative is therefore not signed off in full: sign-off passes with the release bars, and one
+of the project's own checks, the fault injection, does not.
+
 CI
 --
 
