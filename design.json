@@ -78,7 +78,9 @@
       "+test=noise",
       "+test=frontend",
       "+test=bist",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=grid_sum",
+      "+test=stop_at_end"
     ]
   },
   "spec": "doc/specification.rst",

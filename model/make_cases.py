@@ -105,6 +105,8 @@ def write_case(directory, smp_i, smp_q, replica_words, search, doppler, result, 
         out.writelines(f"{memory_address(macro, address):04x}\n" for macro, address in chosen)
     with open(os.path.join(directory, "grid.hex"), "w") as out:
         out.writelines(f"{words[macro][address]:016x}\n" for macro, address in chosen)
+    with open(os.path.join(directory, "grid_sum.hex"), "w") as out:
+        out.writelines(f"{value:08x}\n" for value in result.bin_grid_sums)
 
 
 def write_lines(path, values, digits):

@@ -11,6 +11,7 @@ HALF = 1024
 PASSES = 11
 BINS = 4
 GRID_MAX = 65535
+GRID_SUM_BITS = 30
 
 # a deliberate fault for checking the checks, never set in normal runs
 FAULT = os.environ.get("PINAFORE_MODEL_FAULT", "")
@@ -243,6 +244,24 @@ def grid_words(grid):
     return words
 
 
+def grid_writes(grid):
+    """Write data of one block's grid writes in their order: bin by bin, phases k and k + 1,024."""
+    grid = np.asarray(grid, dtype=np.int64)
+    return (grid[:, :HALF] | (grid[:, HALF:] << 16)).reshape(-1)
+
+
+def running_grid_sum(grid):
+    """GRID_SUM after each write of the last block, from both cells of every write."""
+    writes = grid_writes(grid)
+    return np.cumsum((writes & 0xFFFF) + (writes >> 16))
+
+
+def bin_grid_sums(grid):
+    """GRID_SUM once the last block has written each bin; the last entry is the final value."""
+    running = running_grid_sum(grid)
+    return [int(running[(bin_index + 1) * HALF - 1]) for bin_index in range(grid.shape[0])]
+
+
 def peak_search(grid):
     """Highest value; on a tie the lower bin, then the lower code phase."""
     if FAULT == "first_arrival":
@@ -349,6 +368,8 @@ class SearchResult:
         self.trace = trace
         self.peak = peak_search(grid)
         self.peak_register = peak_register(*self.peak)
+        self.bin_grid_sums = bin_grid_sums(grid)
+        self.grid_sum = self.bin_grid_sums[-1]
 
 
 def run_search(smp_i, smp_q, replica_words, search, doppler, bins=BINS, first_complete=0):

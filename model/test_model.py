@@ -352,6 +352,34 @@ def test_grid_word_layout():
     assert words[1][9] == 0x5555000000000000
 
 
+def test_grid_sum_of_writes():
+    rng = np.random.default_rng(7)
+    grid = rng.integers(0, 65536, (4, 2048))
+    writes = model.grid_writes(grid)
+    assert len(writes) == 4 * 1024
+    assert writes[0] == grid[0, 0] | grid[0, 1024] << 16
+    assert writes[1024 + 5] == grid[1, 5] | grid[1, 1029] << 16
+    running = model.running_grid_sum(grid)
+    assert np.all(np.diff(running) >= 0)
+    assert running[0] == grid[0, 0] + grid[0, 1024]
+    sums = model.bin_grid_sums(grid)
+    assert sums == [int(grid[:bin_index + 1].sum()) for bin_index in range(4)]
+    assert sums[-1] == int(grid.sum()) == int(running[-1])
+
+
+def test_grid_sum_never_wraps():
+    # every cell saturated at the most bins accepted, and the 8,192 cells of the planned four
+    assert 6 * 2048 * 65535 < 2 ** model.GRID_SUM_BITS
+    for bins in (2, 4, 6):
+        grid = np.full((bins, 2048), model.GRID_MAX, dtype=np.int64)
+        total = model.bin_grid_sums(grid)[-1]
+        assert total == bins * 2048 * 65535
+        assert total >> model.GRID_SUM_BITS == 0
+    full = np.full((4, 2048), model.GRID_MAX, dtype=np.int64)
+    assert model.bin_grid_sums(full) == [0x07FF_F800, 0x0FFF_F000, 0x17FF_E800, 0x1FFF_E000]
+    assert model.bin_grid_sums(np.zeros((4, 2048), dtype=np.int64)) == [0, 0, 0, 0]
+
+
 def test_search_block_selection():
     fields = model.search_fields(model.search_register(3, 4, 6, 20))
     assert fields == {"blocks": 3, "stride": 4, "phase": 6, "grid_scale": 20}
@@ -374,6 +402,7 @@ def test_cases_match_model():
         replica = read_hex(os.path.join(directory, "replica.hex"))
         params = read_hex(os.path.join(directory, "params.hex"))
         grid = read_hex(os.path.join(directory, "grid.hex"))
+        grid_sums = read_hex(os.path.join(directory, "grid_sum.hex"))
         search, doppler, peak, count, start = params[:5]
         addresses = params[5:]
         assert count == len(addresses) == len(grid) >= 16
@@ -389,6 +418,8 @@ def test_cases_match_model():
                                   replica, search, doppler)
         assert result.peak_register == peak, case.name
         assert result.start_block == start
+        assert result.bin_grid_sums == grid_sums, case.name
+        assert result.grid_sum == int(result.grid.sum())
         words = model.grid_words(result.grid)
         for address, expected in zip(addresses, grid):
             assert address >> 12 in (1, 2) and (address >> 10) & 3 == 0
@@ -421,6 +452,11 @@ def test_cases_serve_their_purpose():
 
     case, result = results["noise"]
     assert 0 < result.peak[0] < 65535
+
+    # every bin adds to the grid sum, so a read between two bins tells them apart
+    for case, result in results.values():
+        sums = [0] + result.bin_grid_sums
+        assert all(low < high for low, high in zip(sums, sums[1:])), case.name
 
 
 def main():

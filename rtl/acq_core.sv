@@ -589,6 +589,7 @@ module acq_core #(
   logic [15:0]               peak_value;
   logic [10:0]               peak_phase;
   logic [2:0]                peak_bin;
+  logic [29:0]               grid_sum;
 
   combine #(
     .DOPPLER_BINS (DOPPLER_BINS)
@@ -634,7 +635,8 @@ module acq_core #(
     .grid_rdata       (grid_rdata),
     .peak_value       (peak_value),
     .peak_phase       (peak_phase),
-    .peak_bin         (peak_bin)
+    .peak_bin         (peak_bin),
+    .grid_sum         (grid_sum)
   );
 
   sram_1p_1024x64 u_replica (
@@ -839,6 +841,7 @@ module acq_core #(
     .peak_value       (peak_value),
     .peak_phase       (peak_phase),
     .peak_bin         (peak_bin),
+    .grid_sum         (grid_sum),
     .fifo_overflow    (fifo_overflow),
     .fe_reset_request (fe_reset_request),
     .fe_reset_active  (fe_reset_active),

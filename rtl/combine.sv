@@ -43,7 +43,8 @@ module combine #(
   input  logic [64*GRID_MACROS-1:0] grid_rdata,
   output logic [15:0]               peak_value,
   output logic [10:0]               peak_phase,
-  output logic [2:0]                peak_bin
+  output logic [2:0]                peak_bin,
+  output logic [29:0]               grid_sum
 );
 
   // grid scale, taken during the flush that starts a search
@@ -369,6 +370,55 @@ module combine #(
       peak_value <= best_value;
       peak_phase <= best_phase;
       peak_bin <= bin;
+    end
+  end
+
+  // sum of both cells of the writes that the peak search takes; six bins of 2,048 full cells stay below
+  // 2^30. Both cells and the running sum meet in one row of full adders and a Sklansky prefix adder, so
+  // the path is about twelve gates deep where a 30-bit ripple would take the cycle.
+  logic [29:0] save_sum;
+  logic [29:0] save_carry;
+  logic [29:0] prefix_generate [6];
+  logic [29:0] prefix_propagate [6];
+  logic [29:0] carry_in;
+  logic [29:0] next_grid_sum;
+
+  // carry-save row
+  always_comb begin
+    save_sum = grid_sum;
+    save_carry = '0;
+    for (int i = 0; i < 16; i++) begin
+      save_sum[i] = candidate_high[i] ^ candidate_low[i] ^ grid_sum[i];
+      save_carry[i + 1] = (candidate_high[i] & candidate_low[i]) | (grid_sum[i] & (candidate_high[i] ^ candidate_low[i]));
+    end
+  end
+
+  // prefix tree, level k joins each bit to the last bit of the group below it
+  always_comb begin
+    prefix_generate[0] = save_sum & save_carry;
+    prefix_propagate[0] = save_sum ^ save_carry;
+    for (int level = 1; level < 6; level++) begin
+      prefix_generate[level] = prefix_generate[level - 1];
+      prefix_propagate[level] = prefix_propagate[level - 1];
+      for (int i = 0; i < 30; i++) begin
+        if ((i >> (level - 1)) % 2 == 1) begin
+          prefix_generate[level][i] = prefix_generate[level - 1][i] | (prefix_propagate[level - 1][i] & prefix_generate[level - 1][((i >> (level - 1)) << (level - 1)) - 1]);
+          prefix_propagate[level][i] = prefix_propagate[level - 1][i] & prefix_propagate[level - 1][((i >> (level - 1)) << (level - 1)) - 1];
+        end
+      end
+    end
+  end
+
+  assign carry_in = {prefix_generate[5][28:0], 1'b0};
+  assign next_grid_sum = prefix_propagate[0] ^ carry_in;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      grid_sum <= 30'd0;
+    end else if (flush) begin
+      grid_sum <= 30'd0;
+    end else if (write_held & last_block) begin
+      grid_sum <= next_grid_sum;
     end
   end
 

@@ -27,6 +27,7 @@ module regfile #(
   input  logic [15:0] peak_value,
   input  logic [10:0] peak_phase,
   input  logic [2:0]  peak_bin,
+  input  logic [29:0] grid_sum,
   input  logic        fifo_overflow,
   output logic        fe_reset_request,
   input  logic        fe_reset_active,
@@ -53,13 +54,14 @@ module regfile #(
   localparam logic [6:0] ADDR_START_BLOCK  = 7'h07;
   localparam logic [6:0] ADDR_PEAK         = 7'h08;
   localparam logic [6:0] ADDR_BLOCK_CYCLES = 7'h09;
+  localparam logic [6:0] ADDR_GRID_SUM     = 7'h0A;
   localparam logic [6:0] ADDR_MEM_ADDR     = 7'h10;
   localparam logic [6:0] ADDR_MEM_WDATA_LO = 7'h11;
   localparam logic [6:0] ADDR_MEM_WDATA_HI = 7'h12;
   localparam logic [6:0] ADDR_MEM_RDATA_LO = 7'h13;
   localparam logic [6:0] ADDR_MEM_RDATA_HI = 7'h14;
 
-  localparam logic [31:0] ID_VALUE = 32'h5041_4301;
+  localparam logic [31:0] ID_VALUE = 32'h5041_4302;
 
   // register strobes
   logic write_ctrl;
@@ -383,6 +385,7 @@ module regfile #(
       ADDR_START_BLOCK:  read_value = start_block;
       ADDR_PEAK:         read_value = {1'b0, peak_bin, 1'b0, peak_phase, peak_value};
       ADDR_BLOCK_CYCLES: read_value = {15'd0, block_cycles};
+      ADDR_GRID_SUM:     read_value = {2'd0, grid_sum};
       ADDR_MEM_ADDR:     read_value = {17'd0, mem_select, 2'd0, mem_word};
       ADDR_MEM_WDATA_LO: read_value = wdata_lo;
       ADDR_MEM_WDATA_HI: read_value = wdata_hi;

@@ -32,7 +32,7 @@ module tap_ctrl #(
 
   localparam logic [3:0] INSTRUCTION_IDCODE = 4'b0001;
   localparam logic [3:0] INSTRUCTION_MBIST = 4'b1000;
-  localparam logic [31:0] IDCODE_VALUE = 32'h1AC0_0001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h2AC0_0001;
 
   // controller
   tap_state_t state;

@@ -66,6 +66,7 @@ module tb_combine;
   logic [15:0]               peak_value;
   logic [10:0]               peak_phase;
   logic [2:0]                peak_bin;
+  logic [29:0]               grid_sum;
 
   combine #(
     .DOPPLER_BINS (DOPPLER_BINS)
@@ -111,7 +112,8 @@ module tb_combine;
     .grid_rdata      (grid_rdata),
     .peak_value      (peak_value),
     .peak_phase      (peak_phase),
-    .peak_bin        (peak_bin)
+    .peak_bin        (peak_bin),
+    .grid_sum        (grid_sum)
   );
 
   sram_1p_1024x64 u_replica (
@@ -267,8 +269,89 @@ module tb_combine;
     end
   end
 
+  // a case of the reference model: per block and bin the outputs of both paths for phases k and k+1024
+  // and their exponents, then the final grid words, the bin count, blocks, grid_scale, PEAK and GRID_SUM
+  logic [31:0] case_stream [2*6*1024*4];
+  logic [7:0]  case_exponents [2*6*2];
+  logic [63:0] case_grid [3*1024];
+  logic [31:0] case_results [5];
+  bit          case_running = 1'b0;
+  int          case_block = 0;
+
+  function automatic int case_word(input int block, input int bin_number, input int k);
+    return ((block * DOPPLER_BINS + bin_number) * 1024 + k) * 4;
+  endfunction
+
+  // GRID_SUM from the ports alone: cleared by rst_n and at the end of every flush cycle, the first
+  // included, and otherwise raised at the end of the cycle in which an engine write of the last block is
+  // presented to the grid, by both cells of that write
+  logic [29:0] sum_model = '0;
+  bit          flush_before = 1'b0;
+  int          sum_writes = 0;
+  int          flush_write_meetings = 0;
+  int          sum_mismatches = 0;
+  bit          sum_checking = 1'b0;
+
+  function automatic logic [29:0] presented_cells();
+    logic [29:0] cells;
+    cells = '0;
+    for (int m = 0; m < GRID_MACROS; m++) begin
+      if (grid_men[m] && grid_wen[m]) begin
+        for (int half = 0; half < 2; half++) begin
+          if (grid_wmask[32*half +: 32] == '1) begin
+            cells += 30'(grid_wdata[32*half +: 16]) + 30'(grid_wdata[32*half+16 +: 16]);
+          end
+        end
+      end
+    end
+    return cells;
+  endfunction
+
+  function automatic bit last_block_write();
+    return engine_owns && last_block && (grid_men & grid_wen) != '0;
+  endfunction
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_model = '0;
+      flush_before = 1'b0;
+    end else begin
+      if (sum_checking && grid_sum !== sum_model) begin
+        if (sum_mismatches < 10) begin
+          fail($sformatf("GRID_SUM 0x%08h, expected 0x%08h", grid_sum, sum_model));
+        end
+        sum_mismatches++;
+        sum_model = grid_sum;
+      end
+      if (gate_latch) begin
+        if (flush) begin
+          if (!flush_before && last_block_write()) begin
+            flush_write_meetings++;
+          end
+          sum_model = '0;
+        end else if (last_block_write()) begin
+          sum_model += presented_cells();
+          sum_writes++;
+        end
+        flush_before = flush;
+      end
+    end
+  end
+
+  function automatic logic [29:0] grid_model_total();
+    logic [29:0] total;
+    total = '0;
+    for (int b = 0; b < DOPPLER_BINS; b++) begin
+      for (int phase = 0; phase < 2048; phase++) begin
+        total += 30'(grid_model[b][phase]);
+      end
+    end
+    return total;
+  endfunction
+
   // engine streams of one bin
   int gap_mode = 0;
+  bit shuffle_bins = 1'b0;
 
   task automatic stream_bin(input int bin_number, input int exponent_u, input int exponent_l, input bit first, input bit last, input int scale, input int abort_after);
     int order [1024];
@@ -296,10 +379,17 @@ module tb_combine;
       if (abort_after >= 0 && sent == abort_after) begin
         return;
       end
-      low_u = random_value();
-      high_u = random_value();
-      low_l = random_value();
-      high_l = random_value();
+      if (case_running) begin
+        low_u = case_stream[case_word(case_block, bin_number, k)];
+        high_u = case_stream[case_word(case_block, bin_number, k) + 1];
+        low_l = case_stream[case_word(case_block, bin_number, k) + 2];
+        high_l = case_stream[case_word(case_block, bin_number, k) + 3];
+      end else begin
+        low_u = random_value();
+        high_u = random_value();
+        low_l = random_value();
+        high_l = random_value();
+      end
       u_valid = 1'b1;
       u_index = 10'(k);
       u_low = low_u;
@@ -349,6 +439,8 @@ module tb_combine;
     repeat (16) @(negedge clk);
     flush = 1'b0;
     grid_scale = 6'($urandom);
+    // the combine's first clock comes with the first flush, since rst_n is low from the start
+    sum_checking = 1'b1;
   endtask
 
   task automatic wait_idle();
@@ -368,6 +460,7 @@ module tb_combine;
   task automatic run_search(input int blocks, input int scale, input bit use_exponents);
     int exponent_u;
     int exponent_l;
+    int order [$];
     peak_model_value = 0;
     peak_model_bin = 0;
     peak_model_phase = 0;
@@ -376,9 +469,24 @@ module tb_combine;
       fail("peak not cleared by the flush");
     end
     for (int block = 0; block < blocks; block++) begin
+      // the bins of a block come in any order
+      order.delete();
       for (int b = 0; b < DOPPLER_BINS; b++) begin
+        order.push_back(b);
+      end
+      if (shuffle_bins) begin
+        order.shuffle();
+      end
+      foreach (order[i]) begin
+        int b;
+        b = order[i];
         exponent_u = use_exponents ? $urandom_range(0, 22) : 0;
         exponent_l = use_exponents ? $urandom_range(0, 22) : 0;
+        if (case_running) begin
+          case_block = block;
+          exponent_u = int'(case_exponents[2 * (block * DOPPLER_BINS + b)]);
+          exponent_l = int'(case_exponents[2 * (block * DOPPLER_BINS + b) + 1]);
+        end
         stream_bin(b, exponent_u, exponent_l, block == 0, block == blocks - 1, scale, -1);
         // the next bin's product pass follows at once
         repeat ($urandom_range(1, 30)) @(negedge clk);
@@ -397,6 +505,92 @@ module tb_combine;
       fail($sformatf("peak %0d bin %0d phase %0d, expected %0d %0d %0d", peak_value, peak_bin, peak_phase,
                      peak_model_value, peak_model_bin, peak_model_phase));
     end
+    if (grid_sum !== grid_model_total()) begin
+      fail($sformatf("GRID_SUM 0x%08h after the search, expected the sum of all cells 0x%08h", grid_sum, grid_model_total()));
+    end
+  endtask
+
+  // a flush that begins in the cycle in which an engine write of the last block is presented. With reads
+  // set, a first block comes before it, so that the writes of the last block wait for reads
+  task automatic flush_at_write(input bit reads, input int elements);
+    logic [29:0] sum_before;
+    int waited;
+    run_flush(20);
+    if (reads) begin
+      stream_bin(2, 3, 4, 1'b1, 1'b0, 20, -1);
+    end
+    stream_bin(2, 3, 4, !reads, 1'b1, 20, elements);
+    @(negedge clk);
+    u_valid = 1'b0;
+    waited = 0;
+    while (!last_block_write() && waited < 12) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!last_block_write()) begin
+      fail("no last-block write presented after the stream stopped");
+    end
+    sum_before = sum_model;
+    if (grid_sum !== sum_before) begin
+      fail($sformatf("GRID_SUM 0x%08h in the write's cycle, expected 0x%08h without its cells", grid_sum, sum_before));
+    end
+    flush = 1'b1;
+    @(negedge clk);
+    if (grid_sum !== 30'd0) begin
+      fail($sformatf("GRID_SUM 0x%08h one cycle after a flush met a last-block write, expected 0", grid_sum));
+    end
+    repeat (15) @(negedge clk);
+    flush = 1'b0;
+    repeat (10) @(negedge clk);
+    if (grid_sum !== 30'd0 || sum_before == 30'd0) begin
+      fail($sformatf("GRID_SUM 0x%08h after the flush, from 0x%08h before it", grid_sum, sum_before));
+    end
+    engine_clock = 1'b0;
+    engine_owns = 1'b0;
+  endtask
+
+  // the model's case, with the bins of each block in a random order
+  task automatic run_model_case(input string folder);
+    logic [63:0] word;
+    int mismatches;
+    $readmemh({folder, "/stream.hex"}, case_stream);
+    $readmemh({folder, "/exponents.hex"}, case_exponents);
+    $readmemh({folder, "/grid.hex"}, case_grid);
+    $readmemh({folder, "/results.hex"}, case_results);
+    if (case_results[0] !== 32'(DOPPLER_BINS) || !(case_results[1] inside {32'd1, 32'd2})) begin
+      fail($sformatf("case %s has %0d bins and %0d blocks, for a bench of %0d bins", folder, case_results[0],
+                     case_results[1], DOPPLER_BINS));
+      return;
+    end
+    shuffle_bins = 1'b1;
+    case_running = 1'b1;
+    run_search(int'(case_results[1]), int'(case_results[2]), 1'b0);
+    case_running = 1'b0;
+    check_grid("model case, against the bench's own model");
+    mismatches = 0;
+    for (int m = 0; m < GRID_MACROS; m++) begin
+      for (int k = 0; k < 1024; k++) begin
+        host_access(1'b0, m + 1, k, 64'd0, word);
+        if (word !== case_grid[1024 * m + k]) begin
+          if (mismatches < 10) begin
+            fail($sformatf("model case: grid macro %0d word %0d reads %h, the model gives %h", m, k, word,
+                           case_grid[1024 * m + k]));
+          end
+          mismatches++;
+        end
+      end
+    end
+    if ({1'b0, peak_bin, 1'b0, peak_phase, peak_value} !== case_results[3]) begin
+      fail($sformatf("model case: PEAK 0x%08h, the model gives 0x%08h", {1'b0, peak_bin, 1'b0, peak_phase, peak_value},
+                     case_results[3]));
+    end
+    if ({2'b00, grid_sum} !== case_results[4]) begin
+      fail($sformatf("model case: GRID_SUM 0x%08h, the model gives 0x%08h", grid_sum, case_results[4]));
+    end
+    if (DOPPLER_BINS > 4 && grid_sum[29] !== 1'b1) begin
+      fail($sformatf("model case: GRID_SUM 0x%08h at %0d bins leaves bit 29 clear", grid_sum, DOPPLER_BINS));
+    end
+    $display("model case %s: GRID_SUM 0x%08h, PEAK 0x%08h", folder, grid_sum, {1'b0, peak_bin, 1'b0, peak_phase, peak_value});
   endtask
 
   // host access as the register file makes it
@@ -467,6 +661,7 @@ module tb_combine;
 
   int seed;
   int reset_at = -1;
+  string case_folder;
 
   always @(negedge clk) begin
     if (cycle == reset_at) begin
@@ -565,7 +760,8 @@ module tb_combine;
     run_search(1, 30, 1'b1);
     check_grid("one block");
 
-    // irregular gaps, with writes that meet reads
+    // irregular gaps, with writes that meet reads, and from here on bins in any order
+    shuffle_bins = 1'b1;
     gap_mode = 1;
     run_search(2, 35, 1'b1);
     check_grid("irregular stream");
@@ -641,8 +837,23 @@ module tb_combine;
     run_search(1, 41, 1'b1);
     check_grid("after reset");
 
+    // flushes that begin in the cycle of a last-block write, with and without the reads of a later block
+    for (int elements = 100; elements < 104; elements++) begin
+      flush_at_write(1'b0, elements);
+      flush_at_write(1'b1, elements);
+    end
+
+    if ($value$plusargs("grid_case=%s", case_folder)) begin
+      run_model_case(case_folder);
+    end
+
     if (delayed_writes == 0) begin
       fail("no write met a read");
+    end
+    $display("grid sum: %0d last-block writes summed, %0d flushes began in the cycle of one", sum_writes,
+             flush_write_meetings);
+    if (flush_write_meetings < 8 || sum_writes == 0) begin
+      fail($sformatf("%0d flushes met a last-block write and %0d such writes were summed", flush_write_meetings, sum_writes));
     end
     if (errors == 0) begin
       $display("PASS tb_combine bins %0d seed %0d", DOPPLER_BINS, seed);

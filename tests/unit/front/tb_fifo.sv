@@ -283,8 +283,54 @@ module tb_fifo;
         end
       end
     end
-    free_writer = 1'b1;
     $display("bursts: %0d with one report, %0d with two", single_reports, double_reports);
+
+    // drops while a report's acknowledge is still high at the sample side: the read clock stops in the
+    // sample cycle in which the flag of one drop falls, so the acknowledge stays high while the writer
+    // overflows the FIFO. The drop and the burst give two reports in all, the second once the read clock
+    // runs again
+    for (int round = 0; round < 3; round++) begin
+      repeat (30) @(posedge wr_clk);
+      @(negedge rd_clk);
+      read_run = 1'b0;
+      overflow_before = overflows;
+      repeat (3) @(posedge wr_clk);
+      @(negedge wr_clk);
+      write_budget = 9;
+      wait (write_budget == 0);
+      repeat (4) @(posedge wr_clk);
+      read_run = 1'b1;
+      @(negedge u_fifo.overflow_flag);
+      read_run = 1'b0;
+      drops_before = drops;
+      @(negedge wr_clk);
+      write_budget = 12;
+      wait (write_budget == 0);
+      repeat (4) @(posedge wr_clk);
+      if (drops == drops_before) begin
+        $display("ERROR: no drop while the acknowledge was high (round %0d)", round);
+        errors++;
+      end
+      #(round * 7_000);
+      read_run = 1'b1;
+      repeat (40) @(posedge wr_clk);
+      burst_reports = overflows - overflow_before;
+      if (burst_reports != 2) begin
+        $display("ERROR: a drop and a burst during its acknowledge gave %0d reports, expected 2 (round %0d)",
+                 burst_reports, round);
+        errors++;
+      end
+      if (unreported.size() != 0) begin
+        $display("ERROR: %0d drops during an acknowledge without a later report (round %0d)", unreported.size(),
+                 round);
+        errors++;
+        unreported.delete();
+      end
+      @(negedge wr_clk);
+      write_budget = 1;
+      repeat (30) @(posedge wr_clk);
+    end
+    free_writer = 1'b1;
 
     // front-end resets at random points, some requested twice
     overflow_before = overflows;

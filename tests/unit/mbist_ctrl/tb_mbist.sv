@@ -368,20 +368,20 @@ module tb_mbist;
     // identification, bypass and the instruction capture
     tap_reset();
     tap_data(32, 64'd0, data_out);
-    check("IDCODE after reset", data_out, 64'h1AC0_0001);
+    check("IDCODE after reset", data_out, 64'h2AC0_0001);
     tap_instruction(4'b1111, captured);
     check("instruction capture", 64'(captured), 64'h1);
     tap_data(8, 64'hA5, data_out);
     check("bypass", data_out, 64'h4A);
     tap_instruction(4'b0001, captured);
     tap_data(32, 64'd0, data_out);
-    check("IDCODE selected", data_out, 64'h1AC0_0001);
+    check("IDCODE selected", data_out, 64'h2AC0_0001);
     tap_instruction(4'b0110, captured);
     tap_data(4, 64'hF, data_out);
     check("other code is bypass", data_out, 64'hE);
     tap_reset();
     tap_data(32, 64'd0, data_out);
-    check("IDCODE after TMS reset", data_out, 64'h1AC0_0001);
+    check("IDCODE after TMS reset", data_out, 64'h2AC0_0001);
 
     // fault-free macros pass
     march_cycles = 0;
@@ -410,7 +410,7 @@ module tb_mbist;
     end
     tap_reset();
     tap_data(32, 64'd0, data_out);
-    check("IDCODE after test reset", data_out, 64'h1AC0_0001);
+    check("IDCODE after test reset", data_out, 64'h2AC0_0001);
 
     // the next request reruns from the start
     march_cycles = 0;

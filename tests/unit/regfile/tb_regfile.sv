@@ -51,6 +51,7 @@ module tb_regfile;
   logic [15:0] peak_value = 16'hbeef;
   logic [10:0] peak_phase = 11'h5a5;
   logic [2:0]  peak_bin = 3'd5;
+  logic [29:0] grid_sum = 30'h2bad_1234;
   logic        fifo_overflow = 1'b0;
   logic        fe_reset_request;
   logic        fe_reset_active = 1'b0;
@@ -109,6 +110,7 @@ module tb_regfile;
     .peak_value       (peak_value),
     .peak_phase       (peak_phase),
     .peak_bin         (peak_bin),
+    .grid_sum         (grid_sum),
     .fifo_overflow    (fifo_overflow),
     .fe_reset_request (fe_reset_request),
     .fe_reset_active  (fe_reset_active),
@@ -208,6 +210,21 @@ module tb_regfile;
     end
   end
 
+  // GRID_SUM stepping in every core cycle, and its value in the cycle in which each read is taken
+  bit          sum_stepping = 1'b0;
+  logic [29:0] sum_taken;
+  int          sum_reads = 0;
+
+  always @(posedge clk) begin
+    if (reg_read && reg_addr == 7'h0a) begin
+      sum_taken = grid_sum;
+      sum_reads++;
+    end
+    if (sum_stepping) begin
+      grid_sum <= grid_sum + 30'h0123_4567;
+    end
+  end
+
   // SPI host, mode 0
   real half_period = 50.0;
   logic [31:0] miso_bits;
@@ -294,16 +311,22 @@ module tb_regfile;
     expect_read("first frame after reset", 7'h03, 32'h1);
 
     // identification and read-only registers
-    expect_read("ID", 7'h00, 32'h5041_4301);
+    expect_read("ID", 7'h00, 32'h5041_4302);
     expect_read("CTRL reads zero", 7'h01, 32'h0);
     expect_read("BLOCK_COUNT", 7'h06, 32'h0123_4567);
     expect_read("START_BLOCK", 7'h07, 32'h0000_0abc);
     expect_read("PEAK", 7'h08, {1'b0, 3'd5, 1'b0, 11'h5a5, 16'hbeef});
     expect_read("BLOCK_CYCLES", 7'h09, 32'h0001_2345);
-    expect_read("unlisted address", 7'h0a, 32'h0);
+    expect_read("GRID_SUM", 7'h0a, 32'h2bad_1234);
+    grid_sum = 30'h3fff_ffff;
+    expect_read("GRID_SUM, bits 31:30 zero", 7'h0a, 32'h3fff_ffff);
+    spi_write(7'h0a, 32'hffff_ffff);
+    grid_sum = 30'h1555_5555;
+    expect_read("GRID_SUM ignores writes", 7'h0a, 32'h1555_5555);
+    expect_read("unlisted address", 7'h0b, 32'h0);
     expect_read("unlisted address", 7'h7f, 32'h0);
     spi_write(7'h00, 32'h1234_5678);
-    expect_read("ID ignores writes", 7'h00, 32'h5041_4301);
+    expect_read("ID ignores writes", 7'h00, 32'h5041_4302);
 
     // read-write registers keep their own bits
     spi_write(7'h04, 32'hffff_ffff);
@@ -327,7 +350,7 @@ module tb_regfile;
     spi_frame({1'b1, 7'h05}, 32'h0001_0002, 60, data);
     expect_read("long frame", 7'h05, 32'h0001_0002);
     spi_frame({1'b0, 7'h00}, 32'd0, 64, data);
-    check("long read frame", data, 32'h5041_4301);
+    check("long read frame", data, 32'h5041_4302);
 
     // status, sticky bits and interrupt
     spi_write(7'h03, 32'h3);
@@ -478,6 +501,16 @@ module tb_regfile;
     check("start after the access", 32'(starts), 32'd2);
     ack_latency = 3;
     expect_read("read completed before the start", 7'h13, memory[0][1][31:0]);
+
+    // a GRID_SUM read returns the sum of the cycle in which it is taken, not of the cycle before or after
+    sum_stepping = 1'b1;
+    for (int delay = 0; delay < 4; delay++) begin
+      #(real'(delay) * 3.1);
+      spi_read(7'h0a, data);
+      check($sformatf("GRID_SUM read %0d while it steps", delay), data, {2'b00, sum_taken});
+    end
+    sum_stepping = 1'b0;
+    check("GRID_SUM reads taken", 32'(sum_reads), 32'd7);
 
     #(1000.0);
     if (errors == 0 && miso_errors_low == 0) begin
