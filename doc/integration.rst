@@ -115,15 +115,15 @@ Power-up and reset
    and IOVDD come up. The design itself sets no order between the two
    supplies, and the outputs are undefined until both are up and the resets
    have been applied.
-#. Start ``clk_core`` and ``smp_clk``. Both must run during the reset, since
-   each domain releases its reset through a synchronizer, and the gated
-   clock branches run while the core is in reset so that every register
-   behind them also sees a clock edge.
-#. Release ``rst_n`` after at least 200 ns low with both clocks running. The
+#. Start ``clk_core``, which must run during the reset, since the core
+   releases its reset through a synchronizer, and the gated clock branches
+   run while the core is in reset so that every register behind them also
+   sees a clock edge. ``smp_clk`` may start later, and the sample domain then
+   stays in reset until it runs and uses the sample at its third rising edge
+   after ``rst_n`` rises.
+#. Release ``rst_n`` after at least 200 ns low with ``clk_core`` running. The
    core leaves reset two ``clk_core`` cycles later, and the first SPI frame
-   may start in the next core cycle. The sample domain leaves reset at the
-   second rising edge of ``smp_clk``, and the first sample used is the one at
-   the third.
+   may start in the next core cycle.
 #. Hold ``trst_n`` low for at least 100 ns and release it while ``tms`` is
    high, so that the TAP stays in Test-Logic-Reset. Five ``tck`` cycles with
    ``tms`` high also reset the TAP.
@@ -134,7 +134,7 @@ Power-up and reset
    reset           clears                   minimum length               release
    =============== ======================== ============================ ===============================
    ``rst_n``       core and sample domains  200 ns, with ``clk_core``    through a synchronizer in each
-                                            and ``smp_clk`` running      domain, direct in test mode
+                                            running                      domain, direct in test mode
    ``trst_n``      the TAP alone, ending a  100 ns                       asynchronous, with ``tms`` high
                    memory test
    front-end reset sample domain, both FIFO self-timed, at most eight    needs ``smp_clk`` running

@@ -24,7 +24,8 @@ Ports
    ``spi_sclk``   east  in    async      SPI clock, 10 MHz at most
    ``spi_csn``    east  in    async      SPI select, low active
    ``spi_mosi``   east  in    async      SPI data in
-   ``spi_miso``   east  out   clk_core   SPI data out, driven low while ``spi_csn`` is high
+   ``spi_miso``   east  out   clk_core   SPI data out, low except during the 32 data bits of a read, and
+                                         low from the third ``clk_core`` edge after ``spi_csn`` rises
    ``irq``        east  out   clk_core   interrupt, high active, level
    ``busy``       east  out   clk_core   high from an accepted search start to the search's end
    ``tck``        south in    own        test clock, 10 MHz
@@ -52,7 +53,8 @@ synchronizers and acts on a rising edge of ``spi_sclk`` about three core
 cycles after it. ``spi_miso`` changes after a detected rising edge, so the
 host has sampled the previous bit by then. ``spi_sclk`` must stay high and low
 for at least 40 ns each, and ``spi_csn`` must stay high for at least 100 ns
-between frames.
+between frames. ``spi_csn`` falls at least 40 ns before the first rising edge
+of ``spi_sclk`` and rises at least 40 ns after its last falling edge.
 
 A frame starts with ``spi_csn`` falling and carries a command byte
 {rw, address[6:0]}, rw = 1 for a write.
@@ -60,8 +62,10 @@ A frame starts with ``spi_csn`` falling and carries a command byte
 - Write: the command byte and 32 data bits. The register is written when the
   32nd data bit is received. A frame that ends earlier writes nothing.
 - Read: the command byte, a turnaround byte during which ``spi_miso`` is low
-  and the register is read, then 32 data bits on ``spi_miso``. The register
-  value is taken at the start of the turnaround byte.
+  and the register is read, then 32 data bits on ``spi_miso``. ``spi_mosi`` is
+  ignored after the command byte. A read takes effect, and the register value
+  is taken, when its command byte is complete, so a read of ``MEM_RDATA_HI``
+  moves the word address even if the frame ends there.
 
 Bits after the 40th (write) or 48th (read) are ignored, and ``spi_miso`` is
 low for them. A frame is ignored while ``rst_n`` is low and until the core
@@ -97,7 +101,8 @@ address that is not listed reads as 0 and ignores writes.
    0x14   ``MEM_RDATA_HI`` R     read data bits 63:32
    ====== ================ ===== ===================================================================
 
-``SEARCH.blocks`` of 0 counts as 1. The reset value of every RW register is 0.
+``SEARCH.blocks`` of 0 counts as 1. After ``rst_n`` every register but ``ID``
+reads 0, and ``STATUS.mbist`` then follows the TAP.
 
 .. table:: STATUS
 
@@ -115,6 +120,8 @@ address that is not listed reads as 0 and ignores writes.
    8     fe_reset         front-end reset in progress
    9     mbist            memory test holds the engine
    ===== ================ ======================================================================
+
+A set in the same cycle as a write-1 clear wins.
 
 Drops reach the core domain through a request and acknowledge, and one or more
 drops while a report is in flight give exactly one further report, even across
@@ -188,12 +195,14 @@ Requests that meet
    is in progress
    START during a memory test               ignored; ``refused`` set
    STOP while idle                          no effect
-   STOP and START in one write              STOP wins; nothing starts
+   STOP and START in one write              STOP wins; nothing starts and ``refused`` is not set
    STOP in the cycle that ends a search's   search ends with error cause 1 after the flush, and
    processing, the cycle after the last     ``BLOCK_CYCLES`` keeps its value; a STOP one cycle later
    grid write of its last block             finds the search ended normally and has no effect
    replica or grid access while busy        refused; reads return 0; ``refused`` set
    FE_RESET during a search                 search ends with error cause 2 after the flush
+   START and FE_RESET in one write          the front-end reset begins first; the search starts and
+                                            takes blocks after the reset
    block completes at the start write       the block is not used; the search waits for the next
                                             block that meets its phase
    memory test request during a search      search ends with error cause 4; the test starts once
@@ -251,7 +260,9 @@ request and acknowledge through two-stage synchronizers. ``STATUS.fe_reset``
 is high until the handshake completes, at most eight sample clocks and eight
 core clocks after the write. A write of FE_RESET while ``STATUS.fe_reset`` is
 high has no further effect. The capture count clears and the next block starts
-with the first sample after the reset. The handshake needs ``smp_clk`` running.
+with the first sample after the reset, the sample at one of the rising
+``smp_clk`` edges 6 to 8 after the write's last rising ``spi_sclk`` edge. The
+handshake needs ``smp_clk`` running.
 
 Revisions
 ---------

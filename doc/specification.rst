@@ -348,6 +348,7 @@ starts when the flush ends. An overrun is a block that the search would take
 and that completes no later than the cycle after the previous block's last
 grid write. A front-end reset ends a search only if it begins during the search.
 When several causes meet in one cycle, the lowest cause number is reported.
+A cause that comes during the flush of a search already ending is not reported.
 
 Resets
 ------
@@ -519,8 +520,9 @@ port to the register and macro clock pins, with these settings:
   with it the hold padding of the tester's inputs in the scan modes.
 - A skew bound of 0.25 ns for the tree builder, which otherwise trades skew
   for slack (0.52 ns at placement, run flow-06).
-- A clock-path slew target of 0.17 ns on ``clk_core``, so that the routed
-  tree stays under the 0.2 ns of the constraints.
+- A clock-path slew target of 0.14 ns on ``clk_core``, because routed wires
+  add up to 27 ps to the tree builder's estimate and the routed tree must
+  keep 20 ps under the 0.2 ns of the constraints.
 
 The tree builder and the repairs after it move each root gate towards its
 branch. In flow-16 the builder made 1,140 buffers on ``clk_core`` in 16
