@@ -1,7 +1,7 @@
 include tools/tools.mk
 
-# the level that the flow builds: release 2.0 (pinafore) unless a level's own make file calls this one with
-# LEVEL, BUILD, RTL_FILES and MODE_SDC_DIR of its own (mk/pinafore6.mk)
+# the level that the flow builds: the four-bin chip (pinafore) unless a level's own make file calls this one
+# with LEVEL, BUILD, RTL_FILES and MODE_SDC_DIR of its own (mk/pinafore6.mk)
 LEVEL ?= pinafore
 BUILD := build/flow
 RESULTS := $(BUILD)/results
@@ -37,10 +37,6 @@ stitch: $(RESULTS)/5_stitch.odb
 place: $(RESULTS)/6_place.odb
 timing: $(REPORTS)/place_timing.rpt
 
-# an ECO's folder (ECO_LAYOUT) holds its own netlist, chains and routed database, which nothing here
-# may build again
-ifndef ECO_LAYOUT
-
 $(NETLIST): tools/synth.tcl $(RTL_FILES) $(SDC_FILES)
 	mkdir -p $(SYNTH_DIR) $(LOGS)
 	$(SYNTHESIZE) > $(LOGS)/synth.log 2>&1
@@ -70,8 +66,6 @@ $(RESULTS)/5_stitch.odb: $(RESULTS)/4_global_place.odb flow/scan_rules.tcl flow/
 $(RESULTS)/6_place.odb: $(RESULTS)/5_stitch.odb flow/detail_place.tcl
 	$(ROUTER) -log $(LOGS)/6_place.log flow/detail_place.tcl
 
-endif
-
 $(REPORTS)/place_timing.rpt: $(RESULTS)/6_place.odb flow/report_timing.tcl
 	$(ROUTER) -log $(LOGS)/place_timing.log flow/report_timing.tcl
 
@@ -90,14 +84,12 @@ route: $(RESULTS)/10_eco.odb
 fill: $(RESULTS)/11_fill.odb
 gds: $(FINAL_GDS)
 
-ifndef ECO_LAYOUT
-
 $(RESULTS)/7_cts.odb: $(RESULTS)/6_place.odb flow/cts.tcl
 	$(ROUTER) -log $(LOGS)/7_cts.log flow/cts.tcl
 
-# a level that times scan_en in capture mode meets its hold by a chain of delay cells behind the pad,
-# checked at both corners on the built tree before any other hold repair
-SCAN_ENABLE_CELLS ?= 0
+# scan_en is timed in capture mode, and its hold is met by a chain of delay cells behind the pad, checked at
+# both corners on the built tree before any other hold repair; SCAN_ENABLE_CELLS=0 leaves the chain out
+SCAN_ENABLE_CELLS ?= 6
 SCAN_ENABLE_CELL := sg13g2_dlygate4sd3_1
 SCAN_ENABLE_HOLD_MIN := 0.1
 ifeq ($(SCAN_ENABLE_CELLS),0)
@@ -144,12 +136,8 @@ $(RESULTS)/8_global_route.odb: $(RESULTS)/7_modes.odb flow/global_route.tcl flow
 $(RESULTS)/9_route.odb: $(RESULTS)/8_global_route.odb flow/detail_route.tcl
 	$(ROUTER) -log $(LOGS)/9_route.log flow/detail_route.tcl
 
-endif
-
-# the last violations of every mode on the routed database, twice round; an ECO's folder brings its own
+# the last violations of every mode on the routed database, twice round
 ECO_MODES := func shift capture mbist func shift capture mbist
-
-ifndef ECO_LAYOUT
 
 $(RESULTS)/10_eco.odb: $(RESULTS)/9_route.odb flow/extract.tcl flow/eco.tcl $(SDC_FILES)
 	cp $< $@
@@ -164,7 +152,6 @@ $(RESULTS)/10_eco.odb: $(RESULTS)/9_route.odb flow/extract.tcl flow/eco.tcl $(SD
 	    $(ROUTER) -log $(LOGS)/10_eco_$${round}_$$mode.log flow/eco.tcl > /dev/null || exit 1; \
 	  grep "^eco $$mode:" $(LOGS)/10_eco_$${round}_$$mode.log; \
 	done
-endif
 
 $(RESULTS)/11_fill.odb: $(RESULTS)/10_eco.odb flow/fill.tcl
 	$(ROUTER) -log $(LOGS)/11_fill.log flow/fill.tcl
@@ -239,25 +226,45 @@ SIGNOFF_CONFIG ?= signoff/pinafore.toml
 signoff-slack: $(FINAL_GDS)
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical --out $(SIGNOFF_OUT)-slack
 
-# every stage from the checkout to the GDS of release 2.0, of the revision B ECO and of the six-bin
-# derivative, the whole sign-off and the own checks of each, the three levels side by side; the pattern set needs only the final netlist and the chain definitions, so
-# it runs beside sign-off, and a failure in one stops none of the others; the ECO's new paths are then
-# compared with release 2.0's on both sign-off runs' parasitics, with the coupling report of its
-# lengthened paths, and the three final netlists are proved in test mode
+# every stage from the checkout to the GDS of the four-bin chip and of the six-bin derivative, the whole
+# sign-off and the own checks of each, the two levels side by side; the pattern set needs only the final
+# netlist and the chain definitions, so it runs beside sign-off, and a failure in one stops none of the
+# others; both final netlists are then proved in test mode
 signoff: $(FINAL_GDS) handoff
 	status=0; \
-	$(MAKE) -k -j3 signoff-release eco-signoff $(P6)-signoff || status=1; \
-	$(MAKE) -k eco-new-paths eco-coupling eco-correlation signoff-test-mode || status=1; \
+	$(MAKE) -k -j2 signoff-release $(P6)-signoff-release || status=1; \
+	$(MAKE) -k signoff-test-mode || status=1; \
 	test $$status = 0
 
 signoff-release: $(FINAL_GDS) handoff
+	status=0; \
 	$(MAKE) -k -j2 signoff-checks patterns SIGNOFF_OUT=$(SIGNOFF_OUT) ATPG_THREADS=$(SIGNOFF_ATPG_THREADS) \
-	  INJECT_JOBS=$(SIGNOFF_INJECT_JOBS)
+	  INJECT_JOBS=$(SIGNOFF_INJECT_JOBS) || status=1; \
+	$(MAKE) -k chains scan-enable SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; \
+	test $$status = 0
+
+# chains within 2% and a lockup latch at every change of branch, and the floorplan, on the final layout
+.PHONY: chains scan-enable
+
+chains: $(FINAL_DEF)
+	python3 flow/check_floorplan.py --level $(LEVEL) --def $(FINAL_DEF) --chains $(RESULTS)/scan_chains.txt --routed
+
+# scan_en in capture mode at both corners, on the final layout with the sign-off run's parasitics
+scan-enable: $(FINAL_DEF)
+	for corner in slow fast; do \
+	  spef=$$(ls $(SIGNOFF_OUT)/parasitics/$${corner}_*.spef | head -1); \
+	  test -s "$$spef" || { echo "no $$corner parasitics in $(SIGNOFF_OUT)"; exit 1; }; \
+	  SCAN_ENABLE_CORNER=$$corner SCAN_ENABLE_SPEF=$$spef SCAN_ENABLE_HOLD_MIN=0 \
+	    SCAN_ENABLE_DB=$(RESULTS)/11_fill.odb SCAN_ENABLE_SDC=$(MODE_SDC_DIR)/capture.sdc \
+	    $(ROUTER) -log $(LOGS)/scan_enable_final_$$corner.log flow/scan_enable_hold.tcl > /dev/null || \
+	    { grep "scan enable" $(LOGS)/scan_enable_final_$$corner.log; exit 1; }; \
+	  grep "^scan enable $$corner" $(LOGS)/scan_enable_final_$$corner.log; \
+	done
 
 # the own checks read the parasitics and reports of the sign-off run, so they follow it, one at a time;
 # sign-off takes SIGNOFF_JOBS cores, and the pattern set beside it SIGNOFF_ATPG_THREADS, then
-# SIGNOFF_INJECT_JOBS. With three levels side by side the generator's 12 minutes or so on four threads are the
-# only time above the 15 cores, and the fault injection, the longest step, keeps four a level. The
+# SIGNOFF_INJECT_JOBS. With two levels side by side the fault injection, the longest step, keeps four cores a
+# level. The
 # generator's thread count stays that of the released pattern sets.
 SIGNOFF_JOBS ?= 3
 SIGNOFF_ATPG_THREADS ?= 4
@@ -273,17 +280,17 @@ signoff-checks: $(FINAL_GDS) handoff
 	  SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; \
 	test $$status = 0
 
-# equivalence in test mode: each revision's final netlist with test_mode high and scan_en low, against its
+# equivalence in test mode: each level's final netlist with test_mode high and scan_en low, against its
 # synthesis and its RTL
 TEST_MODE_JOBS ?= 2
 
 .PHONY: signoff-test-mode signoff-test-mode-release
 
 signoff-test-mode:
-	$(MAKE) -k -j3 signoff-test-mode-release eco-signoff-test-mode $(P6)-signoff-test-mode
+	$(MAKE) -k -j2 signoff-test-mode-release $(P6)-signoff-test-mode
 
 signoff-test-mode-release: $(FINAL_GDS)
-	signoff run -j $(TEST_MODE_JOBS) signoff/pinafore_test.toml --only equiv,rtl --out build/signoff/test-r20
+	signoff run -j $(TEST_MODE_JOBS) signoff/pinafore_test.toml --only equiv,rtl --out build/signoff/test-pinafore
 
 picture: doc/layout.png
 doc/layout.png: $(FINAL_DEF) flow/picture.tcl
@@ -318,6 +325,5 @@ include mk/output_pads.mk
 include mk/patterns.mk
 include mk/pattern_sim.mk
 include mk/atpg_cases.mk
-include mk/eco.mk
 include mk/pinafore6.mk
 include mk/pinafore6_bench.mk

@@ -7,7 +7,8 @@ ATPG_SETTINGS := atpg/pinafore.cfg
 ATPG_CHAINS := $(foreach chain,0 1 2 3 4 5 6 7,$(HANDOFF)/chains/chain_$(chain).txt)
 ATPG_THREADS ?= 8
 ATPG_SEED ?= 1
-ATPG_FLAGS ?=
+# scan_en may change up to 16 ns after the capture edge, as the capture constraints allow
+ATPG_FLAGS ?= --scan-enable-window 0 16
 
 .PHONY: patterns-engine patterns-atpg
 

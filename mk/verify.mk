@@ -158,5 +158,34 @@ define unit-benches
 	grep "^mbist_ctrl: 1 passed, 0 failed" $(2)/mbist_ctrl.log
 endef
 
+# the front end's FIFO bench, six seeds, with drops during an acknowledge
+FIFO_SOURCES := tests/unit/front/sg13g2_mux2_1.sv tests/unit/mbist_ctrl/sg13g2_slgcp_1.sv \
+  $(addprefix rtl/,clock_gate.sv sync_2ff.sv reset_sync.sv cdc_fifo.sv) tests/unit/front/tb_fifo.sv
+
 unit:
 	$(call unit-benches,$(CURDIR),$(VERIFY)/unit)
+	for seed in 1 2 3 4 5 6; do \
+	  $(call UNIT_BENCH,,tb_fifo,$(FIFO_SOURCES) +seed=$$seed) > $(VERIFY)/unit/fifo-$$seed.log 2>&1 || \
+	    { tail -20 $(VERIFY)/unit/fifo-$$seed.log; exit 1; }; \
+	  grep "^PASS" $(VERIFY)/unit/fifo-$$seed.log > /dev/null || exit 1; \
+	done
+	grep -h "^written" $(VERIFY)/unit/fifo-*.log
+
+# the combine bench at four and six bins, each with a case of the model in which most cells saturate, so
+# that GRID_SUM bit 29 is set at six bins
+COMBINE_SOURCES := tests/unit/combine/tb_combine.sv \
+  $(addprefix rtl/,combine.sv sram_1p_1024x64.sv mbist_collar.sv macro_observe.sv tie_cell.sv) \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+.PHONY: combine
+
+combine:
+	mkdir -p $(VERIFY)/unit
+	for bins in 4 6; do \
+	  python3 tests/unit/combine/grid_sum_case.py $(VERIFY)/unit/case-$$bins --bins $$bins || exit 1; \
+	  $(call UNIT_BENCH,,tb_combine,$(COMBINE_SOURCES) +grid_case=$(VERIFY)/unit/case-$$bins,$(UNIT_CELLS),DOPPLER_BINS=$$bins) \
+	    > $(VERIFY)/unit/combine-$$bins.log 2>&1 || { tail -20 $(VERIFY)/unit/combine-$$bins.log; exit 1; }; \
+	  grep "^model case\|^grid sum" $(VERIFY)/unit/combine-$$bins.log; \
+	  grep "^PASS tb_combine bins $$bins" $(VERIFY)/unit/combine-$$bins.log || exit 1; \
+	done

@@ -1,4 +1,4 @@
-# revision A: the sources and the layout of release 2.0
+# the sources and the layout of the four-bin chip
 design = "design.json"
 
 # a layout copied aside can be judged with -D layout=FOLDER

@@ -5,6 +5,20 @@ include = ["signoff/pinafore.limits.toml", "signoff/pinafore.common.toml", "sign
 [decks]
 extra_rules = false
 
+# the grid sum's own checks, each on a planted fault: the workload run's check that no read of a search
+# is lower than the one before, and the combine bench with its bins in a random order against the model's
+# case
+[[fault]]
+name = "grid_sum_falls"
+patch = "tests/faults/grid_sum_falls.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+name = "grid_sum_bin_order"
+patch = "tests/faults/grid_sum_bin_order.patch"
+command = "make combine"
+says = "FAIL model case: GRID_SUM"
+
 # modes
 [[mode]]
 name = "func"

@@ -1,6 +1,6 @@
 include = ["signoff/pinafore.limits.toml", "signoff/pinafore.common.toml", "signoff/pinafore.sources.toml"]
 
-# release 2.0's final netlist in test mode, for equiv and rtl alone; the RTL holds the same clock mux,
+# the four-bin chip's final netlist in test mode, for equiv and rtl alone; the RTL holds the same clock mux,
 # reset bypasses and scan output compaction, so both sides run through them
 [[inserted]]
 hold = { scan_en = 0, test_mode = 1 }

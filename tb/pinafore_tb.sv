@@ -202,7 +202,7 @@ module pinafore_tb;
   logic [6:0] reserved [8] = '{7'h0B, 7'h0C, 7'h0F, 7'h15, 7'h1F, 7'h40, 7'h7E, 7'h7F};
 
   // case files, from the patched copy of the sources, which adds the grid sums
-  localparam string CASES = "build/eco/grid_sum/src/tests/cases/";
+  localparam string CASES = "tests/cases/";
 
   logic [63:0] replica [0:1023];
   logic [31:0] params [0:63];

@@ -38,15 +38,6 @@ signoff_run() {
   return $status
 }
 
-# revision B: the patches must apply exactly, and its bench and unit benches must pass on the patched RTL,
-# beside release 2.0's unit benches of the same units
-eco_bench() {
-  make eco-src && python3 build/eco/grid_sum/src/model/test_model.py &&
-    make unit eco-unit eco-combine &&
-    signoff_run signoff/pinafore_grid_sum.toml --only lock,design,bench --out build/signoff/ci-eco &&
-    signoff_run signoff/pinafore_grid_sum_test.toml --only lock,design --out build/signoff/ci-eco-test-mode
-}
-
 # the six-bin derivative: its patches must apply exactly, its model must read the six-bin cases back, and
 # its bench must pass on its RTL
 six_bin_bench() {
@@ -79,7 +70,7 @@ step "release" make prove-release prove-release-refuses || report
 step "observe" make check-observe check-observe-refuses || report
 step "bench" signoff_run signoff/pinafore.toml --only lock,design,bench --out build/signoff/ci || report
 step "test mode" signoff_run signoff/pinafore_test.toml --only lock,design --out build/signoff/ci-test-mode || report
-step "eco bench" eco_bench || report
+step "unit" make unit combine || report
 step "mutants" signoff_run signoff/pinafore.toml --only mutants --out build/signoff/ci-mutants || report
 step "coverage" signoff_run signoff/pinafore.toml --only coverage --out build/signoff/ci-coverage || report
 step "flow" make ci-flow || report
