@@ -170,6 +170,11 @@ unit:
 	  grep "^PASS" $(VERIFY)/unit/fifo-$$seed.log > /dev/null || exit 1; \
 	done
 	grep -h "^written" $(VERIFY)/unit/fifo-*.log
+	for bins in 2 4 6; do \
+	  $(call UNIT_BENCH,,tb_sequencer,$(shell cat tests/unit/sequencer/tb_sequencer.f),,DOPPLER_BINS=$$bins) \
+	    > $(VERIFY)/unit/sequencer-$$bins.log 2>&1 || { tail -20 $(VERIFY)/unit/sequencer-$$bins.log; exit 1; }; \
+	  grep "^PASS tb_sequencer bins $$bins" $(VERIFY)/unit/sequencer-$$bins.log || exit 1; \
+	done
 
 # the combine bench at four and six bins, each with a case of the model in which most cells saturate, so
 # that GRID_SUM bit 29 is set at six bins

@@ -55,6 +55,7 @@ module acq_core #(
   logic gate_bist;
   logic rst_core_n;
   logic rst_smp_n;
+  logic rst_tck_n;
 
   // the gated branches also run while the core is in reset, so that every
   // register behind them is cleared by a clock edge as well as by the reset
@@ -112,6 +113,13 @@ module acq_core #(
     .rst_n     (rst_n),
     .test_mode (test_mode),
     .rst_out_n (rst_smp_n)
+  );
+
+  reset_sync u_rst_tck (
+    .clk       (tck),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (rst_tck_n)
   );
 
   // front end and crossing
@@ -897,6 +905,7 @@ module acq_core #(
   ) u_tap (
     .tck           (tck),
     .trst_n        (trst_n),
+    .core_rst_n    (rst_tck_n),
     .tms           (tms),
     .tdi           (tdi),
     .tdo           (tdo),

@@ -288,7 +288,8 @@ module regfile #(
 
   assign stop_request = write_ctrl & reg_wdata[1];
   assign start_request = write_ctrl & reg_wdata[0] & ~reg_wdata[1];
-  assign start_refused = (start_request & (busy | bist_hold | start_pending | search_start)) | (start_pending & bist_hold);
+  // the sequencer drops a start that meets the hold, so a start issued as the hold rises is refused here
+  assign start_refused = (start_request & (busy | bist_hold | start_pending | search_start)) | ((start_pending | search_start) & bist_hold);
   assign start_issue = start_pending & ~access_busy & ~bist_hold;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -363,11 +364,21 @@ module regfile #(
     end
   end
 
+  // busy falls with the sequencer's done or error pulse, one edge before the sticky bits load it,
+  // so the pulse and its cause are shown in that cycle as well
+  logic       done_bit;
+  logic       error_bit;
+  logic [2:0] cause_field;
+
+  assign done_bit = status_done | search_done;
+  assign error_bit = status_error | search_error;
+  assign cause_field = search_error ? error_cause : status_cause;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       irq <= 1'b0;
     end else begin
-      irq <= (status_done & irq_enable[0]) | (status_error & irq_enable[1]);
+      irq <= (done_bit & irq_enable[0]) | (error_bit & irq_enable[1]);
     end
   end
 
@@ -377,7 +388,7 @@ module regfile #(
   always_comb begin
     case (reg_addr)
       ADDR_ID:           read_value = ID_VALUE;
-      ADDR_STATUS:       read_value = {22'd0, bist_hold, fe_reset_active, status_overflow, status_refused, status_cause, status_error, status_done, busy};
+      ADDR_STATUS:       read_value = {22'd0, bist_hold, fe_reset_active, status_overflow, status_refused, cause_field, error_bit, done_bit, busy};
       ADDR_IRQ_EN:       read_value = {30'd0, irq_enable};
       ADDR_SEARCH:       read_value = {10'd0, grid_scale, search_phase, search_stride, search_blocks};
       ADDR_DOPPLER:      read_value = {5'd0, doppler_step, 5'd0, doppler_base};

@@ -3,6 +3,7 @@ module tap_ctrl #(
 ) (
   input  logic              tck,
   input  logic              trst_n,
+  input  logic              core_rst_n,
   input  logic              tms,
   input  logic              tdi,
   output logic              tdo,
@@ -97,12 +98,16 @@ module tap_ctrl #(
     end
   end
 
-  // memory test status into the test clock
+  // memory test status into the test clock, also cleared by the core reset, because that reset
+  // clears done and the fail bits at once and a capture just after it would otherwise read a pass
   logic done_sync;
+  logic done_rst_n;
+
+  assign done_rst_n = trst_n & core_rst_n;
 
   sync_2ff u_sync_done (
     .clk   (tck),
-    .rst_n (trst_n),
+    .rst_n (done_rst_n),
     .d     (mbist_done),
     .q     (done_sync)
   );

@@ -74,7 +74,7 @@ reason = "memory test request from the TAP and its done flag back, each a level"
 scheme = "qualified"
 from = ["u_core.u_mbist.result"]
 to = ["u_core.u_tap.dr_shift"]
-reason = "fail bits are stable once done is set, and the TAP reads them with done"
+reason = "fail bits change only at the edge that sets done, which reaches the TAP two TCK edges later, or when the core reset clears them, which clears the TAP's synchronized done as well"
 
 [[crossing]]
 scheme = "reset"
@@ -86,7 +86,7 @@ reason = "chip reset, asserted at once and released through reset_sync in each d
 scheme = "other"
 from = ["rst_n"]
 modes = ["shift", "capture"]
-reason = "test mode bypasses the reset synchronizers, and the tester times rst_n against clk_core"
+reason = "test mode bypasses the reset synchronizers, and the tester times rst_n against clk_core while it holds tck and trst_n low, which keep the TAP in reset"
 
 [[crossing]]
 scheme = "other"

@@ -87,11 +87,23 @@ module tb_mbist;
     .result       (result)
   );
 
+  // core reset released on tck, bypassed in test mode as in the core
+  logic tck_test_mode = 1'b0;
+  logic rst_tck_n;
+
+  reset_sync u_rst_tck (
+    .clk       (tck),
+    .rst_n     (rst_n),
+    .test_mode (tck_test_mode),
+    .rst_out_n (rst_tck_n)
+  );
+
   tap_ctrl #(
     .MACROS (MACROS)
   ) u_tap (
     .tck           (tck),
     .trst_n        (trst_n),
+    .core_rst_n    (rst_tck_n),
     .tms           (tms),
     .tdi           (tdi),
     .tdo           (tdo),
@@ -436,6 +448,48 @@ module tb_mbist;
     march_cycles = 0;
     tap_idle(20);
     run_test(MACROS'(11'b100_0001_0010), "after core reset");
+
+    // a Capture-DR 2 to 190 ns after the core reset falls, with MBIST kept, reads the last report
+    // or not done, and the test then runs again
+    for (int i = 0; i < 4; i++) begin
+      real lead;
+      int polls;
+      lead = (i == 0) ? 2.0 : ((i == 1) ? 20.0 : ((i == 2) ? 100.0 : 190.0));
+      tck_test_mode = i[0];
+      march_cycles = 0;
+      tap_instruction(4'b1000, captured);
+      polls = 0;
+      do begin
+        tap_idle(100);
+        tap_data(MACROS + 1, 64'd0, data_out);
+        polls++;
+      end while (!data_out[MACROS] && polls < 40);
+      check($sformatf("report before the core reset %0d", i), data_out, {1'b1, MACROS'(11'b100_0001_0010)});
+      // the Capture-DR edge is the third rising tck edge of the scan, 250 ns after it starts
+      fork
+        tap_data(MACROS + 1, 64'd0, data_out);
+        begin
+          #(250.0 - lead);
+          rst_n = 1'b0;
+        end
+      join
+      if (data_out != '0 && data_out != {1'b1, MACROS'(11'b100_0001_0010)}) begin
+        fault($sformatf("capture %0.0f ns after the core reset: 0x%0h, neither the last report nor not done", lead, data_out));
+      end
+      rst_n = 1'b1;
+      march_cycles = 0;
+      polls = 0;
+      do begin
+        tap_idle(100);
+        tap_data(MACROS + 1, 64'd0, data_out);
+        polls++;
+      end while (!data_out[MACROS] && polls < 40);
+      check($sformatf("report of the test run again after the core reset %0d", i), data_out, {1'b1, MACROS'(11'b100_0001_0010)});
+      check($sformatf("march cycles of the test run again after the core reset %0d", i), 64'(march_cycles), 64'd10240);
+      tap_instruction(4'b1111, captured);
+      tap_idle(10);
+    end
+    tck_test_mode = 1'b0;
 
     if (errors == 0) begin
       $display("mbist_ctrl: 1 passed, 0 failed");

@@ -141,6 +141,7 @@ module tb_regfile;
   int ack_latency = 3;
   int requests = 0;
   int starts = 0;
+  int starts_held = 0;
   int stops = 0;
   int fe_resets = 0;
 
@@ -152,10 +153,15 @@ module tb_regfile;
     end
   end
 
+  // the hold one and two cycles back
   logic grid_clock_last = 1'b0;
+  logic hold_last = 1'b0;
+  logic hold_before_last = 1'b0;
 
   always @(posedge clk) begin
     grid_clock_last <= host_grid_clock;
+    hold_last <= bist_hold;
+    hold_before_last <= hold_last;
   end
 
   always @(posedge clk) begin
@@ -169,8 +175,8 @@ module tb_regfile;
         $error("request without the grid clock on in the cycle before");
         errors++;
       end
-      if (busy | bist_hold) begin
-        $error("request while busy or held");
+      if (busy | hold_before_last) begin
+        $error("request for an access begun while busy or held");
         errors++;
       end
       if (select > 3'd2) begin
@@ -197,7 +203,10 @@ module tb_regfile;
     end
     if (search_start) begin
       starts++;
-      if (busy | bist_hold | host_grid_clock) begin
+      if (bist_hold) begin
+        starts_held++;
+      end
+      if (busy | hold_last | host_grid_clock) begin
         $error("start passed on while busy, held or during a memory access");
         errors++;
       end
@@ -222,6 +231,29 @@ module tb_regfile;
     end
     if (sum_stepping) begin
       grid_sum <= grid_sum + 30'h0123_4567;
+    end
+  end
+
+  // a search end placed in the cycle in which a STATUS read is taken, as the sequencer gives it:
+  // busy falls together with a one-cycle done or error pulse
+  bit         end_on_read = 1'b0;
+  bit         end_pulse = 1'b0;
+  logic [2:0] end_cause = '0;
+  logic       irq_after_end;
+
+  always @(negedge clk) begin
+    if (end_pulse) begin
+      search_done = 1'b0;
+      search_error = 1'b0;
+      end_pulse = 1'b0;
+      irq_after_end = irq;
+    end else if (end_on_read && reg_read && reg_addr == 7'h02) begin
+      busy = 1'b0;
+      search_done = end_cause == 3'd0;
+      search_error = end_cause != 3'd0;
+      error_cause = end_cause;
+      end_on_read = 1'b0;
+      end_pulse = 1'b1;
     end
   end
 
@@ -396,6 +428,31 @@ module tb_regfile;
     bist_hold = 1'b0;
     busy = 1'b0;
 
+    // a read taken in the cycle in which busy falls shows the end and its cause
+    spi_write(7'h03, 32'h3);
+    busy = 1'b1;
+    end_cause = 3'd2;
+    end_on_read = 1'b1;
+    expect_read("STATUS as a search ends with an error", 7'h02, 32'h0000_0014);
+    check("irq in the cycle after the error", 32'(irq_after_end), 32'd1);
+    expect_read("STATUS after the error", 7'h02, 32'h0000_0014);
+    spi_write(7'h02, 32'hffff_ffff);
+    busy = 1'b1;
+    bist_hold = 1'b1;
+    end_cause = 3'd4;
+    end_on_read = 1'b1;
+    expect_read("STATUS as the memory test ends a search", 7'h02, 32'h0000_0224);
+    bist_hold = 1'b0;
+    spi_write(7'h02, 32'hffff_ffff);
+    busy = 1'b1;
+    end_cause = 3'd0;
+    end_on_read = 1'b1;
+    expect_read("STATUS as a search ends normally", 7'h02, 32'h0000_0022);
+    check("irq in the cycle after done", 32'(irq_after_end), 32'd1);
+    expect_read("STATUS after done", 7'h02, 32'h0000_0022);
+    spi_write(7'h02, 32'hffff_ffff);
+    spi_write(7'h03, 32'h1);
+
     // control pulses
     spi_write(7'h01, 32'h1);
     repeat (4) @(posedge clk);
@@ -501,6 +558,64 @@ module tb_regfile;
     check("start after the access", 32'(starts), 32'd2);
     ack_latency = 3;
     expect_read("read completed before the start", 7'h13, memory[0][1][31:0]);
+
+    // a memory test hold that rises 0 to 3 cycles after a START write: the start is passed on
+    // ahead of the hold or refused, and never lost
+    for (int rise = 0; rise <= 3; rise++) begin
+      int starts_before;
+      int held_before;
+      int passed;
+      spi_write(7'h02, 32'h40);
+      starts_before = starts;
+      held_before = starts_held;
+      fork
+        spi_write(7'h01, 32'h1);
+        begin
+          @(posedge reg_write);
+          repeat (rise) @(posedge clk);
+          #(1.0);
+          bist_hold = 1'b1;
+        end
+      join
+      repeat (4) @(posedge clk);
+      spi_read(7'h02, data);
+      passed = (starts - starts_held) - (starts_before - held_before);
+      check($sformatf("start with the hold %0d cycles after the write: passed on", rise), 32'(passed), 32'(rise == 3));
+      check($sformatf("start with the hold %0d cycles after the write: refused", rise), 32'(data[6]), 32'(rise != 3));
+      bist_hold = 1'b0;
+    end
+
+    // the same for a replica read: served ahead of the hold, with quiet low until its ack, or refused
+    for (int rise = 0; rise <= 2; rise++) begin
+      logic quiet_at_hold;
+      spi_write(7'h02, 32'h40);
+      requests_before = requests;
+      spi_write(7'h10, 32'h0000_0000);
+      fork
+        spi_write(7'h10, 32'h0000_0100);
+        begin
+          @(posedge reg_write);
+          repeat (rise) @(posedge clk);
+          #(1.0);
+          bist_hold = 1'b1;
+          @(negedge clk);
+          quiet_at_hold = quiet;
+        end
+      join
+      spi_read(7'h13, data);
+      if (rise == 0) begin
+        check("read with the hold in its write cycle: requests", 32'(requests - requests_before), 32'd1);
+        check("read with the hold in its write cycle: data", data, 32'h0);
+      end else begin
+        check($sformatf("read with the hold %0d cycles after its write: requests", rise), 32'(requests - requests_before), 32'd2);
+        check($sformatf("read with the hold %0d cycles after its write: data", rise), data, memory[0][256][31:0]);
+        check($sformatf("read with the hold %0d cycles after its write: quiet", rise), 32'(quiet_at_hold), 32'd0);
+      end
+      spi_read(7'h02, data);
+      check($sformatf("read with the hold %0d cycles after its write: refused", rise), 32'(data[6]), 32'(rise == 0));
+      bist_hold = 1'b0;
+    end
+    spi_write(7'h02, 32'h40);
 
     // a GRID_SUM read returns the sum of the cycle in which it is taken, not of the cycle before or after
     sum_stepping = 1'b1;
