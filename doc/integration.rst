@@ -10,10 +10,10 @@ the TAP, the memory test of the 11 SRAM macros. The processing is specified in
 the Pinafore-ACQ specification and the ports and registers in the
 Pinafore-ACQ interface. The scan and memory test sequences are given in Test
 Procedures. Figures are those of run flow-17, the layout of release 2.0,
-unless another run is named. Revision B (releases 2.1 and 2.2) adds one
-register by an ECO on that layout, and section Revision B gives what changes for the
-integrator. The six-bin derivative has 12 macros in an outline of its own,
-and section Six-bin derivative gives what changes for it.
+unless another run is named, and section Revisions gives how the chip,
+revision C, relates to release 2.0. The six-bin derivative has 12 macros in
+an outline of its own, and section Six-bin derivative gives what changes for
+it.
 
 Pads
 ----
@@ -256,29 +256,19 @@ wrapper's read register captures a compaction of its macro's inputs
 
 ``scan_en`` may change from 0 to 16 ns after a rising edge of ``clk_core``,
 both taken at the pads, the window of the scan inputs. The pattern file drives
-it, as every other input, 5 ns after the rising edge, and revision B's
-waveform table states that window. Revision B's capture-mode constraints give
-``scan_en`` this window, so sign-off times its path to each of its 4,285
-loads, the scan flops and the clock gates' enable pins, for setup and hold at
-both corners. A
-change at 0 ns reaches the earliest loads before the clock does, so revision
-B has a chain of six delay cells (sg13g2_dlygate4sd3_1) directly behind the
-``scan_en`` pad, ahead of its buffer tree (Revision B).
+it, as every other input, 5 ns after the rising edge, and its waveform table
+states that window. The capture-mode constraints give ``scan_en`` this
+window, so sign-off times its path to every load, the scan flops and the
+clock gates' enable pins, for setup and hold at both corners. A change at
+0 ns would reach the earliest loads before the clock does, so a chain of six
+delay cells (sg13g2_dlygate4sd3_1) sits directly behind the ``scan_en`` pad,
+ahead of its buffer tree (Pinafore-ACQ specification, Scan chains).
 
-Release 2.0's constraints hold ``scan_en`` constant in every mode, so
-sign-off does not time it there. The same pattern timing applies. A timing
-run of release 2.0's layout with revision B's capture constraints and
-sign-off's parasitics (run record eco-5) gives +17.72 ns of setup for a
-change at 16 ns, and hold met for a change from 2.6 ns on: a change at 5 ns
-leaves +2.46 ns at the slow corner and +3.83 ns at the fast one, and a change
-at 0 ns misses by 2.54 ns. On release 2.0 the tester must therefore not move
-``scan_en`` earlier than the pattern file's 5 ns.
-
-``test_mode`` is a constant in every mode of both revisions. The clock mux
-and the reset bypasses are plain mux cells, so ``test_mode`` changes only
-while ``clk_core`` and ``smp_clk`` are both low or stopped. It reaches its
-loads within 7.8 ns of its pad at the slow corner (timing run on the flow-16
-layout with sign-off's slow parasitics).
+``test_mode`` is a constant in every mode. The clock mux and the reset
+bypasses are plain mux cells, so ``test_mode`` changes only while ``clk_core``
+and ``smp_clk`` are both low or stopped. It reaches its loads within 7.8 ns of
+its pad at the slow corner (timing run on the flow-16 layout with sign-off's
+slow parasitics).
 
 The memory test runs March C- on all 11 macros at once at 102.3 MHz, once for
 each request, and takes 10,255 core cycles (100.2 us) from the request to
@@ -369,49 +359,25 @@ is clocked by ``clk_core``.
 that lacks one pin, and that the chain generator refuses a chain list out of
 order.
 
-Revision B
-----------
+Revisions
+---------
 
-Revision B is release 2.0's layout with the grid sum register added by an ECO
-(Pinafore-ACQ specification, Revision B). The ECO keeps the outline, the
-ports, the pin shapes and the pad ring, so the pads, supplies, clocks, resets,
-modes and port timing of this document hold for both revisions. The
-constraint files are release 2.0's but one: revision B's ``capture.sdc`` gives
-``scan_en`` an input delay of 0 to 16 ns against ``clk_core`` in place of its
-case constant (Modes). The ECO also places six delay cells behind the
-``scan_en`` pad and moves no start cell. The chain adds 3.5 to 4.1 ns at the
-slow corner and 1.5 to 1.7 ns at the fast one between the pad and every
-``scan_en`` load, in every mode.
-
-The host tells the revisions apart by ``ID`` (bits 7:0 give the revision), and
-a tester by the IDCODE (bits 31:28). Their values are given in the
-Pinafore-ACQ interface, section Revisions. Revision B adds the read-only
-register ``GRID_SUM`` at address 0x0A, which reads 0 in revision A, and
-changes no other register, so host software written for revision A runs on
-revision B unless it checks ``ID``.
-
-The hand-off views of revision B are the same set, in the same formats and
-under the same file names, and are written by the same steps from the ECO's
-filled layout. The pins of the LEF abstract and of each Liberty are those of
-release 2.0. The GDS, the netlist, the SPEF and the timing models carry the
-added cells and routes. The chain files are written again, because the cut
-points between the chains moved: each chain holds 533 or 534 flops, behind
-the same five lockup latches (Test procedures, Revision B). The scan patterns
-are generated again from the ECO's final netlist, and patterns of release 2.0
-must not be applied to revision B.
-
-The figures of this document (timing, insertion delay, power and IR drop)
-are release 2.0's. Those of revision B are kept in the run record eco-3 and
-the record of release 2.2. Revision B's worst setup path is release 2.0's
-SRAM read path, at the same slack. The grid sum toggles only in a search's
-last block, on a branch that is stopped while the chip is idle, so idle power
-is expected to stay at release 2.0's figure. DRC with the kit's extra rules
-(Known limits) must be run again on the ECO's layout.
+The chip is revision C. It keeps the outline, the ports, the pin shapes, the
+pad ring and the floorplan of release 2.0 (revision A), so the pads,
+supplies, clocks, resets, modes and port timing of this document hold for
+both. Revisions B and C add the read-only register ``GRID_SUM`` at address
+0x0A, which reads 0 in revision A. The host tells the revisions apart by
+``ID`` (bits 7:0 give the revision), and a tester by the IDCODE (bits 31:28),
+but revisions B and C carry the same values (Pinafore-ACQ interface,
+Revisions). The chain files and scan patterns of revision C are its own, and
+those of release 2.0 or revision B must not be applied to it. The grid sum
+toggles only in a search's last block, on a branch that is stopped while the
+chip is idle, so idle power is expected to stay at release 2.0's figure.
 
 Six-bin derivative
 ------------------
 
-The six-bin derivative, level ``pinafore6``, is revision B with six Doppler
+The six-bin derivative, level ``pinafore6``, is revision C with six Doppler
 bins and a third grid macro, ``u_grid2``, in the middle band west of
 ``u_replica``. It is laid out from its own netlist in an outline of its own
 (Pinafore-ACQ specification, Six-bin derivative). A host tells it apart by
@@ -440,7 +406,7 @@ in Supplies, and all six pads of each core rail must be bonded.
 Registers and memory test
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The register map is revision B's. ``PEAK`` reports bins 0 to 5, ``MEM_ADDR``
+The register map is revision C's. ``PEAK`` reports bins 0 to 5, ``MEM_ADDR``
 selects grid macros 0 to 2 as memories 1 to 3, ``GRID_SUM`` can set bit 29,
 and ``BLOCK_CYCLES`` reads about 90% of a block instead of 64%
 (Pinafore-ACQ interface, Six-bin derivative). Host software that
@@ -453,27 +419,13 @@ fail bit per macro in bits 11 to 0, with ``u_grid2`` in bit 11. A tester
 takes the register's length from the IDCODE (Test Procedures, Six-bin
 derivative).
 
-Scan enable in capture
-~~~~~~~~~~~~~~~~~~~~~~
-
-``scan_en`` may change from 0 to 16 ns after a rising edge of ``clk_core``,
-both taken at the pads, as in revision B (Modes). The derivative's capture
-constraints are revision B's, so sign-off times ``scan_en`` to every load,
-the scan flops and the clock gates' enable pins, for setup and hold at both
-corners from its first run. For a change at 0 ns to meet hold, a stage of
-the flow must place a delay behind the ``scan_en`` pad, ahead of its buffer
-tree. Its cells and the slack that it gives are recorded with the
-derivative's first layout. The pattern file drives ``scan_en``, as every other input, 5 ns after
-the rising edge and states the window. ``test_mode`` stays a case constant
-and changes only while the clocks are stopped.
-
 Views and figures
 ~~~~~~~~~~~~~~~~~
 
 ``make pinafore6-handoff`` writes the same set of views, in the same formats
 and under the same file names, from the derivative's filled layout into
 ``build/pinafore6/flow/handoff``. Its chain files and scan patterns are its
-own, and patterns of release 2.0 or revision B must not be applied to it.
+own, and patterns of the four-bin chips must not be applied to it.
 
 The timing, insertion delay, power and IR-drop figures of this document are
 release 2.0's. The derivative's are measured on its own layout and kept in
@@ -508,8 +460,8 @@ Known limits
   of more than about 300 ns as a block ends can let the next block's first
   writes reach capture word 0 before forward pass 1 has read it
   (Pinafore-ACQ specification, Schedule).
-- ``test_mode`` is not timed by sign-off in either revision, nor ``scan_en``
-  in release 2.0, and the tester keeps the windows given under Modes.
+- ``test_mode`` is not timed by sign-off, and the tester keeps the conditions
+  given under Modes.
 - DRC with the kit's extra rules found no marker on the flow-17 layout. A
   release leaves those rules out, so a changed layout needs that run again.
 - A memory test requested while ``test_mode`` is high reports every macro as

@@ -2,9 +2,9 @@ Pinafore-ACQ interface
 ======================
 
 This document specifies what is seen at the pins of ``pinafore_chip`` and in
-its registers, for revision A (release 2.0), revision B (releases 2.1 and
-2.2) and the six-bin derivative (level ``pinafore6``).
-All three have the same pins and timing, and differ only where the
+its registers, for revision C and the six-bin derivative (level
+``pinafore6``), and for the earlier revisions A (release 2.0) and B (releases
+2.1 to 2.3). All have the same pins and timing, and differ only where the
 section Revisions states. The processing itself is specified in the
 Pinafore-ACQ specification.
 
@@ -35,7 +35,7 @@ Ports
    ``trst_n``     south in    async      test reset, low active
    ``scan_in``    south in    clk_core   scan chain inputs (test mode)
    ``scan_out``   north out   clk_core   scan chain outputs (test mode)
-   ``scan_en``    north in    static     scan enable, low in function
+   ``scan_en``    north in    clk_core   scan enable, low in function
    ``test_mode``  north in    static     test mode, low in function
    ============== ===== ===== ========== ===============================================================
 
@@ -93,7 +93,7 @@ address that is not listed reads as 0 and ignores writes.
    0x07   ``START_BLOCK``  R     block number of the first block of the last search
    0x08   ``PEAK``         R     15:0 value, 26:16 code phase, 30:28 bin
    0x09   ``BLOCK_CYCLES`` R     16:0 processing cycles of the last block ended without an error
-   0x0A   ``GRID_SUM``     R     29:0 sum of the final grid cells of the last search (revision B)
+   0x0A   ``GRID_SUM``     R     29:0 sum of the final grid cells of the last search (not in revision A)
    0x10   ``MEM_ADDR``     RW    9:0 word, 14:12 memory (0 replica, 1 to 3 grid macro 0 to 2)
    0x11   ``MEM_WDATA_LO`` RW    write data bits 31:0
    0x12   ``MEM_WDATA_HI`` RW    write data bits 63:32; a write commits {HI, LO} to the word
@@ -133,11 +133,11 @@ side has seen the acknowledge fall again.
 Grid sum
 ~~~~~~~~
 
-Revision B adds ``GRID_SUM``, the sum of both cells of every grid write that
-the peak search takes, which are the writes of the search's last block. After
-a search it is the sum of the 2,048 x ``DOPPLER_BINS`` final cells of the grid
-(8,192 at four bins, 12,288 at six). Bits 29:0 hold the sum and bits 31:30
-read 0. The largest sum fits in 30 bits at every accepted bin count (Pinafore-ACQ
+``GRID_SUM`` holds the sum of both cells of every grid write that the peak
+search takes, which are the writes of the search's last block. After a search
+it is the sum of the 2,048 x ``DOPPLER_BINS`` final cells of the grid (8,192
+at four bins, 12,288 at six). Bits 29:0 hold the sum and bits 31:30 read 0.
+The largest sum fits in 30 bits at every accepted bin count (Pinafore-ACQ
 specification, Combine), so the register never wraps.
 
 ``GRID_SUM`` is cleared and updated in the same cycles as ``PEAK``:
@@ -267,39 +267,48 @@ handshake needs ``smp_clk`` running.
 Revisions
 ---------
 
-Revision B is revision A with the grid sum added. The six-bin derivative is
-revision B with ``DOPPLER_BINS`` at 6 and a third grid macro. Bits 7:0 of
-``ID`` give the revision, and bits 31:8 hold the letters PAC in ASCII. Bits
-31:28 of the IDCODE give its version and bits 27:12 its part number. Either
-register tells the three apart.
+Revision B is revision A with the grid sum added. Revision C has revision
+B's registers and identity, and corrects four of its behaviours, each given
+in its own section: a START that meets the memory-test hold, ``STATUS.busy``
+against done and error, the block numbers of ``BLOCK_COUNT`` and
+``START_BLOCK``, and the MBIST done bit after ``rst_n``. The six-bin
+derivative is revision C with ``DOPPLER_BINS`` at 6 and a third grid macro.
+Bits 7:0 of ``ID`` give the revision, and bits 31:8 hold the letters PAC in
+ASCII. Bits 31:28 of the IDCODE give its version and bits 27:12 its part
+number. Either register tells revision A, revisions B and C, and the
+derivative apart, but not revision B from revision C.
 
 .. table:: Differences between the revisions
 
-   ======================= ============================= ============================= =================================
-   item                    revision A (release 2.0)      revision B (release 2.1)      six-bin derivative
-   ======================= ============================= ============================= =================================
-   ``ID`` (0x00)           0x5041_4301                   0x5041_4302                   0x5041_4306
-   IDCODE (TAP 0001)       0x1AC0_0001                   0x2AC0_0001                   0x1AC0_6001 (version 1,
-                                                                                       part 0xAC06)
-   address 0x0A            not listed: reads 0, ignores  ``GRID_SUM``, read-only       ``GRID_SUM``, read-only,
-                           writes                                                      bit 29 in use
-   Doppler bins            4                             4                             6
-   bin-dependent ranges    four bins                     four bins                     six bins (below)
-   MBIST data register     12 bits                       12 bits                       13 bits
-   scan chains             Test procedures, Chains       Test procedures, Revision B   Test procedures, Six-bin
-                                                                                       derivative
-   ======================= ============================= ============================= =================================
+   ===================== ======================= ======================= ======================= =======================
+   item                  revision A (release     revision B (releases    revision C              six-bin derivative
+                         2.0)                    2.1 to 2.3)
+   ===================== ======================= ======================= ======================= =======================
+   ``ID`` (0x00)         0x5041_4301             0x5041_4302             0x5041_4302             0x5041_4306
+   IDCODE (TAP 0001)     0x1AC0_0001             0x2AC0_0001             0x2AC0_0001             0x1AC0_6001 (version
+                                                                                                 1, part 0xAC06)
+   address 0x0A          not listed: reads 0,    ``GRID_SUM``,           ``GRID_SUM``,           ``GRID_SUM``,
+                         ignores writes          read-only               read-only               read-only, bit 29 in
+                                                                                                 use
+   Doppler bins          4                       4                       4                       6
+   bin-dependent ranges  four bins               four bins               four bins               six bins (below)
+   MBIST data register   12 bits                 12 bits                 12 bits                 13 bits
+   scan chains           Test procedures,        release 2.0's, cut      its own                 its own (Test
+                         Chains                  again (run record                               procedures, Six-bin
+                                                 eco-3)                                          derivative)
+   ===================== ======================= ======================= ======================= =======================
 
-The pins, their timing, every other register, ``busy`` and ``irq`` are the
-same in all three. A host that reads neither ``ID`` nor address 0x0A, and a
-tester that captures no IDCODE and shifts no scan chain, see no difference
-between revisions A and B.
+The pins and their timing are the same in all four, and so are every other
+register, ``busy`` and ``irq``, but for the behaviours that revision C
+corrects. A host that reads neither ``ID`` nor address 0x0A, and a tester
+that captures no IDCODE and shifts no scan chain, see no difference between
+revisions A and B.
 
 Six-bin derivative
 ~~~~~~~~~~~~~~~~~~
 
 The derivative accumulates six Doppler bins, b = 0 to 5, whose offsets
-``DOPPLER`` sets as at four bins. Its registers differ from revision B's only
+``DOPPLER`` sets as at four bins. Its registers differ from revision C's only
 in the identity and in the ranges that follow the bin count:
 
 .. table:: Registers of the derivative

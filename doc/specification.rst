@@ -15,18 +15,24 @@ The chip is one flat level, ``pinafore``, in IHP SG13G2: the top module
 core runs at 102.3 MHz, five times the 20.46 MHz sample rate. The ports and
 registers are specified in the interface document (Pinafore-ACQ interface).
 
-Revision A is release 2.0. Revision B adds a register that holds the sum of
-the grid's final cells, so that the host can judge the peak against the
-grid's mean, and is made as an ECO on release 2.0's routed database (section
-Revision B). Release 2.1 first made it; release 2.2 makes it again with the
-same function and the timing margin of release 2.0. Everything in this specification holds for
-both revisions except where it names revision B. The figures of runs and
-layouts are those of release 2.0, or of the earlier run that they name.
+The design is revision C, which has the function of revision B with four
+corrections, each given in its own section. Revision B added to release 2.0
+(revision A) the register ``GRID_SUM``, the sum of the grid's final cells
+(Combine). Revision C is synthesized from its own RTL and laid out to its GDS
+in release 2.0's outline, with the same floorplan, pad ring and layout
+settings (``flow/levels/pinafore.tcl``). Release 2.0 is rebuilt from its own
+commit, f46961f. Revision B was made as an ECO on release 2.0's routed
+database, whose patches, scripts and sign-off configurations stay in the tree
+outside make and CI and run from commit d284209 (run records eco-1 to eco-5).
+The figures of runs and layouts are those of release 2.0's layout, or of the
+run that they name.
 
-The six-bin derivative, level ``pinafore6``, is revision B with six Doppler
+The six-bin derivative, level ``pinafore6``, is revision C with six Doppler
 bins and a third grid macro, laid out in an outline of its own (section
 Six-bin derivative). Where that section states nothing else, the derivative
-follows revision B.
+follows revision C. ``make signoff`` builds and signs off both levels side by
+side, the four-bin chip in ``build/flow`` and the derivative in
+``build/pinafore6/flow``.
 
 Data flow
 ---------
@@ -42,7 +48,7 @@ Data flow
    ``xform_path`` (x2)  core       butterfly, block floating point, address generation, bank mapping
    ``twiddle_rom``      core       quarter-wave twiddle table, shared by both paths
    ``combine``          core       exponent alignment, power sum, grid read-modify-write, peak search,
-                                   grid sum (revision B)
+                                   grid sum
    ``sequencer``        core       block, bin and pass schedule, stride, busy and errors
    ``spi_slave``        core       SPI mode 0, oversampled by the core clock
    ``regfile``          core       registers, host access to the replica and the grid, interrupt
@@ -258,17 +264,27 @@ independent of the order in which phases arrive. The flush that begins or ends
 a search clears the peak, so ``PEAK`` reads zero after a search that ends with
 an error.
 
-In revision B the grid sum runs beside the peak search, on the same writes
-and with the same clear. Each write of the last block adds its two cells
-(phases k and k+1024 of one bin) to a 30-bit sum, which the host reads as
-``GRID_SUM``. The two cells and the running sum meet in one row of full
-adders, and a 30-bit Sklansky prefix adder resolves the carries, so the
-update takes about a dozen gates rather than a 30-bit carry chain. The last block writes every cell of the grid
+The peak alone does not show the grid's noise level, which depends on the
+signal, the block count and ``grid_scale``, and reading the whole grid over
+SPI takes 2,048 word reads of 96 bits, about 20 ms at 10 MHz. The grid sum
+therefore runs beside the peak search, on the same writes and with the same
+clear, so that the host can judge the peak against the grid's mean. Each
+write of the last block adds its two cells (phases k and k+1024 of one bin)
+to a 30-bit sum, which the host reads as ``GRID_SUM``. The two cells and the
+running sum meet in one row of full adders, and a 30-bit Sklansky prefix
+adder resolves the carries. The last block writes every cell of the grid
 exactly once, so after the search the sum covers the 2,048 x ``DOPPLER_BINS``
 final cells. The largest sum, 6 x 2,048 x 65,535 = 805,294,080 at six bins,
 is below 2^30 = 1,073,741,824, so the sum needs neither saturation nor a wrap
 rule at any accepted bin count. The register's clear and update, as the host
 sees them, are specified in the Pinafore-ACQ interface (Grid sum).
+
+The grid sum takes 30 scan flops on ``ck_grid`` with the full-adder row, the
+prefix adder and the load and clear logic in ``combine``, and the read select
+of address 0x0A in ``regfile``. The plan estimated 330 to 370 cells, and
+revision B's edit added 356 (run record eco-3). The sum toggles only during
+the last block of a search, and ``ck_grid`` is stopped when the chip is idle,
+so idle power does not change.
 
 Schedule
 --------
@@ -655,8 +671,6 @@ active low, so it passes that flop's new value only after the falling edge
 and holds it over the next rising edge. The flop after it receives the bit
 half a shift period (20 ns) after the edge that launched it, which covers any
 skew between the branches. Each latch is placed on the flop before it.
-Revision B moves the cut points between the chains (Revision B, Chain
-restitch).
 
 .. table:: Cells that test mode uses
 
@@ -682,14 +696,29 @@ BIST_MEN low and BIST_EN steady while ``test_mode`` is high, so no macro is
 accessed in shift or capture. Their output registers are on the chains and
 capture the compaction of the macro's inputs (Memories).
 
-``scan_en`` drives the 4,241 scan flops and the 14 clock gates. Its tree is
-built by the repair under the fanout limit of eight, and came to 764 cells
-(475 buffers and 289 inverters) in up to 22 levels in flow-16. Every mode
-of release 2.0 holds ``scan_en`` constant, so sign-off does not time the tree
-there (revision B times it in capture, Revision B). A timing run
-on the flow-16 layout with sign-off's slow parasitics put its arrival at the
-loads 0.9 to 7.6 ns after the pad. The tester's window that follows from this
-is given in the Pinafore-ACQ integration notes (Modes).
+``scan_en`` drives every scan flop and the 14 clock gates. Its tree is built
+by the repair under the fanout limit of eight, and came to 764 cells (475
+buffers and 289 inverters) in up to 22 levels in flow-16. The function, shift
+and memory test modes hold ``scan_en`` constant. The capture mode gives it
+the window of the scan inputs, 0 to 16 ns after a rising edge of
+``clk_core`` (``constraints/capture.sdc``), so sign-off times its path to
+every load for setup and hold. ``test_mode`` stays a case constant, since it
+changes only with the clocks stopped.
+
+A change at 0 ns would reach the loads nearest the pad before the clock
+does. After the clock tree is built, the flow stage ``7_scan_enable``
+(``flow/scan_enable.tcl``) therefore places a chain of six
+sg13g2_dlygate4sd3_1 directly behind the ``scan_en`` pad cell, ahead of its
+buffer tree, on the core row nearest the pad pin. The stage then times
+``scan_en`` in capture at both corners on the built tree, ahead of any other
+hold repair, and stops where hold is under 0.1 ns. ``make signoff``
+times it again on the final layout with the sign-off run's parasitics. In
+revision B's layout, without the chain, hold missed by 2.54 ns at the slow
+corner and 1.17 ns at the fast one at the ``u_grid0`` read registers beside
+the pad. The chain added 3.5 to 4.1 ns at the slow corner and 1.5 to 1.7 ns
+at the fast one, so hold kept at least 0.3 ns at both corners and setup more
+than 13 ns of the 40 ns period (run record eco-5). The tester's window is
+given in the Pinafore-ACQ integration notes (Modes).
 
 Shift and capture run at 25 MHz, with +8.333 ns of setup slack at the slow
 corner and +0.107 ns of hold slack at the fast corner in flow-16. In the same
@@ -822,234 +851,30 @@ the SRAM wrappers (Memories), 1,327 cells, and has the same 4,307 registers;
 the layout then adds the head and chain buffers of the macro inputs (flow-17:
 853 and 293).
 
-Revision B
-----------
-
-Release 2.0 reports only the grid's peak. Its noise level depends on the
-signal, the block count and ``grid_scale``, and reading the whole grid over
-SPI takes 2,048 word reads of 96 bits, about 20 ms at 10 MHz. Revision B
-therefore adds ``GRID_SUM`` (Combine), from which the host forms the
-peak-to-mean ratio, and shows the revision in ``ID`` and in the IDCODE
-(Pinafore-ACQ interface, Revisions). The change is made as an ECO on release
-2.0's routed database, as on a chip whose layout is frozen.
-
-Sources and build
-~~~~~~~~~~~~~~~~~
-
-Release 2.0's RTL, testbench, reference model, constraints and flow scripts
-stay as they are, and make rebuilds release 2.0's routed database from them
-unchanged. The changes of revision B are patches in ``eco/grid_sum/``.
-``make eco-src`` applies them to a copy of the sources under
-``build/eco/grid_sum/src``, and stops where a patch no longer applies exactly.
-The patched RTL is synthesized by release 2.0's synthesis script
-(``make eco-synth``), with one constraint of its own
-(``eco/grid_sum/synth.sdc``): the paths into ``grid_sum`` get 4.0 ns in
-synthesis alone. With the period's budget, synthesis folded the prefix adder
-back into a chain of 36 gates, which misses the period once placed among the
-locked start cells. The ECO script then adds to release 2.0's routed
-database, taken ahead of filler insertion, only the logic that the patch
-needs:
-
-.. table:: Logic added by the ECO
-
-   ============== ==========================================================================
-   unit           logic
-   ============== ==========================================================================
-   ``u_combine``  ``grid_sum``, 30 scan flops of the peak registers' cell on ``ck_grid``,
-                  with the carry-save row, the prefix adder and the load and clear logic,
-                  placed in free sites beside the peak search
-   ``u_regfile``  the read selects of 0x0A and 0x00, one AND-OR or OR gate on the D net
-                  of each of ``reg_rdata[29:0]``, and the deselect of ``ID`` bit 0
-   ``u_tap``      the changed constant bits 29:28 of the IDCODE capture, one gate each
-   ============== ==========================================================================
-
-The edit is derived from the synthesis of the patched RTL by
-``flow/eco/derive.py``. It simulates both netlists with the same random values
-on every register, macro and pad output, finds the register inputs whose
-function changed, and rebuilds each from start nets of equal function,
-copying only the gates that have no counterpart. The D net of each
-``reg_rdata`` bit already holds the register while ``reg_read`` is low, so a
-changed read bit keeps its start net and takes one gate: the net ORed with
-``reg_read & (reg_addr == 0x0A) & grid_sum[i]``, and for the two ``ID`` bits
-cleared or set by ``reg_read & (reg_addr == 0x00)``. The selects are built
-from the SPI's strobe and address flops. Every match and every changed input
-is then proved with a SAT solver, no start logic is copied, and no start cell
-becomes dead. The derivation writes the bounds on cells added and removed
-from its own edit into ``signoff/pinafore_grid_sum.bounds.toml``, and no
-layout stage runs before that committed file equals the edit's. The
-derivation's result is in the run record eco-3.
-
-The ECO starts ahead of filler insertion, because release 2.0's final
-database is filled to the last site and the new cells need free sites. Cells
-of release 2.0 keep their places. A cell is removed only where the patch
-leaves it without a function, and each removed cell is named, with its
-reason, in the frozen table's exceptions and in the run record. The changed
-nets are routed incrementally on Metal2 to Metal5, and filler cells and fill
-are then inserted again.
-
-Start paths that the edit lengthens
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-A changed read bit keeps its start path and adds one gate, so the path may
-lose no more than that gate. Two effects of the edit cost the path more. New
-wires beside its wires add coupling, and the select's loads on the ``reg_addr``
-flops, which launch almost every such path, add capacitance at their outputs.
-The ECO meets both in its layout stages:
-
-- The nets of release 2.0's worst path through each changed pin's start net
-  are taken from release 2.0's own layout and extraction. Before the
-  incremental route, each free neighbour track of their segments on Metal3 to
-  Metal5 gets a routing obstruction of one wire's width, which is removed after
-  detailed routing, and repair's new buffers and inverters are kept out of the
-  box round the register file's cells on those nets. Metal2 is left free,
-  because the new cells' pins are reached from it.
-- A net of the changed registers' start cones that the edit loads twice or
-  more gets one buffer for the new loads, beside its own pin nearest them, so
-  the net gains one pin and a short stub. Repair does not touch any net of
-  those cones.
-
-Both are settings of the ECO's make rules (``ECO_COUPLING``, ``ECO_ISOLATE``).
-The run record eco-4 gives the coupling report and the trials behind them.
-
-Scan enable
-~~~~~~~~~~~
-
-Revision B's capture-mode constraints, patched in ``eco/grid_sum/``, give
-``scan_en`` the window of the scan inputs, 0 to 16 ns after a rising edge of
-``clk_core``, in place of its case constant. Sign-off then times its path to
-all 4,285 loads (4,271 scan flops and the 14 clock gates' enable pins) for
-setup and hold. ``test_mode`` stays a case constant, since it changes only
-with the clocks stopped. A change at 0 ns reaches the ``u_grid0`` read
-registers beside the pad 0.41 ns after the edge at the slow corner, while
-``clk_core`` reaches them 3.18 ns after its own, so on release 2.2's layout
-hold missed by 2.54 ns at the slow corner and 1.17 ns at the fast one. The
-ECO therefore places a chain of six sg13g2_dlygate4sd3_1 directly behind the
-``scan_en`` pad cell, ahead of its buffer tree, in the channel beside the pad
-(``flow/eco/scan_enable.tcl``), and moves no start cell. The chain adds 3.5 to
-4.1 ns at the slow corner and 1.5 to 1.7 ns at the fast one, so hold keeps at
-least 0.3 ns at both corners and setup more than 13 ns of the 40 ns period.
-Its six cells are an allowance in the bounds on cells added, stated before
-the first layout stage. The sizing and the figures are in the run record
-eco-5.
-
-Clock sinks
-~~~~~~~~~~~
-
-The plan took the ``ck_grid`` leaves to hold eight sinks, the fanout limit of
-the Liberty. In release 2.0's database its 176 leaves hold one to six sinks,
-most of them four or five, and the worst clock pin is 17 ps under the
-0.18 ns that the clock check allows. A new flop joins a leaf that holds five
-sinks or fewer, so that no leaf takes more than six and each keeps most of
-its slew margin. Of such leaves within 20 um of the nearest, it joins the one
-whose clock arrives latest, since the new flops end the accumulator. Only
-flops that no such leaf reaches within 200 um share one new leaf buffer on the
-``ck_grid`` tree. Such a buffer loads a branch net of up to eight leaves, and
-in one run it raised that net's slew to 0.196 ns, so a distant leaf is
-preferred. In revision B's layout every new flop joined an existing leaf, and
-no clock cell is added, moved or resized. Skew and clock slew are measured
-again on the ECO's layout with the 20 ps margin.
-
-Chain restitch
-~~~~~~~~~~~~~~
-
-The 30 new flops must be chained. In release 2.0 the 695 ``ck_grid`` flops
-lie in chain 1 (531, all ``ck_grid``) and at the end of chain 6 (164 of 530).
-Inserting the new flops among them alone would put 1,091 flops in those two
-chains, so the longer would hold at least 546 flops against 530 in the
-others, 3.0% over the shortest against the 2% limit (540 flops).
-
-The new flops are therefore inserted into release 2.0's stitch order within
-the ``ck_grid`` segment, and the seven cut points between the chains are moved
-along that order. The 4,271 chained flops then form seven chains of 534 and
-one of 533, 0.19% apart. Every cut point moves later in the order by fewer
-than 30 flops, and no change of clock branch lies that close after a cut
-point, so each branch change stays inside its chain. The five lockup latches
-of release 2.0 serve unchanged, and only the nets at the cut points, at the
-scan inputs and at the scan outputs change beside those of the new flops. The
-chain definitions, the scan patterns and the hand-off views are written again
-from the ECO's database.
-
-Cost
-~~~~
-
-The plan estimated 330 to 370 cells. The derivation adds 356 (286 in the
-combine unit with the 30 flops, 40 in the register file and 2 in the TAP) and
-removes none; repair and the restitch change the count as the run record
-eco-3 gives. The new register path runs from the ``write_data`` register or
-``grid_sum`` through the full-adder row and the prefix adder into
-``grid_sum``, about a dozen gates deep, with more than 2 ns of setup slack at
-the slow corner. The path from ``grid_sum`` to ``reg_rdata`` is one gate deep
-between two gated branches of ``clk_core`` and is checked for hold at the
-fast corner. The sum toggles only during the last block of a search, and
-``ck_grid`` is stopped when the chip is idle, so idle power does not change.
-
-Sign-off of the ECO
-~~~~~~~~~~~~~~~~~~~
-
-The ECO has its own sign-off configuration, ``pinafore_grid_sum``, with the
-same locked limits as release 2.0 and a ``[frozen]`` table, whose start is
-release 2.0's routed database ahead of filler insertion. The table keeps:
-
-- the ports, the pin shapes and their order, and the outline;
-- the placement of every start cell, with the removed cells named as
-  exceptions;
-- the clock tree, with the new flops and any new leaf buffer named as
-  exceptions with their reason;
-- the top supply layers, TopMetal1 and TopMetal2, with their vias.
-
-The ECO's own targets are goals on these frozen figures: no start cell
-moved, the cells removed and added within the bounds that the derivation
-states before the layout runs (its edit, one clock leaf buffer and four repair
-cells for each new flop added; 60 scan-path buffers and inverters freed by the
-restitch removed), at most one clock cell added, which the frozen clock tree
-enforces, and setup slack of at least +0.80 ns, release 2.0's worst paths
-being unchanged. The project's own check ``make eco-new-paths`` adds the
-plan's timing targets that the command does not measure: at least +2.0 ns of
-setup slack into and out of the new flops in every mode at the slow corner,
-hold met at the fast corner, and every start path that the edit lengthens
-losing no more than its new gate against release 2.0, each on the parasitics
-of its own sign-off run. Every target of
-release 2.0 is signed off again on the ECO's layout by the sign-off command
-and the project's own scripts. The testbench, patched with the RTL, adds the
-run ``grid_sum``, and the scan patterns are generated again from the ECO's
-final netlist, with at least 95% stuck-at test coverage. ``make signoff``
-builds and signs off both release 2.0 and revision B.
-
-Measured figures
-~~~~~~~~~~~~~~~~
-
-The figures of revision B that the ECO run measures (cells, area,
-utilization, setup and hold slack, skew, clock slew, hold buffers, power,
-IR drop, idle power, chain lengths, test coverage and pattern count) are kept
-in the run record eco-3 and in the record of release 2.2, beside release 2.0's and release 2.1's.
-
 Six-bin derivative
 ------------------
 
 The derivative searches six Doppler bins per grid set instead of four, so
 that one search covers half as much again of the frequency uncertainty in the
-same time. Its function is revision B's with ``DOPPLER_BINS`` at 6, the top of
-the accepted range. It is a second level, ``pinafore6``, synthesized, placed
-and routed from its own netlist, and it is not an ECO. Release 2.0 and
-revision B stay as released, and ``make signoff`` keeps building and signing
-off both.
+same time. It is revision C with ``DOPPLER_BINS`` at 6, the top of the
+accepted range, and a second level, ``pinafore6``, synthesized, placed and
+routed from its own netlist.
 
 Sources and flow
 ~~~~~~~~~~~~~~~~
 
-``make pinafore6-src`` copies release 2.0's sources to
-``build/pinafore6/src``, applies revision B's patches (``eco/grid_sum/``) and
-then the derivative's own (``derivative/pinafore6/``), and stops where a patch
-no longer applies exactly. Neither release 2.0's RTL nor revision B's patches
-are edited. The derivative's patch sets ``DOPPLER_BINS`` to 6 on the instance
-of ``acq_core`` in ``pinafore_chip``, because sign-off takes the top without
-parameters, and sets the identity (Identity below). Below ``acq_core`` the
-grid select, the read-modify-write, the register file's memory select, the
-sequencer's bin loop and the TAP's result register already follow the
-parameter. The chip testbench and the memory-test bench must take the bin
-count, the macro count, the window of ``BLOCK_CYCLES``, the expected fault
-pattern and the result register's length from one localparam, and the bench
-cases are made again from the reference model at six bins.
+``make pinafore6-src`` copies the sources to ``build/pinafore6/src``, applies
+the derivative's patches (``derivative/pinafore6/``) to the copy, and stops
+where a patch no longer applies exactly. The derivative's patch sets
+``DOPPLER_BINS`` to 6 on the instance of ``acq_core`` in ``pinafore_chip``,
+because sign-off takes the top without parameters, and sets the identity
+(Identity below). Below ``acq_core`` the grid select, the read-modify-write,
+the register file's memory select, the sequencer's bin loop and the TAP's
+result register already follow the parameter. The chip testbench and the
+memory-test bench must take the bin count, the macro count, the window of
+``BLOCK_CYCLES``, the expected fault pattern and the result register's length
+from one localparam, and the bench cases are made again from the reference
+model at six bins.
 
 ``make pinafore6-TARGET`` runs a target of the flow on the derivative in its
 own folder, ``build/pinafore6/flow`` (for example ``make pinafore6-gds``), and
@@ -1173,7 +998,7 @@ Cells
    ==================================== ========
    level                                cells
    ==================================== ========
-   release 2.0 (``pinafore``)           34,051
+   release 2.0                          34,051
    revision B (``pinafore_grid_sum``)   34,428
    derivative (``pinafore6``)           35,022
    ==================================== ========
@@ -1187,12 +1012,11 @@ RTL freeze
 ~~~~~~~~~~
 
 The derivative's RTL is frozen at the end of its first full pass, from
-synthesis to sign-off: its sources are release 2.0's RTL with revision B's
-patches and the derivative's RTL patch of commit 625a2c9. The first pass
-needed no change to them, and its bench passed at six bins unchanged. The
-outline of Outline is fixed with the freeze, in the level's layout settings
-(``flow/levels/pinafore6.tcl``), and joins the derivative's locked limits as
-a die-area goal of 10,954,339 um2, as for ``pinafore``. From then on the
+synthesis to sign-off, at commit 625a2c9. The first pass needed no change to
+its sources, and its bench passed at six bins unchanged. The outline of
+Outline is fixed with the freeze, in the level's layout settings
+(``flow/levels/pinafore6.tcl``), and joins the derivative's locked limits as a
+die-area goal of 10,954,339 um2, as for ``pinafore``. From then on the
 floorplan stops when the height that a netlist needs moves more than 2% from
 the frozen one. The band floorplan of the plan was judged at placement and
 global route and kept, so the two rows of six macros were not taken. A later
@@ -1213,22 +1037,17 @@ IR drop rise, by an estimated quarter to a third. Release 2.0's drop of
 block, which draws the same power a cycle at four and six bins, so the idle
 ratio is expected to stay near release 2.0's 8.5%.
 
-Capture mode times ``scan_en`` from the derivative's first run, with
-revision B's capture constraints (0 to 16 ns after ``clk_core``, Revision B,
-Scan enable). Hold at its loads must be met by a delay behind its pad,
-ahead of its buffer tree, placed by a stage of the flow and not by an ECO.
-``test_mode`` stays a case constant. Eight chains are stitched in placement
-order as in Scan chains, and the stuck-at patterns, their coverage of at
-least 95% and their fault injection are made from the derivative's final
-netlist. A test-mode configuration of the level runs the equivalence and RTL
-checks with ``test_mode`` high.
+Eight chains are stitched in placement order as in Scan chains, and the
+stuck-at patterns, their coverage of at least 95% and their fault injection
+are made from the derivative's final netlist. A test-mode configuration of the
+level runs the equivalence and RTL checks with ``test_mode`` high.
 
 What stays
 ~~~~~~~~~~
 
 The pins and their timing, the numerics, the schedule's rules, search
 control, the resets, ``GRID_SUM`` with its clear and update, the register
-map and the memory test procedure are those of revision B. A register whose
+map and the memory test procedure are those of revision C. A register whose
 range follows the bin count (``PEAK``, ``MEM_ADDR``, ``GRID_SUM``,
 ``BLOCK_CYCLES``) reads the values of six bins, as the Pinafore-ACQ
 interface gives them (Revisions).

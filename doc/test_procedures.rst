@@ -25,7 +25,7 @@ Scan
 Test mode
 ~~~~~~~~~
 
-``test_mode`` and ``scan_en`` are static inputs. With ``test_mode`` high:
+``test_mode`` is a static input. With ``test_mode`` high:
 
 - ``clock_mux`` clocks the sample domain from ``clk_core``, so every flop on
   the chains runs on ``clk_core`` and ``smp_clk`` is not used.
@@ -44,7 +44,7 @@ test enable it also opens the four clock gates at the root (``ck_path_u``,
 enable, so in capture a gated branch is clocked only where the loaded state
 enables it.
 
-Sign-off proves each revision's final netlist equal to its synthesized
+Sign-off proves each level's final netlist equal to its synthesized
 netlist and to its RTL twice, once with ``test_mode`` and ``scan_en`` low and
 once with ``test_mode`` high and ``scan_en`` low (``make signoff-test-mode``),
 so the clock mux, the reset bypasses and the read registers' compaction are
@@ -72,9 +72,10 @@ test, which keeps the TAP in reset and the memory test request low.
    ``trst_n``, ``tck``, ``smp_clk``  low
    ================================= ===========================================================
 
-In release 2.0 ``scan_en`` is set by case analysis in both scan modes, so its
-edges are not timed and it must settle through its buffer tree with the clock
-stopped. Revision B times it in capture (Revision B).
+``scan_en`` is held constant in shift and timed in capture, where it may
+change 0 to 16 ns after a rising edge of ``clk_core``, the window of the scan
+inputs (Pinafore-ACQ integration notes, Modes). The procedures below change it
+with the clock stopped, inside that window.
 ``rst_n`` is timed against ``clk_core`` in test mode, so a pattern may use it
 as an input in capture.
 
@@ -88,8 +89,8 @@ Shift and capture
    ==== ==========================================================================================
    S1   Set ``test_mode`` high, ``scan_en`` high and ``rst_n`` high. Hold ``trst_n``, ``tck`` and
         ``smp_clk`` low.
-   S2   Shift as many cycles of ``clk_core`` at 25 MHz as the longest chain has flops (531 in
-        revision A, 534 in revision B). All eight chains shift together, and each loads the next
+   S2   Shift as many cycles of ``clk_core`` at 25 MHz as the longest chain has flops, which the
+        chain files give. All eight chains shift together, and each loads the next
         pattern while its previous response leaves at ``scan_out``. A shorter chain takes one
         padding bit first.
    S3   Capture. Stop ``clk_core`` low, set ``scan_en`` low and wait 40 ns. Apply the primary
@@ -162,9 +163,8 @@ Shift test
 The shift test simulates steps S1 and S2 on a netlist with the kit's cell
 models and no timing, and prints the step labels as it runs. It takes the
 chain lengths from the chain list, and shifts all eight chains together for
-twice the longest chain plus 408 cycles (1,470 for run flow-17, 1,476 for
-revision B). The first longest-plus-8 cycles shift zeros through every flop,
-and random bits follow.
+twice the longest chain plus 408 cycles (1,470 for run flow-17). The first
+longest-plus-8 cycles shift zeros through every flop, and random bits follow.
 Every bit must leave its ``scan_out`` as many cycles after it entered as the
 chain has flops. The testbench changes ``scan_in`` and strobes ``scan_out``
 at each falling edge of ``clk_core``.
@@ -202,19 +202,19 @@ nothing new are dropped. The seed is fixed, so a run repeats exactly.
    outputs                           strobed at 35 ns
    ================================= ===========================================
 
-The load and unload procedure sets ``scan_en`` high in a vector with the
-clock stopped and then gives as many clock pulses as the longest chain has
-flops (531 in revision A, 534 in revision B). Scan-in bit k is shifted in by
-pulse k, and scan-out bit k is strobed before it, so bit 1 of each unload is
-the captured value of the last flop of its chain. A chain one flop shorter
-takes a 0 as its first scan-in bit and leaves its last scan-out bit
-unstrobed. The capture procedure has four vectors: ``scan_en`` low with the
-clock stopped, the pattern's primary inputs (``rst_n``, ``smp_i``, ``smp_q``
-and the SPI inputs) with every output strobed, the capture pulse, and
-``scan_en`` high with the clock stopped. Outputs are masked only where the
-fault-free simulation gives an unknown. The chain test has no capture
-procedure. Its load shifts in 0011, repeated, first bit first, and the load
-of pattern 2 unloads it, so it expects the bits that it loaded.
+The load and unload procedure sets ``scan_en`` high in a vector with the clock
+stopped and then gives as many clock pulses as the longest chain has flops.
+Scan-in bit k is shifted in by pulse k, and scan-out bit k is strobed before
+it, so bit 1 of each unload is the captured value of the last flop of its
+chain. A chain one flop shorter takes a 0 as its first scan-in bit and leaves
+its last scan-out bit unstrobed. The capture procedure has four vectors:
+``scan_en`` low with the clock stopped, the pattern's primary inputs
+(``rst_n``, ``smp_i``, ``smp_q`` and the SPI inputs) with every output
+strobed, the capture pulse, and ``scan_en`` high with the clock stopped.
+Outputs are masked only where the fault-free simulation gives an unknown. The
+chain test has no capture procedure. Its load shifts in 0011, repeated, first
+bit first, and the load of pattern 2 unloads it, so it expects the bits that
+it loaded.
 
 .. table:: Pattern set of the release 2.0 netlist (``make patterns``, run patterns-4)
 
@@ -315,7 +315,7 @@ Pinafore-ACQ interface, section TAP. The memory test uses these registers:
    register     code   bits   content
    ============ ====== ====== ========================================================
    instruction         4      captures 0001
-   IDCODE       0001   32     0x1AC00001 in revision A, 0x2AC00001 in revision B,
+   IDCODE       0001   32     0x1AC00001 in revision A, 0x2AC00001 in revisions B and C,
                               0x1AC06001 in the six-bin derivative, selected after
                               ``trst_n`` or Test-Logic-Reset
    MBIST        1000   12     done (bit 11) and the fail bits (bits 10:0); 13 bits in
@@ -511,39 +511,8 @@ run expects the report of a good part in the functional mode, and passes only
 if the testbench refuses all 11 fail bits. ``make check-mbist-test-mode-final``
 runs the three seeds on the final netlist.
 
-Revision B
-----------
-
-Revision B, release 2.1, is tested by the procedures above with its own
-chains, patterns and IDCODE (table TAP registers). The memory test, its register
-and its wait are the same in both revisions.
-
-The ECO inserts the 30 flops of the grid sum into the ``ck_grid`` segment of
-release 2.0's stitch order and moves the seven cut points between the chains
-along that order (Pinafore-ACQ specification, Revision B). The 4,271 chained
-flops then form seven chains of 534 flops and one of 533, 0.19% apart. Each
-chain keeps its scan ports and the clock branches of the table of run
-flow-17 in the same order, and the five lockup latches are those of that
-table, in the same chains. The number of flops of each branch in a chain
-changes, and the chain files of revision B give it. The chain of 533 flops
-takes one padding bit in S2, and the shift test runs through every chain of
-the ECO's final netlist.
-
-In revision B ``scan_en`` is timed in capture mode with the window of the
-scan inputs, a change 0 to 16 ns after a rising edge of ``clk_core``
-(Pinafore-ACQ integration notes, Modes). The waveform table of revision B's
-pattern file states that window beside the 5 ns at which every input changes.
-A pattern file of release 2.0 made by the same generator has the same timing
-and states the 5 ns alone. The procedures above change ``scan_en`` with the
-clock stopped, inside the window.
-
-The stuck-at patterns are generated again by the same generator from the
-ECO's final netlist and its chain definitions, in the same STIL procedures
-and timing, and are simulated and checked by fault injection as above. The
-patterns of release 2.0 do not fit the chains of revision B and must not be
-applied to it. The production target of 95% test coverage holds. The
-coverage, pattern count and test time of revision B are kept in the record
-of run eco-grid-sum.
+Functional checks
+-----------------
 
 Scan test covers the grid-sum logic as it covers the rest of the core. The
 register itself can be checked in the functional mode by register reads over
@@ -552,28 +521,26 @@ known samples with a known replica, against the reference model's values.
 Such a check is a functional test. It needs the sample port driven for the
 search and is not part of the procedures above.
 
-Benches of revision B
-~~~~~~~~~~~~~~~~~~~~~
+Benches
+~~~~~~~
 
-The benches of revision B run on the patched copy of the sources that ``make
-eco-src`` builds. Beside the chip bench, three unit benches check at the ports
-of their unit what revision B changes, and ``make unit`` runs the first two on
-release 2.0's own sources with revision A's values. The FIFO bench of the
-front end runs on the patched copy too, with one more round. Each runs in a
-few seconds and is part of CI.
+Beside the chip bench, the unit benches below check their units at the
+ports. ``make unit`` runs the register file, memory-test and FIFO benches, and
+``make combine`` the combine bench at four and six bins. Each runs in a few
+seconds and is part of CI.
 
-.. table:: Unit benches of revision B
+.. table:: Unit benches
 
    =============== ================================ ==================================================
    make target     bench                            checks
    =============== ================================ ==================================================
-   ``eco-unit``    register file and SPI slave      ``ID`` 0x5041_4302; ``GRID_SUM`` at 0x0A, bits 31:30
+   ``unit``        register file and SPI slave      ``ID`` 0x5041_4302; ``GRID_SUM`` at 0x0A, bits 31:30
                                                     zero, writes ignored; a read returns the value of
                                                     the core cycle in which it is taken
-   ``eco-unit``    memory-test controller and TAP   IDCODE 0x2AC0_0001
-   ``eco-unit``    clock-crossing FIFO, six seeds   drops while a report's acknowledge is still high at
+   ``unit``        memory-test controller and TAP   IDCODE 0x2AC0_0001
+   ``unit``        clock-crossing FIFO, six seeds   drops while a report's acknowledge is still high at
                                                     the sample side give exactly one further report
-   ``eco-combine`` combine at 4 and 6 bins          ``GRID_SUM`` in every cycle; flushes in the cycle of
+   ``combine``     combine at 4 and 6 bins          ``GRID_SUM`` in every cycle; flushes in the cycle of
                                                     a last-block write; the model's case
    =============== ================================ ==================================================
 
@@ -588,10 +555,10 @@ leaves out the write's cells and that it is 0 one cycle later (Pinafore-ACQ
 interface, Requests that meet). From the third search on, the bins of each
 block are streamed in a random order.
 
-Each run of the combine bench also streams a case that the patched reference
-model makes: two blocks at the bench's bin count with ``grid_scale`` 20, in
-which about 84% of the final cells saturate. The bench compares every grid
-word, ``PEAK`` and ``GRID_SUM`` with the model. At six bins the case gives
+Each run of the combine bench also streams a case that the reference model
+makes: two blocks at the bench's bin count with ``grid_scale`` 20, in which
+about 84% of the final cells saturate. The bench compares every grid word,
+``PEAK`` and ``GRID_SUM`` with the model. At six bins the case gives
 ``GRID_SUM`` 0x29AE_5E2B, so bit 29 is set and checked. No search at four bins
 can set it, since the largest sum is 0x1FFF_E000.
 
@@ -604,10 +571,9 @@ a read during one may hold part of one more bin, and no read of a search may
 be lower than the one before it. The cycle-exact outcomes of the grid sum
 are therefore checked by the unit benches only.
 
-Some runs of the chip bench of revision B check more than those of release
-2.0, and the run ``stop_at_end`` is new.
+The chip bench also checks these cases, in the runs named.
 
-.. table:: Chip bench checks added in revision B
+.. table:: Chip bench checks
 
    =============== ==========================================================================
    run             check
@@ -663,16 +629,14 @@ Scan test
 
 The derivative is laid out from its own netlist, so its eight chains are
 stitched in placement order from its own layout, the longest within 2% of the
-shortest, with a lockup latch wherever a chain passes between clock domains
-or root branches. Its chain files give the flops and latches of each chain, and steps S2 and
-the load and unload procedure shift as many cycles as its longest chain has
-flops. ``scan_en`` is timed in capture as in revision B, a change 0 to 16 ns
-after a rising edge of ``clk_core``, and the pattern file states that window.
-The stuck-at patterns are generated from the derivative's final netlist and
-chain definitions by the same generator and in the same STIL procedures, at
-95% test coverage at least, and are checked by simulation and fault
-injection as above. Patterns of release 2.0 and revision B do not fit its
-chains and must not be applied to it.
+shortest, with a lockup latch wherever a chain passes between clock domains or
+root branches. Its chain files give the flops and latches of each chain, and
+steps S2 and the load and unload procedure shift as many cycles as its longest
+chain has flops. The stuck-at patterns are generated from the derivative's
+final netlist and chain definitions by the same generator and in the same STIL
+procedures, at 95% test coverage at least, and are checked by simulation and
+fault injection as above. Patterns of the four-bin chips do not fit its chains
+and must not be applied to it.
 
 Memory test and result register
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
