@@ -12,8 +12,10 @@ review of revision B, the grid sum added by an ECO on release 2.0's routed
 database, rows E5 to E7 the review of the same ECO redone with margin for
 release 2.2, rows E8 to E13 the review of release 2.3, which signs
 revision B off in full, and rows D1 to D5 the review of the six-bin
-derivative, ``pinafore6``. Where a covering check has not yet run, its cell
-says so. Run names are those of the testbench (``+test=NAME``).
+derivative, ``pinafore6``, and rows C1 to C6 the review of revision C, which
+mends four faults of the logic that every level shares and lays the four-bin
+chip out from its own synthesis. Where a covering check has not yet run, its
+cell says so. Run names are those of the testbench (``+test=NAME``).
 
 .. list-table:: Findings
    :header-rows: 1
@@ -415,6 +417,69 @@ says so. Run names are those of the testbench (``+test=NAME``).
      - CI's log: the steps ``six-bin bench`` (51 s) and ``six-bin flow``
        (74 s); CI passed in 847 s from a fresh clone of commit 0918b33 (run
        record six-04).
+   * - C1
+     - serious
+     - A START written one to three core cycles before the memory-test
+       request reached the sequencer as the hold rose. The sequencer dropped
+       it and the register file did not refuse it, so neither ``busy`` nor
+       ``refused`` was set and a host waiting for done or error waited for
+       ever.
+     - A start issued to the sequencer in a cycle of the hold sets
+       ``refused``, as one still pending does. Every other request that the
+       hold can meet (STOP, FE_RESET, memory and grid accesses, capture reads)
+       was traced and is either not gated by the hold or refused in the
+       register file.
+     - ``start_vs_mbist`` run (Update-IR swept over the START frame's end);
+       register-file and sequencer unit benches
+   * - C2
+     - serious
+     - ``busy`` fell at the edge of the sequencer's one-cycle done or error
+       pulse, one edge before the sticky bits loaded it, so a STATUS read in
+       that cycle showed no search running and none ended (0x000, or 0x220
+       after a memory-test request).
+     - STATUS reads done, error and the cause from the pulse as well as from
+       the sticky bits, and ``irq`` follows the same bits.
+     - ``status_end`` run (reads swept over the fall of ``busy``, normal end
+       and cause 4); register-file unit bench
+   * - C3
+     - serious
+     - Block numbers counted complete blocks only, so a block period spent in
+       an idle memory test or spoiled by a FIFO overflow got no number. Every
+       later block number was a period behind the code, phase 0 then selected
+       the next code segment, and ``START_BLOCK`` was 1 ms off (case S1
+       again).
+     - Every block period since ``rst_n`` is numbered, complete or not, for
+       the phase rule and ``START_BLOCK`` (Search control).
+     - ``block_numbering`` run (an idle memory test, and an overflow with
+       ``clk_core`` stopped); sequencer and FIFO unit benches
+   * - C4
+     - serious
+     - A Capture-DR of MBIST within two TCK edges of ``rst_n`` falling read
+       done with every fail bit clear, a pass, because the core reset cleared
+       the result while the TAP's synchronized done bit stayed set.
+     - The core reset clears the TAP's done synchronizer too, through a
+       reset synchronizer on ``tck``. The crossing's reason states it, and the
+       tester constraints bound ``rst_n`` into the ``tck`` domain.
+     - ``mbist_reset`` run; memory-test controller unit bench; sign-off's
+       ``crossings`` on the final layout
+   * - C5
+     - major
+     - The mends change a netlist whose layout was frozen, and revision B's
+       layout was an ECO on release 2.0's routed database. A further ECO on
+       that database for logic in five units would exceed the ECO's bounds
+       and its frozen table.
+     - The four-bin chip is laid out from its own synthesis at release 2.0's
+       outline and layout settings, with the grid sum in its RTL, and the
+       derivative again from its own. The ECO's scripts stay in the tree,
+       outside make and CI.
+     - ``make signoff`` on both levels from a clean checkout
+   * - C6
+     - minor
+     - Revision C reads the same ``ID`` (0x5041_4302) and IDCODE as revision
+       B, so a host or tester cannot tell the mended chip from revision B.
+     - None: the mends add no register or code. A new ``ID`` is left to the
+       next change of the register map.
+     - nothing; listed in the README's open points
 
 Noted and left to the ECO's repair: the new path from ``grid_sum`` into
 ``reg_rdata`` is one gate deep between two gated branches of ``clk_core``, so

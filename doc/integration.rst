@@ -138,7 +138,8 @@ Power-up and reset
    ``trst_n``      the TAP alone, ending a  100 ns                       asynchronous, with ``tms`` high
                    memory test
    front-end reset sample domain, both FIFO self-timed, at most eight    needs ``smp_clk`` running
-                   sides, block count       sample and eight core clocks
+                   sides, the front end's   sample and eight core clocks
+                   position in the block
    =============== ======================== ============================ ===============================
 
 The lengths are the specification's (Pinafore-ACQ specification, Resets).

@@ -89,8 +89,8 @@ address that is not listed reads as 0 and ignores writes.
    0x03   ``IRQ_EN``       RW    bit 0 done, bit 1 error
    0x04   ``SEARCH``       RW    7:0 blocks, 11:8 stride-1, 15:12 phase, 21:16 grid_scale
    0x05   ``DOPPLER``      RW    10:0 doppler_base, 26:16 doppler_step (bins, mod 2048)
-   0x06   ``BLOCK_COUNT``  R     complete blocks since ``rst_n``
-   0x07   ``START_BLOCK``  R     block number of the first block of the last search
+   0x06   ``BLOCK_COUNT``  R     number of the block that the front end is in, as the core counts it
+   0x07   ``START_BLOCK``  R     block number of the first block of the last search that took one
    0x08   ``PEAK``         R     15:0 value, 26:16 code phase, 30:28 bin
    0x09   ``BLOCK_CYCLES`` R     16:0 processing cycles of the last block ended without an error
    0x0A   ``GRID_SUM``     R     29:0 sum of the final grid cells of the last search (not in revision A)
@@ -103,6 +103,12 @@ address that is not listed reads as 0 and ignores writes.
 
 ``SEARCH.blocks`` of 0 counts as 1. After ``rst_n`` every register but ``ID``
 reads 0, and ``STATUS.mbist`` then follows the TAP.
+
+Every block period of the front end since ``rst_n`` has a number, complete or
+not (Pinafore-ACQ specification, Search control). ``BLOCK_COUNT`` follows a
+block boundary of the front end within 30 core cycles while ``clk_core`` runs
+without a stop. ``BLOCK_COUNT`` and ``START_BLOCK`` are 32 bits and wrap to 0
+after 2^32 blocks (49.7 days).
 
 .. table:: STATUS
 
@@ -259,10 +265,11 @@ Writing CTRL.FE_RESET resets the sample domain and both sides of the FIFO by a
 request and acknowledge through two-stage synchronizers. ``STATUS.fe_reset``
 is high until the handshake completes, at most eight sample clocks and eight
 core clocks after the write. A write of FE_RESET while ``STATUS.fe_reset`` is
-high has no further effect. The capture count clears and the next block starts
-with the first sample after the reset, the sample at one of the rising
-``smp_clk`` edges 6 to 8 after the write's last rising ``spi_sclk`` edge. The
-handshake needs ``smp_clk`` running.
+high has no further effect. The next block starts with the first sample after
+the reset, the sample at one of the rising ``smp_clk`` edges 6 to 8 after the
+write's last rising ``spi_sclk`` edge, and keeps the number of the block that
+the reset cut short, so ``BLOCK_COUNT`` keeps its value. The handshake needs
+``smp_clk`` running.
 
 Revisions
 ---------

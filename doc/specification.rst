@@ -42,9 +42,9 @@ Data flow
    ==================== ========== ===================================================================
    unit                 clock      function
    ==================== ========== ===================================================================
-   ``fe_sideband``      sample     mixers for both sidebands, decimate-by-10 filters, block counter
+   ``fe_sideband``      sample     mixers for both sidebands, decimate-by-10 filters, block number
    ``cdc_fifo``         both       8-entry asynchronous FIFO with Gray pointers, front-end reset
-   ``capture``          core       2,046 to 2,048 resampler, capture RAM writer, complete-block count
+   ``capture``          core       2,046 to 2,048 resampler, capture RAM writer, core's block number
    ``xform_path`` (x2)  core       butterfly, block floating point, address generation, bank mapping
    ``twiddle_rom``      core       quarter-wave twiddle table, shared by both paths
    ``combine``          core       exponent alignment, power sum, grid read-modify-write, peak search,
@@ -149,11 +149,11 @@ first-order CIC) and scales the sum A to 8 bits:
 
     y = clip8((A + 32) >>> 6),  clip8 to [-128, 127]
 
-The phase counter, the decimation count and the block count start at zero
-when the sample domain leaves reset. After ``rst_n`` the first sample used is
-the one present at ``smp_i`` and ``smp_q`` at the third rising edge of
-``smp_clk`` after ``rst_n`` rises, since the reset synchronizer releases the
-domain at the second. Output m of a block covers input samples
+The phase counter, the decimation count and the output index in the block
+start at zero when the sample domain leaves reset. After ``rst_n`` the first
+sample used is the one present at ``smp_i`` and ``smp_q`` at the third rising
+edge of ``smp_clk`` after ``rst_n`` rises, since the reset synchronizer
+releases the domain at the second. Output m of a block covers input samples
 10m to 10m+9. Output 0 of every block carries the block-start flag, and a
 block is 2,046 outputs (20,460 sample clocks).
 
@@ -176,8 +176,10 @@ m for m < 1024, and to the high half of word m-1024 otherwise, with the bit
 mask.
 
 A block is complete at its 2,048th write, when all 2,048 writes followed its
-start flag with no reset, FIFO overflow or memory test in between. Writes of
-an incomplete block are made but the block is not counted.
+start flag with no reset, FIFO overflow or memory test in between, and the
+core's block number equalled the front end's when the start flag was read
+(Search control). Writes of an incomplete block are made, but no search takes
+the block.
 
 Transform
 ~~~~~~~~~
@@ -328,17 +330,31 @@ it reads between 65,065 and 65,086.
 Search control
 --------------
 
-A search accumulates ``blocks`` blocks, taking every ``stride``-th complete
-block. The first block of a search is the first complete block after the start
-whose block number n satisfies n mod stride = ``phase`` mod stride, where n
-counts complete blocks since ``rst_n``. The first complete block after
-``rst_n`` is number 0, and ``BLOCK_COUNT`` reads n+1 once block n is complete. A code longer than 1 ms (E1 4 ms, L1C
+Every block period of the front end has a number, counted from 0 after
+``rst_n``, whether capture completes the block or not, so a period spent in a
+memory test or spoiled by a FIFO overflow is counted too. A front-end reset
+restarts the block that the front end is in, and the block that the reset
+begins keeps that block's number. A search accumulates ``blocks`` blocks,
+taking every complete block whose number n satisfies n mod stride = ``phase``
+mod stride, from the first that completes after the start. The block number
+is 32 bits wide and wraps to 0 after 2^32 blocks (49.7 days), while the phase
+rule counts n without a wrap. A code longer than 1 ms (E1 4 ms, L1C
 10 ms) uses its period in milliseconds as the stride, so every accumulated
 block holds the same code segment, and the phase selects which segment that is.
 The host loads the replica of segment r and runs the searches it needs, for
 example phase 0 with r = 0, 1, 2 and 3 for E1, which tests all four
 alignments. ``START_BLOCK`` reports the block number of the first block, so a
 peak's code phase is known modulo the full code.
+
+The front end steps its block number with the last output of each block, and
+the core follows it in Gray code through two-stage synchronizers. The core's
+count, which ``BLOCK_COUNT`` reads and the phase rule uses, steps by one in
+each core cycle in which it differs from the front end's number. It therefore
+also counts the blocks that pass while ``clk_core`` is stopped, at one a cycle
+once the clock runs again, and is exact for any stop shorter than 2^32 blocks.
+It does not step past a block whose start flag capture has read at that count
+until the block is complete or spoiled, so a complete block always carries
+its own number.
 
 A 1-ms replica segment against a block that holds another segment of the same
 code correlates like two independent codes, so a wrong alignment gives no
@@ -376,7 +392,8 @@ Resets
    =============== ====================================== ========================================= ==================
    ``rst_n``       core and sample domains                synchronized in each domain               200 ns
    ``trst_n``      the TAP alone (ends a memory test)     asynchronous                              100 ns
-   front-end reset sample domain, both FIFO sides, count  request and acknowledge through the FIFO  (self-timed)
+   front-end reset sample domain, both FIFO sides, the     request and acknowledge through the FIFO  (self-timed)
+                   front end's position in the block
    =============== ====================================== ========================================= ==================
 
 ``rst_n`` asserts asynchronously and is released through ``reset_sync`` in
@@ -391,7 +408,8 @@ Memory test
 The TAP instruction MBIST requests the test. The request is synchronized into
 ``clk_core``. ``mbist_ctrl`` first asks every unit to stop: a running search
 ends with an error and is flushed, the capture writer stops and drops the
-writes of the partial block (``BLOCK_COUNT`` keeps its value), and host accesses to the replica and the grid are refused. When
+writes of the partial block, and host accesses to the replica and the grid
+are refused. When
 all are quiet, it waits a cycle, sets BIST_EN on all macros, waits a cycle and
 runs March C- on all 11 macros at once at the core clock:
 

@@ -170,6 +170,8 @@ unit:
 	  grep "^PASS" $(VERIFY)/unit/fifo-$$seed.log > /dev/null || exit 1; \
 	done
 	grep -h "^written" $(VERIFY)/unit/fifo-*.log
+	OUT=$(CURDIR)/$(VERIFY)/front sh tests/unit/front/run.sh > $(VERIFY)/unit/front.log 2>&1 || { tail -20 $(VERIFY)/unit/front.log; exit 1; }
+	tail -1 $(VERIFY)/unit/front.log
 	for bins in 2 4 6; do \
 	  $(call UNIT_BENCH,,tb_sequencer,$(shell cat tests/unit/sequencer/tb_sequencer.f),,DOPPLER_BINS=$$bins) \
 	    > $(VERIFY)/unit/sequencer-$$bins.log 2>&1 || { tail -20 $(VERIFY)/unit/sequencer-$$bins.log; exit 1; }; \

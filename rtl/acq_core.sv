@@ -128,6 +128,7 @@ module acq_core #(
   logic        fe_block_start;
   logic [15:0] fe_upper;
   logic [15:0] fe_lower;
+  logic [31:0] fe_block_gray;
   logic        fifo_valid;
   logic [32:0] fifo_data;
   logic        fifo_pop;
@@ -144,7 +145,8 @@ module acq_core #(
     .out_valid       (fe_valid),
     .out_block_start (fe_block_start),
     .out_upper       (fe_upper),
-    .out_lower       (fe_lower)
+    .out_lower       (fe_lower),
+    .block_gray      (fe_block_gray)
   );
 
   cdc_fifo u_fifo (
@@ -172,6 +174,7 @@ module acq_core #(
   logic        cap_read_taken;
   logic        block_ready;
   logic [31:0] block_count;
+  logic        block_step;
   logic        cap_men;
   logic        cap_wen;
   logic        cap_ren;
@@ -196,8 +199,10 @@ module acq_core #(
     .read_request    (cap_read_request),
     .read_address    (cap_read_address),
     .read_taken      (cap_read_taken),
+    .block_gray      (fe_block_gray),
     .block_ready     (block_ready),
     .block_count     (block_count),
+    .block_step      (block_step),
     .ram_men         (cap_men),
     .ram_wen         (cap_wen),
     .ram_ren         (cap_ren),
@@ -779,6 +784,7 @@ module acq_core #(
     .block_cycles    (block_cycles),
     .block_ready     (block_ready),
     .block_count     (block_count),
+    .block_step      (block_step),
     .fe_reset_active (fe_reset_active),
     .fifo_overflow   (fifo_overflow),
     .bist_hold       (bist_hold),

@@ -12,8 +12,10 @@ module capture (
   input  logic        read_request,
   input  logic [9:0]  read_address,
   output logic        read_taken,
+  input  logic [31:0] block_gray,
   output logic        block_ready,
   output logic [31:0] block_count,
+  output logic        block_step,
   output logic        ram_men,
   output logic        ram_wen,
   output logic        ram_ren,
@@ -36,9 +38,15 @@ module capture (
   logic       second;
   logic       last_issue;
   logic       two_outputs;
+  logic       numbered;
+  logic       caught_up;
+  logic       start_wait;
 
+  // a start flag waits until the block before it is ready, so that the block number
+  // can step to the new block
+  assign start_wait = fifo_data[32] & (numbered | block_ready);
   assign last_issue = issuing & (part == 2'd3) & (second | ~two_outputs);
-  assign fifo_pop = fifo_valid & (~issuing | last_issue);
+  assign fifo_pop = fifo_valid & (~issuing | last_issue) & ~start_wait;
 
   // current and previous input sample
   logic [31:0] sample;
@@ -78,7 +86,7 @@ module capture (
       if (clear) begin
         intact <= 1'b0;
       end else if (fifo_pop & fifo_data[32]) begin
-        intact <= 1'b1;
+        intact <= caught_up;
       end else if (fifo_pop & (index == 11'(BLOCK_INPUTS - 1))) begin
         intact <= 1'b0;
       end
@@ -296,7 +304,7 @@ module capture (
   assign write_issue = write_pending & ~bist_hold;
   assign read_taken = read_request & ~write_pending & ~hold_seen;
 
-  // address, data and block count load only on a RAM access
+  // address and data load only on a RAM access
   clock_gate u_cg_port (
     .clk         (clk),
     .enable      (write_issue | read_taken | ~rst_n),
@@ -349,10 +357,50 @@ module capture (
     end
   end
 
-  always_ff @(posedge port_clock or negedge rst_n) begin
+  // block number of the front end
+  logic [31:0] front_block;
+
+  for (genvar b = 0; b < 32; b++) begin : g_block_sync
+    sync_2ff u_sync (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .d     (block_gray[b]),
+      .q     (front_block[b])
+    );
+  end
+
+  // the count steps once a cycle until it equals the front end's, which catches up after clk_core
+  // stops, and holds while a block begun at this count is still to be ready. The number crosses ten
+  // sample clocks ahead of the start flag, and the flag waits a cycle in the FIFO's read register,
+  // so the count has reached a new block's number when its flag is popped.
+  assign caught_up = (block_count ^ (block_count >> 1)) == front_block;
+  assign block_step = ~caught_up & ~numbered;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      numbered <= 1'b0;
+    end else if (clear) begin
+      numbered <= 1'b0;
+    end else if (fifo_pop & fifo_data[32] & caught_up) begin
+      numbered <= 1'b1;
+    end else if (write_issue & write_last) begin
+      numbered <= 1'b0;
+    end
+  end
+
+  logic number_clock;
+
+  clock_gate u_cg_number (
+    .clk         (clk),
+    .enable      (block_step | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (number_clock)
+  );
+
+  always_ff @(posedge number_clock or negedge rst_n) begin
     if (!rst_n) begin
       block_count <= '0;
-    end else if (write_issue & write_last & ~clear) begin
+    end else if (block_step) begin
       block_count <= block_count + 32'd1;
     end
   end

@@ -7,7 +7,8 @@ module fe_sideband (
   output logic        out_valid,
   output logic        out_block_start,
   output logic [15:0] out_upper,
-  output logic [15:0] out_lower
+  output logic [15:0] out_lower,
+  output logic [31:0] block_gray
 );
 
   localparam int PHASES = 20;
@@ -198,6 +199,27 @@ module fe_sideband (
           output_index <= output_index + 11'd1;
         end
       end
+    end
+  end
+
+  // block number, in Gray code for the core
+  // it steps with the last output of a block, ten sample clocks before the next start flag is
+  // written, so the core sees the new number first. A front-end reset restarts the block and keeps it.
+  function automatic logic [31:0] from_gray(input logic [31:0] gray);
+    for (int b = 0; b < 32; b++) begin
+      from_gray[b] = ^(gray >> b);
+    end
+  endfunction
+
+  logic [31:0] block_next;
+
+  assign block_next = from_gray(block_gray) + 32'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block_gray <= '0;
+    end else if (dump & ~soft_reset & (output_index == 11'(BLOCK_OUTPUTS - 1))) begin
+      block_gray <= block_next ^ (block_next >> 1);
     end
   end
 

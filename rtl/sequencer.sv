@@ -19,6 +19,7 @@ module sequencer #(
   output logic [16:0] block_cycles,
   input  logic        block_ready,
   input  logic [31:0] block_count,
+  input  logic        block_step,
   input  logic        fe_reset_active,
   input  logic        fifo_overflow,
   input  logic        bist_hold,
@@ -70,7 +71,7 @@ module sequencer #(
 
   clock_gate u_cg_residue (
     .clk         (clk),
-    .enable      (block_ready | ~rst_n),
+    .enable      (block_step | ~rst_n),
     .test_enable (scan_en),
     .gclk        (residue_clock)
   );
@@ -84,7 +85,7 @@ module sequencer #(
     always_ff @(posedge residue_clock or negedge rst_n) begin
       if (!rst_n) begin
         count <= '0;
-      end else if (block_ready) begin
+      end else if (block_step) begin
         if (count == WIDTH'(modulus - 1)) begin
           count <= '0;
         end else begin
@@ -167,11 +168,10 @@ module sequencer #(
 
   // search clock, open from the start until the last pulse of a search has cleared, and
   // in reset; every register on it keeps its own load condition, which lies inside this window
-  logic first_taken;
   logic search_active;
   logic search_clock;
 
-  assign search_active = accept | (state != IDLE) | flush | pass_start | first_taken | ~rst_n;
+  assign search_active = accept | (state != IDLE) | flush | pass_start | ~rst_n;
 
   clock_gate u_cg_search (
     .clk         (clk),
@@ -388,11 +388,8 @@ module sequencer #(
     if (!rst_n) begin
       cycle_count <= 17'd0;
       block_cycles <= 17'd0;
-      first_taken <= 1'b0;
       start_block <= 32'd0;
     end else begin
-      first_taken <= 1'b0;
-
       if (block_begin) begin
         cycle_count <= 17'd0;
       end else if (processing) begin
@@ -404,12 +401,7 @@ module sequencer #(
       end
 
       if (first_pending & block_match & ((state == START_FLUSH) | (state == WAIT_BLOCK)) & ~abort) begin
-        first_taken <= 1'b1;
-      end
-
-      // the block count has passed the first block one cycle after its ready pulse
-      if (first_taken) begin
-        start_block <= block_count - 32'd1;
+        start_block <= block_count;
       end
     end
   end

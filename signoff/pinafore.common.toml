@@ -56,6 +56,11 @@ reason = "FIFO pointers in Gray code, one bit changing a write or a read"
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_core.u_fe.block_gray"]
+reason = "front end's block number in Gray code, one bit changing once a block"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_core.u_fifo.reset_request", "u_core.u_fifo.reset_ack", "u_core.u_fifo.overflow_flag", "u_core.u_fifo.overflow_ack"]
 reason = "front-end reset and overflow report, each a request and acknowledge held as levels until seen"
 

@@ -1,4 +1,4 @@
-# release 2.0: layout settings, read by the floorplan and global routing stages
+# the four-bin chip: layout settings, read by the floorplan and global routing stages
 
 # macro rows from west to east; the north row faces south, the south row is mirrored
 set north_row {u_cap_u u_bank0_u u_bank1_u u_spec_u u_grid0}
@@ -11,9 +11,11 @@ set band {u_replica}
 # later netlist must stay within 2% of it
 set core_height 1617.84
 
-# global routing's reserves on Metal2 and Metal3
-set metal2_reserve 0.5
-set metal3_reserve 0.4
+# global routing's reserves on Metal2 and Metal3: release 2.0's 0.5 and 0.4 left two gcell edges a track
+# over at the replica's south-west corner, where its pin row meets the wires between the path units
+set metal2_reserve 0.45
+set metal3_reserve 0.35
 
-# gcell edges that global routing may leave over capacity
-set overflow_edges 0
+# Global routing may leave one gcell edge a track over, with free tracks for the detailed router: the one
+# that hold repair adds at bank1_l's pin row.
+set overflow_edges 1

@@ -78,20 +78,34 @@ def main(path):
     holds = []
     resets = []
     fe_all = []
+    # block numbers: a run after rst_n starts at block 0, and a run after a front-end
+    # reset restarts the block that the front end was in
+    run_bases = []
+    numbers = []
+    chip_reset = True
+    final_number = None
     for line in open(path):
         field = line.split()
         kind = field[0]
         if kind == 'S':
             if field[3] == '1':
                 if not active:
+                    if chip_reset or not fe_runs:
+                        run_bases.append(0)
+                    else:
+                        run_bases.append(run_bases[-1] + len(fe_runs[-1]) // BLOCK_OUTPUTS)
+                    chip_reset = False
                     samples_runs.append([])
                     fe_runs.append([])
                 samples_runs[-1].append((signed(int(field[1]), 4), signed(int(field[2]), 4)))
             active = field[3] == '1'
+            if field[4] == '0':
+                chip_reset = True
         elif kind == 'F':
             if not fe_runs:
                 failures.append('front-end output before the first sample')
                 continue
+            numbers.append(run_bases[-1] + len(fe_runs[-1]) // BLOCK_OUTPUTS)
             fe_runs[-1].append(int(field[1], 16))
             fe_all.append(int(field[1], 16))
         elif kind == 'P':
@@ -108,6 +122,8 @@ def main(path):
                 holds.append(int(field[1]))
         elif kind == 'X':
             resets.append(int(field[1]))
+        elif kind == 'N':
+            final_number = int(field[1])
 
     # front end, each run from its first sample
     checked = 0
@@ -121,9 +137,10 @@ def main(path):
         checked += len(seen)
     print(f'front end: {checked} outputs in {len(fe_runs)} runs')
 
-    # FIFO keeps order and loses words only across resets
+    # FIFO keeps order and loses words only across resets and overflows
     position = 0
     skipped = 0
+    pop_numbers = {}
     for cycle, word in pops:
         while position < len(fe_all) and fe_all[position] != word:
             position += 1
@@ -131,6 +148,7 @@ def main(path):
         if position == len(fe_all):
             failures.append(f'FIFO word {word:09x} at cycle {cycle} never written')
             break
+        pop_numbers[cycle] = numbers[position]
         position += 1
     print(f'FIFO: {len(pops)} words read, {skipped} written words not read')
 
@@ -152,7 +170,7 @@ def main(path):
         if word >> 32:
             index = 0
             previous = current = word & 0xFFFFFFFF
-            block = {'start': cycle, 'inputs': []}
+            block = {'start': cycle, 'inputs': [], 'number': pop_numbers.get(cycle)}
         else:
             index = 0 if index == BLOCK_OUTPUTS - 1 else index + 1
             previous, current = current, word & 0xFFFFFFFF
@@ -200,6 +218,8 @@ def main(path):
             failures.append(f'block ready at cycle {cycle} without a complete block')
             continue
         used.add(id(match[0]))
+        if count != match[0]['number']:
+            failures.append(f'block ready at cycle {cycle} with number {count}, block {match[0]["number"]}')
         inputs = match[0]['inputs']
         want_u = [0] * 1024
         want_l = [0] * 1024
@@ -214,7 +234,14 @@ def main(path):
             failures.append(f'block ready at cycle {cycle}: word {bad} differs')
         snapshots.append((want_u, want_l))
     counts = [count for _, count, _ in blocks]
-    print(f'blocks: {len(blocks)} ready, counts {counts}')
+    print(f'blocks: {len(blocks)} ready, numbers {counts}')
+
+    # the count has caught up with the front end by the end
+    if fe_runs:
+        front_number = run_bases[-1] + len(fe_runs[-1]) // BLOCK_OUTPUTS
+        if final_number != front_number:
+            failures.append(f'block number {final_number} at the end, front end in block {front_number}')
+        print(f'front end in block {front_number}, block number {final_number}')
 
     for block in candidates:
         inside = [c for c in clear_set if block['start'] - 1 <= c <= block['end'] + 8]

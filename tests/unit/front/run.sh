@@ -17,7 +17,7 @@ verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 4 \
 
 passed=0
 failed=0
-for scenario in 0 1 2 3; do
+for scenario in 0 1 2 3 4 5; do
   for seed in 1 2 3; do
     log="$out/front_${scenario}_${seed}.log"
     if "$out/obj_front/tb_front" +scenario=$scenario +seed=$seed +log="$log" > "$log.out" 2>&1 &&

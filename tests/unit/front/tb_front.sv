@@ -14,8 +14,14 @@ module tb_front;
   logic rst_n = 1'b0;
   logic [3:0] smp_i = '0;
   logic [3:0] smp_q = '0;
+  bit   core_running = 1'b1;
 
-  always #(CORE_HALF) clk_core = ~clk_core;
+  // clk_core stops low
+  always #(CORE_HALF) begin
+    if (core_running | clk_core) begin
+      clk_core = ~clk_core;
+    end
+  end
   always #(SAMPLE_HALF) smp_clk = ~smp_clk;
 
   logic rst_core_n;
@@ -40,6 +46,7 @@ module tb_front;
   logic        fe_block_start;
   logic [15:0] fe_upper;
   logic [15:0] fe_lower;
+  logic [31:0] fe_block_gray;
   logic        fifo_valid;
   logic [32:0] fifo_data;
   logic        fifo_pop;
@@ -53,6 +60,7 @@ module tb_front;
   logic        read_taken;
   logic        block_ready;
   logic [31:0] block_count;
+  logic        block_step;
   logic        ram_men;
   logic        ram_wen;
   logic        ram_ren;
@@ -70,7 +78,8 @@ module tb_front;
     .out_valid       (fe_valid),
     .out_block_start (fe_block_start),
     .out_upper       (fe_upper),
-    .out_lower       (fe_lower)
+    .out_lower       (fe_lower),
+    .block_gray      (fe_block_gray)
   );
 
   cdc_fifo u_fifo (
@@ -104,8 +113,10 @@ module tb_front;
     .read_request    (read_request),
     .read_address    (read_address),
     .read_taken      (read_taken),
+    .block_gray      (fe_block_gray),
     .block_ready     (block_ready),
     .block_count     (block_count),
+    .block_step      (block_step),
     .ram_men         (ram_men),
     .ram_wen         (ram_wen),
     .ram_ren         (ram_ren),
@@ -181,7 +192,7 @@ module tb_front;
   int max_active = 0;
 
   always @(posedge smp_clk) begin
-    $fwrite(log_file, "S %0d %0d %0d\n", smp_i, smp_q, rst_smp_n & ~fe_soft_reset);
+    $fwrite(log_file, "S %0d %0d %0d %0d\n", smp_i, smp_q, rst_smp_n & ~fe_soft_reset, rst_smp_n);
     if (fe_valid & rst_smp_n) begin
       $fwrite(log_file, "F %09x\n", {fe_block_start, fe_lower, fe_upper});
     end
@@ -222,6 +233,28 @@ module tb_front;
       end
     end else begin
       active_cycles = 0;
+    end
+  end
+
+  // core cycles by which the block number trails the front end's
+  logic [31:0] front_number;
+  int          number_lag = 0;
+  int          max_number_lag = 0;
+
+  always_comb begin
+    for (int b = 0; b < 32; b++) begin
+      front_number[b] = ^(fe_block_gray >> b);
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (rst_core_n & rst_smp_n & (front_number != block_count)) begin
+      number_lag++;
+      if (number_lag > max_number_lag) begin
+        max_number_lag = number_lag;
+      end
+    end else begin
+      number_lag = 0;
     end
   end
 
@@ -300,14 +333,47 @@ module tb_front;
         rst_n = 1'b1;
         wait_samples(2 * BLOCK_SAMPLES + 500);
       end
+      // memory test hold over two block starts, then a short one over the next start
+      4: begin
+        wait_samples(BLOCK_SAMPLES + 5000 + seed * 37);
+        @(posedge clk_core);
+        bist_hold <= 1'b1;
+        wait_samples(2 * BLOCK_SAMPLES);
+        @(posedge clk_core);
+        bist_hold <= 1'b0;
+        wait_samples(BLOCK_SAMPLES - 5000 - seed * 37 - 20);
+        @(posedge clk_core);
+        bist_hold <= 1'b1;
+        wait_samples(40);
+        @(posedge clk_core);
+        bist_hold <= 1'b0;
+        wait_samples(2 * BLOCK_SAMPLES + 500);
+      end
+      // clk_core stopped for six samples across a block end, which leaves the start flag queued
+      // behind the block's last sample, then for seed blocks and more, so that the FIFO drops them
+      5: begin
+        wait_samples(2 * BLOCK_SAMPLES - 40 + seed);
+        core_running = 1'b0;
+        wait_samples(60);
+        core_running = 1'b1;
+        wait_samples(BLOCK_SAMPLES + BLOCK_SAMPLES / 2);
+        core_running = 1'b0;
+        wait_samples(seed * BLOCK_SAMPLES + seed * 997);
+        core_running = 1'b1;
+        wait_samples(2 * BLOCK_SAMPLES + 500);
+      end
       default: begin
         $display("ERROR: unknown scenario");
         errors++;
       end
     endcase
 
-    if (overflow_count != 0) begin
+    if (overflow_count != 0 && scenario != 5) begin
       $display("ERROR: %0d FIFO overflows", overflow_count);
+      errors++;
+    end
+    if (overflow_count == 0 && scenario == 5) begin
+      $display("ERROR: no FIFO overflow with clk_core stopped");
       errors++;
     end
     if (hold_access != 0) begin
@@ -318,11 +384,17 @@ module tb_front;
       $display("ERROR: quiet for only %0d cycles", quiet_cycles);
       errors++;
     end
+    if (max_number_lag > 30 && scenario != 5) begin
+      $display("ERROR: block number %0d core cycles behind the front end", max_number_lag);
+      errors++;
+    end
     if (max_active > 40) begin
       $display("ERROR: front-end reset took %0d core cycles", max_active);
       errors++;
     end
-    $display("blocks %0d, front-end reset %0d cycles, quiet %0d cycles", block_count, max_active, quiet_cycles);
+    $display("block number %0d, at most %0d core cycles behind, front-end reset %0d cycles, quiet %0d cycles",
+             block_count, max_number_lag, max_active, quiet_cycles);
+    $fwrite(log_file, "N %0d\n", block_count);
     $fclose(log_file);
     if (errors != 0) begin
       $fatal(1, "FAIL scenario %0d", scenario);

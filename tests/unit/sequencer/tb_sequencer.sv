@@ -27,6 +27,7 @@ module tb_sequencer;
   logic [16:0] block_cycles;
   logic        block_ready = 1'b0;
   logic [31:0] block_count = 32'd0;
+  logic        block_step;
   logic        fe_reset_active = 1'b0;
   logic        fifo_overflow = 1'b0;
   logic        bist_hold = 1'b0;
@@ -66,6 +67,7 @@ module tb_sequencer;
     .block_cycles    (block_cycles),
     .block_ready     (block_ready),
     .block_count     (block_count),
+    .block_step      (block_step),
     .fe_reset_active (fe_reset_active),
     .fifo_overflow   (fifo_overflow),
     .bist_hold       (bist_hold),
@@ -94,32 +96,47 @@ module tb_sequencer;
     cycle <= cycle + 1;
   end
 
-  // complete blocks, block_count moves with the ready pulse
+  // the front end's block number moves on at each block end, and block_count follows it one
+  // step a cycle from the cycle of the ready pulse on. A lost block ends without a ready pulse,
+  // and extra blocks pass at once, as while clk_core stops.
   int  block_period = NORMAL_PERIOD;
   int  block_phase_count = 0;
   bit  blocks_on = 1'b0;
-  int  block_number = 0;
+  int  front_number = 0;
+  int  lost_blocks = 0;
+  int  extra_blocks = 0;
   int  last_ready_cycle = -1;
   int  last_ready_number = -1;
+
+  assign block_step = block_count != 32'(front_number);
 
   always @(posedge clk) begin
     block_ready <= 1'b0;
     if (!rst_n) begin
       block_count <= 32'd0;
-      block_number <= 0;
-    end else if (blocks_on) begin
-      if (block_phase_count == block_period - 1) begin
-        block_phase_count <= 0;
-        block_ready <= 1'b1;
-        block_count <= block_count + 1;
-      end else begin
-        block_phase_count <= block_phase_count + 1;
+      front_number <= 0;
+    end else begin
+      if (block_step) begin
+        block_count <= block_count + 32'd1;
+      end
+      if (blocks_on) begin
+        if (block_phase_count == block_period - 1) begin
+          block_phase_count <= 0;
+          front_number <= front_number + 1 + extra_blocks;
+          extra_blocks <= 0;
+          if (lost_blocks != 0) begin
+            lost_blocks <= lost_blocks - 1;
+          end else begin
+            block_ready <= 1'b1;
+          end
+        end else begin
+          block_phase_count <= block_phase_count + 1;
+        end
       end
     end
     if (block_ready && rst_n) begin
       last_ready_cycle <= cycle;
-      last_ready_number <= block_number;
-      block_number <= block_number + 1;
+      last_ready_number <= block_count;
     end
   end
 
@@ -399,7 +416,7 @@ module tb_sequencer;
     phase = 4'd0;
     doppler_base = 11'd5;
     doppler_step = 11'd2047;
-    after = block_number - 1;
+    after = int'(block_count) - 1;
     pulse_start();
     wait_idle(10000);
     check_blocks("stride 1", 3, 1, 0, after);
@@ -418,7 +435,7 @@ module tb_sequencer;
     phase = 4'd2;
     doppler_base = 11'd2040;
     doppler_step = 11'd3;
-    after = block_number - 1;
+    after = int'(block_count) - 1;
     pulse_start();
     wait_idle(20000);
     check_blocks("stride 4", 2, 4, 2, after);
@@ -429,7 +446,7 @@ module tb_sequencer;
     blocks = 8'd0;
     stride = 4'd15;
     phase = 4'd15;
-    after = block_number - 1;
+    after = int'(block_count) - 1;
     pulse_start();
     wait_idle(40000);
     check_blocks("stride 16", 1, 16, 15, after);
@@ -440,7 +457,7 @@ module tb_sequencer;
     blocks = 8'd3;
     stride = 4'd2;
     phase = 4'd7;
-    after = block_number - 1;
+    after = int'(block_count) - 1;
     pulse_start();
     wait_idle(20000);
     check_blocks("stride 3", 3, 3, 7, after);
@@ -451,7 +468,7 @@ module tb_sequencer;
     blocks = 8'd2;
     stride = 4'd0;
     phase = 4'd0;
-    after = block_number - 1;
+    after = int'(block_count) - 1;
     pulse_start();
     wait_cycles(NORMAL_PERIOD + 200);
     pulse_start();
@@ -598,7 +615,7 @@ module tb_sequencer;
     // overrun does not count a block that the search no longer needs
     clear_records();
     blocks = 8'd1;
-    after = block_number - 1;
+    after = int'(block_count) - 1;
     pulse_start();
     wait_idle(5000);
     check_blocks("last block", 1, 1, 0, after);
@@ -609,7 +626,7 @@ module tb_sequencer;
     // a block that completes in the cycle of the start is not used
     clear_records();
     wait_ready_in(1);
-    after = block_number;
+    after = int'(block_count);
     @(negedge clk);
     start = 1'b1;
     @(negedge clk);
@@ -621,7 +638,7 @@ module tb_sequencer;
     // a block that completes during the start flush waits for its end
     clear_records();
     wait_ready_in(8);
-    after = block_number - 1;
+    after = int'(block_count) - 1;
     pulse_start();
     wait_idle(10000);
     check_blocks("block in flush", 1, 1, 0, after);
@@ -634,12 +651,46 @@ module tb_sequencer;
     for (int offset = 16; offset <= 18; offset++) begin
       clear_records();
       wait_ready_in(offset);
-      after = block_number - 1;
+      after = int'(block_count) - 1;
       pulse_start();
       wait_idle(10000);
       check_blocks($sformatf("block at flush end %0d", offset), 1, 1, 0, after);
       check_end($sformatf("block at flush end %0d", offset), 1, 0);
     end
+
+    // a lost block, then three more that pass at once, still count for the phase
+    clear_records();
+    blocks = 8'd3;
+    stride = 4'd2;
+    phase = 4'd1;
+    @(negedge clk);
+    after = int'(block_count) + 3;
+    lost_blocks = 1;
+    extra_blocks = 3;
+    pulse_start();
+    wait_idle(40000);
+    check_blocks("lost blocks", 3, 3, 1, after);
+    check_end("lost blocks", 1, 0);
+
+    // blocks lost between two accumulated blocks
+    clear_records();
+    blocks = 8'd2;
+    pulse_start();
+    wait_until_pass(3'd0);
+    @(negedge clk);
+    lost_blocks = 1;
+    extra_blocks = 5;
+    wait_idle(40000);
+    if (blocks_used.size() != 2 || blocks_used[1] != blocks_used[0] + 9) begin
+      fail($sformatf("lost between blocks: %0d blocks used, the second %0d after the first",
+                     blocks_used.size(), blocks_used.size() == 2 ? blocks_used[1] - blocks_used[0] : 0));
+    end
+    if (blocks_used.size() != 0 && start_block != 32'(blocks_used[0])) begin
+      fail($sformatf("lost between blocks: start_block %0d, first block %0d", start_block, blocks_used[0]));
+    end
+    check_end("lost between blocks", 1, 0);
+    stride = 4'd0;
+    phase = 4'd0;
 
     // a reset in mid-search
     clear_records();
@@ -656,7 +707,7 @@ module tb_sequencer;
     rst_n = 1'b1;
     @(negedge clk);
     clear_records();
-    after = block_number - 1;
+    after = int'(block_count) - 1;
     pulse_start();
     wait_idle(10000);
     check_blocks("after reset", 2, 1, 0, after);
