@@ -17,7 +17,8 @@ set core_height 1765.26
 set metal2_reserve 0.45
 set metal3_reserve 0.35
 
-# Global routing may leave up to three gcell edges a track over, each with free tracks for the detailed
-# router: one at the replica's south-west corner, where wires between the corridors enter the band's
-# channel, and those that repair adds at bank1_l's pin row. Lower reserves on Metal2 and Metal3 left them.
-set overflow_edges 3
+# Global routing may leave up to six gcell edges a track over, each with free tracks for the detailed
+# router, at the south mouth of the band's channel between u_grid2 and the replica, where wires between the
+# corridors pass both macros' pin rows. Lower reserves on Metal2 and Metal3 left them, and a channel of 80 um
+# left one edge two tracks over and lost 0.66 ns of setup to the longer paths round u_grid2.
+set overflow_edges 6
