@@ -575,27 +575,46 @@ The chip bench also checks these cases, in the runs named.
 
 .. table:: Chip bench checks
 
-   =============== ==========================================================================
-   run             check
-   =============== ==========================================================================
-   ``regs``        a write frame whose ``spi_csn`` falls after ``rst_n`` rises but before the
-                   next rising edge of ``clk_core`` writes nothing
-   ``mbist``       the memory test leaves zero in replica words 0 and 777, written nonzero
-                   before it; with ``test_mode`` high it ends with done and all 11 fail bits
-                   set, as in Simulation above, and bits 14:13 of a host read of the
-                   replica's compaction (BIST MEN and BIST enable, each with one write data
-                   and one mask bit) read the same after the test as before it; host reads
-                   of word 5 of both grid macros give the same compaction, since both take
-                   write data, mask and address from the combine unit
-   ``grid_sum``    ``SEARCH`` rewritten with ``grid_scale`` 0 once the search of the tone has
-                   started leaves that search's cells and sums unchanged; a ``STATUS`` read
-                   taken in the flush that a memory test request starts shows busy, mbist
-                   and the cause of the previous error (2), since the new error is reported
-                   only when the flush ends
-   ``stop_at_end`` a STOP taken in the cycle that ends the processing of a search's last
-                   block ends the search with error cause 1 and leaves ``BLOCK_CYCLES`` as
-                   it was; a STOP one cycle later finds the search ended normally
-   =============== ==========================================================================
+   =================== ==========================================================================
+   run                 check
+   =================== ==========================================================================
+   ``regs``            a write frame whose ``spi_csn`` falls after ``rst_n`` rises but before the
+                       next rising edge of ``clk_core`` writes nothing
+   ``mbist``           the memory test leaves zero in replica words 0 and 777, written nonzero
+                       before it; with ``test_mode`` high it ends with done and all 11 fail bits
+                       set, as in Simulation above, and bits 14:13 of a host read of the
+                       replica's compaction (BIST MEN and BIST enable, each with one write data
+                       and one mask bit) read the same after the test as before it; host reads
+                       of word 5 of both grid macros give the same compaction, since both take
+                       write data, mask and address from the combine unit
+   ``grid_sum``        ``SEARCH`` rewritten with ``grid_scale`` 0 once the search of the tone has
+                       started leaves that search's cells and sums unchanged; a ``STATUS`` read
+                       taken in the flush that a memory test request starts shows busy, mbist
+                       and the cause of the previous error (2), since the new error is reported
+                       only when the flush ends
+   ``stop_at_end``     a STOP taken in the cycle that ends the processing of a search's last
+                       block ends the search with error cause 1 and leaves ``BLOCK_CYCLES`` as
+                       it was; a STOP one cycle later finds the search ended normally
+   ``start_vs_mbist``  a START followed by the MBIST instruction scan whose Update-IR comes 10 to
+                       32 ns after the frame's last rising SCLK edge, at three phases of
+                       ``clk_core``, either sets ``refused`` with no search or runs a search that
+                       ends with cause 4, never neither
+   ``status_end``      ``STATUS`` reads placed a third of a core cycle apart around the fall of
+                       ``busy`` never show busy clear without done, or without error and cause 4
+                       after a memory test request
+   ``block_numbering`` ``BLOCK_COUNT`` advances by the block periods that ended across an idle
+                       memory test and across a 6 us stop of ``clk_core`` that sets
+                       ``STATUS.overflow``, and a stride-4, phase-0 search after each takes the
+                       first block numbered 0 mod 4 by time since ``rst_n`` and reports it in
+                       ``START_BLOCK``
+   ``mbist_reset``     with ``test_mode`` high, a Capture-DR of MBIST 2 to 198 ns after ``rst_n``
+                       falls reads the last report or 0, never done with a set fail bit clear;
+                       the bench with faulty macros repeats it in the functional mode
+   =================== ==========================================================================
+
+The last four run in turn in one simulation
+(``+test=start_vs_mbist,status_end,block_numbering,mbist_reset``), since
+sign-off takes at most 12 bench runs.
 
 The ``STATUS`` read begins 225 ns after the instruction scan of MBIST
 begins, so that the register is taken near the middle of the 16-cycle flush.

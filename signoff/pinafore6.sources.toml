@@ -15,4 +15,4 @@ gds = "$layout/final.gds"
 top = "pinafore_tb"
 files = ["build/pinafore6/src/tb/spi_host.sv", "build/pinafore6/src/tb/tap_host.sv",
   "build/pinafore6/src/tb/pinafore_tb.sv", "tests/faulty_macros.sv"]
-plusargs = ["+test=mbist_fault"]
+plusargs = ["+test=mbist_fault", "+test=mbist_reset"]

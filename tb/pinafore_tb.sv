@@ -1680,6 +1680,21 @@ module pinafore_tb;
     return first / a * second;
   endfunction
 
+  // attempts begin a whole number of both clock periods after the origin
+  task automatic measure_repeat();
+    realtime moment;
+    @(posedge clk_core);
+    moment = $realtime;
+    @(posedge clk_core);
+    core_ps = to_ps($realtime - moment);
+    @(posedge smp_clk);
+    moment = $realtime;
+    @(posedge smp_clk);
+    repeat_ps = common_period(core_ps, to_ps($realtime - moment));
+    @(posedge clk_core);
+    attempt_origin = to_ps($realtime);
+  endtask
+
   // STOP, when sent, has its 40th SCLK edge half a core cycle after the calibrated end plus offset cycles
   task automatic stop_attempt(input bit send_stop, input int offset, output bit stopped);
     longint start;
@@ -1732,7 +1747,6 @@ module pinafore_tb;
   // processing, after the last grid write; one cycle later the search has ended normally. A search for
   // that boundary over single core cycles therefore tries STOP in exactly that cycle
   task automatic test_stop_at_end();
-    realtime moment;
     int early;
     int late;
     int middle;
@@ -1741,16 +1755,7 @@ module pinafore_tb;
     bit late_tried;
     tone_samples = 1'b1;
     power_on(1'b0, 1'b0);
-    @(posedge clk_core);
-    moment = $realtime;
-    @(posedge clk_core);
-    core_ps = to_ps($realtime - moment);
-    @(posedge smp_clk);
-    moment = $realtime;
-    @(posedge smp_clk);
-    repeat_ps = common_period(core_ps, to_ps($realtime - moment));
-    @(posedge clk_core);
-    attempt_origin = to_ps($realtime);
+    measure_repeat();
 
     stop_attempt(1'b0, 0, stopped);
     early = -12;
@@ -1780,6 +1785,423 @@ module pinafore_tb;
              early, calibrated_cycles[16:0]);
   endtask
 
+  // busy pin edges
+  realtime busy_rise_time = 0.0;
+  realtime busy_fall_time = 0.0;
+
+  always @(posedge busy) begin
+    busy_rise_time = $realtime;
+  end
+
+  always @(negedge busy) begin
+    busy_fall_time = $realtime;
+  end
+
+  // clk_core and TCK edges, to place TAP events at a chosen phase of clk_core
+  realtime core_edge = 0.0;
+  realtime core_cycle = 0.0;
+  realtime tck_edge = 0.0;
+
+  task automatic measure_phases();
+    realtime moment;
+    @(posedge clk_core);
+    moment = $realtime;
+    @(posedge clk_core);
+    core_cycle = $realtime - moment;
+    core_edge = $realtime;
+    @(negedge tck);
+    tck_edge = $realtime;
+  endtask
+
+  // Each TCK period moves the falling edge by 2.24 ns against clk_core, and the phases repeat on a 16 ps grid
+  // after 611 periods, so a window of 0.5 ns is met within that many edges
+  function automatic realtime tck_fall_at_phase(input realtime earliest, input realtime phase);
+    realtime period;
+    realtime moment;
+    realtime offset;
+    period = 2.0 * tap.half_period;
+    moment = tck_edge + $ceil((earliest - tck_edge) / period) * period;
+    for (int tries = 0; tries < 700; tries++) begin
+      offset = moment - core_edge - $floor((moment - core_edge) / core_cycle) * core_cycle;
+      if (offset >= phase && offset < phase + 0.5) begin
+        break;
+      end
+      moment += period;
+    end
+    return moment;
+  endfunction
+
+  task automatic stop_search(input string what);
+    logic [31:0] status;
+    reg_write(CTRL, STOP);
+    #1000.0;
+    read_status(status);
+    expect_error_end(status, CAUSE_STOP, what);
+    clear_status();
+  endtask
+
+  // test: start_vs_mbist
+  localparam logic [31:0] ONE_BLOCK_SEARCH = 32'h001E_0001;
+
+  // A START written just before the memory test request either starts a search, which the request then ends
+  // with cause 4, or is refused. The 40th SCLK edge of the START frame comes 10 to 32 ns ahead of the falling
+  // TCK edge of Update-IR, with that edge at three phases of clk_core
+  task automatic test_start_vs_mbist();
+    realtime phases [3] = '{1.0, 4.3, 7.6};
+    logic [31:0] status;
+    logic [3:0] instruction;
+    realtime update;
+    realtime attempt;
+    realtime judged;
+    string what;
+    bit started;
+    int refused;
+    int ended;
+    case_samples = 1'b0;
+    power_on(1'b0, 1'b0);
+    measure_phases();
+    reg_write(SEARCH, ONE_BLOCK_SEARCH);
+    refused = 0;
+    ended = 0;
+    foreach (phases[index]) begin
+      for (int offset = 10; offset <= 32; offset += 2) begin
+        what = $sformatf("START %0d ns ahead of Update-IR of MBIST, %0.1f ns after a core edge", offset, phases[index]);
+
+        // the 40th SCLK edge comes 79 half periods into the write frame, and Update-IR falls 900 ns into the
+        // instruction scan
+        update = tck_fall_at_phase($realtime + 79 * spi.half_period + 1000.0, phases[index]);
+        attempt = $realtime;
+        fork
+          begin
+            wait_until(update - offset - 79 * spi.half_period);
+            reg_write(CTRL, START);
+          end
+          begin
+            wait_until(update - 901.0);
+            @(negedge tck);
+            tap.shift_ir(IR_MBIST, instruction);
+          end
+        join
+        #1000.0;
+        read_status(status);
+        judged = $realtime;
+        started = busy_rise_time > attempt;
+        check_bit({what, ": STATUS.mbist"}, status[MBIST_HOLD], 1'b1);
+        if (status[REFUSED] && !started && status[2:0] == 3'b000) begin
+          refused++;
+        end else if (!status[REFUSED] && started && status[2:0] == 3'b100 && status[5:3] == CAUSE_MEMORY_TEST) begin
+          ended++;
+        end else begin
+          fail($sformatf("%s: STATUS 0x%03h and busy %s, neither refused nor a search ended with cause 4", what,
+                         status[9:0], started ? "rose" : "never rose"));
+        end
+
+        // Update-IR of IDCODE ends the test, and a refused START stays ignored
+        tap.shift_ir(IR_IDCODE, instruction);
+        #1000.0;
+        check_bit({what, ": busy rose after the memory test request"}, busy_rise_time > judged, 1'b0);
+        clear_status();
+        read_status(status);
+        check({what, ": STATUS once cleared"}, {status[9:6], status[2:0]}, 7'h00);
+      end
+    end
+    $display("START against the memory test request: %0d refused, %0d ended with cause 4", refused, ended);
+
+    start_search();
+    stop_search("search after the memory test requests");
+  endtask
+
+  // test: status_end
+  task automatic test_status_end();
+    status_end_by_request();
+    status_end_normal();
+  endtask
+
+  // Update-IR falls at one phase of clk_core in every attempt, so busy falls the same number of core cycles
+  // after it. STATUS reads a third of a core cycle apart then take the register in every cycle around that fall
+  task automatic status_end_by_request();
+    logic [31:0] status;
+    logic [3:0] instruction;
+    realtime update;
+    realtime delay;
+    realtime moment;
+    realtime last_busy;
+    bit previous_busy;
+    bit bracketed;
+    string what;
+    case_samples = 1'b0;
+    power_on(1'b0, 1'b0);
+    measure_phases();
+    reg_write(SEARCH, ONE_BLOCK_SEARCH);
+    delay = 0.0;
+    last_busy = 0.0;
+    previous_busy = 1'b0;
+    bracketed = 1'b0;
+    for (int step = -1; step < 22; step++) begin
+      // STOP leaves cause 1, so a read shows whether the cause of the next end has been loaded
+      start_search();
+      stop_search("STOP ahead of a memory test request");
+
+      // the first attempt reads late and measures the fall of busy after Update-IR
+      start_search();
+      update = tck_fall_at_phase($realtime + 2000.0, 3.0);
+      if (step < 0) begin
+        moment = update + 2000.0;
+      end else begin
+        moment = update + delay + (step - 18 + 0.5) * core_cycle / 3.0;
+      end
+      fork
+        begin
+          wait_until(update - 901.0);
+          @(negedge tck);
+          tap.shift_ir(IR_MBIST, instruction);
+        end
+        read_at(moment, STATUS, status);
+      join
+      #1000.0;
+      check_bit("busy after a memory test request during a search", busy, 1'b0);
+      if (step < 0) begin
+        delay = busy_fall_time - update;
+        $display("memory test request: busy fell %0.3f ns after Update-IR", delay);
+      end else begin
+        what = $sformatf("STATUS read with its eighth SCLK edge %0.3f ns from the fall of busy",
+                         moment - busy_fall_time);
+        if (busy_fall_time - update < delay - 0.6 || busy_fall_time - update > delay + 0.6) begin
+          fail($sformatf("%s: busy fell %0.3f ns after Update-IR, and %0.3f ns in the first attempt", what,
+                         busy_fall_time - update, delay));
+        end
+        if (status[BUSY]) begin
+          check({what, ": busy, done and error"}, status[2:0], 3'b001);
+          last_busy = moment - busy_fall_time;
+        end else begin
+          check({what, ": cause, error, done and busy"}, {status[5:3], status[2:0]}, {CAUSE_MEMORY_TEST, 3'b100});
+          if (previous_busy) begin
+            bracketed = 1'b1;
+            $display("memory test request: STATUS 0x%03h with busy clear, read %0.3f ns after one with busy set",
+                     status[9:0], moment - busy_fall_time - last_busy);
+          end
+        end
+        previous_busy = status[BUSY];
+      end
+      tap.shift_ir(IR_IDCODE, instruction);
+      #1000.0;
+      clear_status();
+    end
+    if (!bracketed) begin
+      fail("memory test request: no STATUS read with busy clear followed one with busy set");
+    end
+  endtask
+
+  // One search from rst_n, repeated to the picosecond. A STATUS read, when placed, has its eighth SCLK edge
+  // half a core cycle after the first attempt's fall of busy plus offset core cycles
+  task automatic status_attempt(input bit place_read, input int offset, output logic [31:0] status);
+    longint start;
+    longint fell;
+    logic [31:0] ending;
+    status = 32'h0;
+    start = to_ps($realtime);
+    start = attempt_origin + (start - attempt_origin + repeat_ps - 1) / repeat_ps * repeat_ps;
+    wait_ps(start);
+    #2.0;
+    pulse_rst_n(300.0);
+    #2000.0;
+    start_search();
+    fork
+      if (place_read) begin
+        wait_ps(start + end_ps + longint'(offset) * core_ps + core_ps / 2 - to_ps(15 * spi.half_period));
+        reg_read(STATUS, status);
+      end
+      begin
+        wait (busy !== 1'b1);
+        fell = to_ps($realtime) - start;
+      end
+    join
+    read_status(ending);
+    expect_normal_end(ending, $sformatf("search of attempt %0d", offset));
+    if (!place_read) begin
+      end_ps = fell;
+    end else if (fell != end_ps) begin
+      fail($sformatf("busy fell %0d ps after the attempt began, and %0d ps in the first", fell, end_ps));
+    end
+  endtask
+
+  // reads a whole core cycle apart, from one that shows busy to the next that does not
+  task automatic status_end_normal();
+    logic [31:0] status;
+    int offset;
+    int busy_offset;
+    int ended_offset;
+    case_samples = 1'b0;
+    tone_samples = 1'b1;
+    power_on(1'b0, 1'b0);
+    measure_repeat();
+    status_attempt(1'b0, 0, status);
+    busy_offset = -100;
+    ended_offset = 100;
+    offset = -4;
+    for (int attempt = 0; attempt < 8 && ended_offset - busy_offset > 1; attempt++) begin
+      status_attempt(1'b1, offset, status);
+      if (status[BUSY]) begin
+        check($sformatf("STATUS read %0.1f core cycles from the normal end: busy, done and error", offset + 0.5),
+              status[2:0], 3'b001);
+        busy_offset = offset;
+        offset++;
+      end else begin
+        check($sformatf("STATUS read %0.1f core cycles from the normal end: busy, done and error", offset + 0.5),
+              status[2:0], 3'b010);
+        ended_offset = offset;
+        offset--;
+      end
+    end
+    if (ended_offset - busy_offset != 1) begin
+      fail($sformatf("normal end: the reads did not close on the fall of busy (busy at %0d, ended at %0d)", busy_offset,
+                     ended_offset));
+    end
+    $display("normal end: STATUS read %0.1f core cycles from the fall of busy shows busy, and one cycle later the end",
+             busy_offset + 0.5);
+  endtask
+
+  // test: block_numbering
+  localparam logic [31:0] STRIDE4_SEARCH = 32'h0000_0301;
+
+  function automatic int block_now();
+    return (edges - 3) / 20460;
+  endfunction
+
+  // BLOCK_COUNT before and after a memory test or a FIFO overflow while idle, against the block periods since
+  // rst_n, and then a search of stride 4 and phase 0, whose block is found from the time at which busy falls
+  task automatic numbering_across(input string name, input bit memory_test);
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    logic [31:0] status;
+    logic [31:0] first;
+    logic [31:0] cycles;
+    logic [63:0] captured;
+    logic [3:0] instruction;
+    int before_block;
+    int after_block;
+    int expected;
+    int taken;
+    realtime processing;
+
+    wait_until(block_end_time(block_now()) + 0.2 * BLOCK_TIME);
+    before_block = block_now();
+    reg_read(BLOCK_COUNT, count_before);
+    if (memory_test) begin
+      tap.shift_ir(IR_MBIST, instruction);
+      check("M4 instruction capture", instruction, 4'b0001);
+      tap.idle(1300);
+      tap.shift_dr(MACROS + 1, 64'h0, captured);
+      check("M6 memory test result", captured[MACROS:0], {1'b1, {MACROS{1'b0}}});
+      tap.shift_ir(IR_IDCODE, instruction);
+      tap.shift_dr(32, 64'h0, captured);
+      check("M7 IDCODE", captured[31:0], IDCODE_VALUE);
+    end else begin
+      @(negedge clk_core);
+      core_running = 1'b0;
+      #6000.0;
+      core_running = 1'b1;
+      overflow_allowed = 1'b1;
+      #1000.0;
+      read_status(status);
+      check_bit("STATUS.overflow after clk_core stopped for 6 us", status[OVERFLOW], 1'b1);
+      reg_write(STATUS, 32'h0000_0080);
+      overflow_allowed = 1'b0;
+    end
+
+    // block periods are counted whole or not, so both reads are the ended or the begun periods at their time
+    wait_until(block_end_time(block_now()) + 0.5 * BLOCK_TIME);
+    after_block = block_now();
+    reg_read(BLOCK_COUNT, count_after);
+    $display("%s: BLOCK_COUNT %0d in block period %0d, and %0d in block period %0d", name, count_before,
+             before_block, count_after, after_block);
+    if (count_after - count_before != after_block - before_block) begin
+      fail($sformatf("%s: BLOCK_COUNT went from %0d to %0d while %0d block periods ended", name, count_before,
+                     count_after, after_block - before_block));
+    end
+    if (count_after != after_block && count_after != after_block + 1) begin
+      fail($sformatf("%s: BLOCK_COUNT %0d in block period %0d, which has %0d periods ended and %0d begun since rst_n",
+                     name, count_after, after_block, after_block, after_block + 1));
+    end
+
+    reg_write(SEARCH, STRIDE4_SEARCH);
+    start_search();
+    expected = (after_block + 3) / 4 * 4;
+    wait_search_end(search_time(STRIDE4_SEARCH), status);
+    expect_normal_end(status, {name, ": search of stride 4"});
+    reg_read(START_BLOCK, first);
+    reg_read(BLOCK_CYCLES, cycles);
+    processing = busy_fall_time - cycles[16:0] * core_cycle;
+    taken = int'($floor((processing - block_end_time(0)) / BLOCK_TIME + 0.5));
+    $display("%s: START_BLOCK %0d, and the search processed block period %0d", name, first, taken);
+    check({name, ": block period of stride 4 and phase 0 that the search took"}, taken, expected);
+    check({name, ": START_BLOCK against the block period that the search took"}, first, taken);
+  endtask
+
+  task automatic test_block_numbering();
+    case_samples = 1'b0;
+    power_on(1'b0, 1'b0);
+    measure_phases();
+    numbering_across("memory test while idle", 1'b1);
+    numbering_across("FIFO overflow while idle", 1'b0);
+  endtask
+
+  // test: mbist_reset
+  // rst_n falls 2 to 198 ns ahead of the rising TCK edge of Capture-DR while MBIST stays the instruction
+  task automatic capture_across_reset(input string mode, input logic [MACROS:0] report);
+    realtime offsets [6] = '{2.0, 30.0, 90.0, 110.0, 160.0, 198.0};
+    logic [63:0] captured;
+    foreach (offsets[index]) begin
+      @(negedge tck);
+      fork
+        tap.shift_dr(MACROS + 1, 64'h0, captured);
+        begin
+          #(2.5 * 2.0 * tap.half_period - offsets[index]);
+          rst_n = 1'b0;
+          #300.0;
+          rst_n = 1'b1;
+          edges = 0;
+        end
+      join
+      if (captured[MACROS:0] !== report && captured[MACROS:0] !== '0) begin
+        fail($sformatf("%s: memory test register 0x%03h captured %0.0f ns after rst_n fell, after the report 0x%03h",
+                       mode, captured[MACROS:0], offsets[index], report));
+      end
+
+      // the TAP keeps MBIST, so the test runs again after the reset
+      wait_mbist_done(captured);
+      check($sformatf("%s: memory test result after rst_n", mode), captured[MACROS:0], report);
+    end
+  endtask
+
+  task automatic test_mbist_reset();
+    logic [63:0] captured;
+    logic [3:0] instruction;
+    case_samples = 1'b0;
+    power_on(1'b0, 1'b0);
+
+    // test_mode high and scan_en low, where every fail bit is set
+    test_mode = 1'b1;
+    chip_reset();
+    tap.shift_ir(IR_MBIST, instruction);
+    wait_mbist_done(captured);
+    check("memory test result with test_mode high", captured[MACROS:0], {1'b1, {MACROS{1'b1}}});
+    capture_across_reset("test_mode high", captured[MACROS:0]);
+    tap.shift_ir(IR_IDCODE, instruction);
+    test_mode = 1'b0;
+    chip_reset();
+
+    // functional mode, which tells a reset from the report only where a macro failed
+    tap.shift_ir(IR_MBIST, instruction);
+    wait_mbist_done(captured);
+    if (captured[MACROS-1:0] != '0) begin
+      capture_across_reset("functional mode", captured[MACROS:0]);
+    end else begin
+      $display("functional mode: no macro failed, so a reset during the report is not told from it");
+    end
+    tap.shift_ir(IR_IDCODE, instruction);
+  endtask
+
   // run
   realtime watchdog = 40_000_000.0;
 
@@ -1793,10 +2215,8 @@ module pinafore_tb;
     $finish;
   endtask
 
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    keep_going = $test$plusargs("keep_going");
-    case (test_name)
+  task automatic run_test(input string name);
+    case (name)
       "workload": test_workload();
       "regs": test_regs();
       "resets": test_resets();
@@ -1815,8 +2235,38 @@ module pinafore_tb;
       "mbist_fault": test_mbist_fault();
       "grid_sum": test_grid_sum();
       "stop_at_end": test_stop_at_end();
-      default: fail($sformatf("unknown test %s", test_name));
+      "start_vs_mbist": test_start_vs_mbist();
+      "status_end": test_status_end();
+      "block_numbering": test_block_numbering();
+      "mbist_reset": test_mbist_reset();
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // +test may name several tests, separated by commas, which run in turn from power-on in one simulation
+  initial begin
+    int first;
+    string name;
+    void'($value$plusargs("test=%s", test_name));
+    keep_going = $test$plusargs("keep_going");
+    first = 0;
+    for (int index = 0; index <= test_name.len(); index++) begin
+      if (index == test_name.len() || test_name[index] == ",") begin
+        name = test_name.substr(first, index - 1);
+        if (first > 0) begin
+          $display("test %s begins at %0.3f ms", name, $realtime / 1e6);
+          core_running = 1'b1;
+          smp_running = 1'b1;
+          test_mode = 1'b0;
+          case_samples = 1'b0;
+          tone_samples = 1'b0;
+          overflow_allowed = 1'b0;
+          tap.tms = 1'b1;
+        end
+        run_test(name);
+        first = index + 1;
+      end
+    end
     finish();
   end
 

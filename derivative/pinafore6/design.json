@@ -80,7 +80,8 @@
       "+test=bist",
       "+test=mbist",
       "+test=grid_sum",
-      "+test=stop_at_end"
+      "+test=stop_at_end",
+      "+test=start_vs_mbist,status_end,block_numbering,mbist_reset"
     ]
   },
   "spec": "doc/specification.rst",
