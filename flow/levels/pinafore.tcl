@@ -12,10 +12,11 @@ set band {u_replica}
 set core_height 1617.84
 
 # global routing's reserves on Metal2 and Metal3: release 2.0's 0.5 and 0.4 left two gcell edges a track
-# over at the replica's south-west corner, where its pin row meets the wires between the path units
+# over at the replica's south-west corner, where its pin row meets the wires between the path units, at the
+# first route
 set metal2_reserve 0.45
 set metal3_reserve 0.35
 
 # Global routing may leave one gcell edge a track over, with free tracks for the detailed router: the one
-# that hold repair adds at bank1_l's pin row.
+# that repair adds at the replica's south-west corner.
 set overflow_edges 1
