@@ -53,3 +53,9 @@ six-04,signoff,0.791,0.000,0.089,2,0,634303,55.07,35022,"six-bin derivative, wor
 six-05a,signoff,,,,,,,,,"clean-checkout make -k signoff of 9568c47, three levels: DEFs 1eaa0b5a, 79978397 and 021cdb11 as in the working builds, SIGNOFF PASS on release 2.0; stopped after two hours when the disk filled in the mutants and fault-injection runs"
 six-ci,ci,,,,,,,,,"CI from a fresh clone of 0918b33, empty HOME, THREADS=4, beside a clean-checkout run at lower priority: pass in 847 s; the derivative's steps 51 s and 74 s"
 six-05,release,0.791,0.000,0.089,2,0,634303,55.07,35022,"clean-checkout make -k signoff of 0918b33, three levels side by side, 152 minutes, exit 2: signoff --release PASS on release 2.0 (1eaa0b5a), revision B (79978397) and the derivative (021cdb11, 30 checks); derivative own scripts, memory test, test-mode proofs and pattern simulation pass (98.58%, 1831 patterns); its fault injection disagrees on 3 of 160 (clock gate SCE, sample clock mux and reset synchronizer); revision B lengthened-path check fails as listed"
+revc-01,global_route,,,,2,,,,,"revision C, four-bin chip from its own synthesis at release 2.0's outline, three mends: release 2.0's reserves left two gcell edges a track over at the replica's south-west corner, stage stopped (allowance 0)"
+revc-02,route,0.899,0.000,0.032,1,0,,,,"revision C with four mends, reserves 0.45 and 0.35: first route clean, one edge a track over after repair at the replica's corner, allowance 1; detailed route 0 violations; DEF b33d0e2d; flow timing after the routed repair"
+revc-03,route,0.796,0.000,0.029,6,0,,,,"derivative on revision C: six gcell edges a track over at the band channel's south mouth, allowance raised from 3 to 6; detailed route 0 violations; DEF 3f3d5af4"
+revc-03t,route,0.133,,,1,0,,,,"derivative trial with an 80.16 um band channel: one edge two tracks over at the replica's corner, setup 0.66 ns lower; rejected"
+revc-04,signoff,0.879,0.000,0.030,1,0,627000,55.51,34859,"revision C, working build of the RTL of 1e6f1c9 on DEF b33d0e2d (bench before the four tests), signoff --record: SIGNOFF PASS (30 checks), power 71.99 mW, IR 0.72%, mutants 27/30, coverage 99.0/99.1%; own checks stopped before their end"
+revc-05,signoff,0.815,0.000,0.025,6,0,637722,55.13,35249,"derivative, working build of the RTL of 1e6f1c9 on DEF 3f3d5af4 (bench before the four tests), signoff --record: SIGNOFF PASS (29 checks), power 72.89 mW, IR 0.50%, mutants 28/30; own checks stopped before their end"
