@@ -280,31 +280,32 @@ if failures:
     stop()
 
 
-# a netlist read from Verilog takes brackets in an instance name for a bus, unless they are escaped
-def escape_scopes(vcd, copy):
+# a netlist read from Verilog takes brackets in an instance name for a bus, unless they are escaped; the
+# bench's real variables are left out too, since the timing tool's VCD reader stops on some of their values
+# (stoll) and no cell pin carries one
+def escape_scopes(vcd, copy, escape):
     with open(vcd, "rb") as source, open(copy, "wb") as target:
         for line in source:
-            if line.lstrip().startswith(b"$scope"):
+            if escape and line.lstrip().startswith(b"$scope"):
                 line = line.replace(b"[", b"\\[").replace(b"]", b"\\]")
             target.write(line)
             if line.startswith(b"$enddefinitions"):
                 break
-        shutil.copyfileobj(source, target, 1 << 24)
+        for line in source:
+            if not line.startswith(b"r"):
+                target.write(line)
 
 
 # standard-cell power of each window at the typical corner
 def report(window):
     prefix = os.path.join(out, window)
     log = prefix + ".log"
-    vcd = vcds[window]
-    if spef:
-        vcd = prefix + ".escaped.vcd"
-        escape_scopes(vcds[window], vcd)
+    vcd = prefix + ".escaped.vcd"
+    escape_scopes(vcds[window], vcd, bool(spef))
     code = openroad("verify/power_report.tcl", log, max(1, args.threads // 2), POWER_DEF=layout,
                     POWER_NETLIST=netlist, POWER_SDC=args.sdc, POWER_SPEF=spef,
                     POWER_SCOPE=SCOPE, POWER_VCD=vcd, POWER_OUT=prefix)
-    if spef:
-        os.remove(vcd)
+    os.remove(vcd)
     return window, code, prefix
 
 
