@@ -10,12 +10,12 @@ it. Rows S1 to S5 are the second round, rows V1 to V3 the review of the
 revision for production test that release 2.0 carries, rows E1 to E4 the
 review of revision B, the grid sum added by an ECO on release 2.0's routed
 database, rows E5 to E7 the review of the same ECO redone with margin for
-release 2.2, rows E8 to E13 the review of release 2.3, which signs
-revision B off in full, and rows D1 to D5 the review of the six-bin
-derivative, ``pinafore6``, and rows C1 to C6 the review of revision C, which
-mends four faults of the logic that every level shares and lays the four-bin
-chip out from its own synthesis. Where a covering check has not yet run, its
-cell says so. Run names are those of the testbench (``+test=NAME``).
+release 2.2, rows E8 to E13 the review of release 2.3, rows D1 to D5 the
+review of the six-bin derivative, ``pinafore6``, and rows C1 to C6 the review
+of revision C, which mends four faults of the logic that every level shares
+and lays the four-bin chip out from its own synthesis. The ECO's checks of
+rows E1 to E13 run at commit d284209, with the ECO. Where a covering check
+has not yet run, its cell says so. Run names are those of the testbench (``+test=NAME``).
 
 .. list-table:: Findings
    :header-rows: 1
