@@ -3,7 +3,8 @@ Revision C: clean-checkout run
 
 A clean clone of commit 37fd9b3, with ``build/`` a link to an empty folder, ran ``make -k signoff
 THREADS=4`` from 13:28, both levels side by side at a lower priority, with CI from a fresh clone beside
-it for its first 39 minutes. It rebuilt revision C's DEF (b33d0e2d) and the derivative's (3f3d5af4)
+it for its first 39 minutes. It took 230 minutes and ended with exit 2, from the stopped recipe of
+revision C's own checks and from the derivative's fault injection (below). It rebuilt revision C's DEF (b33d0e2d) and the derivative's (3f3d5af4)
 bit for bit as in the working builds on which ``runs/signoff.csv`` was recorded.
 
 Sign-off
@@ -88,11 +89,30 @@ generator on all 160 faults of its draw::
   inject: 250 runs in 140.8 minutes, table in build/flow/patterns-sim/inject/injection.txt
   inject: chain-test 30: 30 agree; detected 100: 100 agree; undetected 30: 30 agree
 
-The derivative's fault injection, its chains and ``scan_en`` checks on the final layout and both
-test-mode proofs were still running when this record was written.
+The derivative's disagrees on 2 of its 160, both faults that the generator counts undetected and
+the simulation detects::
+
+  inject: 250 runs in 159.8 minutes, table in build/pinafore6/flow/patterns-sim/inject/injection.txt
+  inject: chain-test 30: 30 agree; detected 100: 100 agree; undetected 30: 28 agree, 2 simulation detects
+  fanout8439/A stuck-at-0                                  undetected  chip      0  1    simulation detects
+  u_core/u_path_l/result_low[20]$_DFF_P_/SCE stuck-at-0    undetected  u_path_l  0  197  simulation detects
+                                                                             X or Z strobed from pattern 1
+
+The second is a scan flop's scan enable held low, which breaks its chain: the simulation strobes X from
+the first pattern, as for the clock gate's scan enable in the derivative's draw before the mends. The
+generator's model of scan enable pins is the suspect; no fix was tried, and the item stands in
+``signoff/pending``. Neither fault is claimed as detected, so the coverage figure errs low on them.
+
+On the final layouts the chains passed (eight of 541 to 542 and of 550 to 551 cells, five lockup
+latches each), and ``scan_en`` in capture on the sign-off parasitics reads hold +1.775 ns slow and
++0.613 ns fast on revision C, +1.288 ns and +0.443 ns on the derivative, setup +14.028 and +16.107 ns.
+Both final netlists passed ``equiv`` and ``rtl`` with ``test_mode`` high (``rtl`` rests 454 of 4,421
+and 459 of 4,490 register next states on 64 random runs).
 
 Not met or not run
 ------------------
 
-Revision C's own checks ran after the run, in its folder, as above. The CI run beside it took 2,325 s,
-over its aim of 20 minutes, and was not timed alone.
+- Revision C's own checks ran after the run, in its folder, and its idle check passed only with the
+  script of commit 6f4e46c; a clean-checkout run of a commit that holds it is still to be made.
+- The derivative's fault injection fails, as above.
+- The CI run beside it took 2,325 s, over its aim of 20 minutes, and was not timed alone.
