@@ -35,7 +35,7 @@ front-end bench: capture without its hold (18 of 24 runs fail), without the star
 5 fails), and a front end that clears the number on a front-end reset (scenario 1 fails); residue
 counters that step on complete blocks, the old rule, fail the sequencer bench.
 
-Not done: the issue's signal-level case, a 4-ms code segment that must be found again after the event,
+Not done: the signal-level case, a 4-ms code segment that must be found again after the event,
 is not simulated; the numbering test stands in for it by time. The functional-mode case of the MBIST
 report across ``rst_n`` runs only in the bench with faulty macro models, which sign-off counts for
 coverage and mutants but not in its bench check.
