@@ -99,3 +99,9 @@ output_ns = [0.0, 20.0]
 [[goal]]
 figure = "bench_block_cycles"
 max = 102300
+
+# outline fixed at the derivative's RTL freeze: 54% utilization gives a die of 4,387 x 2,497 um
+[[goal]]
+figure = "die_area_um2"
+min = 10954339
+max = 10954339
