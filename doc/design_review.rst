@@ -386,8 +386,9 @@ has not yet run, its cell says so. Run names are those of the testbench (``+test
      - the floorplan check in CI; sign-off's ``die_area_um2`` goal once it is
        in the locked limits. Run: the freeze is declared at the end of the
        first pass (run record six-03), the outline of 10,954,339 um2 is held
-       by the floorplan settings, and CI runs the floorplan check. Open: the
-       goal is not yet in the locked limits.
+       by the floorplan settings, CI runs the floorplan check, and the
+       locked limits hold the outline as the goal ``die_area_um2``, which
+       sign-off checks.
    * - D3
      - minor
      - The plan gave 12 pass bits, 12 fail bits and done, 25 bits in all.

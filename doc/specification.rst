@@ -899,7 +899,9 @@ own folder, ``build/pinafore6/flow`` (for example ``make pinafore6-gds``), and
 ``signoff run signoff/pinafore6.toml`` signs it off. Its locked limits
 (``signoff/pinafore6.limits.toml``) are those of ``pinafore``: the same
 corners, clocks, modes, port budgets, IR-drop limit, cell setting of 62,000
-and throughput goal. They hold no die-area goal.
+and throughput goal, and they hold the derivative's own outline as a goal,
+``die_area_um2`` of 10,954,339 um2 (4,387 x 2,497 um), fixed at its RTL
+freeze.
 
 Grid and floorplan
 ~~~~~~~~~~~~~~~~~~
@@ -1031,10 +1033,10 @@ RTL freeze
 
 The derivative's RTL is frozen at the end of its first full pass, from
 synthesis to sign-off, at commit 625a2c9. The first pass needed no change to
-its sources, and its bench passed at six bins unchanged. The outline of
-Outline is fixed with the freeze, in the level's layout settings
+its sources, and its bench passed at six bins unchanged. The outline is
+fixed with the freeze, in the level's layout settings
 (``flow/levels/pinafore6.tcl``), a die of 10,954,339 um2, which the
-derivative's locked limits do not yet hold as a goal. From then on the
+derivative's locked limits hold as the goal ``die_area_um2``. From then on the
 floorplan stops when the height that a netlist needs moves more than 2% from
 the frozen one. The band floorplan of the plan was judged at placement and
 global route and kept, so the two rows of six macros were not taken. A later
