@@ -1,5 +1,5 @@
 Revision C and the derivative: clean-checkout run with the derivative's outline goal
-===================================================================================
+====================================================================================
 
 A clean clone of commit fd09634, with ``build/`` a link to an empty folder, ran ``make -k signoff
 THREADS=4`` from 18:39 to 22:16 (217 minutes), both levels side by side at a lower priority, with CI
