@@ -23,7 +23,7 @@ export SYNTH_SDC := $(SDC)
 
 VIEWER = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit
 
-.PHONY: synth floorplan scan observe power global_place stitch place timing cts macro_hold modes global_route detail_route route eco fill gds handoff \
+.PHONY: synth floorplan scan observe power global_place stitch place timing cts macro_hold modes global_route detail_route clock_pad route eco fill gds handoff \
   clock-reports signoff signoff-release signoff-checks signoff-slack signoff-scripts check-scripts-refuse picture check-floorplan check-floorplan-refuses ci-flow \
   clean-flow
 
@@ -81,6 +81,7 @@ global_route: $(RESULTS)/8_global_route.odb
 detail_route: $(RESULTS)/9_route.odb
 eco: $(RESULTS)/10_eco.odb
 route: $(RESULTS)/10_eco.odb
+clock_pad: $(RESULTS)/10_clock_pad.odb
 fill: $(RESULTS)/11_fill.odb
 gds: $(FINAL_GDS)
 
@@ -136,10 +137,15 @@ $(RESULTS)/8_global_route.odb: $(RESULTS)/7_modes.odb flow/global_route.tcl flow
 $(RESULTS)/9_route.odb: $(RESULTS)/8_global_route.odb flow/detail_route.tcl
 	$(ROUTER) -log $(LOGS)/9_route.log flow/detail_route.tcl
 
+# a buffer as the clock pad's one load, on the routed database
+$(RESULTS)/10_clock_pad.odb: $(RESULTS)/9_route.odb flow/clock_pad.tcl
+	$(ROUTER) -log $(LOGS)/10_clock_pad.log flow/clock_pad.tcl
+	grep "^clock pad:" $(LOGS)/10_clock_pad.log
+
 # the last violations of every mode on the routed database, twice round
 ECO_MODES := func shift capture mbist func shift capture mbist
 
-$(RESULTS)/10_eco.odb: $(RESULTS)/9_route.odb flow/extract.tcl flow/eco.tcl $(SDC_FILES)
+$(RESULTS)/10_eco.odb: $(RESULTS)/10_clock_pad.odb flow/extract.tcl flow/eco.tcl $(SDC_FILES)
 	cp $< $@
 	round=0; for mode in $(ECO_MODES); do \
 	  round=$$((round + 1)); \

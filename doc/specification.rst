@@ -558,6 +558,18 @@ port to the register and macro clock pins, with these settings:
   add up to 27 ps to the tree builder's estimate and the routed tree must
   keep 20 ps under the 0.2 ns of the constraints.
 
+The clock pad's core-side output is on the clock path too, and the
+constraints' 0.2 ns holds there. The pad's timing tables give its output a
+fall transition of 0.208 ns at the slow corner at their smallest load,
+24 fF, so the pad drives less: a stage on the routed database
+(``flow/clock_pad.tcl``) puts one sg13g2_buf_2 in the core row nearest the
+pad's pin as its only load, and the buffer drives the tree's root buffer.
+The replica's macro fills the core's edge beside the pin, so the buffer sits
+below it, and the wire to it is 65 to 90 um long. The pad's slew then lies
+under the table's range, where the timer extrapolates the table (a weakness
+listed in the README). The stage runs ahead of the timing ECO rounds, which
+repair the hold that the later clock costs the tester's inputs in shift.
+
 The tree builder and the repairs after it move each root gate towards its
 branch. In flow-16 the builder made 1,140 buffers on ``clk_core`` in 16
 levels for 4,295 sinks, 17 on ``tck`` and one on ``smp_clk``.
