@@ -217,6 +217,7 @@ check-scripts-refuse:
 	python3 tests/flow/bad_layout_inputs.py $(BUILD)/bad
 	! python3 flow/check_clocks.py --reports $(BUILD)/bad/skew --modes func --corners slow
 	! python3 flow/check_clocks.py --reports $(BUILD)/bad/slew --modes func --corners slow
+	! python3 flow/check_clocks.py --reports $(BUILD)/bad/pad_slew --modes func --corners slow
 	! python3 flow/check_clocks.py --reports $(BUILD)/bad/missing --modes func --corners slow
 	! python3 flow/check_layout.py hold-area --def $(BUILD)/bad/hold.def --lef $(LAYOUT_LEFS)
 	! python3 flow/check_layout.py utilization --def $(BUILD)/bad/crowded.def --lef $(LAYOUT_LEFS)

@@ -3,7 +3,7 @@ import os
 import sys
 
 out = sys.argv[1]
-for folder in ["skew", "slew", "missing"]:
+for folder in ["skew", "slew", "pad_slew", "missing"]:
     os.makedirs(os.path.join(out, folder), exist_ok=True)
 header = "clock\tpin\tkind\tlate_ns\tearly_ns\tslew_ns\n"
 
@@ -17,6 +17,15 @@ with open(os.path.join(out, "skew", "clocks_func_slow.tsv"), "w") as report:
 with open(os.path.join(out, "slew", "clocks_func_slow.tsv"), "w") as report:
     report.write(header)
     report.write("clk_core\tclkbuf_1/A\tbuffer/input\t4.000\t3.800\t0.350\n")
+    report.write("clk_core\tu_core/a_reg/CLK\tregister/input\t4.100\t3.900\t0.080\n")
+
+# a clock pad's core-side output over the clock-path slew limit, with the tree under it and the board-facing
+# pin, which is not judged, far over
+with open(os.path.join(out, "pad_slew", "clocks_func_slow.tsv"), "w") as report:
+    report.write(header)
+    report.write("clk_core\tu_pad_clk_core/pad\tpad/input\t0.300\t0.220\t0.530\n")
+    report.write("clk_core\tu_pad_clk_core/p2c\tpad/output\t0.430\t0.340\t0.205\n")
+    report.write("clk_core\tclkbuf_1/A\tbuffer/input\t4.000\t3.800\t0.120\n")
     report.write("clk_core\tu_core/a_reg/CLK\tregister/input\t4.100\t3.900\t0.080\n")
 
 
