@@ -61,3 +61,4 @@ revc-04,signoff,0.879,0.000,0.030,1,0,627000,55.51,34859,"revision C, working bu
 revc-05,signoff,0.815,0.000,0.025,6,0,637722,55.13,35249,"derivative, working build of the RTL of 1e6f1c9 on DEF 3f3d5af4 (bench before the four tests), signoff --record: SIGNOFF PASS (29 checks), power 72.89 mW, IR 0.50%, mutants 28/30; own checks stopped before their end"
 revc-06,release,0.879,0.000,0.030,1,0,627000,55.51,34859,"clean-checkout make -k signoff of 37fd9b3, two levels side by side: DEFs b33d0e2d and 3f3d5af4 as in the working builds; signoff --release PASS on revision C (31) and the derivative (30, setup +0.815, hold +0.025); patterns pass on both (98.38% and 98.36%); fault injection 160 of 160 agree on revision C, 158 of 160 on the derivative (2 found by the simulation only); test-mode proofs pass; revision C own checks ended by a stray kill and run afterwards in the folder, idle check passing with the script of 6f4e46c"
 revc-07,release,0.879,0.000,0.030,1,0,627000,55.51,34859,"clean-checkout make -k signoff of fd09634 (derivative's outline goal in its locked limits), two levels side by side, 217 minutes, exit 2: DEFs b33d0e2d and 3f3d5af4 as in the working builds; signoff --release PASS on revision C (31) and the derivative (30, setup +0.815, hold +0.025, die_area_um2 goal met); every own check of both levels passed inside the run; patterns pass on both; fault injection 160 of 160 agree on revision C, 158 of 160 on the derivative (2 found by the simulation only); test-mode proofs pass; revision C release 3.0"
+revc-08,release,0.879,0.000,0.030,1,0,627369,55.51,34859,"clean-checkout make -k signoff of bc3928e (clock pad's buffer on the routed database; clock check judges the pad's core-side output), two levels side by side, 177 minutes, exit 2: DEFs acdcf96d and 66c958fc as in the working builds and at eight threads; clock pad slew 0.1855 and 0.1821 ns (slow, limit 0.2); signoff --release PASS on revision C (31) and the derivative (30, setup +0.815, hold +0.025); every own check of both levels passed inside the run; patterns pass on both; fault injection 160 of 160 agree on revision C, 158 of 160 on the derivative (2 found by the simulation only); test-mode proofs pass; revision C release 3.1"
